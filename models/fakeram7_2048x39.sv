@@ -1,0 +1,23 @@
+// Behavioural model of the fakeram7_2048x39 single-port SRAM macro.
+module fakeram7_2048x39 (
+  output logic [38:0]   rd_out,
+  input  logic [10:0]   addr_in,
+  input  logic          we_in,
+  input  logic [38:0]   wd_in,
+  input  logic          clk,
+  input  logic          ce_in
+);
+
+  logic [38:0] mem [2048];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+  end
+
+endmodule

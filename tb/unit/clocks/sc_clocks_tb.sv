@@ -1,0 +1,222 @@
+// Smoke test of the clock root: divider phase, edge strobes, reset stretch, quiet window and gates.
+`timescale 1ns/1ps
+module sc_clocks_tb;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic en_rank = 1'b0;
+  logic en_regs = 1'b0;
+  logic clk_core;
+  logic clk_rank;
+  logic clk_vict;
+  logic clk_extr;
+  logic clk_hot;
+  logic clk_cold;
+  logic clk_swap;
+  logic clk_wr;
+  logic clk_axi;
+  logic clk_regs;
+  logic rst;
+  logic rst_axi;
+  logic axi_edge;
+  logic quiet;
+  logic clk_axi_phase;
+
+  int errors = 0;
+  int axi_rises = 0;
+  int rank_rises = 0;
+  int core_rises = 0;
+  int regs_rises = 0;
+  int cycle = 0;
+
+  always #0.5 clk = !clk;
+
+  sc_clocks dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .en_rank       (en_rank),
+    .en_vict       (1'b0),
+    .en_extr       (1'b0),
+    .en_hot        (1'b0),
+    .en_cold       (1'b0),
+    .en_swap       (1'b0),
+    .en_wr         (1'b0),
+    .en_regs       (en_regs),
+    .clk_core      (clk_core),
+    .clk_rank      (clk_rank),
+    .clk_vict      (clk_vict),
+    .clk_extr      (clk_extr),
+    .clk_hot       (clk_hot),
+    .clk_cold      (clk_cold),
+    .clk_swap      (clk_swap),
+    .clk_wr        (clk_wr),
+    .clk_axi       (clk_axi),
+    .clk_regs      (clk_regs),
+    .rst           (rst),
+    .rst_axi       (rst_axi),
+    .axi_edge      (axi_edge),
+    .quiet         (quiet),
+    .clk_axi_phase (clk_axi_phase)
+  );
+
+  always @(posedge clk_axi) axi_rises++;
+  always @(posedge clk_rank) rank_rises++;
+  always @(posedge clk_core) core_rises++;
+  always @(posedge clk_regs) regs_rises++;
+
+  task automatic fail(input string what);
+    errors++;
+    $display("FAIL cycle %0d: %s", cycle, what);
+  endtask
+
+  // EDGE STROBES
+  // axi_edge before a clk edge must predict a clk_axi rise at that edge, and
+  // clk_axi_phase after it must mark the cycle that the rise starts.
+  logic axi_edge_before;
+  int   rises_before;
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    axi_edge_before = axi_edge;
+    rises_before = axi_rises;
+    cycle++;
+    #0.1;
+    if (checking && !scan_mode) begin
+      if ((axi_rises != rises_before) != axi_edge_before)
+        fail("axi_edge does not match the clk_axi rise");
+      if (clk_axi_phase != (axi_rises != rises_before))
+        fail("clk_axi_phase does not mark the first cycle of a clk_axi period");
+    end
+  end
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Holds rst_n low for length cycles, releases it and checks the restart in the
+  // middle of each following cycle.
+  task automatic reset_and_check(input int length);
+    int axi_at_release;
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    if (!rst || !rst_axi || !quiet)
+      fail("resets or quiet not asserted one edge after rst_n falls");
+    repeat (length - 1) @(negedge clk);
+    if (!clk_axi)
+      fail("divider not held high in reset");
+    rst_n = 1'b1;
+    axi_at_release = axi_rises;
+    for (int k = 0; k <= 4; k++) begin
+      @(negedge clk);
+      if (rst)
+        fail("rst still asserted after release");
+      if (rst_axi != (k < 4))
+        fail($sformatf("rst_axi is %b %0d cycles after release", rst_axi, k));
+      if (axi_rises != axi_at_release + k / 2)
+        fail($sformatf("clk_axi rose %0d times %0d cycles after release", axi_rises - axi_at_release, k));
+    end
+  endtask
+
+  initial begin
+    int start;
+    int length;
+
+    // FIRST RESET
+    cycles(3);
+    checking = 1'b1;
+    reset_and_check(8);
+
+    // QUIET WINDOW
+    length = 4;
+    while (quiet) begin
+      @(negedge clk);
+      length++;
+    end
+    if (length != 2048)
+      fail($sformatf("quiet lasted %0d cycles after reset", length));
+
+    // RESET AT BOTH DIVIDER PHASES
+    reset_and_check(8);
+    @(negedge clk);
+    if (clk_axi_phase)
+      @(negedge clk);
+    reset_and_check(8);
+    @(negedge clk);
+    if (!clk_axi_phase)
+      @(negedge clk);
+    reset_and_check(8);
+
+    // UNIT GATES
+    cycles(2100);
+    start = rank_rises;
+    cycles(20);
+    if (rank_rises != start)
+      fail("clk_rank runs with its enable low");
+    en_rank = 1'b1;
+    cycles(2);
+    start = rank_rises;
+    cycles(20);
+    if (rank_rises != start + 20)
+      fail("clk_rank misses edges with its enable high");
+    en_rank = 1'b0;
+    start = core_rises;
+    cycles(20);
+    if (core_rises != start + 20)
+      fail("clk_core is not free running");
+    start = regs_rises;
+    cycles(20);
+    if (regs_rises != start)
+      fail("clk_regs runs with its enable low");
+    en_regs = 1'b1;
+    cycles(4);
+    start = regs_rises;
+    cycles(20);
+    if (regs_rises != start + 10)
+      fail("clk_regs does not follow clk_axi");
+    en_regs = 1'b0;
+
+    // GATES IN RESET
+    @(negedge clk);
+    rst_n = 1'b0;
+    cycles(2);
+    start = rank_rises;
+    cycles(4);
+    if (rank_rises != start + 4)
+      fail("clk_rank stopped in reset");
+    @(negedge clk);
+    rst_n = 1'b1;
+    cycles(8);
+
+    // SCAN MODE
+    @(negedge clk);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    cycles(2);
+    start = axi_rises;
+    cycles(10);
+    if (axi_rises != start + 10)
+      fail("clk_axi does not follow clk in scan mode");
+    start = rank_rises;
+    cycles(10);
+    if (rank_rises != start + 10)
+      fail("scan_en does not open the gates");
+
+    if (errors == 0)
+      $display("PASS sc_clocks");
+    else
+      $error("sc_clocks: %0d failures", errors);
+    $finish;
+  end
+
+  initial begin
+    #20000;
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
