@@ -75,8 +75,9 @@ module sc_clocks (
   );
 
   // CLK_AXI RESET STRETCH
-  // rst_axi follows rst_n at once and falls with the second clk_axi rising edge after
-  // the divider restarts, so clk_axi registers see it on two of their own edges.
+  // rst_axi changes only at clk edges that are no clk_axi edges, so clk_axi registers
+  // never sample it as it changes, in simulation or in silicon. It is held over the first
+  // two clk_axi edges after the divider restarts.
   always_comb begin
     axi_edges_next = axi_edges;
     if (rst)
@@ -90,7 +91,8 @@ module sc_clocks (
   end
 
   always_ff @(posedge clk) begin
-    rst_axi <= !rst_n || axi_edges_next != 2'd2;
+    if (!axi_edge)
+      rst_axi <= !rst_n || axi_edges_next != 2'd2;
   end
 
   // QUIET WINDOW

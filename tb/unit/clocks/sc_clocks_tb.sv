@@ -74,18 +74,22 @@ module sc_clocks_tb;
   endtask
 
   // EDGE STROBES
-  // axi_edge before a clk edge must predict a clk_axi rise at that edge, and
-  // clk_axi_phase after it must mark the cycle that the rise starts.
+  // axi_edge before a clk edge must predict a clk_axi rise at that edge, clk_axi_phase
+  // after it must mark the cycle that the rise starts, and rst_axi must hold across it.
   logic axi_edge_before;
+  logic rst_axi_before;
   int   rises_before;
   logic checking = 1'b0;
 
   always @(posedge clk) begin
     axi_edge_before = axi_edge;
+    rst_axi_before = rst_axi;
     rises_before = axi_rises;
     cycle++;
     #0.1;
     if (checking && !scan_mode) begin
+      if (rst_axi != rst_axi_before && axi_rises != rises_before)
+        fail("rst_axi changed at a clk_axi edge");
       if ((axi_rises != rises_before) != axi_edge_before)
         fail("axi_edge does not match the clk_axi rise");
       if (clk_axi_phase != (axi_rises != rises_before))
@@ -104,18 +108,21 @@ module sc_clocks_tb;
     @(negedge clk);
     rst_n = 1'b0;
     @(negedge clk);
-    if (!rst || !rst_axi || !quiet)
-      fail("resets or quiet not asserted one edge after rst_n falls");
-    repeat (length - 1) @(negedge clk);
+    if (!rst || !quiet)
+      fail("rst or quiet not asserted one edge after rst_n falls");
+    @(negedge clk);
+    if (!rst_axi)
+      fail("rst_axi not asserted two edges after rst_n falls");
+    repeat (length - 2) @(negedge clk);
     if (!clk_axi)
       fail("divider not held high in reset");
     rst_n = 1'b1;
     axi_at_release = axi_rises;
-    for (int k = 0; k <= 4; k++) begin
+    for (int k = 0; k <= 5; k++) begin
       @(negedge clk);
       if (rst)
         fail("rst still asserted after release");
-      if (rst_axi != (k < 4))
+      if (rst_axi != (k < 5))
         fail($sformatf("rst_axi is %b %0d cycles after release", rst_axi, k));
       if (axi_rises != axi_at_release + k / 2)
         fail($sformatf("clk_axi rose %0d times %0d cycles after release", axi_rises - axi_at_release, k));
@@ -132,7 +139,7 @@ module sc_clocks_tb;
     reset_and_check(8);
 
     // QUIET WINDOW
-    length = 4;
+    length = 5;
     while (quiet) begin
       @(negedge clk);
       length++;
