@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given
+only the requirements and the plan. They worked concrete cases through it and reported
+faults that they could show. A second set of cases, found by reading the plan against the
+requirements, was worked through later. Each row gives the failing case, its severity, the
+fix now in the specification, and the test or run that covers it. Test names are bench runs
+(``test=NAME``) unless marked otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - A close of OPEN segment 8 reads bank 0 at t, a notice for segment 8 reads at t+1 and
+       writes at t+2, and the close writes at t+3 from its stale read, erasing the notice's
+       decrement. A notice every two cycles to one bank also starved commands and stalled
+       AXI.
+     - high
+     - One read-modify-write pipeline per bank for every update, each read after the
+       previous write; notices from a merging two-entry buffer with priority; SLVERR on a
+       full command queue.
+     - test=notices
+   * - DR-02
+     - A 32-beat map chunk arrives in 32 cycles but a 64-bit single-port buffer stores one
+       entry a cycle, so 224 of 256 entries were lost, or reads paced to one beat in eight
+       capped the scan at one entry a cycle.
+     - high
+     - Live entries of each beat are checked in parallel and staged; map reads are issued
+       against staging space with a rewind when a beat does not fit.
+     - test=workload
+   * - DR-03
+     - Every beat cost a 512-bit write and read of the stream's single-port copy buffer, so
+       a stream passed half a beat a cycle.
+     - high
+     - A full beat goes straight to the write port when it is free and is buffered only when
+       it is not.
+     - test=workload, test=backpressure
+   * - DR-04
+     - A partly filled destination beat was never written when no more granules came, so
+       its lines never got a CAS and their victim was never released.
+     - high
+     - The open data and map beats are written after FLUSH_WAIT cycles without new
+       granules, and the data beat again whole when it fills.
+     - test=directed
+   * - DR-05
+     - A 4-granule line at granule 65,534 of a destination wrote into beat 0 of the next
+       segment.
+     - high
+     - A line that would pass granule 65,536, or slot 16,383, closes the destination with
+       an end entry and starts at offset 0 of the next.
+     - test=fill
+   * - DR-06
+     - With the divider in reset ``clk_axi`` had no edges and the register file never
+       reset; the outside could not tell which ``clk`` edge starts a ``clk_axi`` cycle.
+     - high
+     - Divider held at a known phase, ``clk_axi`` reset stretched two edges past its
+       restart, AXI handshakes low in reset, phase exported as ``clk_axi_phase``.
+     - test=reset, four-state simulation
+   * - DR-07
+     - With the free-segment FIFO empty or the write port stalled, 64 outstanding reads
+       brought 84 beats for a 64-beat copy buffer.
+     - high
+     - A line's granules are reserved in its stream's credit (240 granules) before its
+       reads; credit returns when a beat's write is taken.
+     - test=backpressure
+   * - DR-08
+     - A destination map entry written live before a CAS that then failed stayed live, so
+       every later cleaning copied the line again.
+     - medium
+     - A failed or dropped swap rewrites the entry with its live bit clear (a masked
+       64-bit write).
+     - test=directed
+   * - DR-09
+     - With registered CAS ports an entry lived 35 cycles, so 16 entries gave 0.457 lines
+       a cycle.
+     - medium
+     - Entries are freed from the response register and reallocated in the same cycle
+       (34 cycles); SWAP_ENTRIES is 20.
+     - test=workload (FIGURE cycles_per_line)
+   * - DR-10
+     - From a corner clock root the farthest sinks were 500 um away, 330 to 410 ps of
+       insertion against 350 ps.
+     - medium
+     - ``clk`` at the western strip channel's mouth, root at the die centre, one gate level
+       per branch, an insertion budget per level.
+     - clock tree run, skew and insertion script
+   * - DR-11
+     - Clearing the table on reset made a destination holding 3,000 relocated lines read
+       FREE, and its reuse overwrote live lines.
+     - medium
+     - The table keeps its contents through reset and is cleared by INIT; indirect access
+       for resynchronization.
+     - test=reset
+   * - DR-12
+     - Four 42 um bitmaps stacked from y 85 ended 5 to 7 um below the core edge, where rows
+       get no taps.
+     - low
+     - Macros flush with a core edge or 14 um clear.
+     - floorplan check in CI
+   * - DR-13
+     - The host rewrites line L after the cleaner moved it to destination D at granule 4.
+       The pointer holds only the location, and with variable line sizes granule 4 can be
+       slot 1 or slot 4, so the notice's slot was unknown and a wrong slot cleared another
+       line's live or bitmap bit, losing that line when D was cleaned.
+     - high
+     - The CAS request carries the new slot (``cas_req_slot``); the translation block keeps
+       it with the pointer and returns it in the notice.
+     - test=directed, protocol model
+   * - DR-14
+     - Reset while a destination's map beat waited in the packer for its swaps lost the
+       entries of lines whose swaps had passed; D was later cleaned without them and its
+       reuse overwrote their data.
+     - high
+     - A line's map entry is written live to DRAM before its CAS is sent; a fail or a dead
+       swap clears it; after reset software recounts open destinations from their maps.
+     - test=reset, protocol model
+   * - DR-15
+     - With map entries written early, a later write of the whole map beat restored a live
+       bit that the expander had cleared after a rewrite.
+     - high
+     - The DRAM write port has byte enables, and a map beat write covers only entries not
+       written before.
+     - test=directed
+   * - DR-16
+     - A write taken by the internal arbiter but still in the port register could be read
+       by the host after the line's CAS passed, returning stale data.
+     - high
+     - A line's CAS waits for ``wr_done``, which pulses when the controller takes the write
+       at the pins.
+     - test=backpressure

@@ -1,0 +1,302 @@
+Tunja-SC specification
+======================
+
+Tunja-SC is the segment cleaner of one DDR5 channel of the compressed CXL memory
+expander. The expander appends compressed lines of one to four 16-byte granules to open
+1 MB segments; a rewrite leaves a dead copy behind. The cleaner keeps a utilization
+count for each of the channel's 8,192 segments, picks victims whose live data is small
+and old, copies their live lines into two new append streams (hot and cold), and moves
+each line's pointer by compare-and-swap (CAS) against the translation block. Freed
+victims go back to software.
+
+The block is flat, in ASAP7, at 1.0 GHz, with about 50,000 standard cells and 18 SRAM
+macros. Ports, formats and registers are in the Tunja-SC interface note; this note gives
+the operation, the units, the memories, clocking and reset, and the sizes and margins.
+
+Operation
+---------
+
+Software fills the free-segment FIFO, sets DATA_BASE and RMAP_BASE, runs INIT once, and
+tells the cleaner of the expander's own segments with OPEN and CLOSE. Notices decrement
+the counts of the segment that held the dead copy, whatever its state. With CTRL.ENABLE
+set and a victim slot free, the ranker scans the table, builds a histogram of CLOSED
+segments over sixteen buckets and nominates segments of the best non-empty bucket, up to
+CTRL.MAX_BUCKET, into free victim slots.
+
+For each victim the extractor reads the reverse map, keeps live entries, drops entries
+whose bitmap bit a notice has cleared, and reads the data beats that hold the remaining
+lines. Each line goes to the hot or the cold packer. A line is cold when its relocated
+bit is set or its victim's age at nomination exceeds COLD_AGE. A packer appends the
+line's granules to its open destination segment, writes the data and the line's
+reverse-map entry (live, relocated) to DRAM, and hands the line to the swap tracker,
+which sends the CAS. On a pass the line counts towards its destination. On a fail, or
+when a notice killed the swap first, the entry in the destination's map is rewritten
+with its live bit clear.
+
+A victim is released once its map is done, every line handed on has its swap resolved,
+and DRAIN_INTERVAL cycles have passed, so that every notice naming the victim has
+arrived. Its entry becomes FREE, the segment enters the released-victim FIFO
+(RELEASED_POP) and its bitmap is set back to all ones. A destination is closed when the
+next line would pass 65,536 granules or at 16,384 lines, and its entry is written CLOSED
+with the passed totals once its last swap has resolved.
+
+Units
+-----
+
+=============  ===============  ======================================================
+instance       module           job
+=============  ===============  ======================================================
+u_clocks       sc_clocks        divide-by-2, scan clock mux, unit clock gates, reset
+                                register and stretch, post-reset quiet window
+u_regs         sc_regfile       AXI4-Lite registers on ``clk_axi``, command queue,
+                                free-segment and released-victim FIFOs, counters, irq
+u_rank         sc_ranker        table scan, histogram, epoch, nominations
+u_live         sc_liveness      notice port and compare, four bank pipelines, victim
+                                slots, bitmaps, release
+u_extr         sc_extractor     map fetch, live filter, chunk buffers, bitmap check,
+                                line and beat requests, stream masks, stream credit
+u_pack_hot,    sc_packer        pack one stream into destination segments, data and
+u_pack_cold                     map writes, copy buffer, destination counts
+u_swap         sc_swap_tracker  SWAP_ENTRIES pending swaps, CAS port, notice compare,
+                                map corrections
+u_dram         sc_dram_port     read port with 64 outstanding reads, write arbiter
+=============  ===============  ======================================================
+
+Memories
+--------
+
+=====================  ================  =====  ========================================
+memory                 macro             count  use
+=====================  ================  =====  ========================================
+utilization banks      fakeram7_2048x39  4      segment ``s`` in bank ``s[1:0]``, row ``s[12:2]``
+victim bitmaps         fakeram_256x64    8      one bit per slot of the victim in a slot
+chunk buffers          fakeram_256x64    2      live reverse-map entries, one filling
+                                                while the other drains
+copy buffers           fakeram7_64x256   4      two per stream: low and high half of a beat
+=====================  ================  =====  ========================================
+
+Every macro is single port: an access in one cycle, read data in the next, held until the
+next read. Macros sit behind the wrappers sc_sram_2048x39, sc_sram_256x64 and
+sc_sram_64x256. Their timing views are typical only, so their figures are estimates.
+
+Notice path and bank pipelines
+------------------------------
+
+A notice is registered at the port (cycle 0). A notice in the cycle after a taken notice
+is dropped and flagged. In cycle 1 the notice's segment is compared with the eight victim
+segment IDs and its line with every pending swap. A victim match reads the victim's bitmap
+word ``slot[13:6]`` in cycle 2 and writes it with bit ``slot[5:0]`` cleared in cycle 3.
+The extractor loses the bitmap port in cycles 2 and 3 and applies the clear to the word
+that it holds.
+
+Each bank has one read-modify-write pipeline through which every update of its entries
+passes: notices, software commands, destination OPEN and CLOSE, victim nomination and
+release, and the ranker's scan with its epoch clamp. An operation reads its row in cycle
+t and writes it in cycle t+1, from the macro's read data, and starts only when both
+cycles are free. Notices wait in a two-entry holding buffer for each bank and win over
+every other source. A notice to the segment of a waiting notice merges into it, so a
+burst on one segment leaves free bank cycles. Other sources are served in turn.
+
+INIT writes every row of the four banks in parallel (2,048 cycles). Notices that arrive
+during INIT are applied after it.
+
+Ranker
+------
+
+The bucket of a CLOSED entry is its utilization in sixteenths of a segment (live granules
+divided by 4,096, at most 15), less one for every four epochs of age (current epoch minus
+close epoch, modulo 32), and at least 0. Bucket 0 is the best.
+
+A pass has two halves. The scan reads every entry through the bank pipelines, counts
+CLOSED entries by bucket into HIST0 to HIST15, and sets the close epoch of any entry older
+than 24 epochs to the current epoch less 24, so that the 5-bit epoch never aliases. A
+pending EPOCH command advances the epoch at the start of a pass, so it advances at most
+once a pass. The nomination half runs only while CTRL.ENABLE is set and a victim slot is
+free. It reads the entries again and takes each CLOSED entry whose bucket equals the best
+non-empty bucket (if it is at most MAX_BUCKET) as a victim, in the same read-modify-write:
+the entry becomes VICTIM and a free slot is filled, until no slot is free.
+
+The ranker starts a pass after an EPOCH command, after a CLOSE of any entry, and after a
+nomination pass that filled a slot while another slot is still free. Otherwise it stays
+stopped, and its clock with it.
+
+Victim slots
+------------
+
+A slot holds the victim's segment, its cold flag and a count of lines handed on and not
+yet resolved. The slot's ID compare is on from nomination until release. After reset, and
+after each release, the slot's bitmap is written to all ones (256 cycles, the eight slots
+in parallel after reset) before the slot can be used. The released-victim FIFO holds eight
+segments, so a release waits only if software has not popped earlier ones.
+
+Extractor
+---------
+
+The extractor takes victims in nomination order. It reads the victim's 2,048 map beats in
+order and stops after the end entry. The live entries of each beat are checked in
+parallel and enter a staging queue together, then the chunk buffers one a cycle. Map
+reads are issued ahead against the staging queue's free space, counted with an expected
+number of live entries per beat from the victim's live-line count. A map beat whose live
+entries do not fit is discarded, the fetch goes back to it, and later map beats already in
+flight are discarded too, so entries enter the chunk buffers exactly once and in order.
+The next victim's map is fetched as soon as the current one's fetch ends.
+
+Entries drain in slot order, one a cycle at most. Each is checked against its victim's
+bitmap. The extractor holds one bitmap word and reads the next when the slot moves past
+it. A clear entry is dropped (CNT_LINES_DEAD). A live one reserves its granules in its
+stream's copy-buffer credit, is handed to its packer as a line descriptor, and its data
+beats are requested once each: a beat shared by consecutive lines is read once, with a
+granule mask for each stream. Every returned beat goes to both packers with the two masks.
+
+Packers
+-------
+
+A packer takes a destination from the free-segment FIFO and writes its entry OPEN. It
+appends its stream's granules contiguously and gives each line the next slot. A line that
+would pass granule 65,536, or a line after slot 16,383, closes the destination: an end
+entry is written after the last line (unless the map is full), the partly filled beat is
+written as it stands, and the line starts at offset 0 of the next destination.
+
+A full data beat goes to the write port when the port takes it, and into the stream's copy
+buffer (64 beats in two 64x256 macros) only when it does not, so a stream passes a beat
+a cycle while the port keeps up. Once the buffer holds beats, new beats queue behind them,
+so a packer's writes stay in order. Reverse-map beats collect eight entries and are
+written with byte enables for the entries that are new, so a later write never restores a
+live bit that the expander has cleared.
+
+A line is handed to the swap tracker once the DRAM controller has accepted both the write
+that holds its last granule and the write that holds its map entry. When lines are waiting
+for that and no granule has arrived for FLUSH_WAIT cycles, the open data beat and the open
+map beat are written as they stand; the data beat is written again whole once it fills.
+
+Each packer keeps two destinations: the open one and the one that is closing. For each it
+counts passed lines and granules and pending swaps. Once the closing one has no pending
+swap its entry is written CLOSED with the passed totals added (a CLOSE through the bank
+pipeline). A packer whose closing destination still waits cannot close the next one.
+
+The extractor starts with 240 granules of credit for each stream and returns nothing
+itself; a packer returns granules when a full beat's write is accepted and when the
+padding of a closing beat is dropped.
+
+Swap tracker
+------------
+
+The tracker holds SWAP_ENTRIES entries. It takes at most one line a cycle from the two
+packers, issues CAS requests with the entry index as tag, and frees an entry from the
+response register, reallocating it in the same cycle. A notice that matches a pending
+swap marks it dead; an unissued dead swap is dropped. A fail or a dropped swap writes the
+line's entry in the destination map with its live bit clear (a single 64-bit masked
+write); the entry is freed once that write is taken.
+
+Throughput and sizes
+--------------------
+
+- The 32-cycle pointer round trip counts from the request handshake at the pins to the
+  response at the pins. With the CAS output and input registers a swap lives 34 cycles,
+  so one line every two cycles needs at least 17 entries. SWAP_ENTRIES is 20.
+- One beat a cycle each way matches the channel's peak at 1.0 GHz. Reads are limited
+  to 64 outstanding, enough for a read latency of 64 cycles at full rate.
+- A copy buffer holds 64 beats (256 granules). The stream credit of 240 granules leaves
+  room for the open beat and the beats in the packer's pipeline, so the buffer never
+  overflows when the write port stalls or the free-segment FIFO is empty.
+- Each packer queues 32 line descriptors, enough for a read latency of 64 cycles at one
+  line every two cycles.
+
+Clocking
+--------
+
+``clk`` enters at the mouth of the western strip channel, and the root sits at the die
+centre there. The divide-by-2 flop drives a clock cell on which ``clk_axi`` is defined;
+in scan mode a clock mux gives that branch ``clk``. Every unit branch has one clock gate
+(ICG cell, test enable on ``scan_en``), enabled when the unit holds work or one of its
+inputs carries some, and always during reset:
+
+================  ==============================================  ==================
+clock             loads                                           enable
+================  ==============================================  ==================
+clk_core          notice path, bank pipelines, register FIFOs     always
+clk_rank          ranker                                          pass running or started
+clk_vict          victim slots and bitmaps                        slot in use or sweep
+clk_extr          extractor, chunk buffers, read port             victim, reads, quiet window
+clk_hot/clk_cold  packer and its copy buffer                      lines, beats or results
+clk_swap          swap tracker and CAS port                       entries or quiet window
+clk_wr            write port                                      writes pending
+clk_regs          register array on ``clk_axi``                   AXI write
+================  ==============================================  ==================
+
+Paths between ``clk`` and ``clk_axi`` are single cycle at 1.0 ns. A value from ``clk``
+logic to ``clk_axi`` logic changes only in the ``clk`` cycle that ends on a ``clk_axi``
+edge, and ``clk`` logic takes a ``clk_axi`` value only in that cycle, so each is taken
+exactly once.
+
+Reset
+-----
+
+``rst_n`` is registered at the port, and that register resets every ``clk`` register on
+the next edge. The divider is held at its reset phase meanwhile, so ``clk_axi`` stops. The
+``clk_axi`` reset is held until two ``clk_axi`` edges after the divider restarts. The
+utilization table keeps its contents. The minimum ``rst_n`` length of 8 cycles covers the
+port register, the reset register and the clock gates' enable latches, with margin for the
+reset's own buffer tree.
+
+After reset the cleaner has lost its victims, destinations and pending swaps. Software
+resynchronizes through the indirect registers: every VICTIM entry is written back as
+CLOSED, and every OPEN destination that the cleaner had taken is recounted from the live
+entries of its reverse map and written CLOSED with those counts. A line that had moved
+from a re-cleaned victim still has a live entry there; it is copied again and its CAS
+fails, which wastes space and loses nothing. Because a destination's map entry is in DRAM
+before its line's CAS is sent, every line whose pointer names a destination is found by
+that recount.
+
+Scan
+----
+
+Full mux-D scan, 16 chains of about 800 flops (``scan_in``, ``scan_out``), ``scan_en``
+and ``scan_mode``. Shift runs at 100 MHz on ``clk``. Chains are stitched by location in
+the layout; the RTL ties ``scan_out`` low.
+
+Unit boundaries
+---------------
+
+Every handshake transfers in a cycle with valid and ready high; a valid stays up with its
+fields until the transfer. Pulses last one cycle. Signals into a gated unit come from
+registers.
+
+====================  ====================  ===========================================
+signals               from, to              meaning
+====================  ====================  ===========================================
+cmd_*                 u_regs, u_live        one queued command (READ, WRITE, OPEN, CLOSE,
+                                            INIT); handshake
+tbl_rd_*              u_live, u_regs        pulse with the entry of a READ
+table_closed          u_live, u_rank        pulse when any CLOSE writes an entry
+epoch_advance         u_regs, u_rank        pulse for an EPOCH command
+rank_*                u_rank, u_live        SCAN or NOMINATE of one segment (handshake);
+                                            one response a request, in order, with the
+                                            entry as written and whether it was taken
+slot_free             u_live, u_rank        a swept victim slot is free
+vict_*                u_live, u_extr        a nominated victim: slot, segment, cold flag,
+                                            live lines; handshake, in nomination order
+map_done_*            u_extr, u_live        pulse: every entry of the slot's map drained
+line_add_*            u_extr, u_live        pulse: a line of the slot handed to a packer
+line_done_*           u_swap, u_live        pulse: a swap of the slot resolved
+bm_rd_*, bm_rsp_*     u_extr, u_live        bitmap word read (handshake); data in the
+                                            next cycle
+bm_clr_*              u_live, u_extr        pulse in the cycle a cleared word is written
+cmp_*                 u_live, u_swap        pulse in cycle 1 of a notice, with its line
+rd_*, rsp_*           u_extr, u_dram        read requests (handshake) and responses in
+                                            order (pulse, no back-pressure)
+beat_*                u_extr, packers       pulse with a beat and a 4-bit granule mask
+                                            for each stream; granule i is bits
+                                            128i+127:128i
+ln_*                  u_extr, packers       line descriptor (handshake), sent before its
+                                            first beat is requested
+credit_*              packers, u_extr       granules returned this cycle (0 to 4)
+free_*                packers, u_regs       request level; grant pulse with the segment
+tb_*                  packers, u_live       OPEN or CLOSE with counts (handshake)
+wr_*                  writers, u_dram       write request (handshake); wr_done pulses
+                                            when the controller takes that source's
+                                            write, in order
+sw_*                  packers, u_swap       a line ready for its CAS (handshake)
+res_*                 u_swap, packers       pulse: swap of a packer's destination
+                                            resolved, pass or fail, with the line size
+====================  ====================  ===========================================
