@@ -706,7 +706,7 @@ module sc_liveness
     // The only path from a macro output into a macro input: one addition on each count
     // and a field select.
     always_comb begin
-      w_clamp[b] = w_op[b].scan && ent_state(util_rdata[b]) == ST_CLOSED && epoch_too_old(util_rdata[b], cur_epoch);
+      w_clamp[b] = w_op[b].scan && epoch_too_old(util_rdata[b], cur_epoch);
       w_take[b] = w_op[b].nominate && ent_state(util_rdata[b]) == ST_CLOSED
                   && score_bucket(util_rdata[b], cur_epoch) == rank_w_bucket && slot_avail != '0;
       w_write[b] = w_valid[b] && (w_op[b].write || w_clamp[b] || w_take[b]);

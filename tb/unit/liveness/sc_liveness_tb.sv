@@ -1003,7 +1003,7 @@ module sc_liveness_tb;
     for (int i = 0; i < 32 && rank_rsps.size() != 0; i++) begin
       rsp = rank_rsps.pop_front();
       expected = model[base + 13'(i)];
-      if (ent_state(expected) == ST_CLOSED && epoch_too_old(expected, cur_epoch))
+      if (epoch_too_old(expected, cur_epoch))
         expected[36:32] = 5'(cur_epoch - 5'd24);
       if (rsp.entry[38:32] !== expected[38:32] || rsp.nominated)
         fail($sformatf("scan of %0d answered %h, expected %h", base + 13'(i), rsp.entry, expected));
