@@ -1,0 +1,91 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+SYNTH_OUT := $(BUILD)/synth
+FLOW_OUT := $(BUILD)/flow
+SIGNOFF_OUT := $(BUILD)/signoff_early
+
+RTL := rtl/sc_pkg.sv $(filter-out rtl/sc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := flow/tunja_sc.sdc
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/checks.tcl $(SDC)
+
+export FLOW_DIR := $(CURDIR)/flow
+export FLOW_OUT := $(CURDIR)/$(FLOW_OUT)
+export FLOW_NETLIST := $(CURDIR)/$(SYNTH_OUT)/tunja_sc.v
+
+.PHONY: synth floorplan global_place place eqcheck early check-floorplan layout-image FORCE
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and changes only when their content does,
+# so a stage reruns on an edit and not on a newer date.
+# $(call stamp,FILE,INPUTS)
+define stamp
+$(1): FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# SYNTHESIS
+SYNTH_INPUTS := $(RTL) $(SDC) tools/synth.tcl
+$(eval $(call stamp,$(SYNTH_OUT)/inputs.sha256,$(SYNTH_INPUTS)))
+
+synth: $(SYNTH_OUT)/tunja_sc.v
+
+$(SYNTH_OUT)/tunja_sc.v: $(SYNTH_OUT)/inputs.sha256
+	rm -rf $(SYNTH_OUT)/stages $(SYNTH_OUT)/hints
+	$(SYNTHESIZE) $(SYNTH_OUT) $(SDC) $(RTL) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -30 $(SYNTH_OUT)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area)' $(SYNTH_OUT)/results.txt
+	cat $(SYNTH_OUT)/thresholds.txt
+
+# FLOORPLAN
+# Core, macros, rows and taps, pins and power grid; then the scan flops take the place
+# of the plain ones.
+$(eval $(call stamp,$(FLOW_OUT)/1_floorplan.sha256,$(SYNTH_OUT)/tunja_sc.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl))
+$(eval $(call stamp,$(FLOW_OUT)/2_scan_swap.sha256,$(FLOW_OUT)/1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl))
+
+floorplan: $(FLOW_OUT)/2_scan_swap.odb
+
+$(FLOW_OUT)/1_floorplan.odb: $(FLOW_OUT)/1_floorplan.sha256
+	$(call layout_stage,flow/floorplan.tcl,$(FLOW_OUT)/1_floorplan.log)
+
+$(FLOW_OUT)/2_scan_swap.odb: $(FLOW_OUT)/2_scan_swap.sha256
+	$(call layout_stage,flow/scan_swap.tcl,$(FLOW_OUT)/2_scan_swap.log)
+
+# PLACEMENT
+# Global placement, scan chains stitched by location and placed again, repair of slew
+# and load; then detailed placement.
+$(eval $(call stamp,$(FLOW_OUT)/3_global_place.sha256,$(FLOW_OUT)/2_scan_swap.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp,$(FLOW_OUT)/4_place.sha256,$(FLOW_OUT)/3_global_place.odb $(FLOW_COMMON) flow/detail_place.tcl))
+
+global_place: $(FLOW_OUT)/3_global_place.odb
+
+place: $(FLOW_OUT)/4_place.odb runs/layout.png
+
+$(FLOW_OUT)/3_global_place.odb: $(FLOW_OUT)/3_global_place.sha256
+	$(call layout_stage,flow/global_place.tcl,$(FLOW_OUT)/3_global_place.log)
+
+$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/4_place.sha256
+	$(call layout_stage,flow/detail_place.tcl,$(FLOW_OUT)/4_place.log)
+
+runs/layout.png: $(FLOW_OUT)/4_place.odb flow/picture.tcl
+	$(call layout_picture,flow/picture.tcl,$(FLOW_OUT)/picture.log)
+
+# CHECKS
+# The last netlist of the flow against the RTL, with scan_en held low.
+eqcheck: $(FLOW_OUT)/3_global_place.odb
+	$(call equivalence,$(RTL),$(FLOW_OUT)/3_global_place.v,$(realpath $(BUILD))/eqcheck)
+
+# Constraints and taps of the placed design in every mode and corner.
+early: $(FLOW_OUT)/3_global_place.odb
+	signoff run signoff/tunja_sc.toml --early $(FLOW_OUT)/3_global_place.def --out $(SIGNOFF_OUT)
+
+# The placed design and the flow's settings against the floorplan and scan targets.
+check-floorplan: $(FLOW_OUT)/3_global_place.odb
+	python3 flow/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/3_global_place.def
+	! python3 flow/check_floorplan.py --settings tests/cases/settings_off_target.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/3_global_place.def > $(FLOW_OUT)/check_bad.log
+	grep -q FAIL $(FLOW_OUT)/check_bad.log

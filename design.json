@@ -1,0 +1,22 @@
+{
+  "top": "tunja_sc",
+  "files": ["rtl/sc_pkg.sv", "rtl/sc_[!p]*.sv", "rtl/sc_p[!k]*.sv", "rtl/tunja_sc.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "tunja_sc_tb",
+    "files": ["tb/tunja_sc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=smoke"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tunja_sc_model.py",
+  "macros": ["fakeram7_2048x39", "fakeram_256x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["flow/tunja_sc.sdc"]},
+  "goal": {"figure": "bench_cycles_per_line", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,74 @@
+include = "signoff/tunja_sc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/tunja_sc.v"
+def = "build/flow/4_place.def"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/tunja_sc.sdc"]
+vars = { sdc_mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/tunja_sc.sdc"]
+vars = { sdc_mode = "shift" }
+
+# MACROS
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops after the floorplan and stitches the chains after placement; the RTL ties scan_out low"
+
+# PORT BUDGETS
+# Functional ports that the specification leaves to the implementation: the reset and
+# the divider phase at half a clk period, scan at half a period beside the tester's pads.
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk_axi_phase"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan shift keeps every functional budget at the 10 ns shift clock.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
