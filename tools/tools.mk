@@ -10,7 +10,7 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # $(call layout_stage,SCRIPT,LOG)
 define layout_stage
 laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
-if grep -E '(WARNING|Warning).*(not found|matches no|no .* matched)' $(2); then echo "$(2): a constraint matches nothing"; exit 1; fi
+if grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing)' $(2); then echo "$(2): a constraint matches nothing"; exit 1; fi
 endef
 
 # Pictures of a layout come from OpenROAD, which reads the DEF that laypnr writes.
@@ -29,4 +29,11 @@ gatesyn ref --top tunja_sc $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out
 python3 tools/drop_port.py scan_out $(2) $(3)/in/net.v
 python3 tools/eqcheck_job.py $(3) $(EQ_LIBS) > $(3)/job.yaml
 cd $(3) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+# Four-state simulation of a unit test, with the kit's cell models read where they lie.
+# $(call simulate,TOP,FILES)
+STDCELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
+define simulate
+poppy sim --top $(1) $(2) $(STDCELL_MODELS)
 endef
