@@ -17,7 +17,7 @@ export FLOW_DIR := $(CURDIR)/flow
 export FLOW_OUT := $(CURDIR)/$(FLOW_OUT)
 export FLOW_NETLIST := $(CURDIR)/$(SYNTH_OUT)/tunja_sc.v
 
-.PHONY: synth floorplan global_place place eqcheck early check-floorplan layout-image FORCE
+.PHONY: synth floorplan global_place place eqcheck early check-floorplan test-clocks FORCE
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and changes only when their content does,
@@ -89,3 +89,7 @@ check-floorplan: $(FLOW_OUT)/3_global_place.odb
 	python3 flow/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/3_global_place.def
 	! python3 flow/check_floorplan.py --settings tests/cases/settings_off_target.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/3_global_place.def > $(FLOW_OUT)/check_bad.log
 	grep -q FAIL $(FLOW_OUT)/check_bad.log
+
+# Smoke test of the clock root, with the kit's cells behind the wrappers.
+test-clocks:
+	$(call simulate,sc_clocks_tb,rtl/sc_pkg.sv rtl/sc_clocks.sv rtl/sc_clock_gate.sv rtl/sc_clock_buf.sv rtl/sc_clock_mux.sv tb/unit/clocks/sc_clocks_tb.sv)
