@@ -57,7 +57,7 @@ module sc_packer import sc_pkg::*; #(
   output logic                 busy
 );
 
-  localparam int QUEUE      = 32;
+  localparam int QUEUE      = 40;   // lines from descriptor to swap tracker
   localparam int DATA_POS_W = 10;   // stream granule positions
   localparam int MAP_POS_W  = 8;    // stream map positions, the low bits of the slot
 
@@ -75,20 +75,28 @@ module sc_packer import sc_pkg::*; #(
     return difference[MAP_POS_W-1];
   endfunction
 
+  function automatic logic [5:0] queue_next(input logic [5:0] index);
+    return (index == 6'(QUEUE - 1)) ? 6'd0 : index + 6'd1;
+  endfunction
+
   // LINE QUEUE
-  // A line stays queued from its descriptor until it is handed to the swap tracker.
+  // A line stays queued from its descriptor until it is handed to the swap tracker. Eight
+  // entries beyond the 32 descriptors that cover the read latency hold lines whose
+  // granules have arrived, while their writes finish.
   logic [LINE_W-1:0]   queue_line [QUEUE];
   logic [LOC_W-1:1]    queue_old [QUEUE];
   logic [VSLOT_W-1:0]  queue_vslot [QUEUE];
   logic                queue_switch [QUEUE];
   logic [5:0]          tail_q;
   logic [5:0]          head_q;
-  logic [5:0]          queue_count;
+  logic [5:0]          queue_count_q;
+  logic [5:0]          map_index_q;      // next line for the map beat
+  logic [5:0]          map_left_q;       // lines not yet in a map beat
   logic                intake;
   logic                hand;
+  logic                map_take;
 
-  assign queue_count = tail_q - head_q;
-  assign intake      = ln_valid & ln_ready;
+  assign intake = ln_valid & ln_ready;
 
   // PLACEMENT
   // A line of at most four granules can pass granule 65,536 only after slot 16,383, so
@@ -104,25 +112,34 @@ module sc_packer import sc_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (intake) begin
-      queue_line[tail_q[4:0]]   <= ln_line;
-      queue_old[tail_q[4:0]]    <= ln_old_loc[LOC_W-1:1];
-      queue_vslot[tail_q[4:0]]  <= ln_vslot;
-      queue_switch[tail_q[4:0]] <= ln_switch;
+      queue_line[tail_q]   <= ln_line;
+      queue_old[tail_q]    <= ln_old_loc[LOC_W-1:1];
+      queue_vslot[tail_q]  <= ln_vslot;
+      queue_switch[tail_q] <= ln_switch;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tail_q       <= '0;
-      head_q       <= '0;
-      place_slot_q <= '0;
+      tail_q        <= '0;
+      head_q        <= '0;
+      queue_count_q <= '0;
+      map_index_q   <= '0;
+      map_left_q    <= '0;
+      place_slot_q  <= '0;
       place_gen_q  <= '0;
       started_q    <= 1'b0;
       ln_ready     <= 1'b0;
     end else begin
-      tail_q   <= tail_q + 6'(intake);
-      head_q   <= head_q + 6'(hand);
-      ln_ready <= (queue_count + 6'(intake) - 6'(hand)) < 6'(QUEUE);
+      if (intake)
+        tail_q <= queue_next(tail_q);
+      if (hand)
+        head_q <= queue_next(head_q);
+      if (map_take)
+        map_index_q <= queue_next(map_index_q);
+      queue_count_q <= queue_count_q + 6'(intake) - 6'(hand);
+      map_left_q    <= map_left_q + 6'(intake) - 6'(map_take);
+      ln_ready      <= (queue_count_q + 6'(intake) - 6'(hand)) < 6'(QUEUE);
       if (intake) begin
         place_slot_q <= (ln_switch ? 15'd0 : place_slot_q) + 15'd1;
         place_gen_q  <= place_gen_q + 2'(ln_switch);
@@ -187,7 +204,7 @@ module sc_packer import sc_pkg::*; #(
   logic                head_complete;
   logic                prev_finished;
   logic                head_load;
-  logic [4:0]          next_index;
+  logic [5:0]          next_index;
   logic [1:0]          next_size_m1;
   logic                next_switch;
   logic [2:0]          next_size;
@@ -203,8 +220,8 @@ module sc_packer import sc_pkg::*; #(
   assign prev_finished = head_valid_q & head_switch_q & ~data_behind(data_done, head_start_q)
                          & ~map_behind(map_done, head_slot_q[MAP_POS_W-1:0]);
 
-  assign head_load    = (~head_valid_q | hand) & (queue_count > 6'(head_valid_q));
-  assign next_index   = head_q[4:0] + 5'(head_valid_q);
+  assign head_load    = (~head_valid_q | hand) & (queue_count_q > 6'(head_valid_q));
+  assign next_index   = head_valid_q ? queue_next(head_q) : head_q;
   assign next_size_m1 = queue_old[next_index][2:1];
   assign next_switch  = queue_switch[next_index];
   assign next_size    = 3'(next_size_m1) + 3'd1;
@@ -248,11 +265,11 @@ module sc_packer import sc_pkg::*; #(
   // SWAP HANDOFF
   always_ff @(posedge clk) begin
     if (hand) begin
-      sw_line    <= queue_line[head_q[4:0]];
-      sw_old_loc <= {queue_old[head_q[4:0]], 1'b0};
+      sw_line    <= queue_line[head_q];
+      sw_old_loc <= {queue_old[head_q], 1'b0};
       sw_new_loc <= loc_pack(dest_seg_q[head_gen_q[0]], head_granule_q, head_size_m1_q);
       sw_slot    <= head_slot_q;
-      sw_vslot   <= queue_vslot[head_q[4:0]];
+      sw_vslot   <= queue_vslot[head_q];
       sw_dest    <= head_gen_q[0];
     end
   end
@@ -374,7 +391,6 @@ module sc_packer import sc_pkg::*; #(
   );
 
   // MAP
-  logic [5:0]          map_index;
   logic                map_ready;
   logic [BEAT_W-1:0]   map_data;
   logic [STRB_W-1:0]   map_strb;
@@ -386,11 +402,11 @@ module sc_packer import sc_pkg::*; #(
   sc_packer_map #(.POS_W(MAP_POS_W)) u_map (
     .clk          (clk),
     .rst          (rst),
-    .line_index   (map_index),
-    .line_avail   (map_index != tail_q),
-    .line_addr    (queue_line[map_index[4:0]]),
-    .line_size_m1 (queue_old[map_index[4:0]][2:1]),
-    .line_switch  (queue_switch[map_index[4:0]]),
+    .line_avail   (map_left_q != 6'd0),
+    .line_take    (map_take),
+    .line_addr    (queue_line[map_index_q]),
+    .line_size_m1 (queue_old[map_index_q][2:1]),
+    .line_switch  (queue_switch[map_index_q]),
     .flush_want   (flush_due & head_valid_q & head_complete & ~map_durable),
     .load         (map_load),
     .beat_ready   (map_ready),
@@ -445,7 +461,7 @@ module sc_packer import sc_pkg::*; #(
   // for the swap tracker all belong to lines still queued or with a swap pending.
   logic has_work;
 
-  assign has_work = (queue_count != 6'd0) | writer_busy
+  assign has_work = (queue_count_q != 6'd0) | writer_busy
                     | (dest_pending_q[0] != 6'd0) | (dest_pending_q[1] != 6'd0)
                     | (|(dest_valid_q & dest_finished_q)) | (|dest_open_req_q) | tb_valid
                     | free_req | need_dest | ev_dest_closed;

@@ -6,8 +6,8 @@ module sc_packer_map import sc_pkg::*; #(
   input  logic               rst,
 
   // LINES FROM THE QUEUE
-  output logic [5:0]         line_index,
   input  logic               line_avail,
+  output logic               line_take,
   input  logic [LINE_W-1:0]  line_addr,
   input  logic [1:0]         line_size_m1,
   input  logic               line_switch,
@@ -24,7 +24,6 @@ module sc_packer_map import sc_pkg::*; #(
 );
 
   // CURSOR
-  // Destinations hold 16,384 lines, so the slot's low bits also index the line queue.
   logic [15:0]         granule_q;        // next granule offset, wraps only before a switch
   logic [13:0]         slot_q;           // next slot, wraps where a new destination starts
   logic [1:0]          gen_q;
@@ -100,7 +99,7 @@ module sc_packer_map import sc_pkg::*; #(
     end
   end
 
-  assign line_index = slot_q[5:0];
+  assign line_take  = step;
   assign beat_ready = ready_q;
   assign beat_index = index_beat_q;
   assign beat_gen   = gen_beat_q;
