@@ -1,4 +1,4 @@
-// Packer reverse-map side: places each line's entry and the end entry into map beats.
+// Packer reverse-map side: places each line's entry into the map beat and writes it.
 module sc_packer_map import sc_pkg::*; #(
   parameter int POS_W = 8
 ) (
