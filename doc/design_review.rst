@@ -53,8 +53,9 @@ fix now in the specification, and the test or run that covers it. Test names are
      - A 4-granule line at granule 65,534 of a destination wrote into beat 0 of the next
        segment.
      - high
-     - A line that would pass granule 65,536, or slot 16,383, closes the destination with
-       an end entry and starts at offset 0 of the next.
+     - The line after slot 16,383 starts at offset 0 of the next destination. Lines have
+       at most four granules, so the first 16,383 lines end at or below granule 65,532 and
+       the granule limit is never reached first; an assertion holds this.
      - test=fill
    * - DR-06
      - With the divider in reset ``clk_axi`` had no edges and the register file never

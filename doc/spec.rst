@@ -95,10 +95,15 @@ release, and the ranker's scan with its epoch clamp. An operation reads its row 
 t and writes it in cycle t+1, from the macro's read data, and starts only when both
 cycles are free. Notices wait in a two-entry holding buffer for each bank and win over
 every other source. A notice to the segment of a waiting notice merges into it, so a
-burst on one segment leaves free bank cycles. Other sources are served in turn.
+burst on one segment leaves free bank cycles. Other sources start only on a bank whose
+holding buffer is empty and are served in turn, so outside INIT a notice never waits.
 
-INIT writes every row of the four banks in parallel (2,048 cycles). Notices that arrive
-during INIT are applied after it.
+INIT writes every row of the four banks in parallel, each bank with its own row counter.
+A notice to a row that INIT has already written is applied at once and INIT pauses two
+cycles for it. A notice to a row ahead is held, merging by segment, until INIT has written
+that row. A third distinct row ahead in one bank finds the buffer full: its count update is
+dropped and counted in CNT_NOTICES_DROPPED, while its bitmap clear still takes place. INIT
+takes 2,048 cycles plus two for each notice applied.
 
 Ranker
 ------
@@ -108,8 +113,8 @@ divided by 4,096, at most 15), less one for every four epochs of age (current ep
 close epoch, modulo 32), and at least 0. Bucket 0 is the best.
 
 A pass has two halves. The scan reads every entry through the bank pipelines, counts
-CLOSED entries by bucket into HIST0 to HIST15, and sets the close epoch of any entry older
-than 24 epochs to the current epoch less 24, so that the 5-bit epoch never aliases. A
+CLOSED entries by bucket into HIST0 to HIST15, and sets the close epoch of every entry
+older than 24 epochs, whatever its state, to the current epoch less 24, so that the 5-bit epoch never aliases. A
 pending EPOCH command advances the epoch at the start of a pass, so it advances at most
 once a pass. The nomination half runs only while CTRL.ENABLE is set and a victim slot is
 free. It reads the entries again and takes each CLOSED entry whose bucket equals the best
@@ -152,10 +157,11 @@ Packers
 -------
 
 A packer takes a destination from the free-segment FIFO and writes its entry OPEN. It
-appends its stream's granules contiguously and gives each line the next slot. A line that
-would pass granule 65,536, or a line after slot 16,383, closes the destination: an end
-entry is written after the last line (unless the map is full), the partly filled beat is
-written as it stands, and the line starts at offset 0 of the next destination.
+appends its stream's granules contiguously and gives each line the next slot. The line
+after slot 16,383 starts at offset 0 of the next destination, and the partly filled last
+beat of the full one is written as it stands. Because a line has at most four granules, the
+first 16,383 lines end at or below granule 65,532, so a destination always fills its slots
+before its granules and its map needs no end entry. An assertion holds this.
 
 A full data beat goes to the write port when the port takes it, and into the stream's copy
 buffer (64 beats in two 64x256 macros) only when it does not, so a stream passes a beat
@@ -175,8 +181,8 @@ swap its entry is written CLOSED with the passed totals added (a CLOSE through t
 pipeline). A packer whose closing destination still waits cannot close the next one.
 
 The extractor starts with 240 granules of credit for each stream and returns nothing
-itself; a packer returns granules when a full beat's write is accepted and when the
-padding of a closing beat is dropped.
+itself. A packer returns four granules when a full beat's write is taken, and the filled
+granules of a destination's last beat when that beat is written.
 
 Swap tracker
 ------------
@@ -199,8 +205,9 @@ Throughput and sizes
 - A copy buffer holds 64 beats (256 granules). The stream credit of 240 granules leaves
   room for the open beat and the beats in the packer's pipeline, so the buffer never
   overflows when the write port stalls or the free-segment FIFO is empty.
-- Each packer queues 32 line descriptors, enough for a read latency of 64 cycles at one
-  line every two cycles.
+- Each packer queues 40 line descriptors. A descriptor stays queued from its arrival
+  until the swap tracker takes the line, about 40 cycles of read latency and 30 of
+  packing and writing, so 32 entries held the workload to 2.03 cycles a line.
 
 Clocking
 --------
