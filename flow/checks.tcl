@@ -30,7 +30,8 @@ proc check_macros {} {
   }
 }
 
-proc check_supplies {} {
+# Before detailed placement the cells stand off their rails, so only the grid is held.
+proc check_supplies {{cells_legal 0}} {
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
@@ -39,7 +40,11 @@ proc check_supplies {} {
     }
   }
   foreach net {VDD VSS} {
-    check_power_grid -net $net
+    if {$cells_legal} {
+      check_power_grid -net $net
+    } else {
+      check_power_grid -net $net -floorplanning
+    }
   }
 }
 
@@ -48,5 +53,25 @@ proc check_constraints {} {
   if {[string trim $report] ne ""} {
     puts $report
     error "the constraints leave endpoints or clocks open"
+  }
+}
+
+# SLVT cells may make up at most this share of the standard cells.
+proc check_thresholds {{most 0.28}} {
+  set counts [dict create LVT 0 RVT 0 SLVT 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+    switch -glob -- $master {
+      *_ASAP7_75t_SL { dict incr counts SLVT }
+      *_ASAP7_75t_L { dict incr counts LVT }
+      *_ASAP7_75t_R { dict incr counts RVT }
+    }
+  }
+  set total [expr {[dict get $counts LVT] + [dict get $counts RVT] + [dict get $counts SLVT]}]
+  set share [expr {double([dict get $counts SLVT]) / $total}]
+  puts [format "thresholds: %d cells, LVT %d, RVT %d, SLVT %d (%.1f%%)" $total [dict get $counts LVT] [dict get $counts RVT] [dict get $counts SLVT] [expr {100 * $share}]]
+  if {$share > $most} {
+    error [format "SLVT cells are %.1f%% of the cells, over %.0f%%" [expr {100 * $share}] [expr {100 * $most}]]
   }
 }

@@ -20,6 +20,9 @@ foreach macro $macro_masters {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
+# Repairs take neither the smallest cells, which crowd the pins, nor sequential cells.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
 proc read_stage {name} {
   read_db $::env(FLOW_OUT)/$name.odb
   read_timing

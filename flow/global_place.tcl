@@ -40,6 +40,27 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts "clock root: [llength $root] cells at ([ord::dbu_to_microns $root_x], [ord::dbu_to_microns $root_y])"
 
+# PORT BUFFERS
+# Every port that switches gets a buffer. scan_mode is under case analysis, which
+# buffer_ports passes over, so it gets its own.
+buffer_ports
+insert_buffer -net scan_mode -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+
+# Timing-driven placement would fold the port buffers into its own repairs.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "port buffers: $port_buffers"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
@@ -55,9 +76,11 @@ repair_design
 # CHECKS
 check_constraints
 check_macros
+check_thresholds
 global_connect
 check_supplies
 report_worst_slack -max
 report_tns
+report_checks -path_delay max -group_path_count 20 -format end
 write_stage 3_global_place
 write_verilog $::env(FLOW_OUT)/3_global_place.v

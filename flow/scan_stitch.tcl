@@ -18,6 +18,15 @@ if {$total < $scan_chains} {
   error "scan: $total flops for $scan_chains chains"
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc output_net {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -44,22 +53,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [output_net [$inst findITerm QN]]
   }
 
-  # The port's buffer, which held scan_out low, now takes the chain's last flop.
-  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set driver ""
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
+  # The port's buffers held scan_out low from a tie cell; the first of them now takes
+  # the chain's last flop.
+  set buffer [driver_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  while {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
+    set before [driver_of [[$buffer findITerm A] getNet]]
+    if {$before eq "" || ![string match BUF* [[$before getMaster] getName]]} break
+    set buffer $before
   }
-  if {$driver ne "" && [[$driver getMaster] getName] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-    set input [$driver findITerm A]
-    set old [$input getNet]
-    $input disconnect
-    $input connect $net
-  } else {
-    error "scan: scan_out\[$chain\] has no port buffer to take the chain"
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "scan: scan_out\[$chain\] has no buffer to take the chain"
   }
+  set held [$buffer isDoNotTouch]
+  $buffer setDoNotTouch 0
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  $buffer setDoNotTouch $held
 }
 
 # Tie cells left without loads

@@ -77,11 +77,12 @@ port_budget $axi_clock out 1000 {s_axil_* irq}
 port_budget $core_clock in 500 {rst_n}
 port_budget $core_clock out 500 {clk_axi_phase}
 
-# Scan ports come from the tester's pad registers beside the block. scan_en is timed at
-# the functional clock too, which covers at-speed capture.
+# Scan ports meet the tester's pad registers at the east edge, so they take 200 ps
+# outside and leave the rest to the scan_en tree and to chains that end far from that
+# edge. scan_en is timed at the functional clock too, which covers at-speed capture.
 if {$sdc_mode eq "func"} {
-  port_budget $core_clock in 500 {scan_en scan_in*}
+  port_budget $core_clock in 200 {scan_en scan_in*}
 } else {
-  port_budget $core_clock in 500 {scan_in*}
+  port_budget $core_clock in 200 {scan_in*}
 }
-port_budget $core_clock out 500 {scan_out*}
+port_budget $core_clock out 200 {scan_out*}

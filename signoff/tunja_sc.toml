@@ -38,7 +38,7 @@ reason = "the layout swaps in scan flops after the floorplan and stitches the ch
 
 # PORT BUDGETS
 # Functional ports that the specification leaves to the implementation: the reset and
-# the divider phase at half a clk period, scan at half a period beside the tester's pads.
+# the divider phase at half a clk period, scan at 0.2 ns beside the tester's pads.
 [[timing.port]]
 name = "clk"
 modes = ["func", "shift"]
@@ -59,8 +59,8 @@ load_ff = 4
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -68,7 +68,7 @@ load_ff = 4
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
