@@ -162,10 +162,6 @@ module sc_ranker
               state <= IDLE;
           end
         end
-
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end

@@ -335,6 +335,8 @@ module sc_ranker_tb;
     rst = 1'b0;
     checking = 1'b1;
     cycles(2);
+    if ($isunknown({busy, rank_valid, rank_kind, rank_seg, rank_bucket, cur_epoch, hist}))
+      fail("unknown output after reset");
     if (busy || rank_valid || cur_epoch != 0 || hist != '0)
       fail("ranker not idle after reset");
     check_gated(2, 50, "after reset");
