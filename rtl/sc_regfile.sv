@@ -91,6 +91,8 @@ module sc_regfile
   localparam logic [9:0] A_TABLE_DATA_HI  = 10'h011;
   localparam logic [9:0] A_FREE_PUSH      = 10'h014;
   localparam logic [9:0] A_RELEASED_POP   = 10'h015;
+  localparam logic [9:0] A_COUNTER        = 10'h018;
+  localparam logic [9:0] A_HIST           = 10'h020;
   localparam logic [9:0] A_UNMAPPED       = 10'h3FF;
 
   localparam logic [31:0] ID_VALUE = 32'h5C5C_0001;
@@ -103,13 +105,28 @@ module sc_regfile
   localparam int COUNTERS   = 8;
 
   logic                 in_reset;
+  logic                 axi_open;
 
   // AXI SIDE
   logic                 aw_empty;
   logic                 w_empty;
   logic                 ar_empty;
   logic [9:0]           aw_word;
-  logic [9:0]           ar_word;
+  logic [4:0]           ar_index;
+  logic [9:0]           aw_in_word;
+  logic [9:0]           ar_in_word;
+  logic                 aw_config;     // decoded at capture
+  logic                 aw_irq_status;
+  logic                 aw_cmd;
+  logic                 aw_free_push;
+  logic                 w_full_strobe;
+  logic                 w_op_queued;
+  logic                 w_op_epoch;
+  logic                 w_op_read;
+  logic                 ar_counter;
+  logic                 ar_hist;
+  logic                 ar_released;
+  logic                 ar_error;
   logic [31:0]          w_data;
   logic [3:0]           w_strb;
   logic                 bvalid;
@@ -152,9 +169,7 @@ module sc_regfile
   logic                 wr_error;
   logic                 rd_error;
   logic [31:0]          rd_data;
-  logic                 wr_full_strobe;
   logic [2:0]           w_op;
-  logic                 op_queued;
   logic                 go_irq_clear;
   logic                 go_epoch;
   logic                 go_cmd;
@@ -162,7 +177,6 @@ module sc_regfile
   logic                 go_error;
   logic [HIST_W-1:0]    hist_count [BUCKETS];
   logic [31:0]          read_word;
-  logic                 read_error;
 
   // COMMAND QUEUE
   logic [CMD_DEPTH-1:0] cmd_full;
@@ -227,31 +241,45 @@ module sc_regfile
         || word == A_CMD_ARG_LO || word == A_CMD_ARG_HI;
   endfunction
 
-  function automatic logic is_core_write(input logic [9:0] word);
-    return word == A_IRQ_STATUS || word == A_CMD || word == A_FREE_PUSH;
+  function automatic logic is_readable(input logic [9:0] word);
+    return word <= A_FREE_LOW || word == A_CMD_ARG_LO || word == A_CMD_ARG_HI
+        || word == A_TABLE_DATA_LO || word == A_TABLE_DATA_HI || word == A_RELEASED_POP
+        || (word >= A_COUNTER && word < A_HIST + 10'(BUCKETS));
+  endfunction
+
+  function automatic logic op_is_queued(input logic [2:0] op);
+    return op == OP_INIT || op == OP_OPEN || op == OP_CLOSE || op == OP_READ || op == OP_WRITE;
   endfunction
 
   // AXI PORTS
   // Handshake outputs are forced low while either reset is asserted, because clk_axi
-  // stops in reset and its registers keep their values until it restarts.
-  assign s_axil_awready = aw_empty && !in_reset;
-  assign s_axil_wready  = w_empty && !in_reset;
+  // stops in reset and its registers keep their values until it restarts. The readies
+  // come up only with axi_open, a clk_axi register, so the release of the reset leaves
+  // the block on a clk_axi edge and never in the middle of a clk_axi period.
+  assign s_axil_awready = aw_empty && axi_open && !in_reset;
+  assign s_axil_wready  = w_empty && axi_open && !in_reset;
   assign s_axil_bvalid  = bvalid && !in_reset;
   assign s_axil_bresp   = bresp;
-  assign s_axil_arready = ar_empty && !in_reset;
+  assign s_axil_arready = ar_empty && axi_open && !in_reset;
   assign s_axil_rvalid  = rvalid && !in_reset;
   assign s_axil_rresp   = rresp;
   assign s_axil_rdata   = rdata;
   assign irq            = irq_q && !in_reset;
 
+  assign aw_in_word = word_of(s_axil_awaddr);
+  assign ar_in_word = word_of(s_axil_araddr);
   assign aw_take = s_axil_awvalid && s_axil_awready;
   assign w_take  = s_axil_wvalid && s_axil_wready;
   assign ar_take = s_axil_arvalid && s_axil_arready;
 
   assign wr_pending = !aw_empty && !w_empty && !bvalid;
   assign rd_pending = !ar_empty && !rvalid;
-  assign wr_config  = is_config(aw_word);
-  assign wr_core    = is_core_write(aw_word);
+  assign wr_config  = aw_config;
+  assign wr_core    = aw_irq_status || aw_cmd || aw_free_push;
+
+  always_ff @(posedge clk_axi) begin
+    axi_open <= !rst_axi;
+  end
 
   // WRITE CHANNELS
   always_ff @(posedge clk_axi) begin
@@ -287,15 +315,26 @@ module sc_regfile
     end
   end
 
+  // The address and command classes are decoded in front of the port registers, where
+  // the AXI input budget leaves half a clk_axi period, to keep the core side short.
   always_ff @(posedge clk_axi) begin
-    if (aw_take)
-      aw_word <= word_of(s_axil_awaddr);
+    if (aw_take) begin
+      aw_word <= aw_in_word;
+      aw_config <= is_config(aw_in_word);
+      aw_irq_status <= aw_in_word == A_IRQ_STATUS;
+      aw_cmd <= aw_in_word == A_CMD;
+      aw_free_push <= aw_in_word == A_FREE_PUSH;
+    end
   end
 
   always_ff @(posedge clk_axi) begin
     if (w_take) begin
       w_data <= s_axil_wdata;
       w_strb <= s_axil_wstrb;
+      w_full_strobe <= s_axil_wstrb == 4'hF;
+      w_op_queued <= op_is_queued(s_axil_wdata[2:0]);
+      w_op_epoch <= s_axil_wdata[2:0] == OP_EPOCH;
+      w_op_read <= s_axil_wdata[2:0] == OP_READ;
     end
   end
 
@@ -324,8 +363,13 @@ module sc_regfile
   end
 
   always_ff @(posedge clk_axi) begin
-    if (ar_take)
-      ar_word <= word_of(s_axil_araddr);
+    if (ar_take) begin
+      ar_index <= ar_in_word[4:0];
+      ar_counter <= ar_in_word >= A_COUNTER && ar_in_word < A_HIST;
+      ar_hist <= ar_in_word >= A_HIST && ar_in_word < A_HIST + 10'(BUCKETS);
+      ar_released <= ar_in_word == A_RELEASED_POP;
+      ar_error <= !is_readable(ar_in_word);
+    end
   end
 
   // INTERRUPT
@@ -412,39 +456,12 @@ module sc_regfile
     end
   end
 
-  assign wr_full_strobe = w_strb == 4'hF;
   assign w_op = w_data[2:0];
-  assign op_queued = w_op == OP_INIT || w_op == OP_OPEN || w_op == OP_CLOSE || w_op == OP_READ
-                  || w_op == OP_WRITE;
-
-  always_comb begin
-    go_irq_clear = 1'b0;
-    go_epoch = 1'b0;
-    go_cmd = 1'b0;
-    go_free = 1'b0;
-    go_error = 1'b0;
-    case (aw_word)
-      A_CMD: begin
-        if (!wr_full_strobe)
-          go_error = 1'b1;
-        else if (w_op == OP_EPOCH)
-          go_epoch = 1'b1;
-        else if (op_queued && !cmd_full[CMD_DEPTH-1])
-          go_cmd = 1'b1;
-        else
-          go_error = 1'b1;
-      end
-      A_FREE_PUSH: begin
-        if (wr_full_strobe && free_count != 5'(FREE_DEPTH))
-          go_free = 1'b1;
-        else
-          go_error = 1'b1;
-      end
-      default: begin
-        go_irq_clear = 1'b1;
-      end
-    endcase
-  end
+  assign go_irq_clear = aw_irq_status;
+  assign go_epoch = aw_cmd && w_full_strobe && w_op_epoch;
+  assign go_cmd = aw_cmd && w_full_strobe && w_op_queued && !cmd_full[CMD_DEPTH-1];
+  assign go_free = aw_free_push && w_full_strobe && free_count != 5'(FREE_DEPTH);
+  assign go_error = (aw_cmd && !go_epoch && !go_cmd) || (aw_free_push && !go_free);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -463,21 +480,20 @@ module sc_regfile
   // READ MUX
   always_comb begin
     read_word = '0;
-    read_error = 1'b0;
-    if (ar_word[9:3] == 7'd3) begin
-      read_word = counter[ar_word[2:0]];
-    end else if (ar_word[9:4] == 6'd2) begin
-      read_word[HIST_W-1:0] = hist_count[ar_word[3:0]];
-    end else begin
-      case (ar_word)
-        A_ID: begin
+    if (ar_counter) begin
+      read_word = counter[ar_index[2:0]];
+    end else if (ar_hist) begin
+      read_word[HIST_W-1:0] = hist_count[ar_index[3:0]];
+    end else if (!ar_error) begin
+      case (ar_index)
+        A_ID[4:0]: begin
           read_word = ID_VALUE;
         end
-        A_CTRL: begin
+        A_CTRL[4:0]: begin
           read_word[0] = cfg_enable;
           read_word[7:4] = cfg_max_bucket;
         end
-        A_STATUS: begin
+        A_STATUS[4:0]: begin
           read_word[0] = init_busy || init_queued;
           read_word[1] = cmd_full[CMD_DEPTH-1];
           read_word[2] = sweep_busy;
@@ -487,51 +503,50 @@ module sc_regfile
           read_word[20:16] = free_count;
           read_word[27:24] = rel_count;
         end
-        A_IRQ_STATUS: begin
+        A_IRQ_STATUS[4:0]: begin
           read_word[3:0] = irq_status;
         end
-        A_IRQ_ENABLE: begin
+        A_IRQ_ENABLE[4:0]: begin
           read_word[3:0] = irq_enable;
         end
-        A_DATA_BASE: begin
+        A_DATA_BASE[4:0]: begin
           read_word = cfg_data_base;
         end
-        A_RMAP_BASE: begin
+        A_RMAP_BASE[4:0]: begin
           read_word = cfg_rmap_base;
         end
-        A_COLD_AGE: begin
+        A_COLD_AGE[4:0]: begin
           read_word[4:0] = cfg_cold_age;
         end
-        A_DRAIN: begin
+        A_DRAIN[4:0]: begin
           read_word[15:0] = cfg_drain;
         end
-        A_FLUSH_WAIT: begin
+        A_FLUSH_WAIT[4:0]: begin
           read_word[15:0] = cfg_flush_wait;
         end
-        A_FREE_LOW: begin
+        A_FREE_LOW[4:0]: begin
           read_word[4:0] = free_low;
         end
-        A_CMD_ARG_LO: begin
+        A_CMD_ARG_LO[4:0]: begin
           read_word = cmd_arg_lo;
         end
-        A_CMD_ARG_HI: begin
+        A_CMD_ARG_HI[4:0]: begin
           read_word[6:0] = cmd_arg_hi;
         end
-        A_TABLE_DATA_LO: begin
+        A_TABLE_DATA_LO[4:0]: begin
           read_word = table_data[31:0];
         end
-        A_TABLE_DATA_HI: begin
+        A_TABLE_DATA_HI[4:0]: begin
           read_word[6:0] = table_data[38:32];
           read_word[31] = table_valid;
         end
-        A_RELEASED_POP: begin
+        A_RELEASED_POP[4:0]: begin
           if (rel_count != 4'd0) begin
             read_word[12:0] = rel_q[rel_rd_ptr];
             read_word[31] = 1'b1;
           end
         end
         default: begin
-          read_error = 1'b1;
         end
       endcase
     end
@@ -543,13 +558,13 @@ module sc_regfile
       rd_error <= 1'b0;
     end else if (rd_go) begin
       rd_data <= read_word;
-      rd_error <= read_error;
+      rd_error <= ar_error;
     end
   end
 
   // COMMAND QUEUE
   // Entry 0 is the head, so the command port comes straight from registers.
-  assign cmd_pop = cmd_valid && cmd_ready;
+  assign cmd_pop = cmd_full[0] && cmd_ready;
 
   always_comb begin
     for (int i = 0; i < CMD_DEPTH; i++) begin
@@ -628,7 +643,7 @@ module sc_regfile
   always_ff @(posedge clk) begin
     if (rst)
       table_valid <= 1'b0;
-    else if (wr_go && go_cmd && w_op == OP_READ)
+    else if (wr_go && go_cmd && w_op_read)
       table_valid <= 1'b0;
     else if (tbl_rd_valid)
       table_valid <= 1'b1;
@@ -638,10 +653,11 @@ module sc_regfile
   // Entry 0 is the head and drives free_seg. A grant pulse pops it at the end of its
   // cycle, and a packer is not granted twice in a row because its request level still
   // shows in the cycle of its grant.
-  // Grants and rel_ready are held low in the first cycle of a reset as well.
+  // Grants and rel_ready are held low in the first cycle of a reset as well. The
+  // registers themselves are reset in that cycle, so the FIFOs use the raw values.
   assign free_gnt_hot = gnt_hot && !rst;
   assign free_gnt_cold = gnt_cold && !rst;
-  assign free_pop = free_gnt_hot || free_gnt_cold;
+  assign free_pop = gnt_hot || gnt_cold;
   assign free_count_next = free_count + 5'(wr_go && go_free) - 5'(free_pop);
   assign free_slot = free_pop ? free_count - 5'd1 : free_count;
   assign free_avail = free_count_next != 5'd0;
@@ -680,8 +696,8 @@ module sc_regfile
 
   // RELEASED-VICTIM FIFO
   assign rel_ready = rel_room && !rst;
-  assign rel_push = rel_valid && rel_ready;
-  assign rel_pop = rd_go && ar_word == A_RELEASED_POP && rel_count != 4'd0;
+  assign rel_push = rel_valid && rel_room;
+  assign rel_pop = rd_go && ar_released && rel_count != 4'd0;
   assign rel_count_next = rel_count + 4'(rel_push) - 4'(rel_pop);
 
   always_ff @(posedge clk) begin

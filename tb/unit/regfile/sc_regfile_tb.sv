@@ -261,6 +261,20 @@ module sc_regfile_tb;
     end
   end
 
+  // Handshake outputs rise only with a clk_axi edge, reset release included.
+  logic [4:0] last_handshake = '0;
+  logic       last_clk_axi = 1'b1;
+
+  always @(posedge clk) begin
+    logic [4:0] handshake;
+    #SKEW;
+    handshake = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid};
+    if ((handshake & ~last_handshake) != '0 && !(clk_axi && !last_clk_axi))
+      fail($sformatf("AXI handshake output rose between clk_axi edges (%b)", handshake & ~last_handshake));
+    last_handshake = handshake;
+    last_clk_axi = clk_axi;
+  end
+
   always @(posedge clk_axi) begin
     axi_in_reset = rst || rst_axi;
     if (!axi_in_reset) begin
