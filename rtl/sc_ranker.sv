@@ -8,6 +8,7 @@ module sc_ranker
   input  logic [3:0]                cfg_max_bucket,
   input  logic                      epoch_advance,
   input  logic                      table_closed,
+  input  logic                      slot_released,
   input  logic                      slot_free,
   output logic                      rank_valid,
   input  logic                      rank_ready,
@@ -38,6 +39,7 @@ module sc_ranker
   state_t              state;
   logic [2:0]          epochs_pending;  // EPOCH commands not yet applied, saturating
   logic                start_pending;
+  logic                release_pending;  // a released slot will be free after its sweep
   logic [1:0]          in_flight;
   logic                took_victim;
   logic                transfer;
@@ -60,7 +62,7 @@ module sc_ranker
   assign scan_phase = state == SCAN || state == SCAN_DRAIN;
 
   // PASS TRIGGERS
-  assign go = epochs_pending != 3'd0 || (start_pending && can_nominate);
+  assign go = epochs_pending != 3'd0 || ((start_pending || release_pending) && can_nominate);
   assign restart = go || (took_victim && can_nominate);
   assign consume_epoch = state == START && epochs_pending != 3'd0;
 
@@ -83,7 +85,18 @@ module sc_ranker
       start_pending <= 1'b0;
   end
 
-  assign busy = state != IDLE || epochs_pending != 3'd0 || start_pending;
+  // A release frees its slot only after the bitmap sweep, so the ranker waits for
+  // slot_free while cleaning stays enabled.
+  always_ff @(posedge clk) begin
+    if (rst)
+      release_pending <= 1'b0;
+    else if (slot_released && cfg_enable)
+      release_pending <= 1'b1;
+    else if (!cfg_enable || (release_pending && can_nominate && (state == IDLE || state == START)))
+      release_pending <= 1'b0;
+  end
+
+  assign busy = state != IDLE || epochs_pending != 3'd0 || start_pending || release_pending;
 
   // PASS SEQUENCE
   always_ff @(posedge clk) begin

@@ -254,7 +254,7 @@ module tunja_sc #(
   // CLOCK ENABLES
   // Every enable is built from register outputs, so each unit gets its edge in the
   // cycle in which one of its inputs first carries work.
-  assign en_rank = rank_busy | epoch_advance | table_closed;
+  assign en_rank = rank_busy | epoch_advance | table_closed | ev_victim_rel;
   assign en_vict = vict_busy;
   assign en_extr = extr_busy | rd_busy | vict_valid | quiet;
   assign en_hot  = hot_busy | beat_valid | ln_valid_hot | res_valid_hot;
@@ -439,6 +439,7 @@ module tunja_sc #(
     .cfg_max_bucket     (cfg_max_bucket),
     .epoch_advance      (epoch_advance),
     .table_closed       (table_closed),
+    .slot_released      (ev_victim_rel),
     .slot_free          (slot_free),
     .rank_valid         (rank_valid),
     .rank_ready         (rank_ready),

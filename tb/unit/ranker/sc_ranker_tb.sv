@@ -45,6 +45,7 @@ module sc_ranker_tb;
     .cfg_max_bucket     (cfg_max_bucket),
     .epoch_advance      (epoch_advance),
     .table_closed       (table_closed),
+    .slot_released      (1'b0),
     .slot_free          (slot_free),
     .rank_valid         (rank_valid),
     .rank_ready         (rank_ready),
