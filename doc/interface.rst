@@ -230,8 +230,10 @@ bit of ``ntc_slot`` at most five cycles after the notice's port register, so the
 not copied if its entry has not yet been handed on. Whether a line that had been handed
 on before the notice is copied depends on the swap: see the next rule.
 
-Notice and pending swap. A notice whose line equals the line of a pending swap marks it
-dead in the cycle after its port register. A dead swap that has not been issued is never
+Notice and pending swap. A notice whose location equals the expected location of a
+pending swap marks it dead in the cycle after its port register. The location, not the
+line, is compared, because a late notice for an older copy of the same line must not
+kill the swap of its newest copy. A dead swap that has not been issued is never
 issued. One that has been issued stands, and the translation block fails it because the
 pointer moved. Either way the line's entry in the destination's map is rewritten with
 its live bit clear, and the swap counts in CNT_CAS_FAILED.
@@ -250,5 +252,5 @@ First cycle after reset. A notice in the first cycle after ``rst_n`` rises is ap
 Requests issued before the reset are not tracked: for 2,048 cycles the block issues no
 DRAM or CAS request and discards, and counts, every read and CAS response. Victim bitmaps
 are set to all ones during the first 256 of those cycles. The first AXI4-Lite transfer is
-accepted once the ``clk_axi`` domain has left reset, at most four ``clk`` cycles after
-``rst_n`` rises.
+accepted once the ``clk_axi`` domain has left reset, at the eighth ``clk`` edge after
+``rst_n`` rises at the latest.

@@ -84,7 +84,7 @@ Notice path and bank pipelines
 
 A notice is registered at the port (cycle 0). A notice in the cycle after a taken notice
 is dropped and flagged. In cycle 1 the notice's segment is compared with the eight victim
-segment IDs and its line with every pending swap. A victim match reads the victim's bitmap
+segment IDs and its location with the expected location of every pending swap. A victim match reads the victim's bitmap
 word ``slot[13:6]`` in cycle 2 and writes it with bit ``slot[5:0]`` cleared in cycle 3.
 The extractor loses the bitmap port in cycles 2 and 3 and applies the clear to the word
 that it holds.
@@ -189,8 +189,10 @@ Swap tracker
 
 The tracker holds SWAP_ENTRIES entries. It takes at most one line a cycle from the two
 packers, issues CAS requests with the entry index as tag, and frees an entry from the
-response register, reallocating it in the same cycle. A notice that matches a pending
-swap marks it dead; an unissued dead swap is dropped. A fail or a dropped swap writes the
+response register, reallocating it in the same cycle. A notice whose location equals a
+pending swap's expected location marks it dead; an unissued dead swap is dropped. A line
+compare would let a late notice for an older copy of the line kill the swap of its newest
+copy, and the victim would then be released with that copy still live. A fail or a dropped swap writes the
 line's entry in the destination map with its live bit clear (a single 64-bit masked
 write); the entry is freed once that write is taken.
 
@@ -289,7 +291,7 @@ line_done_*           u_swap, u_live        pulse: a swap of the slot resolved
 bm_rd_*, bm_rsp_*     u_extr, u_live        bitmap word read (handshake); data in the
                                             next cycle
 bm_clr_*              u_live, u_extr        pulse in the cycle a cleared word is written
-cmp_*                 u_live, u_swap        pulse in cycle 1 of a notice, with its line
+cmp_*                 u_live, u_swap        pulse in cycle 1 of a notice, with its location
 rd_*, rsp_*           u_extr, u_dram        read requests (handshake) and responses in
                                             order (pulse, no back-pressure)
 beat_*                u_extr, packers       pulse with a beat and a 4-bit granule mask

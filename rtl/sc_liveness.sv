@@ -12,7 +12,7 @@ module sc_liveness
   input  logic [LOC_W-1:0]                 ntc_location,
   input  logic [SLOT_W-1:0]                ntc_slot,
   output logic                             cmp_valid,
-  output logic [LINE_W-1:0]                cmp_line,
+  output logic [LOC_W-1:0]                 cmp_loc,
 
   // TABLE COMMANDS
   input  logic                             cmd_valid,
@@ -156,7 +156,7 @@ module sc_liveness
   // ===================================================================================
 
   logic                port_valid;
-  logic [LINE_W-1:0]   port_line;
+  logic [LOC_W-1:0]    port_loc;
   logic [SEG_W-1:0]    port_seg;
   logic [1:0]          port_size_m1;
   logic [SLOT_W-1:0]   port_slot;
@@ -164,7 +164,7 @@ module sc_liveness
   logic                port_close;
 
   logic                n1_valid;
-  logic [LINE_W-1:0]   n1_line;
+  logic [LOC_W-1:0]    n1_loc;
   logic [SEG_W-1:0]    n1_seg;
   logic [SLOT_W-1:0]   n1_slot;
   logic [1:0]          n1_size_m1;
@@ -187,7 +187,7 @@ module sc_liveness
   // taken. Everything behind it is reset and gated with its valid.
   always_ff @(posedge clk_core) begin
     port_valid <= ntc_valid;
-    port_line <= ntc_line;
+    port_loc <= ntc_location;
     port_seg <= loc_segment(ntc_location);
     port_size_m1 <= loc_size_m1(ntc_location);
     port_slot <= ntc_slot;
@@ -204,14 +204,14 @@ module sc_liveness
   end
 
   always_ff @(posedge clk_core) begin
-    n1_line <= port_line;
+    n1_loc <= port_loc;
     n1_seg <= port_seg;
     n1_slot <= port_slot;
     n1_size_m1 <= port_size_m1;
   end
 
   assign cmp_valid = n1_valid;
-  assign cmp_line = n1_line;
+  assign cmp_loc = n1_loc;
   assign ev_notice = n1_valid;
 
   // A too-close notice and a held notice that finds its buffer full can meet in one

@@ -31,7 +31,7 @@ module sc_swap_tracker import sc_pkg::*; #(
 
   // NOTICE COMPARE
   input  logic                      cmp_valid,
-  input  logic [LINE_W-1:0]         cmp_line,
+  input  logic [LOC_W-1:0]          cmp_loc,
 
   // RESULTS
   output logic [1:0]                res_valid,
@@ -59,10 +59,10 @@ module sc_swap_tracker import sc_pkg::*; #(
   localparam int QUEUE = 4;  // unissued lines behind the head, a power of two
   localparam int QPTR_W = $clog2(QUEUE);
 
-  // An entry keeps what the notice compare, the correction and a late issue need; the
-  // old location is needed only until issue, so it waits in the issue queue.
+  // An entry keeps what the notice compare, the correction and a late issue need.
   typedef struct packed {
     logic [LINE_W-1:0] line;
+    logic [LOC_W-1:0]  old_loc;
     logic [LOC_W-1:0]  new_loc;
     logic [SLOT_W-1:0] slot;
   } entry_t;
@@ -124,7 +124,7 @@ module sc_swap_tracker import sc_pkg::*; #(
   logic [ENTRIES-1:0]  hit;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_compare
-    assign hit[i] = cmp_valid & used_q[i] & (entry_q[i].line == cmp_line);
+    assign hit[i] = cmp_valid & used_q[i] & (entry_q[i].old_loc == cmp_loc);
   end
 
   // RESPONSE REGISTER
@@ -193,7 +193,7 @@ module sc_swap_tracker import sc_pkg::*; #(
 
   // A line handed over in the compare cycle of its notice is taken as pending, so it is
   // allocated dead and never issued.
-  assign in_hit = cmp_valid & (pick_cold ? (sw_line[1] == cmp_line) : (sw_line[0] == cmp_line));
+  assign in_hit = cmp_valid & (pick_cold ? (sw_old_loc[1] == cmp_loc) : (sw_old_loc[0] == cmp_loc));
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -319,7 +319,7 @@ module sc_swap_tracker import sc_pkg::*; #(
   logic [ENTRIES-1:0]  sk_kill;
 
   assign or_free = ~or_valid_q | cas_req_ready;
-  assign sk_hit  = sk_valid_q & cmp_valid & (sk_req_q.line == cmp_line);
+  assign sk_hit  = sk_valid_q & cmp_valid & (sk_req_q.old_loc == cmp_loc);
   assign sk_kill = decode(sk_tag_q) & {ENTRIES{sk_hit}};
 
   always_ff @(posedge clk) begin
@@ -496,7 +496,7 @@ module sc_swap_tracker import sc_pkg::*; #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (alloc_we[i]) begin
-        entry_q[i]  <= '{line: in_req.line, new_loc: in_req.new_loc, slot: in_req.slot};
+        entry_q[i]  <= '{line: in_req.line, old_loc: in_req.old_loc, new_loc: in_req.new_loc, slot: in_req.slot};
         vslot_q[i]  <= in_vslot;
         stream_q[i] <= pick_cold;
         dest_q[i]   <= in_dest;

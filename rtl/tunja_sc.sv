@@ -157,7 +157,7 @@ module tunja_sc #(
 
   // NOTICE COMPARE
   logic                cmp_valid;
-  logic [LINE_W-1:0]   cmp_line;
+  logic [LOC_W-1:0]    cmp_loc;
 
   // DRAM READS
   logic                rd_valid;
@@ -371,7 +371,7 @@ module tunja_sc #(
     .ntc_location       (ntc_location),
     .ntc_slot           (ntc_slot),
     .cmp_valid          (cmp_valid),
-    .cmp_line           (cmp_line),
+    .cmp_loc            (cmp_loc),
     .cmd_valid          (cmd_valid),
     .cmd_ready          (cmd_ready),
     .cmd_op             (cmd_op),
@@ -617,7 +617,7 @@ module tunja_sc #(
     .cas_rsp_tag      (cas_rsp_tag),
     .cas_rsp_pass     (cas_rsp_pass),
     .cmp_valid        (cmp_valid),
-    .cmp_line         (cmp_line),
+    .cmp_loc          (cmp_loc),
     .res_valid        ({res_valid_cold, res_valid_hot}),
     .res_dest         (res_dest),
     .res_pass         (res_pass),

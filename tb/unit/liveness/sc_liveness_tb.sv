@@ -21,7 +21,7 @@ module sc_liveness_tb;
   logic [LOC_W-1:0]          ntc_location;
   logic [SLOT_W-1:0]         ntc_slot;
   logic                      cmp_valid;
-  logic [LINE_W-1:0]         cmp_line;
+  logic [LOC_W-1:0]          cmp_loc;
   logic                      cmd_valid;
   logic                      cmd_ready;
   logic [2:0]                cmd_op;
@@ -149,6 +149,7 @@ module sc_liveness_tb;
     logic [SLOT_W-1:0] slot;
     int                size_m1;
     logic [LINE_W-1:0] line;
+    logic [LOC_W-1:0]  loc;
     bit                lost;   // dropped by the unit on purpose (full buffer in INIT)
     bit                taken;
   } notice_t;
@@ -173,6 +174,7 @@ module sc_liveness_tb;
     n.slot = slot;
     n.size_m1 = size_m1;
     n.line = 31'($urandom);
+    n.loc = loc_pack(seg, 16'($urandom), 2'(size_m1));
     n.lost = lost;
     n.taken = 1'b0;
     notice_plan[at] = n;
@@ -187,7 +189,7 @@ module sc_liveness_tb;
       notice_pins[now + 1] = n;
       ntc_valid <= 1'b1;
       ntc_line <= n.line;
-      ntc_location <= loc_pack(n.seg, 16'($urandom), 2'(n.size_m1));
+      ntc_location <= n.loc;
       ntc_slot <= n.slot;
       if (n.taken) begin
         notices_taken++;
@@ -435,8 +437,8 @@ module sc_liveness_tb;
         table_closed_events++;
       if (notice_pins.exists(now - 2) && notice_pins[now - 2].taken) begin
         n = notice_pins[now - 2];
-        if (!cmp_valid || cmp_line !== n.line)
-          fail("cmp_valid or cmp_line does not follow a taken notice");
+        if (!cmp_valid || cmp_loc !== n.loc)
+          fail("cmp_valid or cmp_loc does not follow a taken notice");
       end else if (cmp_valid) begin
         fail("cmp_valid without a taken notice");
       end

@@ -42,7 +42,7 @@ module sc_swap_tracker_tb #(
   logic [4:0]               cas_rsp_tag = '0;
   logic                     cas_rsp_pass = 1'b0;
   logic                     cmp_valid = 1'b0;
-  logic [LINE_W-1:0]        cmp_line = '0;
+  logic [LOC_W-1:0]         cmp_loc = '0;
   logic [1:0]               res_valid;
   logic                     res_dest;
   logic                     res_pass;
@@ -90,7 +90,7 @@ module sc_swap_tracker_tb #(
     .cas_rsp_tag      (cas_rsp_tag),
     .cas_rsp_pass     (cas_rsp_pass),
     .cmp_valid        (cmp_valid),
-    .cmp_line         (cmp_line),
+    .cmp_loc          (cmp_loc),
     .res_valid        (res_valid),
     .res_dest         (res_dest),
     .res_pass         (res_pass),
@@ -391,7 +391,7 @@ module sc_swap_tracker_tb #(
     if (cmp_valid) begin
       for (int i = 0; i < live_count; i++) begin
         k = live[i];
-        if (r_line[k] == cmp_line) begin
+        if (r_old[k] == cmp_loc) begin
           if (r_notice[k] < 0)
             r_notice[k] = cycle;
           if (r_seen[k] < 0 && !r_killed[k]) begin
@@ -647,13 +647,13 @@ module sc_swap_tracker_tb #(
     if (cycle - last_notice >= 2 && chance(p_notice) == 1) begin
       cmp_valid = 1'b1;
       last_notice = cycle;
-      cmp_line = LINE_W'({$urandom, $urandom});
+      cmp_loc = LOC_W'({$urandom, $urandom});
       if (live_count > 0 && chance(60) == 1)
-        cmp_line = r_line[live[$urandom % live_count]];
+        cmp_loc = r_old[live[$urandom % live_count]];
       else if (packer_rec[0] >= 0 && chance(50) == 1)
-        cmp_line = r_line[packer_rec[0]];
+        cmp_loc = r_old[packer_rec[0]];
       else if (packer_rec[1] >= 0 && chance(50) == 1)
-        cmp_line = r_line[packer_rec[1]];
+        cmp_loc = r_old[packer_rec[1]];
     end
   end
 
