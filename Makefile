@@ -78,16 +78,16 @@ runs/layout.png: $(FLOW_OUT)/4_place.odb flow/picture.tcl
 # CHECKS
 # The last netlist of the flow against the RTL, with scan_en held low.
 eqcheck: $(FLOW_OUT)/3_global_place.odb
-	$(call equivalence,$(RTL),$(FLOW_OUT)/3_global_place.v,$(realpath $(BUILD))/eqcheck)
+	$(call equivalence,$(RTL),$(SYNTH_OUT)/tunja_sc.v,$(FLOW_OUT)/3_global_place.v,$(realpath $(BUILD))/eqcheck,$(SYNTH_OUT)/hints)
 
 # Constraints and taps of the placed design in every mode and corner.
 early: $(FLOW_OUT)/3_global_place.odb
 	signoff run signoff/tunja_sc.toml --early $(FLOW_OUT)/3_global_place.def --out $(SIGNOFF_OUT)
 
 # The placed design and the flow's settings against the floorplan and scan targets.
-check-floorplan: $(FLOW_OUT)/3_global_place.odb
-	python3 flow/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/3_global_place.def
-	! python3 flow/check_floorplan.py --settings tests/cases/settings_off_target.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/3_global_place.def > $(FLOW_OUT)/check_bad.log
+check-floorplan: $(FLOW_OUT)/4_place.odb
+	python3 flow/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/4_place.def
+	! python3 flow/check_floorplan.py --settings tests/cases/settings_off_target.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/4_place.def > $(FLOW_OUT)/check_bad.log
 	grep -q FAIL $(FLOW_OUT)/check_bad.log
 
 # Smoke test of the clock root, with the kit's cells behind the wrappers.

@@ -156,7 +156,7 @@ def check_settings(settings):
     check("settings/pin_layers", all(layer and int(layer[1:]) <= TOP_SIGNAL_LAYER for layer in pins), f"pins on {pins}")
 
 
-def check_floorplan(design, sizes):
+def check_floorplan(design, sizes, settings):
     core = core_of(design, sizes)
     width, height = core[2] - core[0], core[3] - core[1]
     check("floorplan/aspect", max(width, height) / min(width, height) <= MOST_ASPECT, f"core {width:.1f} x {height:.1f} um")
@@ -166,6 +166,9 @@ def check_floorplan(design, sizes):
     check("floorplan/utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
           f"{utilization:.1%} of the core at the floorplan")
     print(f"floorplan: core {width:.1f} x {height:.1f} um, starting utilization {utilization:.1%}")
+    # The mouths guide global placement and are gone from the placed design.
+    mouths = [box for box, density in design.blockages if box and density == float(settings["mouth_density"])]
+    check("floorplan/mouths", len(mouths) == 6, f"{len(mouths)} channel mouths held back, not 6")
 
 
 def check_macros(design, sizes, settings):
@@ -210,8 +213,6 @@ def check_keepouts(design, sizes, settings, macros):
     crowding = [name for name, box in boxes.items() if name not in macros and any(
         box[0] < halo_box[2] and halo_box[0] < box[2] and box[1] < halo_box[3] and halo_box[1] < box[3] for halo_box in grown)]
     check("keepouts/cells", not crowding, f"{len(crowding)} cells inside a macro's halo, such as {crowding[:3]}")
-    mouths = [box for box, density in design.blockages if box and density == float(settings["mouth_density"])]
-    check("keepouts/mouths", len(mouths) == 6, f"{len(mouths)} channel mouths held back, not 6")
 
 
 def check_pins(design, sizes, macros):
@@ -327,12 +328,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, with the synthesized netlist")
-    parser.add_argument("--placed", required=True, help="DEF of the placed design with its scan chains")
+    parser.add_argument("--placed", required=True, help="DEF of the legalized design with its scan chains")
     args = parser.parse_args()
     settings = settings_of(args.settings)
     sizes = lef_sizes()
     check_settings(settings)
-    check_floorplan(Design(args.floorplan), sizes)
+    check_floorplan(Design(args.floorplan), sizes, settings)
     placed = Design(args.placed)
     macros = check_macros(placed, sizes, settings)
     check_keepouts(placed, sizes, settings, macros)
