@@ -227,8 +227,10 @@ that bank off for as long as it lasts.
 
 Notice and victim. A notice whose location names a victim clears that victim's bitmap
 bit of ``ntc_slot`` at most five cycles after the notice's port register, so the line is
-not copied if its entry has not yet been handed on. Whether a line that had been handed
-on before the notice is copied depends on the swap: see the next rule.
+not copied if its entry has not yet been checked against the bitmap. An entry is checked
+when it leaves the chunk buffers, and from then on it counts as handed on, even while it
+waits for its packer to take it. Whether a line that had been handed on before the notice
+is copied depends on the swap: see the next rule.
 
 Notice and pending swap. A notice whose location equals the expected location of a
 pending swap marks it dead in the cycle after its port register. The location, not the
