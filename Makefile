@@ -80,9 +80,9 @@ runs/layout.png: $(FLOW_OUT)/4_place.odb flow/picture.tcl
 eqcheck: $(FLOW_OUT)/3_global_place.odb
 	$(call equivalence,$(RTL),$(SYNTH_OUT)/tunja_sc.v,$(FLOW_OUT)/3_global_place.v,$(realpath $(BUILD))/eqcheck,$(SYNTH_OUT)/hints)
 
-# Constraints and taps of the placed design in every mode and corner.
-early: $(FLOW_OUT)/3_global_place.odb
-	signoff run signoff/tunja_sc.toml --early $(FLOW_OUT)/3_global_place.def --out $(SIGNOFF_OUT)
+# Constraints and taps of the legalized design in every mode and corner.
+early: $(FLOW_OUT)/4_place.odb
+	signoff run signoff/tunja_sc.toml --early $(FLOW_OUT)/4_place.def --out $(SIGNOFF_OUT)
 
 # The placed design and the flow's settings against the floorplan and scan targets.
 check-floorplan: $(FLOW_OUT)/4_place.odb

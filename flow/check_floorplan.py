@@ -279,7 +279,7 @@ def check_chains(design):
                 master = masters.get(instance, "")
                 if (instance, pin) in want:
                     found.append(instance)
-                elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                elif re.match(r"(BUF|INV|HB|CKINV)", master) and pin == "A":
                     waiting.append(pins_of[instance].get("Y"))
         return found
 

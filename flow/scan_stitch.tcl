@@ -53,16 +53,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [output_net [$inst findITerm QN]]
   }
 
-  # The port's buffers held scan_out low from a tie cell; the first of them now takes
+  # The port's buffers held scan_out low from a tie cell, which repair may have split
+  # over buffers of its own. The furthest buffer that serves this port alone now takes
   # the chain's last flop.
   set buffer [driver_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
-  while {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
-    set before [driver_of [[$buffer findITerm A] getNet]]
-    if {$before eq "" || ![string match BUF* [[$before getMaster] getName]]} break
-    set buffer $before
-  }
   if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
     error "scan: scan_out\[$chain\] has no buffer to take the chain"
+  }
+  while 1 {
+    set input_net [[$buffer findITerm A] getNet]
+    set before [driver_of $input_net]
+    if {$before eq "" || ![string match BUF* [[$before getMaster] getName]] || [llength [$input_net getITerms]] != 2} break
+    set buffer $before
   }
   set held [$buffer isDoNotTouch]
   $buffer setDoNotTouch 0
@@ -72,16 +74,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $buffer setDoNotTouch $held
 }
 
-# Tie cells left without loads
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
+# Tie cells, and the buffers behind them, that are left without loads
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]] && ![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
       }
       break
     }
