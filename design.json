@@ -6,11 +6,15 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "tunja_sc_tb",
-    "files": ["tb/tunja_sc_tb.sv"],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "files": ["tb/tunja_sc_tb_pkg.sv", "tb/tunja_sc_tb_dram.sv", "tb/tunja_sc_tb_xlat.sv",
+              "tb/tunja_sc_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases/workload.hex", "tests/cases/table.hex", "tests/cases/fill.hex"],
+    "timescale": "1ns/1ps",
+    "seconds": 15,
+    "plusargs": ["+test=workload", "+test=reset +phase=0", "+test=reset +phase=1", "+test=table",
+                 "+test=drain", "+test=stall", "+test=fill", "+test=random +seed=1",
+                 "+test=protocol"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tunja_sc_model.py",

@@ -1,0 +1,173 @@
+Tunja-SC verification
+=====================
+
+We verify the cleaner at its ports. The top-level testbench ``tunja_sc_tb`` instantiates
+``tunja_sc`` once, as ``dut``, and surrounds it with models of everything the block talks
+to: the DRAM controller, the translation block, the expander and software. It was written
+from the specification and the interface note, without reference to the unit RTL. A
+transaction-level Python model of the cleaner, ``model/tunja_sc_model.py``, generates the
+directed cases and their expected results.
+
+Testbench
+---------
+
+=================================  ===========================================================
+file                               contents
+=================================  ===========================================================
+``tb/tunja_sc_tb_pkg.sv``          shared state: sparse DRAM, pointer table, utilization shadow,
+                                   the port monitors and their checks
+``tb/tunja_sc_tb_dram.sv``         DRAM controller model
+``tb/tunja_sc_tb_xlat.sv``         translation block model
+``tb/tunja_sc_tb.sv``              clock, reset, notice port, AXI4-Lite master, software and
+                                   expander models, end-of-run checks
+``tb/tunja_sc_tb_tests.svh``       the runs
+``model/tunja_sc_model.py``        reference model and case generator (``cases``)
+``tests/cases/*.hex``              cases written by the model
+=================================  ===========================================================
+
+Every port of the block is driven and sampled at the falling edge of ``clk``, half a cycle
+from the edges that the block uses, so neither simulator can race the bench against the
+design. The AXI4-Lite master finds the ``clk_axi`` edges from ``clk_axi_phase``. It drives
+in the ``clk`` cycle that starts a ``clk_axi`` period and judges handshakes in the cycle
+that ends one. All accesses go through one process, as do table commands, which keeps
+Verilator from copying the handshake code into every caller. The bench reads the case files
+with ``$readmemh`` and writes no file.
+
+Models
+------
+
+- DRAM controller. Sparse memory of 512-bit beats with byte strobes. Reads are answered in
+  order after 40 cycles by default, with optional jitter, and see every write accepted
+  before them. Ready can stall at random or be held low. A beat never written reads back as
+  a hash of its address, so stale data is never zero.
+- Translation block. Pointer table of line, location, slot and version. A CAS is answered
+  exactly 32 cycles after the request handshake at the pins, and it is decided when the
+  response is driven, so a rewrite while the request is in flight makes it fail. Latency,
+  jitter, out-of-order answers and ready stalls can be set per run.
+- Expander. Builds closed segments from a recipe (line count, size rule, live and
+  relocated percentages, age, seed, line base): data, reverse map with live bits and an end
+  entry, then live-looking entries after the end entry, which must be ignored. It opens and
+  closes them with OPEN and CLOSE, or writes old ones with WRITE. A rewrite appends the new
+  copy to the expander's own open segment, moves the pointer, clears the dead copy's live
+  bit in DRAM and then queues the notice, at most one every two cycles.
+- Software. Writes the configuration, runs INIT, keeps the free-segment FIFO filled from a
+  pool (clearing each segment's map first), pops released victims, and resynchronizes the
+  table after a reset as the specification describes.
+
+The recipe expansion is defined once, in the model, and the bench expands the same way; the
+bench checks its expansion against the model's totals before a run starts.
+
+Checks
+------
+
+While a run goes:
+
+- No control output is unknown from four cycles into the first reset on (Poppy runs
+  four-state), and no data output is unknown while its valid is high, counting only the
+  enabled bytes of a write.
+- A valid holds its fields until taken (DRAM read, DRAM write, CAS). Tags of outstanding
+  CAS requests are distinct. At most 64 reads are outstanding.
+- No DRAM or CAS request from the fourth cycle of a reset to 2,040 cycles after it. AXI
+  ready and valid outputs are low in reset, and no response comes without its access.
+- Reads touch only victims' maps and data. Writes touch only segments handed out through
+  FREE_PUSH, never change a granule or map entry of a line whose pointer is there, never
+  restore a live bit the expander cleared, write whole 64-bit map entries with the
+  relocated bit, and never reach past granule 65,536.
+- A CAS request comes only after the line's data and its map entry are in DRAM; the data
+  equals the copy named by the expected location, and the size is unchanged.
+- A nominated segment was CLOSED in a bucket within MAX_BUCKET. A released segment holds no
+  pointer.
+
+At the end of a run:
+
+- Every line's pointer names a location holding the line's newest data and a live map entry
+  naming the line. No granule or slot is named twice (checked on every pointer move).
+- Every live entry of a destination map is named by its line's pointer, offsets are
+  contiguous from 0, and hot and cold lines never share a destination.
+- Released victims read FREE. Closed destinations hold 16,384 lines and read CLOSED with the
+  passed totals less the notices since. Open ones read the notices alone. Every segment the
+  bench owns reads as its shadow.
+- Counters: CNT_NOTICES and CNT_NOTICES_DROPPED as sent; CNT_LINES_MOVED as passes;
+  CNT_CAS_FAILED as fails plus lines packed but never requested; CNT_LINES_DEAD as the live
+  entries of the victims' maps as last read, less the lines packed; CNT_VICTIMS_RELEASED;
+  CNT_DEST_CLOSED; CNT_RESP_DISCARDED zero, or within the responses that reached the pins
+  around a reset.
+- Histogram: a pass with cleaning disabled, and HIST0 to HIST15 against the shadow.
+
+Runs
+----
+
+Each run is one ``plusargs`` entry; ``+period_ns=1`` comes last.
+
+==========================  ==================================================  =============
+run                         covers                                              review case
+==========================  ==================================================  =============
+``+test=workload``          idle window (notices only, cleaning off), then      DR-02, DR-09
+                            three victims 10, 25 and 50 percent live with
+                            line sizes 1 to 4, hot and cold, CAS at 32 cycles,
+                            notices on victims and other segments; figures
+``+test=reset +phase=0``    reset of 8 cycles in mid-cleaning with an AXI       DR-06, DR-11
+``+test=reset +phase=1``    write open, in either divider phase; a notice and
+                            an AXI read in the first cycle after; entries read
+                            back, resynchronization, cleaning resumed, no line
+                            lost
+``+test=table``             registers, strobes, SLVERR; INIT, OPEN, CLOSE,      DR-01
+                            WRITE, READ, EPOCH from the model's program;
+                            histogram and clamp; nominations by bucket;
+                            notices in every cycle around a close and a pass;
+                            full-rate bursts to one bank and to one segment;
+                            a notice too close to another
+``+test=drain``             notice for the entry that waits to drain, the write DR-08
+                            port released 5 to 9 cycles after the notice's
+                            port register; rewrites while the tracker is held
+                            and while requests are in flight
+``+test=stall``             empty free FIFO with 64 reads in flight; write      DR-03, DR-04,
+                            port not ready; all-cold victim of 4-granule        DR-07
+                            lines at the line rate, then with the write port
+                            stalling; a single hot line at the end
+``+test=fill``              destinations filled to exactly 65,536 granules      DR-05
+                            and to 65,533, both at 16,384 lines, against the
+                            model's layout
+``+test=random +seed=1``    random read latency and stalls, CAS latency 10 to   (none)
+                            100 cycles answered out of order, notices at twice
+                            the workload rate
+==========================  ==================================================  =============
+
+DR-10 and DR-12 are layout findings and have no bench test; the skew script and the
+floorplan check cover them.
+
+Figures
+-------
+
+The workload run prints ``FIGURE cycles_per_line`` (cycles from the first map read of the
+busy window to the last CAS pass, over the lines moved), ``FIGURE swap_entries`` (the most
+CAS requests outstanding at the pins), the read and write beat rates over the same window,
+and the idle and busy window bounds in ns for the power measurement. It fails above 2.0
+cycles per line. The stall run prints ``cold_cycles_per_line`` for the all-cold victim.
+
+Decisions the specification leaves to the bench
+------------------------------------------------
+
+- A pass counts an entry in the bucket of its clamped epoch.
+- A notice that merely arrives before the write port returns credit can only be judged
+  when the entry's drain provably comes later: the bench stalls the write port, waits until
+  no data read has come for 300 cycles, takes the first line whose data was never read as
+  the waiting entry, and lets the port take a write no earlier than five cycles after the
+  notice's port register.
+- ``rst_n`` rises at a falling edge of ``clk``, so the first rising edge after it is edge
+  one; the first AXI handshake must come by edge eight.
+- Software's recount after a reset stops at the first zero entry, because the bench clears
+  a segment's map before handing it out.
+
+Not covered
+-----------
+
+- Fills of 65,534 and 65,535 granules: each full destination costs 16,384 lines, about
+  30,000 cycles.
+- Every next-line size at a full destination. Because a line has at most four granules, a
+  destination always fills its slots first, so the fill run checks both streams at 16,384
+  lines (65,536 and 65,533 granules) and that no end entry is written.
+- Resets at every cycle of a transfer between clocks and from random start states; the
+  sign-off gate runs repeat every run from random and all-ones starts.
+- Scan shift and the clock gates' test enables.
+- The protocol-model counterexamples, until the models in ``proto/`` list them.
