@@ -17,7 +17,7 @@ export FLOW_DIR := $(CURDIR)/flow
 export FLOW_OUT := $(CURDIR)/$(FLOW_OUT)
 export FLOW_NETLIST := $(CURDIR)/$(SYNTH_OUT)/tunja_sc.v
 
-.PHONY: synth floorplan global_place place eqcheck early check-floorplan test-clocks FORCE
+.PHONY: synth floorplan global_place place eqcheck early check-floorplan check-flow-faults test-clocks FORCE
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and changes only when their content does,
@@ -89,6 +89,11 @@ check-floorplan: $(FLOW_OUT)/4_place.odb
 	python3 flow/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/4_place.def
 	! python3 flow/check_floorplan.py --settings tests/cases/settings_off_target.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/4_place.def > $(FLOW_OUT)/check_bad.log
 	grep -q FAIL $(FLOW_OUT)/check_bad.log
+
+# The flow's own checks, each on a planted fault.
+check-flow-faults: $(FLOW_OUT)/4_place.odb
+	$(call layout_stage,tests/cases/flow_faults.tcl,$(FLOW_OUT)/flow_faults.log)
+	grep caught $(FLOW_OUT)/flow_faults.log
 
 # Smoke test of the clock root, with the kit's cells behind the wrappers.
 test-clocks:
