@@ -117,10 +117,10 @@ run                         covers                                              
                             notices in every cycle around a close and a pass;
                             full-rate bursts to one bank and to one segment;
                             a notice too close to another
-``+test=drain``             notice for the entry that waits to drain, the write DR-08
-                            port released 5 to 9 cycles after the notice's
-                            port register; rewrites while the tracker is held
-                            and while requests are in flight
+``+test=drain``             notice for the entry next to drain, the write port  DR-08
+                            released 5 to 9 cycles after the notice's port
+                            register; rewrites while the tracker is held and
+                            while requests are in flight
 ``+test=stall``             empty free FIFO with 64 reads in flight; write      DR-03, DR-04,
                             port not ready; all-cold victim of 4-granule        DR-07
                             lines at the line rate, then with the write port
@@ -131,7 +131,42 @@ run                         covers                                              
 ``+test=random +seed=1``    random read latency and stalls, CAS latency 10 to   (none)
                             100 cycles answered out of order, notices at twice
                             the workload rate
+``+test=protocol``          notices in every cycle of a pass that clamps and    DR-01
+                            nominates their segment; one scenario for each
+                            protocol-model counterexample (table below)
 ==========================  ==================================================  =============
+
+The protocol models in ``proto/`` list nine bad variants, each with a failing scenario.
+The bench replays each at the ports; all but HOLD_DEST_MAP in the protocol run.
+
+========================  ============================================================
+counterexample            bench scenario and check
+========================  ============================================================
+HOLD_DEST_MAP             reset runs: reset with CAS requests in flight that pass in
+                          the quiet window; every CAS request is checked for a live map
+                          entry in DRAM, and no line may be lost after resynchronization
+NO_DRAIN                  the map read of a victim is held while all its lines are
+                          rewritten, notices follow 20 to 50 cycles later; the release
+                          must come after the last of them
+NO_CORRECTION             rewrites of lines in flight; every live destination entry
+                          must be named by its line's pointer
+EARLY_NOMINATION          a line rewritten into a segment that closes and is nominated
+                          while the notice for the line's older copy is held back; the
+                          late notice arrives after the swap is requested and must not
+                          stop it
+NO_FORWARD                with the extractor stalled on credit, a notice for an entry
+                          further along its held bitmap word; that line must not be
+                          copied
+FORWARD_ANY_VICTIM        in the same cycles, a notice for the same slot of the other
+                          victim; the drained victim's line must still move
+ACCEPT_CLOSE_NOTICES      two notices for one victim a cycle apart; the second is
+                          dropped and counted, the first still stops its line
+EXTRACTOR_IN_WRITE_CYCLE  150 notices for lines of the victim while the extractor moves
+                          through its words; end-of-run checks
+MARK_OVER_ALLOCATION      notices timed to reach the compare from four cycles before
+                          to four after a swap's response frees its entry; every line
+                          not rewritten must move
+========================  ============================================================
 
 DR-10 and DR-12 are layout findings and have no bench test; the skew script and the
 floorplan check cover them.
@@ -149,11 +184,12 @@ Decisions the specification leaves to the bench
 ------------------------------------------------
 
 - A pass counts an entry in the bucket of its clamped epoch.
-- A notice that merely arrives before the write port returns credit can only be judged
-  when the entry's drain provably comes later: the bench stalls the write port, waits until
-  no data read has come for 300 cycles, takes the first line whose data was never read as
-  the waiting entry, and lets the port take a write no earlier than five cycles after the
-  notice's port register.
+- The drain of an entry is seen from outside only through the write port: the bench stalls
+  that port, waits until no data read has come for 300 cycles, and takes the first line
+  whose data was never read as the entry that has left the chunk buffers and waits for its
+  packer (it counts as handed on). The notice goes to the entry behind it, and the port
+  takes a write no earlier than five cycles after the notice's port register, so that entry
+  drains after the bound and must not be copied.
 - ``rst_n`` rises at a falling edge of ``clk``, so the first rising edge after it is edge
   one; the first AXI handshake must come by edge eight.
 - Software's recount after a reset stops at the first zero entry, because the bench clears
@@ -170,4 +206,5 @@ Not covered
 - Resets at every cycle of a transfer between clocks and from random start states; the
   sign-off gate runs repeat every run from random and all-ones starts.
 - Scan shift and the clock gates' test enables.
-- The protocol-model counterexamples, until the models in ``proto/`` list them.
+- Notices during INIT, and the count update dropped for a third distinct row ahead of the
+  INIT counter.

@@ -566,8 +566,8 @@
     configure(8, 1);
     kick_epoch();
 
-    // The head entry waits for credit that only a write can return, so it drains no earlier
-    // than the cycle after the port takes the first write.
+    // The entries wait for credit that only a write can return, so the next one drains no
+    // earlier than the cycle after the port takes the first write.
     for (int round = 0; round < 5; round++) begin
       while ((vict_first_read[20] == 0 || last_data_read < vict_first_read[20] ||
               cycle < last_data_read + 300) && cycle < 200000)
@@ -584,7 +584,11 @@
         fail("no entry left waiting in the drained victim");
         break;
       end
-      line = v.line_base + head;
+      // The first entry without a data read has left the chunk buffers and counts as handed
+      // on, so its copy is allowed; the one behind it is still in the chunk buffers.
+      rewrite(v.line_base + head, 4);
+      wait_notices();
+      line = v.line_base + head + 1;
       must_not_copy[line] = 1;
       sent = ntc_sent;
       rewrite(line, 4);
@@ -835,7 +839,38 @@
     end
     expander_open(100);
     supply_free(300, 32, 2);
+
+    // Notices in every cycle of a pass that clamps and nominates the segment they name; the
+    // map read is held so that the entry still reads VICTIM afterwards. The counts keep the
+    // segment in bucket 0 however many notices come before the ranker reads it.
+    map_zeroed[60] = 1;
+    put_entry(60, 0, end_entry());
+    table_cmd(OP_WRITE, 60, {2'(ST_CLOSED), cur_epoch - 5'd24, 15'd15000, 17'd28000});
+    dram_rd_hold = 1;
     configure(1, 1);
+    k = 0;
+    for (int n = 0; n < 20; n++) begin
+      notice_raw(60, k, 1, 2);
+      k++;
+    end
+    kick_epoch();
+    ahead = 0;
+    while (ahead < 200 && k < 12000) begin
+      @(negedge clk);
+      if (ntc_q.size() < 2) begin
+        notice_raw(60, k, 1, 2);
+        k++;
+        if (ahead > 0 || (dram_rd_req_valid === 1'b1 && dram_rd_req_addr == map_addr(60, 0)))
+          ahead++;
+      end
+    end
+    wait_notices();
+    if (ahead == 0)
+      fail("segment 60 was not nominated");
+    expect_entry(60, {2'(ST_VICTIM), cur_epoch - 5'd24, 15'(15000 - k), 17'(28000 - k)},
+                 {39{1'b1}}, "notices through a clamp and a nomination");
+    dram_rd_hold = 0;
+    wait_released_one(60, 20000);
 
     // NO_CORRECTION and MARK_OVER_ALLOCATION: rewrites whose notices reach the compare
     // around the cycle in which the line's CAS response frees its swap entry
