@@ -213,7 +213,9 @@ class Packer:
         return place
 
     def close(self):
-        self.open["end"] = self.slot < SEG_SLOTS
+        # A line has at most four granules, so the slots always run out first.
+        assert self.slot == SEG_SLOTS
+        self.open["end"] = False
         self.dests.append(self.open)
         self.open = None
         self.offset = 0

@@ -298,7 +298,6 @@ module tunja_sc_tb;
   // that ends one, so both sides see them settled at the clk_axi edge.
   bit axi_busy = 0;
   bit axi_write_open = 0;
-  int axi_refusals = 0;
 
   task automatic axi_wait_phase(input logic level);
     int n;
@@ -438,7 +437,6 @@ module tunja_sc_tb;
 
   axi_access_t axi_queue [$];
   int axi_issued = 0;
-  int axi_finished = 0;
   logic [31:0] axi_result_data [int];
   int axi_result_resp [int];
 
@@ -457,7 +455,6 @@ module tunja_sc_tb;
           axi_do_read(access.addr, data, resp);
         axi_result_data[access.ticket] = data;
         axi_result_resp[access.ticket] = resp;
-        axi_finished++;
       end
     end
   end
@@ -532,7 +529,6 @@ module tunja_sc_tb;
         break;
       if (resp != RESP_SLVERR)
         fail($sformatf("command %0d answered %0d", op, resp));
-      axi_refusals++;
       repeat (8) @(negedge clk);
       tries++;
       if (tries > 4000) begin
@@ -1080,7 +1076,6 @@ module tunja_sc_tb;
   endtask
 
   // END-OF-TEST CHECKS
-  int dest_closed_since_reset = 0;
 
   function automatic void check_pointers();
     logic [31:0] loc;

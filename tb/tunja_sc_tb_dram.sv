@@ -94,7 +94,6 @@ module tunja_sc_tb_dram (
         data_beat_read[dram_rd_req_addr] = 1;
         if (!is_map(dram_rd_req_addr, map_seg, map_beat))
           last_data_read = cycle;
-        last_read = cycle;
         dram_inflight++;
         if (dram_inflight > rd_out_max)
           rd_out_max = dram_inflight;

@@ -54,7 +54,6 @@ package tunja_sc_tb_pkg;
   // RUN STATE
   longint unsigned cycle;
   int errors;
-  int verbose;
 
   // SETTINGS OF THE DRAM AND TRANSLATION MODELS
   int dram_latency = 40;
@@ -75,7 +74,6 @@ package tunja_sc_tb_pkg;
   int dram_inflight;
   bit dram_rd_waiting;
   bit dram_wr_waiting;
-  longint unsigned last_read;
   longint unsigned last_data_read;
   bit data_beat_read [int unsigned];
   int cas_inflight;
@@ -99,7 +97,6 @@ package tunja_sc_tb_pkg;
   int unsigned ptr_loc  [int unsigned];
   int unsigned ptr_slot [int unsigned];
   int unsigned ptr_ver  [int unsigned];
-  int unsigned line_list [$];
   int unsigned gran_owner [int unsigned];
   int unsigned slot_owner [int unsigned];
   int seg_pointers [SEGMENTS];
@@ -146,7 +143,6 @@ package tunja_sc_tb_pkg;
   int n_fail;
   int n_dest_entries;
   int n_released;
-  int n_discarded;
 
   // FIGURES
   longint unsigned rd_beats;
@@ -334,8 +330,6 @@ package tunja_sc_tb_pkg;
       int seg;
       int unsigned key;
       seg = loc_seg(loc);
-      if (!ptr_loc.exists(line))
-        line_list.push_back(line);
       drop_pointer(line);
       for (int g = 0; g < loc_size(loc); g++) begin
         key = gran_key(seg, loc_off(loc) + g);
@@ -405,7 +399,6 @@ package tunja_sc_tb_pkg;
       n_fail = 0;
       n_dest_entries = 0;
       n_released = 0;
-      n_discarded = 0;
     endfunction
 
     // Software clears a free segment's map before handing it out, so a recount after reset
