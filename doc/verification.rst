@@ -180,6 +180,27 @@ CAS requests outstanding at the pins), the read and write beat rates over the sa
 and the idle and busy window bounds in ns for the power measurement. It fails above 2.0
 cycles per line. The stall run prints ``cold_cycles_per_line`` for the all-cold victim.
 
+Results
+-------
+
+Verilator and Poppy give the same verdicts; Poppy runs four-state. Times are Verilator's
+on one core, about 8 s for all nine runs.
+
+==========================  ========  ======  ==============================================
+run                         cycles    time    result
+==========================  ========  ======  ==============================================
+``+test=workload``          30,438    0.3 s   pass, 1.966 cycles per line, 20 swaps in flight
+``+test=reset +phase=0``    52,586    1.0 s   fail: first AXI transfer at the ninth edge
+``+test=reset +phase=1``    52,571    1.0 s   fail: first AXI transfer at the ninth edge
+``+test=table``             170,054   1.2 s   fail: no pass after the last nomination pass,
+                                              so HIST2 still counts its three victims
+``+test=drain``             31,720    0.5 s   pass
+``+test=stall``             85,496    0.9 s   pass, 1.802 cycles per line all cold
+``+test=fill``              84,030    2.1 s   pass
+``+test=random +seed=1``    24,718    0.3 s   pass
+``+test=protocol``          80,616    0.5 s   pass
+==========================  ========  ======  ==============================================
+
 Decisions the specification leaves to the bench
 ------------------------------------------------
 
