@@ -116,7 +116,9 @@ run                         covers                                              
                             histogram and clamp; nominations by bucket;
                             notices in every cycle around a close and a pass;
                             full-rate bursts to one bank and to one segment;
-                            a notice too close to another
+                            a notice too close to another; notices during
+                            INIT behind, ahead of and a third row ahead of
+                            the row counter
 ``+test=drain``             notice for the entry next to drain, the write port  DR-08
                             released 5 to 9 cycles after the notice's port
                             register; rewrites while the tracker is held and
@@ -192,7 +194,7 @@ run                         cycles    time    result
 ``+test=workload``          30,438    0.3 s   pass, 1.966 cycles per line, 20 swaps in flight
 ``+test=reset +phase=0``    52,586    1.0 s   fail: first AXI transfer at the ninth edge
 ``+test=reset +phase=1``    52,571    1.0 s   fail: first AXI transfer at the ninth edge
-``+test=table``             170,054   1.2 s   fail: no pass after the last nomination pass,
+``+test=table``             171,710   1.2 s   fail: no pass after the last nomination pass,
                                               so HIST2 still counts its three victims
 ``+test=drain``             31,720    0.5 s   pass
 ``+test=stall``             85,496    0.9 s   pass, 1.802 cycles per line all cold
@@ -227,5 +229,4 @@ Not covered
 - Resets at every cycle of a transfer between clocks and from random start states; the
   sign-off gate runs repeat every run from random and all-ones starts.
 - Scan shift and the clock gates' test enables.
-- Notices during INIT, and the count update dropped for a third distinct row ahead of the
-  INIT counter.
+- INIT's length with notices applied during it (2,048 cycles plus two a notice).

@@ -543,7 +543,38 @@
       endcase
     end
     notice_bursts();
+    init_with_notices();
     final_checks(0, 0);
+  endtask
+
+  // Notices during INIT: one to a row already cleared is applied, two distinct rows ahead of
+  // the bank's counter wait in the holding buffer, and a third row ahead loses its count update
+  task automatic init_with_notices();
+    logic [38:0] entry;
+    int dropped_before;
+    dropped_before = n_dropped;
+    reg_write(R_IRQ_STATUS, 32'h8);
+    table_cmd(OP_INIT, 0, '0);
+    repeat (60) @(negedge clk);
+    notice_raw(8, 0, 2, 2);
+    notice_raw(8000, 1, 1, 2);
+    notice_raw(8004, 2, 3, 2);
+    notice_raw(8000, 3, 2, 2);
+    notice_raw(8008, 4, 4, 2);
+    wait_notices();
+    // The third row ahead keeps its count, so the shadow takes the notice back.
+    sh_lines[8008] = sh_lines[8008] + 15'd1;
+    sh_gran[8008] = sh_gran[8008] + 17'd4;
+    n_dropped++;
+    wait_cmd_done();
+    expect_entry(8, {2'(ST_FREE), 5'd0, 15'h7FFF, 17'h1FFFE}, {39{1'b1}}, "notice after INIT's row");
+    expect_entry(8000, {2'(ST_FREE), 5'd0, 15'h7FFE, 17'h1FFFD}, {39{1'b1}},
+                 "two notices merged ahead of INIT");
+    expect_entry(8004, {2'(ST_FREE), 5'd0, 15'h7FFF, 17'h1FFFD}, {39{1'b1}}, "notice ahead of INIT");
+    expect_entry(8008, 39'h0, {39{1'b1}}, "third row ahead of INIT");
+    expect_reg(R_CNT_DROPPED, n_dropped, "CNT_NOTICES_DROPPED after INIT");
+    if (n_dropped != dropped_before + 1)
+      fail("bench lost count of dropped notices");
   endtask
 
   // NOTICE BEFORE DRAIN AND REWRITES BEFORE CAS
