@@ -203,6 +203,12 @@ run                         cycles    time    result
 ``+test=protocol``          80,616    0.5 s   pass
 ==========================  ========  ======  ==============================================
 
+Every bench variable starts from a stated value, so the runs do not depend on how a
+simulator fills memory. With Verilator's random fill of the design and bench (``--x-initial
+unique``, ``+verilator+rand+reset+2``), the runs give the verdicts above, except that in 3 of
+8 starts an assertion in the liveness unit fires at the first clock edge, before the reset
+has acted.
+
 Decisions the specification leaves to the bench
 ------------------------------------------------
 

@@ -974,7 +974,7 @@ module tunja_sc_tb;
 
   // CASE FILES
   logic [127:0] case_mem [0:4095];
-  int case_len;
+  int case_len = 0;
 
   task automatic load_case(input string name);
     for (int i = 0; i < 4096; i++)
@@ -1313,8 +1313,7 @@ module tunja_sc_tb;
     if (!$value$plusargs("watch_line=%h", watch_line))
       watch_line = 0;
     void'($urandom(seed));
-    shadow_init();
-    observations_clear();
+    bench_init();
     fork
       forever #(period_ns / 2.0) clk = ~clk;
     join_none

@@ -17,10 +17,10 @@ module tunja_sc_tb_dram (
   // STATE
   longint unsigned due [$];
   logic [511:0] rsp_data [$];
-  longint unsigned last_due;
-  bit rd_pending;
+  longint unsigned last_due = 0;
+  bit rd_pending = 0;
   logic [31:0] rd_addr_held;
-  bit wr_pending;
+  bit wr_pending = 0;
   logic [31:0] wr_addr_held;
   logic [511:0] wr_data_held;
   logic [63:0] wr_strb_held;

@@ -52,8 +52,8 @@ package tunja_sc_tb_pkg;
   localparam int RESP_SLVERR = 2;
 
   // RUN STATE
-  longint unsigned cycle;
-  int errors;
+  longint unsigned cycle = 0;
+  int errors = 0;
 
   // SETTINGS OF THE DRAM AND TRANSLATION MODELS
   int dram_latency = 40;
@@ -71,13 +71,13 @@ package tunja_sc_tb_pkg;
   bit xlat_quiet = 0;
 
   // STATE OF THE DRAM AND TRANSLATION MODELS
-  int dram_inflight;
-  bit dram_rd_waiting;
-  bit dram_wr_waiting;
-  longint unsigned last_data_read;
+  int dram_inflight = 0;
+  bit dram_rd_waiting = 0;
+  bit dram_wr_waiting = 0;
+  longint unsigned last_data_read = 0;
   bit data_beat_read [int unsigned];
-  int cas_inflight;
-  bit cas_waiting;
+  int cas_inflight = 0;
+  bit cas_waiting = 0;
   int unsigned issued_lines [$];
 
   function automatic bit models_idle();
@@ -111,7 +111,7 @@ package tunja_sc_tb_pkg;
   bit          sh_known  [SEGMENTS];
   logic [16:0] pass_gran [SEGMENTS];
   logic [14:0] pass_lines [SEGMENTS];
-  logic [4:0]  cur_epoch;
+  logic [4:0]  cur_epoch = 0;
 
   // SEGMENT ROLES
   bit is_dest     [SEGMENTS];
@@ -129,38 +129,38 @@ package tunja_sc_tb_pkg;
   int unsigned watch_line = 0;
   bit must_not_copy [int unsigned];
   int unsigned packed_lines [$];
-  bit watch_packed;
+  bit watch_packed = 0;
 
   // OBSERVATIONS SINCE THE LAST RESET
   int unsigned vmap_live [int unsigned];
   int vmap_end_beat [SEGMENTS];
   bit dest_written [int unsigned];
   int dest_end [SEGMENTS];
-  int n_notices;
-  int n_dropped;
-  int n_cas_req;
-  int n_pass;
-  int n_fail;
-  int n_dest_entries;
-  int n_released;
+  int n_notices = 0;
+  int n_dropped = 0;
+  int n_cas_req = 0;
+  int n_pass = 0;
+  int n_fail = 0;
+  int n_dest_entries = 0;
+  int n_released = 0;
 
   // FIGURES
-  longint unsigned rd_beats;
-  longint unsigned wr_beats;
-  longint unsigned first_map_read;
-  longint unsigned last_pass;
-  longint unsigned rd_beats_start;
-  longint unsigned wr_beats_start;
-  longint unsigned rd_beats_last;
-  longint unsigned wr_beats_last;
+  longint unsigned rd_beats = 0;
+  longint unsigned wr_beats = 0;
+  longint unsigned first_map_read = 0;
+  longint unsigned last_pass = 0;
+  longint unsigned rd_beats_start = 0;
+  longint unsigned wr_beats_start = 0;
+  longint unsigned rd_beats_last = 0;
+  longint unsigned wr_beats_last = 0;
   longint unsigned vict_first_read [SEGMENTS];
-  int rd_out_max;
-  int cas_out_max;
+  int rd_out_max = 0;
+  int cas_out_max = 0;
 
 
   // Responses that reach the block in or just after its reset are discarded there, so they
   // move pointers but count nowhere.
-  bit discarding;
+  bit discarding = 0;
 
   // The functions live in a class so that the simulator compiles each one once instead of
   // copying it into every caller.
@@ -353,6 +353,22 @@ package tunja_sc_tb_pkg;
       seg = loc_seg(loc);
       sh_gran[seg] = sh_gran[seg] - 17'(loc_size(loc));
       sh_lines[seg] = sh_lines[seg] - 15'd1;
+    endfunction
+
+    // Every per-segment flag starts clear, whatever the simulator fills memories with.
+    static function void bench_init();
+      for (int s = 0; s < SEGMENTS; s++) begin
+        map_zeroed[s] = 0;
+        seg_pointers[s] = 0;
+        is_dest[s] = 0;
+        dest_pre_reset[s] = 0;
+        is_victim[s] = 0;
+        victim_ever[s] = 0;
+        vict_cold[s] = 0;
+        vict_first_read[s] = 0;
+      end
+      shadow_init();
+      observations_clear();
     endfunction
 
     static function void shadow_init();
@@ -732,6 +748,10 @@ package tunja_sc_tb_pkg;
 
   function automatic void shadow_notice(logic [31:0] loc);
     bench_ops::shadow_notice(loc);
+  endfunction
+
+  function automatic void bench_init();
+    bench_ops::bench_init();
   endfunction
 
   function automatic void shadow_init();

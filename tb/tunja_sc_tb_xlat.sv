@@ -21,7 +21,7 @@ module tunja_sc_tb_xlat (
   logic [31:0]      expected [32];
   logic [31:0]      new_loc  [32];
   logic [13:0]      slot     [32];
-  bit pending;
+  bit pending = 0;
   logic [113:0] held;
 
   initial begin
