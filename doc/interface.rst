@@ -254,5 +254,5 @@ First cycle after reset. A notice in the first cycle after ``rst_n`` rises is ap
 Requests issued before the reset are not tracked: for 2,048 cycles the block issues no
 DRAM or CAS request and discards, and counts, every read and CAS response. Victim bitmaps
 are set to all ones during the first 256 of those cycles. The first AXI4-Lite transfer is
-accepted once the ``clk_axi`` domain has left reset, at the eighth ``clk`` edge after
+accepted once the ``clk_axi`` domain has left reset, at the ninth ``clk`` edge after
 ``rst_n`` rises at the latest.

@@ -121,9 +121,12 @@ free. It reads the entries again and takes each CLOSED entry whose bucket equals
 non-empty bucket (if it is at most MAX_BUCKET) as a victim, in the same read-modify-write:
 the entry becomes VICTIM and a free slot is filled, until no slot is free.
 
-The ranker starts a pass after an EPOCH command, after a CLOSE of any entry, and after a
-nomination pass that filled a slot while another slot is still free. Otherwise it stays
-stopped, and its clock with it.
+The ranker starts a pass after an EPOCH command, after a CLOSE of any entry while
+cleaning is enabled and a slot is free, after a nomination pass that filled a slot while
+another slot is still free, and when a released slot's bitmap sweep ends while cleaning
+is enabled. Otherwise it stays stopped, and its clock with it. A pass buckets each entry
+by its epoch after the clamp. A notice that moves a segment to another bucket between the
+scan and the nomination half can leave it out of that pass; the next pass takes it.
 
 Victim slots
 ------------
