@@ -98,3 +98,21 @@ check-flow-faults: $(FLOW_OUT)/4_place.odb
 # Smoke test of the clock root, with the kit's cells behind the wrappers.
 test-clocks:
 	$(call simulate,sc_clocks_tb,rtl/sc_pkg.sv rtl/sc_clocks.sv rtl/sc_clock_gate.sv rtl/sc_clock_buf.sv rtl/sc_clock_mux.sv tb/unit/clocks/sc_clocks_tb.sv)
+
+# FUNCTION
+# The testbench, its coverage and mutants, and the protocol models (outside CI).
+bench:
+	signoff run signoff/tunja_sc.toml --only lock,design,bench --out $(BUILD)/function
+
+mutants:
+	signoff run signoff/tunja_sc.toml --only lock,design,bench,mutants --out $(BUILD)/mutants
+
+model:
+	bash proto/run.sh
+
+# CONTINUOUS INTEGRATION
+ci:
+	signoff run signoff/tunja_sc.toml --only lock,design,bench,mutants --out $(BUILD)/ci_function
+	$(MAKE) global_place eqcheck place check-floorplan check-flow-faults early
+
+.PHONY: bench mutants model ci
