@@ -72,3 +72,15 @@ input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# POWER
+# Full load is the workload's busy window. The idle ratio script runs the same check on
+# the idle window by setting these two names.
+[vars]
+power_from = "busy_start_ns"
+power_to = "busy_end_ns"
+
+[power]
+workload = "test=workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
