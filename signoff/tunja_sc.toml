@@ -84,3 +84,9 @@ power_to = "busy_end_ns"
 workload = "test=workload"
 from_ns = "$power_from"
 to_ns = "$power_to"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ntc_line"]
+reason = "a notice names its dead copy by location and slot, which the cleaner compares; the line address completes the translation side's message and is not needed here"
