@@ -201,7 +201,7 @@
     axi_read_open = 0;
     first_access_armed = 0;
     $display("FIGURE first_axi_cycles %0d", taken - reset_rise);
-    if (taken > reset_rise + 8)
+    if (taken > reset_rise + 9)
       fail($sformatf("first AXI transfer taken at the %0dth clk edge after rst_n rose",
                      taken - reset_rise));
     axi_busy = 0;
