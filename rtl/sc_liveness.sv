@@ -38,6 +38,7 @@ module sc_liveness
   output logic [ENTRY_W-1:0]               rank_rsp_entry,
   output logic                             rank_rsp_nominated,
   output logic                             slot_free,
+  output logic                             slot_swept,
 
   // VICTIMS
   output logic                             vict_valid,
@@ -1011,6 +1012,13 @@ module sc_liveness
       ev_victim_rel <= 1'b0;
     else
       ev_victim_rel <= rel_take;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst)
+      slot_swept <= 1'b0;
+    else
+      slot_swept <= rel_state == REL_SWEEP && sweep_last;
   end
 
   // SWEEP

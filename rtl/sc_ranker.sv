@@ -8,7 +8,7 @@ module sc_ranker
   input  logic [3:0]                cfg_max_bucket,
   input  logic                      epoch_advance,
   input  logic                      table_closed,
-  input  logic                      slot_released,
+  input  logic                      slot_swept,
   input  logic                      slot_free,
   output logic                      rank_valid,
   input  logic                      rank_ready,
@@ -39,7 +39,7 @@ module sc_ranker
   state_t              state;
   logic [2:0]          epochs_pending;  // EPOCH commands not yet applied, saturating
   logic                start_pending;
-  logic                release_pending;  // a released slot will be free after its sweep
+  logic                release_pending;  // a released slot's sweep ended while enabled
   logic [1:0]          in_flight;
   logic                took_victim;
   logic                transfer;
@@ -62,8 +62,10 @@ module sc_ranker
   assign scan_phase = state == SCAN || state == SCAN_DRAIN;
 
   // PASS TRIGGERS
-  assign go = epochs_pending != 3'd0 || ((start_pending || release_pending) && can_nominate);
-  assign restart = go || (took_victim && can_nominate);
+  // Each trigger is judged when its event comes. A pass that follows a trigger while
+  // cleaning is disabled scans and publishes its histogram without nominating.
+  assign go = epochs_pending != 3'd0 || start_pending || release_pending;
+  assign restart = go || (took_victim && slot_free);
   assign consume_epoch = state == START && epochs_pending != 3'd0;
 
   always_ff @(posedge clk) begin
@@ -81,18 +83,16 @@ module sc_ranker
       start_pending <= 1'b0;
     else if (table_closed && can_nominate)
       start_pending <= 1'b1;
-    else if (state == IDLE || state == START)
+    else if (state == START)
       start_pending <= 1'b0;
   end
 
-  // A release frees its slot only after the bitmap sweep, so the ranker waits for
-  // slot_free while cleaning stays enabled.
   always_ff @(posedge clk) begin
     if (rst)
       release_pending <= 1'b0;
-    else if (slot_released && cfg_enable)
+    else if (slot_swept && cfg_enable)
       release_pending <= 1'b1;
-    else if (!cfg_enable || (release_pending && can_nominate && (state == IDLE || state == START)))
+    else if (state == START)
       release_pending <= 1'b0;
   end
 

@@ -122,6 +122,7 @@ module tunja_sc #(
   logic [EPOCH_W-1:0]  cur_epoch;
   logic [BUCKETS*HIST_W-1:0] hist;
   logic                slot_free;
+  logic                slot_swept;
   logic                rank_busy;
 
   // VICTIMS
@@ -254,7 +255,7 @@ module tunja_sc #(
   // CLOCK ENABLES
   // Every enable is built from register outputs, so each unit gets its edge in the
   // cycle in which one of its inputs first carries work.
-  assign en_rank = rank_busy | epoch_advance | table_closed | ev_victim_rel;
+  assign en_rank = rank_busy | epoch_advance | table_closed | slot_swept;
   assign en_vict = vict_busy;
   assign en_extr = extr_busy | rd_busy | vict_valid | quiet;
   assign en_hot  = hot_busy | beat_valid | ln_valid_hot | res_valid_hot;
@@ -393,6 +394,7 @@ module tunja_sc #(
     .rank_rsp_entry     (rank_rsp_entry),
     .rank_rsp_nominated (rank_rsp_nominated),
     .slot_free          (slot_free),
+    .slot_swept         (slot_swept),
     .vict_valid         (vict_valid),
     .vict_ready         (vict_ready),
     .vict_slot          (vict_slot),
@@ -439,7 +441,7 @@ module tunja_sc #(
     .cfg_max_bucket     (cfg_max_bucket),
     .epoch_advance      (epoch_advance),
     .table_closed       (table_closed),
-    .slot_released      (ev_victim_rel),
+    .slot_swept         (slot_swept),
     .slot_free          (slot_free),
     .rank_valid         (rank_valid),
     .rank_ready         (rank_ready),

@@ -80,6 +80,7 @@ module sc_liveness_tb;
   logic                      ev_notice;
   logic                      ev_notice_drop;
   logic                      ev_victim_rel;
+  logic                      slot_swept;
 
   always @(clk or vict_busy) begin
     if (!clk)
@@ -368,6 +369,7 @@ module sc_liveness_tb;
   logic [SEG_W-1:0] victim_seg_of_slot [8];
   int          releases_seen = 0;
   int          release_events = 0;
+  int          swept_events = 0;
   bit          rel_ready_on = 1'b1;
 
   // Extractor reader and its held word
@@ -576,6 +578,8 @@ module sc_liveness_tb;
       end
       if (ev_victim_rel)
         release_events++;
+      if (slot_swept)
+        swept_events++;
     end
   end
 
@@ -603,6 +607,7 @@ module sc_liveness_tb;
     logic [SEG_W-1:0] seg;
     int drained_at;
     int start;
+    int swept;
     seg = victim_seg_of_slot[slot];
     live_slot_of[seg] = -1;
     rel_ready_on = 1'b0;
@@ -630,10 +635,16 @@ module sc_liveness_tb;
     while (!sweep_busy && now - start < 4)
       cycles(1);
     start = now;
+    swept = swept_events;
     while (sweep_busy)
       cycles(1);
     if (now - start < 255 || now - start > 258)
       fail($sformatf("release sweep took %0d cycles", now - start));
+    if (swept_events != swept)
+      fail("slot_swept before the sweep ended");
+    cycles(2);
+    if (swept_events != swept + 1)
+      fail($sformatf("%0d slot_swept pulses at the end of a release sweep", swept_events - swept));
     for (int w = 0; w < 256; w++)
       bitmap[slot][w] = '1;
     slot_taken[slot] = 1'b0;
@@ -668,10 +679,13 @@ module sc_liveness_tb;
 
   task automatic test_reset_sweep();
     int length;
+    int swept;
     length = 0;
+    swept = swept_events;
     if ($isunknown({cmp_valid, cmd_ready, tbl_rd_valid, init_busy, table_closed, rank_ready, rank_rsp_valid,
                     slot_free, vict_valid, bm_rd_ready, bm_rsp_valid, bm_clr_valid, tb_ready, rel_valid,
-                    victims_active, sweep_busy, vict_busy, ev_notice, ev_notice_drop, ev_victim_rel}))
+                    victims_active, sweep_busy, vict_busy, ev_notice, ev_notice_drop, ev_victim_rel,
+                    slot_swept}))
       fail("a control output is unknown after reset");
     if (!sweep_busy)
       fail("no sweep after reset");
@@ -686,6 +700,8 @@ module sc_liveness_tb;
     if (length < 255 || length > 257)
       fail($sformatf("reset sweep took %0d cycles", length));
     cycles(2);
+    if (swept_events != swept)
+      fail("slot_swept after the reset sweep, which frees no released slot");
     if (!slot_free)
       fail("slot_free low after the sweep");
     if (vict_busy)

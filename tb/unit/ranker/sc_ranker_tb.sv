@@ -15,6 +15,7 @@ module sc_ranker_tb;
   logic [3:0]                cfg_max_bucket = 4'd8;
   logic                      epoch_advance = 1'b0;
   logic                      table_closed = 1'b0;
+  logic                      slot_swept = 1'b0;
   logic                      slot_free = 1'b0;
   logic                      rank_valid;
   logic                      rank_ready = 1'b0;
@@ -33,7 +34,7 @@ module sc_ranker_tb;
   // CLOCK GATE
   always_latch begin
     if (!clk)
-      gate_open = busy || epoch_advance || table_closed || rst;
+      gate_open = busy || epoch_advance || table_closed || slot_swept || rst;
   end
 
   assign clk_rank = clk && gate_open;
@@ -45,7 +46,7 @@ module sc_ranker_tb;
     .cfg_max_bucket     (cfg_max_bucket),
     .epoch_advance      (epoch_advance),
     .table_closed       (table_closed),
-    .slot_released      (1'b0),
+    .slot_swept         (slot_swept),
     .slot_free          (slot_free),
     .rank_valid         (rank_valid),
     .rank_ready         (rank_ready),
@@ -275,6 +276,13 @@ module sc_ranker_tb;
     table_closed = 1'b0;
   endtask
 
+  task automatic pulse_swept();
+    cycles(1);
+    slot_swept = 1'b1;
+    cycles(1);
+    slot_swept = 1'b0;
+  endtask
+
   task automatic wait_idle(input int limit);
     int waited = 0;
     cycles(3);
@@ -418,6 +426,39 @@ module sc_ranker_tb;
       fail($sformatf("%0d victims for two slots", nominations - nominations_start));
     if (nominate_ops > 64)
       fail($sformatf("%0d nominate requests after the slots filled", nominate_ops));
+
+    // NOMINATION PASS CUT SHORT BY CTRL.ENABLE
+    // The pass filled one slot with others still free, so a scan follows with cleaning
+    // off and publishes its histogram without nominating.
+    raise_buckets(5);
+    for (int k = 0; k < 3; k++)
+      entries[100 + 3000 * k] = ent_pack(ST_CLOSED, cur_epoch, 15'd3, 17'(100 + k));
+    free_slots = 8;
+    passes_start = passes;
+    nominations_start = nominations;
+    close_segment(13, 65535);
+    for (int waited = 0; nominations == nominations_start && waited < 40000; waited++)
+      cycles(1);
+    cfg_enable = 1'b0;
+    wait_idle(60000);
+    if (nominations - nominations_start != 1)
+      fail($sformatf("%0d victims with cleaning disabled after the first", nominations - nominations_start));
+    if (passes - passes_start != 2)
+      fail($sformatf("%0d passes, expected a scan after the cut nomination pass", passes - passes_start));
+
+    // END OF A RELEASED SLOT'S SWEEP
+    cfg_max_bucket = 4'd0;
+    raise_buckets(3);
+    passes_start = passes;
+    pulse_swept();
+    check_gated(2, 50, "sweep end with cleaning disabled");
+    cfg_enable = 1'b1;
+    pulse_swept();
+    wait_idle(60000);
+    if (passes - passes_start != 1)
+      fail($sformatf("sweep end with cleaning enabled gave %0d passes", passes - passes_start));
+    cfg_enable = 1'b0;
+    cfg_max_bucket = 4'd8;
 
     // AGEING AND THE EPOCH CLAMP
     // Thirty epochs with cleaning off: old entries are clamped and their buckets fall.
