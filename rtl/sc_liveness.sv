@@ -1064,34 +1064,44 @@ module sc_liveness
   // ASSERTIONS
   // ===================================================================================
 
+  // Checks wait for the first reset. reset_seen may start at 1, so it is read through
+  // $past, which gives the type's default at the first tick; from the second tick on,
+  // the power-up reset holds rst high until reset_seen is set.
+  logic reset_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   // The clear is written in cycle 3 after the port register, inside the bound of five.
   a_clear_bound: assert property (@(posedge clk_core) disable iff (rst)
-    $past(n1_valid && n1_hit != '0, 2) |-> bm_clr_valid && n3_hit == $past(n1_hit, 2));
+    $past(reset_seen) && $past(n1_valid && n1_hit != '0, 2) |-> bm_clr_valid && n3_hit == $past(n1_hit, 2));
 
   // INIT writes zero without a mask on the write data.
   for (genvar b = 0; b < BANKS; b++) begin : g_init_check
     a_init_zero: assert property (@(posedge clk_core) disable iff (rst)
-      start_init[b] |-> util_wdata[b] == '0);
+      $past(reset_seen) && start_init[b] |-> util_wdata[b] == '0);
   end
 
   // A notice is never lost to a full buffer outside INIT.
   a_hold_overflow: assert property (@(posedge clk_core) disable iff (rst)
-    !init_busy |-> overflow == '0);
+    $past(reset_seen) && !init_busy |-> overflow == '0);
 
   // One access a cycle on every bitmap, so an extractor read is never in cycle 2 or 3
   // of a notice on its slot: a read before cycle 2 answers before the clear pulse and
   // one after cycle 3 sees the written word.
   for (genvar v = 0; v < VSLOTS; v++) begin : g_bitmap_check
     a_bitmap_port: assert property (@(posedge clk_core) disable iff (rst)
-      $onehot0({sweep_mask[v], n2_hit[v], n3_hit[v], bm_ext_read[v]}));
+      $past(reset_seen) |-> $onehot0({sweep_mask[v], n2_hit[v], n3_hit[v], bm_ext_read[v]}));
   end
 
   // Slot counts follow the line contract.
   a_count_underflow: assert property (@(posedge clk_core) disable iff (rst)
-    line_done_valid && !(line_add_valid && line_add_slot == line_done_slot) |-> slot_count[line_done_slot] != '0);
+    $past(reset_seen) && line_done_valid && !(line_add_valid && line_add_slot == line_done_slot) |-> slot_count[line_done_slot] != '0);
 
   // clk_vict must run in every cycle that changes victim state.
   a_vict_clock: assert property (@(posedge clk_core) disable iff (rst)
-    (nominate_take || line_add_valid || line_done_valid || map_done_valid || bm_take) |-> vict_busy);
+    $past(reset_seen) && (nominate_take || line_add_valid || line_done_valid || map_done_valid || bm_take) |-> vict_busy);
 
 endmodule

@@ -474,19 +474,29 @@ module sc_packer import sc_pkg::*; #(
   end
 
   // CHECKS
+  // Checks wait for the first reset. reset_seen may start at 1, so it is read through
+  // $past, which gives the type's default at the first tick; from the second tick on,
+  // the power-up reset holds rst high until reset_seen is set.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   a_grant_requested: assert property (@(posedge clk) disable iff (rst)
-    !free_gnt || (free_req && !dest_valid_q[place_gen_q[0]]));
+    $past(reset_seen) |-> !free_gnt || (free_req && !dest_valid_q[place_gen_q[0]]));
 
   a_pending_overflow: assert property (@(posedge clk) disable iff (rst)
-    !hand || (dest_pending_q[head_gen_q[0]] != 6'h3F));
+    $past(reset_seen) |-> !hand || (dest_pending_q[head_gen_q[0]] != 6'h3F));
 
   a_result_pending: assert property (@(posedge clk) disable iff (rst)
-    !res_valid || (dest_pending_q[res_dest] != 6'd0));
+    $past(reset_seen) |-> !res_valid || (dest_pending_q[res_dest] != 6'd0));
 
   a_granules_fit: assert property (@(posedge clk) disable iff (rst)
-    !hand || (17'(head_granule_q) + 17'(head_size_m1_q) < 17'(SEG_GRANULES)));
+    $past(reset_seen) |-> !hand || (17'(head_granule_q) + 17'(head_size_m1_q) < 17'(SEG_GRANULES)));
 
   a_switch_dest_known: assert property (@(posedge clk) disable iff (rst)
-    !(intake && ln_switch) || (dest_valid_q[place_gen_q[0]] && dest_gen_q[place_gen_q[0]] == place_gen_q));
+    $past(reset_seen) |-> !(intake && ln_switch) || (dest_valid_q[place_gen_q[0]] && dest_gen_q[place_gen_q[0]] == place_gen_q));
 
 endmodule

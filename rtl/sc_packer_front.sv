@@ -278,6 +278,16 @@ module sc_packer_front import sc_pkg::*; #(
   assign fill_pos = fill_q;
 
   // CHECKS
+  // Checks wait for the first reset. reset_seen may start at 1, so it is read through
+  // $past, which gives the type's default at the first tick; from the second tick on,
+  // the power-up reset holds rst high until reset_seen is set.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   // This cycle's granules must not reach a complete beat that stays in the window. Only a
   // second generation change within one backlog can ask for that, and a destination
   // holds far more granules than the window.
@@ -288,21 +298,21 @@ module sc_packer_front import sc_pkg::*; #(
   assign beats_free = 2'd3 - ready_q + 2'(emit_taken);
 
   a_window_overrun: assert property (@(posedge clk) disable iff (rst)
-    !take || (write_span <= POS_W'({beats_free, 2'b00})));
+    $past(reset_seen) |-> !take || (write_span <= POS_W'({beats_free, 2'b00})));
 
   a_emit_order: assert property (@(posedge clk) disable iff (rst)
-    emit_half_q == next_half(current_half_q, 2'd3 - ready_q));
+    $past(reset_seen) |-> emit_half_q == next_half(current_half_q, 2'd3 - ready_q));
 
   a_window_backlog: assert property (@(posedge clk) disable iff (rst)
-    (ready_q - 2'(emit_taken) + beats_done) <= 2'd2);
+    $past(reset_seen) |-> (ready_q - 2'(emit_taken) + beats_done) <= 2'd2);
 
   a_wait_allowed: assert property (@(posedge clk) disable iff (rst)
-    !out_valid || out_ready || out_can_wait);
+    $past(reset_seen) |-> !out_valid || out_ready || out_can_wait);
 
   a_granules_placed: assert property (@(posedge clk) disable iff (rst)
-    !(take && !has_switch) || (8'(count) <= current_q));
+    $past(reset_seen) |-> !(take && !has_switch) || (8'(count) <= current_q));
 
   a_one_switch: assert property (@(posedge clk) disable iff (rst)
-    !(place_valid && place_switch && switch_q));
+    $past(reset_seen) |-> !(place_valid && place_switch && switch_q));
 
 endmodule

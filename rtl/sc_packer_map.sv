@@ -106,10 +106,20 @@ module sc_packer_map import sc_pkg::*; #(
   assign beat_cover = cover_q;
 
   // CHECKS
+  // Checks wait for the first reset. reset_seen may start at 1, so it is read through
+  // $past, which gives the type's default at the first tick; from the second tick on,
+  // the power-up reset holds rst high until reset_seen is set.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   a_load_ready: assert property (@(posedge clk) disable iff (rst)
-    !load || ready_q);
+    $past(reset_seen) |-> !load || ready_q);
 
   a_switch_aligned: assert property (@(posedge clk) disable iff (rst)
-    !(step && line_switch) || (slot_q == 14'd0 && new_q == 8'd0));
+    $past(reset_seen) |-> !(step && line_switch) || (slot_q == 14'd0 && new_q == 8'd0));
 
 endmodule

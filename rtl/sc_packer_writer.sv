@@ -308,12 +308,22 @@ module sc_packer_writer import sc_pkg::*; #(
   assign busy       = from_buffer | wr_valid | (out_count_q != 4'd0) | (credit != 3'd0);
 
   // CHECKS
+  // Checks wait for the first reset. reset_seen may start at 1, so it is read through
+  // $past, which gives the type's default at the first tick; from the second tick on,
+  // the power-up reset holds rst high until reset_seen is set.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   // The extractor reserves every granule before it is read, and its 240 granules of
   // credit leave the buffer room for the open beat and one partial write.
   a_buffer_overflow: assert property (@(posedge clk) disable iff (rst)
-    !buf_write || (buf_count_q < 7'(BUF_DEPTH)));
+    $past(reset_seen) |-> !buf_write || (buf_count_q < 7'(BUF_DEPTH)));
 
   a_done_expected: assert property (@(posedge clk) disable iff (rst)
-    !wr_done || (out_count_q != 4'd0));
+    $past(reset_seen) |-> !wr_done || (out_count_q != 4'd0));
 
 endmodule
