@@ -247,6 +247,9 @@ module tunja_sc_tb;
     quiet = (!rst_n && cycle >= reset_start + 3) || (rst_n && cycle <= reset_rise + 2040);
     dram_quiet = quiet;
     xlat_quiet = quiet;
+    // The request valids come from registers that only the reset sets, so the models take
+    // no request before the power-up reset has acted.
+    ports_live |= !rst_n && cycle >= reset_start + 3;
     discarding = !rst_n || cycle <= reset_rise + 2048;
 
     if (count_discards && rst_n) begin
@@ -650,7 +653,7 @@ module tunja_sc_tb;
       reg_read(R_STATUS, status);
       if (status[12:8] != epoch_was)
         break;
-      if (cycle > start + 40000) begin
+      if (cycle > start + PASS_BOUND) begin
         fail("EPOCH command never advanced the epoch");
         return;
       end
@@ -1242,11 +1245,11 @@ module tunja_sc_tb;
         reg_read(R_HIST0 + 12'(4 * b), data);
         if (int'(data[13:0]) != want[b]) begin
           same = 0;
-          if (cycle > start + 40000)
+          if (cycle > start + PASS_BOUND)
             fail($sformatf("HIST%0d reads %0d, expected %0d", b, data[13:0], want[b]));
         end
       end
-      if (same || cycle > start + 40000)
+      if (same || cycle > start + PASS_BOUND)
         return;
       repeat (256) @(negedge clk);
     end

@@ -49,7 +49,7 @@ module tunja_sc_tb_dram (
     ready = !dram_wr_hold && ($urandom_range(99) >= dram_wr_stall_pct);
     dram_wr_req_ready = ready;
     wr_pending = 0;
-    if (dram_wr_req_valid === 1'b1) begin
+    if (ports_live && dram_wr_req_valid === 1'b1) begin
       if (ready) begin
         on_dram_write(dram_wr_req_addr, dram_wr_req_data, dram_wr_req_strb);
         mem_write(dram_wr_req_addr, dram_wr_req_data, dram_wr_req_strb);
@@ -81,7 +81,7 @@ module tunja_sc_tb_dram (
     ready = !dram_rd_hold && ($urandom_range(99) >= dram_rd_stall_pct);
     dram_rd_req_ready = ready;
     rd_pending = 0;
-    if (dram_rd_req_valid === 1'b1) begin
+    if (ports_live && dram_rd_req_valid === 1'b1) begin
       if (ready) begin
         wait_cycles = dram_latency + ((dram_jitter > 0) ? $urandom_range(dram_jitter) : 0);
         if (cycle + wait_cycles <= last_due)

@@ -48,6 +48,11 @@ package tunja_sc_tb_pkg;
   localparam int SEG_BEATS    = 16384;
   localparam int MAP_BEATS    = 2048;
 
+  // A pass reads the 8,192 entries once in each of its two halves at one a cycle, so the
+  // pass under way when a wait begins and the pass waited for end within 32,768 cycles.
+  // The rest covers bank cycles taken by notices and the polling itself.
+  localparam longint unsigned PASS_BOUND = 40000;
+
   localparam int RESP_OK     = 0;
   localparam int RESP_SLVERR = 2;
 
@@ -69,6 +74,7 @@ package tunja_sc_tb_pkg;
   int xlat_stall_pct = 0;
   bit xlat_hold = 0;
   bit xlat_quiet = 0;
+  bit ports_live = 0;  // the power-up reset has acted on the request ports
 
   // STATE OF THE DRAM AND TRANSLATION MODELS
   int dram_inflight = 0;

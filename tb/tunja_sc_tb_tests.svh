@@ -495,7 +495,7 @@
               end
               if (same)
                 break;
-              if (cycle > start + 40000) begin
+              if (cycle > start + PASS_BOUND) begin
                 for (int b = 0; b < 16; b++) begin
                   reg_read(R_HIST0 + 12'(4 * b), data);
                   if (int'(data[13:0]) != hist[b])

@@ -70,7 +70,7 @@ module tunja_sc_tb_xlat (
     ready = !xlat_hold && ($urandom_range(99) >= xlat_stall_pct);
     cas_req_ready = ready;
     pending = 0;
-    if (cas_req_valid === 1'b1) begin
+    if (ports_live && cas_req_valid === 1'b1) begin
       if (ready) begin
         if (busy[cas_req_tag])
           fail($sformatf("CAS tag %0d reused while cas_inflight", cas_req_tag));
