@@ -18,9 +18,11 @@ coincides with every ``clk`` rising edge at which ``clk_axi_phase`` rises, and w
 other. All other ports are sampled and driven on ``clk``.
 
 ``rst_n`` is a synchronous, active-low reset for both clocks. It must be held low for at
-least 8 ``clk`` cycles (see the specification, section Reset). While it is low and until
-the ``clk_axi`` domain leaves reset, the AXI4-Lite ready and valid outputs are low, and
-no DRAM or CAS request is issued.
+least 8 ``clk`` cycles (see the specification, section Reset). From the second ``clk``
+edge that samples it low until the ``clk_axi`` domain leaves reset, the AXI4-Lite ready
+and valid outputs are low and no new DRAM or CAS request is issued. A request already at
+the pins in those first two edges may still be taken; its response falls in the quiet
+window after reset and is discarded.
 
 Formats
 -------

@@ -124,7 +124,8 @@ the entry becomes VICTIM and a free slot is filled, until no slot is free.
 The ranker starts a pass after an EPOCH command, after a CLOSE of any entry while
 cleaning is enabled and a slot is free, after a nomination pass that filled a slot while
 another slot is still free, and when a released slot's bitmap sweep ends while cleaning
-is enabled. Otherwise it stays stopped, and its clock with it. A pass buckets each entry
+is enabled. Each trigger's condition is judged when its event happens. Otherwise the
+ranker stays stopped, and its clock with it. A pass buckets each entry
 by its epoch after the clamp. A notice that moves a segment to another bucket between the
 scan and the nomination half can leave it out of that pass; the next pass takes it.
 
@@ -286,6 +287,7 @@ rank_*                u_rank, u_live        SCAN or NOMINATE of one segment (han
                                             one response a request, in order, with the
                                             entry as written and whether it was taken
 slot_free             u_live, u_rank        a swept victim slot is free
+slot_swept            u_live, u_rank        pulse when a released slot's sweep ends
 vict_*                u_live, u_extr        a nominated victim: slot, segment, cold flag,
                                             live lines; handshake, in nomination order
 map_done_*            u_extr, u_live        pulse: every entry of the slot's map drained
