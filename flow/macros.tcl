@@ -45,13 +45,15 @@ if {[llength $bitmaps] != 8 || [llength $banks] != 4 || [llength $chunks] != 2 |
 
 # BITMAP BLOCK
 # Two columns of four, flush with the north edge, facing the read-modify-write channel.
+# The lowest pin of a bitmap lies 0.05 um above its bottom edge, where the router cannot
+# reach it past an abutting macro, so the bitmaps of a column stand a few rows apart.
 set bitmap_left [expr {$core_x0 + $west_band}]
 set bitmap_right [expr {$bitmap_left + $bitmap_w + $bitmap_channel}]
 foreach column [list [lrange $bitmaps 0 3] [lrange $bitmaps 4 7]] x [list $bitmap_left $bitmap_right] orientation {MY R0} {
   set top $core_y1
   foreach inst $column {
     put_macro $inst $x [expr {$top - $bitmap_h}] $orientation
-    set top [ord::dbu_to_microns [[$inst getBBox] yMin]]
+    set top [expr {[ord::dbu_to_microns [[$inst getBBox] yMin]] - $bitmap_gap}]
   }
 }
 

@@ -4,6 +4,7 @@ set core_aspect 1.0
 set core_margin 2.16
 set west_band 35.0
 set bitmap_channel 20.0
+set bitmap_gap 1.08
 set strip_channel 24.0
 set chunk_channel 20.0
 set copy_channel 20.0
