@@ -17,7 +17,7 @@ export FLOW_DIR := $(CURDIR)/flow
 export FLOW_OUT := $(CURDIR)/$(FLOW_OUT)
 export FLOW_NETLIST := $(CURDIR)/$(SYNTH_OUT)/tunja_sc.v
 
-.PHONY: synth floorplan global_place place eqcheck early check-floorplan check-flow-faults test-clocks FORCE
+.PHONY: synth floorplan global_place place clock_tree global_route route final gds signoff check-signoff-faults eqcheck early check-floorplan check-flow-faults test-clocks FORCE
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and changes only when their content does,
@@ -64,7 +64,7 @@ $(eval $(call stamp,$(FLOW_OUT)/4_place.sha256,$(FLOW_OUT)/3_global_place.odb $(
 
 global_place: $(FLOW_OUT)/3_global_place.odb
 
-place: $(FLOW_OUT)/4_place.odb runs/layout.png
+place: $(FLOW_OUT)/4_place.odb
 
 $(FLOW_OUT)/3_global_place.odb: $(FLOW_OUT)/3_global_place.sha256
 	$(call layout_stage,flow/global_place.tcl,$(FLOW_OUT)/3_global_place.log)
@@ -72,8 +72,76 @@ $(FLOW_OUT)/3_global_place.odb: $(FLOW_OUT)/3_global_place.sha256
 $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/4_place.sha256
 	$(call layout_stage,flow/detail_place.tcl,$(FLOW_OUT)/4_place.log)
 
-runs/layout.png: $(FLOW_OUT)/4_place.odb flow/picture.tcl
+# CLOCK TREE
+# The tree with the SRAMs on their branches; then the port budgets follow the tree and
+# timing is repaired at the slow and the fast corner.
+ROUTE_COMMON := flow/corners.tcl flow/settings.tcl flow/checks.tcl $(SDC)
+$(eval $(call stamp,$(FLOW_OUT)/5_clock_tree.sha256,$(FLOW_OUT)/4_place.odb $(ROUTE_COMMON) flow/clock_tree.tcl))
+
+clock_tree: $(FLOW_OUT)/5_clock_tree.odb
+
+$(FLOW_OUT)/5_clock_tree.odb: $(FLOW_OUT)/5_clock_tree.sha256
+	$(call layout_stage,flow/clock_tree.tcl,$(FLOW_OUT)/5_clock_tree.log)
+
+# ROUTING
+$(eval $(call stamp,$(FLOW_OUT)/6_global_route.sha256,$(FLOW_OUT)/5_clock_tree.odb $(ROUTE_COMMON) flow/global_route.tcl))
+$(eval $(call stamp,$(FLOW_OUT)/7_route.sha256,$(FLOW_OUT)/6_global_route.odb $(ROUTE_COMMON) flow/detail_route.tcl))
+
+global_route: $(FLOW_OUT)/6_global_route.odb
+
+route: $(FLOW_OUT)/7_route.odb
+
+$(FLOW_OUT)/6_global_route.odb: $(FLOW_OUT)/6_global_route.sha256
+	$(call layout_stage,flow/global_route.tcl,$(FLOW_OUT)/6_global_route.log)
+
+$(FLOW_OUT)/7_route.odb: $(FLOW_OUT)/7_route.sha256
+	$(call layout_stage,flow/detail_route.tcl,$(FLOW_OUT)/7_route.log)
+
+# FILL AND FINAL VIEWS
+$(eval $(call stamp,$(FLOW_OUT)/8_final.sha256,$(FLOW_OUT)/7_route.odb $(ROUTE_COMMON) flow/final.tcl))
+
+final: $(FLOW_OUT)/8_final.odb runs/layout.png
+
+$(FLOW_OUT)/8_final.odb: $(FLOW_OUT)/8_final.sha256
+	$(call layout_stage,flow/final.tcl,$(FLOW_OUT)/8_final.log)
+
+runs/layout.png: $(FLOW_OUT)/8_final.odb flow/picture.tcl
 	$(call layout_picture,flow/picture.tcl,$(FLOW_OUT)/picture.log)
+
+# GDS
+# The final DEF with the cells' own layouts, streamed by the platform's layer map.
+gds: $(FLOW_OUT)/tunja_sc.gds
+
+$(FLOW_OUT)/tunja_sc.gds: $(FLOW_OUT)/8_final.odb flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py --def $(FLOW_OUT)/8_final.def --out $@ > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
+
+# SIGN-OFF
+# The whole sign-off of the final layout, then the project's own checks of the targets
+# that it does not measure: skew, insertion and clock slew on its parasitics, the SLVT
+# share and hold-buffer area, and the floorplan targets. Every check runs, and the target
+# fails if any of them failed.
+signoff: $(FLOW_OUT)/tunja_sc.gds check-signoff-faults
+	status=0; \
+	signoff run signoff/tunja_sc.toml || status=1; \
+	python3 signoff/check_clock_tree.py --def $(FLOW_OUT)/8_final.def --spef $(BUILD)/signoff/tunja_sc/parasitics \
+	  --sdc $(SDC) --work $(FLOW_OUT)/clock_tree --macro-table $(FLOW_OUT)/views/macro_clock_insertion.csv || status=1; \
+	python3 signoff/check_cells.py --def $(FLOW_OUT)/8_final.def || status=1; \
+	python3 flow/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/4_place.def || status=1; \
+	exit $$status
+
+# The project's own sign-off checks, each on a planted fault.
+check-signoff-faults:
+	mkdir -p $(FLOW_OUT)
+	! python3 signoff/check_clock_tree.py --sdc $(SDC) --tables tests/cases/clock_skewed_func_SS.csv > $(FLOW_OUT)/fault_skew.log
+	grep -q '^FAIL skew/' $(FLOW_OUT)/fault_skew.log
+	grep -q '^FAIL insertion/' $(FLOW_OUT)/fault_skew.log
+	! python3 signoff/check_clock_tree.py --sdc tests/cases/clock_slew_limit.sdc --tables tests/cases/clock_slow_edges_func_SS.csv > $(FLOW_OUT)/fault_slew.log
+	grep -q '^FAIL slew/' $(FLOW_OUT)/fault_slew.log
+	! python3 signoff/check_cells.py --def tests/cases/cells_slvt_heavy.def > $(FLOW_OUT)/fault_slvt.log
+	grep -q '^FAIL slvt_share' $(FLOW_OUT)/fault_slvt.log
+	! python3 signoff/check_cells.py --def tests/cases/cells_hold_heavy.def > $(FLOW_OUT)/fault_hold.log
+	grep -q '^FAIL hold_buffer_area' $(FLOW_OUT)/fault_hold.log
+	echo "every planted fault caught"
 
 # CHECKS
 # The last netlist of the flow against the RTL, with scan_en held low.

@@ -6,7 +6,7 @@ foreach vt {R L SL} {
 foreach macro {fakeram7_2048x39 fakeram_256x64 fakeram7_64x256} {
   read_lef $platform/lef/$macro.lef
 }
-read_def $::env(FLOW_OUT)/4_place.def
+read_def $::env(FLOW_OUT)/8_final.def
 
-# Cells, macros and pins; the supply grid would hide them.
-save_image -resolution 0.45 -display_option {{Heat Maps/Placement Density} true} -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_DIR)/../runs/layout.png
+# Cells, macros, pins and signal wires; the supply grid would hide them.
+save_image -resolution 0.8 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(FLOW_DIR)/../runs/layout.png

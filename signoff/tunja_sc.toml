@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/tunja_sc.v"
-def = "build/flow/4_place.def"
+def = "build/flow/8_final.def"
+gds = "build/flow/tunja_sc.gds"
 
 # MODES
 [[mode]]
