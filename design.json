@@ -13,7 +13,7 @@
     "timescale": "1ns/1ps",
     "seconds": 15,
     "plusargs": ["+test=workload", "+test=reset +phase=0", "+test=reset +phase=1", "+test=table",
-                 "+test=drain", "+test=stall", "+test=fill", "+test=random +seed=1",
+                 "+test=drain", "+test=stall", "+test=fill", "+test=random +seed=1", "+test=slots",
                  "+test=protocol"]
   },
   "spec": "doc/spec.rst",

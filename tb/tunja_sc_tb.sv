@@ -1339,6 +1339,7 @@ module tunja_sc_tb;
       "fill":     test_fill();
       "random":   test_random();
       "protocol": test_protocol();
+      "slots":    test_slots();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

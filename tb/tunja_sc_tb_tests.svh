@@ -326,6 +326,39 @@
   endtask
 
   // TABLE, RANKER AND NOTICE PORT
+  // Each byte of every RW register written alone, so only that byte may change. CTRL.ENABLE
+  // and the IRQ enables stay low, because the table is not initialised yet.
+  task automatic strobe_walk();
+    logic [11:0] addrs [10] = '{R_CTRL, R_IRQ_ENABLE, R_DATA_BASE, R_RMAP_BASE, R_COLD_AGE,
+                                R_DRAIN, R_FLUSH_WAIT, R_FREE_LOW, R_ARG_LO, R_ARG_HI};
+    logic [31:0] widths [10] = '{32'h0000_00F0, 32'h0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h1F,
+                                 32'hFFFF, 32'hFFFF, 32'h1F, 32'hFFFF_FFFF, 32'h7F};
+    logic [31:0] resets [10] = '{32'h80, 32'h0, 32'h0, 32'h0, 32'd8, 32'd64, 32'd256, 32'd2,
+                                 32'h0, 32'h0};
+    logic [31:0] want;
+    logic [31:0] data;
+    logic [31:0] lane;
+    int resp;
+    for (int r = 0; r < 10; r++) begin
+      want = resets[r];
+      for (int b = 0; b < 4; b++) begin
+        data = 32'h5AC3_96E7 ^ (32'h1111_1111 << r);
+        if (addrs[r] == R_CTRL || addrs[r] == R_IRQ_ENABLE)
+          data = data & 32'hFFFF_FFF0;
+        lane = 32'hFF << (8 * b);
+        axi_write(addrs[r], data, 4'(1 << b), resp);
+        if (resp != RESP_OK)
+          fail($sformatf("write of %h with strobe %0d answered %0d", addrs[r], b, resp));
+        want = (want & ~(lane & widths[r])) | (data & lane & widths[r]);
+        expect_reg(addrs[r], want, $sformatf("register %h after byte %0d alone", addrs[r], b));
+      end
+      axi_write(addrs[r], 32'h0, 4'b0101, resp);
+      want = want & ~(32'h00FF_00FF & widths[r]);
+      expect_reg(addrs[r], want, $sformatf("register %h after bytes 0 and 2", addrs[r]));
+      reg_write(addrs[r], resets[r]);
+    end
+  endtask
+
   task automatic check_registers();
     int resp;
     logic [31:0] data;
@@ -367,6 +400,7 @@
     expect_reg(R_DATA_BASE, 32'h1100_3300, "DATA_BASE byte strobes");
     reg_write(R_DRAIN, 32'd64);
     reg_write(R_DATA_BASE, 32'h0);
+    strobe_walk();
     axi_write(R_CMD, {3'b000, 13'd5, 13'h0, 3'(OP_READ)}, 4'b0111, resp);
     if (resp != RESP_SLVERR)
       fail($sformatf("CMD with a strobe low answered %0d", resp));
@@ -544,37 +578,85 @@
     end
     notice_bursts();
     init_with_notices();
-    final_checks(0, 0);
+    init_between_banks();
+    scan_end_histogram();
   endtask
 
-  // Notices during INIT: one to a row already cleared is applied, two distinct rows ahead of
-  // the bank's counter wait in the holding buffer, and a third row ahead loses its count update
+  // Notices during INIT, in each bank: one to a row already cleared is applied, two distinct
+  // rows ahead of the bank's counter wait in the holding buffer, and a third row ahead loses
+  // its count update. The rows sit far from the counter, so the outcome does not hang on
+  // exact cycles.
   task automatic init_with_notices();
-    logic [38:0] entry;
     int dropped_before;
     dropped_before = n_dropped;
     reg_write(R_IRQ_STATUS, 32'h8);
     table_cmd(OP_INIT, 0, '0);
     repeat (60) @(negedge clk);
-    notice_raw(8, 0, 2, 2);
-    notice_raw(8000, 1, 1, 2);
-    notice_raw(8004, 2, 3, 2);
-    notice_raw(8000, 3, 2, 2);
-    notice_raw(8008, 4, 4, 2);
+    for (int b = 0; b < 4; b++)
+      notice_raw(8 + b, b, 2, 2);
+    for (int b = 0; b < 4; b++)
+      notice_raw(8000 + b, 10 + b, 1, 2);
+    for (int b = 0; b < 4; b++)
+      notice_raw(8004 + b, 20 + b, 3, 2);
+    for (int b = 0; b < 4; b++)
+      notice_raw(8000 + b, 30 + b, 2, 2);
+    for (int b = 0; b < 4; b++)
+      notice_raw(8008 + b, 40 + b, 4, 2);
     wait_notices();
+
     // The third row ahead keeps its count, so the shadow takes the notice back.
-    sh_lines[8008] = sh_lines[8008] + 15'd1;
-    sh_gran[8008] = sh_gran[8008] + 17'd4;
-    n_dropped++;
+    for (int b = 0; b < 4; b++) begin
+      sh_lines[8008 + b] = sh_lines[8008 + b] + 15'd1;
+      sh_gran[8008 + b] = sh_gran[8008 + b] + 17'd4;
+      n_dropped++;
+    end
     wait_cmd_done();
-    expect_entry(8, {2'(ST_FREE), 5'd0, 15'h7FFF, 17'h1FFFE}, {39{1'b1}}, "notice after INIT's row");
-    expect_entry(8000, {2'(ST_FREE), 5'd0, 15'h7FFE, 17'h1FFFD}, {39{1'b1}},
-                 "two notices merged ahead of INIT");
-    expect_entry(8004, {2'(ST_FREE), 5'd0, 15'h7FFF, 17'h1FFFD}, {39{1'b1}}, "notice ahead of INIT");
-    expect_entry(8008, 39'h0, {39{1'b1}}, "third row ahead of INIT");
+    for (int b = 0; b < 4; b++) begin
+      expect_entry(8 + b, {2'(ST_FREE), 5'd0, 15'h7FFF, 17'h1FFFE}, {39{1'b1}},
+                   "notice after INIT's row");
+      expect_entry(8000 + b, {2'(ST_FREE), 5'd0, 15'h7FFE, 17'h1FFFD}, {39{1'b1}},
+                   "two notices merged ahead of INIT");
+      expect_entry(8004 + b, {2'(ST_FREE), 5'd0, 15'h7FFF, 17'h1FFFD}, {39{1'b1}},
+                   "notice ahead of INIT");
+      expect_entry(8008 + b, 39'h0, {39{1'b1}}, "third row ahead of INIT");
+    end
     expect_reg(R_CNT_DROPPED, n_dropped, "CNT_NOTICES_DROPPED after INIT");
-    if (n_dropped != dropped_before + 1)
+    if (n_dropped != dropped_before + 4)
       fail("bench lost count of dropped notices");
+  endtask
+
+  // Notices during INIT to rows between the counters of two banks. Bursts to rows behind in
+  // banks 0, 1 and 2 hold those counters back by 600, 300 and 150 rows, so every bank ends
+  // the bursts at its own row, each 150 rows or more from the next. A row between two
+  // counters is then written by INIT in one bank and not yet in the other. Each bank also
+  // takes a row behind while a row ahead waits, so both buffer entries are used.
+  task automatic init_between_banks();
+    int bursts [3] = '{300, 150, 75};
+    int rows [11] = '{735, 300, 735, 960, 1500, 960, 660, 660, 1035, 850, 1035};
+    int banks [11] = '{0, 0, 2, 1, 3, 3, 0, 1, 2, 2, 3};
+    table_cmd(OP_INIT, 0, '0);
+    repeat (60) @(negedge clk);
+    for (int b = 0; b < 3; b++)
+      for (int k = 0; k < bursts[b]; k++)
+        notice_raw(4 * (k % 50) + b, k, 1, 2);
+    for (int i = 0; i < 11; i++)
+      notice_raw(4 * rows[i] + banks[i], 100 + i, 1, 2);
+    wait_notices();
+    wait_cmd_done();
+    for (int i = 0; i < 11; i++)
+      expect_entry(4 * rows[i] + banks[i], {2'(ST_FREE), 5'd0, 15'h7FFF, 17'h1FFFF},
+                   {39{1'b1}}, $sformatf("notice to row %0d of bank %0d during INIT", rows[i],
+                                         banks[i]));
+    for (int b = 0; b < 3; b++)
+      expect_entry(4 * 7 + b, shadow_entry(4 * 7 + b), {39{1'b1}}, "notices behind INIT");
+  endtask
+
+  // The scan's last two rows are CLOSED, in buckets of their own.
+  task automatic scan_end_histogram();
+    table_cmd(OP_WRITE, 8190, {2'(ST_CLOSED), cur_epoch, 15'd2000, 17'd9000});
+    table_cmd(OP_WRITE, 8191, {2'(ST_CLOSED), cur_epoch, 15'd9000, 17'd30000});
+    table_cmd(OP_WRITE, 4000, {2'(ST_CLOSED), cur_epoch, 15'd5000, 17'd21000});
+    final_checks(0, 1);
   endtask
 
   // NOTICE BEFORE DRAIN AND REWRITES BEFORE CAS
@@ -739,6 +821,12 @@
     wait_released_one(34, 20000);
     if (!is_dest[loc_seg(ptr_loc[lone])])
       fail("the lone hot line was not moved");
+
+    // A CLOSE alone starts the pass, once the last release's sweep is long over
+    repeat (20000) @(negedge clk);
+    v = recipe(35, 64, 2, 100, 0, 0, 32'h0550_0000);
+    add_segment(v, 1);
+    wait_released_one(35, 20000);
     final_checks(0, 0);
   endtask
 
@@ -751,14 +839,41 @@
     int lines;
     int granules;
     int seg;
+    int requested;
+    bit done;
+    int unsigned line;
     load_case("tests/cases/fill.hex");
     cold_age = int'(case_param(2));
     setup(int'(case_param(1)));
     build_case_segments(victims);
+    expander_open(100);
     supply_free(300, 16, 2);
     configure(max_bucket, 1);
+    issued_lines.delete();
     kick_epoch();
-    wait_released(victims, 300000);
+
+    // Every 97th line is rewritten while its swap is in flight, so its CAS fails among the
+    // passes of whichever destination holds it, the ones closing with swaps still pending
+    // included.
+    requested = 0;
+    done = 0;
+    fork
+      begin
+        wait_released(victims, 300000);
+        done = 1;
+      end
+      while (!done) begin
+        @(negedge clk);
+        if (issued_lines.size() > 0) begin
+          line = issued_lines.pop_front();
+          requested++;
+          if (requested % 97 == 0 && ntc_q.size() == 0)
+            rewrite(line, 2);
+        end
+      end
+    join
+    if (n_fail == 0)
+      fail("no CAS failed in the fill run");
     check_nomination_order();
     final_checks(0, 0);
     for (int s = 0; s < SEGMENTS; s++)
@@ -825,6 +940,87 @@
     victims = '{12, 13};
     wait_released(victims, 150000);
     final_checks(0, 1);
+  endtask
+
+  // CREDIT PER STREAM AND EVERY VICTIM SLOT
+  task automatic test_slots();
+    recipe_t v;
+    recipe_t by_seg [int];
+    int victims [$];
+    int first;
+    int head;
+    int next;
+    int unsigned line;
+    setup(8);
+    expander_open(100);
+    supply_free(300, 40, 2);
+    configure(8, 1);
+
+    // Cold lines of exactly the hot stream's credit, then hot lines
+    v = recipe(40, 60, 4, 100, 0, 10, 32'h0800_0000);
+    add_segment(v, 1);
+    kick_epoch();
+    wait_released_one(40, 20000);
+    v = recipe(41, 200, 4, 100, 0, 0, 32'h0810_0000);
+    add_segment(v, 1);
+    kick_epoch();
+    wait_released_one(41, 20000);
+
+    // All-hot victim while the write port is held long enough to fill the copy buffer
+    v = recipe(42, 600, 4, 100, 0, 0, 32'h0820_0000);
+    dram_wr_hold = 1;
+    add_segment(v, 1);
+    kick_epoch();
+    repeat (3000) @(negedge clk);
+    dram_wr_hold = 0;
+    wait_released_one(42, 60000);
+
+    // Eight victims in flight, in two generations of the same slots. Each victim stops for
+    // write credit, and entries in the bitmap words after the one the extractor holds are
+    // rewritten, so the clear must come from the slot's bitmap.
+    for (int generation = 0; generation < 2; generation++) begin
+      first = victim_order.size();
+      victims.delete();
+      for (int i = 0; i < 8; i++) begin
+        v = recipe(48 + 8 * generation + i, 300, 4, 100, 0, 10,
+                   32'h0900_0000 + 32'((8 * generation + i) << 16));
+        add_segment(v, 1);
+        by_seg[v.seg] = v;
+        victims.push_back(v.seg);
+      end
+      dram_wr_hold = 1;
+      kick_epoch();
+      for (int k = 0; k < 8; k++) begin
+        while (victim_order.size() <= first + k && cycle < watchdog_cycles - 1000)
+          @(negedge clk);
+        if (victim_order.size() <= first + k) begin
+          fail("fewer than eight victims nominated");
+          break;
+        end
+        v = by_seg[victim_order[first + k]];
+        waiting_slot(v, head);
+        if (head >= 0)
+          for (int word = head / 64 + 1; word <= head / 64 + 2; word++)
+            if (64 * word + 1 < v.lines) begin
+              line = v.line_base + 64 * word + 1;
+              must_not_copy[line] = 1;
+              rewrite(line, 4);
+              wait_notices();
+            end
+        dram_wr_hold = 0;
+        if (k == 7)
+          break;
+        while (victim_order.size() <= first + k + 1 && cycle < watchdog_cycles - 1000)
+          @(negedge clk);
+        next = victim_order[first + k + 1];
+        while (!data_beat_read.exists(data_addr(next, 0)) && cycle < watchdog_cycles - 1000)
+          @(negedge clk);
+        dram_wr_hold = 1;
+      end
+      dram_wr_hold = 0;
+      wait_released(victims, 60000);
+    end
+    final_checks(0, 0);
   endtask
 
   // PROTOCOL-MODEL COUNTEREXAMPLES
