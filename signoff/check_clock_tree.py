@@ -110,8 +110,18 @@ def judge(tables, sdc, table_out):
     # it stays the clock's generator, no sink of the tree, in every mode.
     generators = {row["pin"] for rows in rows_of.values() for row in rows if row["kind"] == "generator"}
     for (mode, corner), rows in sorted(rows_of.items()):
-        # Arrivals are taken midway between early and late, as for the port budgets.
+        # Arrivals are taken midway between early and late, as for the port budgets. A
+        # register that the timer lists under clk and under clk_axi, which comes from it,
+        # counts for clk_axi alone, the clock with fewer registers.
         sinks = [row for row in rows if row["kind"] in ("flop", "sram") and row["pin"] not in generators]
+        sizes = {}
+        for row in sinks:
+            sizes[row["clock"]] = sizes.get(row["clock"], 0) + 1
+        owner = {}
+        for row in sinks:
+            if row["pin"] not in owner or sizes[row["clock"]] < sizes[owner[row["pin"]]]:
+                owner[row["pin"]] = row["clock"]
+        sinks = [row for row in sinks if owner[row["pin"]] == row["clock"]]
         for clock in sorted({row["clock"] for row in sinks}):
             arrivals = [(row["early"] + row["late"]) / 2 for row in sinks if row["clock"] == clock]
             pins = [row["pin"] for row in sinks if row["clock"] == clock]
