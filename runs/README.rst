@@ -59,3 +59,43 @@ views are estimates. The RTL column names the last commit that changed ``rtl/``.
      - n/a
      - 13,750 (86,911 cells)
      - trial_netlist.rst
+   * - first clock tree, SRAMs on far leaves
+     - 45fc959
+     - clock tree
+     - -143
+     - -12.37
+     - -224
+     - n/a
+     - n/a
+     - not recorded
+     - clock_tree_first.rst
+   * - clock tree with copied leaf buffers at the SRAMs
+     - 45fc959
+     - detailed routing
+     - +28 (global route)
+     - 0.00
+     - +5
+     - 0
+     - 15 router markers
+     - not recorded
+     - clock_tree_first.rst, route_first.rst
+   * - bitmaps four rows apart, first sign-off
+     - 45fc959
+     - sign-off
+     - +26
+     - 0.00
+     - +5.6 (FF)
+     - 0
+     - 0 router markers, 90 M4.S.2
+     - 18,625 (109,704 cells)
+     - signoff_first.rst
+   * - SRAMs left on their branch, SRAM abstracts out of the GDS
+     - 45fc959
+     - GDS, sign-off timing only
+     - +41
+     - 0.00
+     - +3.7 (FF)
+     - 0
+     - 0 router markers, drc not run
+     - 18,385 (109,265 cells)
+     - clock_tree_srams.rst
