@@ -111,14 +111,16 @@ run                         covers                                              
                             an AXI read in the first cycle after; entries read
                             back, resynchronization, cleaning resumed, no line
                             lost
-``+test=table``             registers, strobes, SLVERR; INIT, OPEN, CLOSE,      DR-01
+``+test=table``             registers, each byte of every RW register written   DR-01
+                            alone, SLVERR; INIT, OPEN, CLOSE,
                             WRITE, READ, EPOCH from the model's program;
                             histogram and clamp; nominations by bucket;
                             notices in every cycle around a close and a pass;
                             full-rate bursts to one bank and to one segment;
                             a notice too close to another; notices during
                             INIT behind, ahead of and a third row ahead of
-                            the row counter
+                            the row counter in each bank; a histogram with
+                            the scan's last two rows CLOSED
 ``+test=drain``             notice for the entry next to drain, the write port  DR-08
                             released 5 to 9 cycles after the notice's port
                             register; rewrites while the tracker is held and
@@ -126,13 +128,21 @@ run                         covers                                              
 ``+test=stall``             empty free FIFO with 64 reads in flight; write      DR-03, DR-04,
                             port not ready; all-cold victim of 4-granule        DR-07
                             lines at the line rate, then with the write port
-                            stalling; a single hot line at the end
+                            stalling; a single hot line; a CLOSE that must
+                            start a pass without an EPOCH
 ``+test=fill``              destinations filled to exactly 65,536 granules      DR-05
                             and to 65,533, both at 16,384 lines, against the
-                            model's layout
+                            model's layout; every 97th swap made to fail by a
+                            rewrite, so destinations close with fails among
+                            their lines and swaps pending
 ``+test=random +seed=1``    random read latency and stalls, CAS latency 10 to   (none)
                             100 cycles answered out of order, notices at twice
                             the workload rate
+``+test=slots``             cold lines of exactly the hot stream's credit,      (none)
+                            then hot lines; an all-hot victim with the write
+                            port held; two generations of eight victims in
+                            flight, each stopped for credit with entries in
+                            its later bitmap words rewritten
 ``+test=protocol``          notices in every cycle of a pass that clamps and    DR-01
                             nominates their segment; one scenario for each
                             protocol-model counterexample (table below)
@@ -185,9 +195,11 @@ cycles per line. The stall run prints ``cold_cycles_per_line`` for the all-cold 
 Results
 -------
 
-Verilator and Poppy give the same verdicts; Poppy runs four-state. Cycles and times are
-Verilator's, on one core, 5.4 s for all nine runs. Poppy's bench timing differs slightly
-(the reset runs take 60,774 and 60,775 cycles there).
+Verilator and Poppy gave the same verdicts on the nine runs before the slots run was
+added; Poppy runs four-state. The slots run and the later additions to the table, stall
+and fill runs have been run in Verilator only. Cycles and times are Verilator's, on one
+core, 7.9 s for all ten runs. Poppy's bench timing differs slightly (the reset runs take
+60,774 and 60,775 cycles there).
 
 ==========================  ========  ======  ==============================================
 run                         cycles    time    result
@@ -195,11 +207,12 @@ run                         cycles    time    result
 ``+test=workload``          30,454    0.4 s   pass, 1.966 cycles per line, 20 swaps in flight
 ``+test=reset +phase=0``    52,586    0.7 s   pass, first AXI transfer at the ninth edge
 ``+test=reset +phase=1``    52,571    0.6 s   pass, first AXI transfer at the ninth edge
-``+test=table``             140,030   0.6 s   pass
-``+test=drain``             31,720    0.3 s   pass
-``+test=stall``             85,496    0.6 s   pass, 1.802 cycles per line all cold
-``+test=fill``              84,030    1.4 s   pass
-``+test=random +seed=1``    24,734    0.3 s   pass
+``+test=table``             153,220   1.1 s   pass
+``+test=drain``             31,720    0.2 s   pass
+``+test=stall``             114,400   0.8 s   pass, 1.802 cycles per line all cold
+``+test=fill``              92,640    2.4 s   pass
+``+test=random +seed=1``    24,734    0.2 s   pass
+``+test=slots``             85,878    1.0 s   pass
 ``+test=protocol``          80,616    0.5 s   pass
 ==========================  ========  ======  ==============================================
 
@@ -214,6 +227,32 @@ earlier tick of its clock. Each module keeps a flag that the reset sets and read
 through ``$past``, which gives the type's default at the first tick. A random start value of
 the flag is therefore never read: at the second tick the power-up reset already holds
 ``rst`` high.
+
+Mutants
+-------
+
+The sign-off mutant check (design, bench, mutants and coverage, default seed) catches 28
+of 30 mutants over all modules and 16 of 20 in control logic, and the ten runs reach
+99.7 % of the RTL's lines and 99.2 % of its branches. Each of these earlier survivors got a
+test that fails on it, checked by rerunning the mutated bench on that run alone:
+
+- hot credit charged for cold lines: the slots run's 240 cold granules then hot lines
+  (victim 41 is never released);
+- a wrong count of the scan's last responses: HIST with rows 8,190 and 8,191 CLOSED;
+- victim slot 2's bitmap never accessed: the slots run's eight victims in flight, a line
+  in a later bitmap word is copied;
+- INIT comparing a notice's row with another bank's counter, or blocking a held entry by
+  another bank's compare: notices between the counters of two banks during INIT;
+- a byte strobe of RMAP_BASE inverted: every byte of every RW register written alone;
+- a CLOSE that starts no pass: the stall run's last victim is never nominated.
+
+The survivors left are a read beat requested later (``~crosses``), the ranker's clock gate
+held on, a flush started before it is due and the write port's clock held on, none of which
+we found a port-visible effect for, and two in destination accounting (granules added on
+a CAS fail in the cold packer, passes credited to the packer's first destination). The
+fill run now makes every 97th swap fail, with destinations closing while swaps are pending,
+and passes with either of those two mutants, so the closed entry's counts do not yet see
+them.
 
 Decisions the specification leaves to the bench
 ------------------------------------------------
