@@ -45,6 +45,12 @@ hold WNS, FF (ps)                      +5.6                        +3.7
 hold buffers                           10,921 (4.8% of area)       10,202 (4.6%)
 =====================================  ==========================  ==========================
 
+At every corner and mode the own check now passes: clk skew 36 to 49 ps, clk insertion
+at most 341.0 ps (SS), clk_axi at most 364.6 ps (SS). The SRAM clock pins sit within
+26 ps of their branch's mean flop arrival. The SDC sets no clock-path slew limit; the
+slowest edge in the tree is 129.7 ps at the input of trunk buffer
+``clkbuf_3_5__f__028774_`` (SS), 122.1 ps at TT.
+
 Sign-off timing (slack, clocks, electrical and the rest of the group) ran with
 ``--only timing`` on this layout. DRC and LVS of the new GDS, and the other groups, were
 not run again. Figures that involve the SRAMs rest on their typical view and are
