@@ -127,6 +127,7 @@ signoff: $(FLOW_OUT)/tunja_sc.gds check-signoff-faults
 	  --sdc $(SDC) --work $(FLOW_OUT)/clock_tree --macro-table $(FLOW_OUT)/views/macro_clock_insertion.csv || status=1; \
 	python3 signoff/check_cells.py --def $(FLOW_OUT)/8_final.def || status=1; \
 	python3 flow/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/4_place.def || status=1; \
+	python3 signoff/idle_power.py --out $(BUILD)/power_windows || status=1; \
 	exit $$status
 
 # The project's own sign-off checks, each on a planted fault.
@@ -141,6 +142,8 @@ check-signoff-faults:
 	grep -q '^FAIL slvt_share' $(FLOW_OUT)/fault_slvt.log
 	! python3 signoff/check_cells.py --def tests/cases/cells_hold_heavy.def > $(FLOW_OUT)/fault_hold.log
 	grep -q '^FAIL hold_buffer_area' $(FLOW_OUT)/fault_hold.log
+	! python3 signoff/idle_power.py --reports tests/cases/power/idle_high.json tests/cases/power/busy.json > $(FLOW_OUT)/fault_idle.log
+	grep -q '^FAIL idle power' $(FLOW_OUT)/fault_idle.log
 	echo "every planted fault caught"
 
 # CHECKS
@@ -180,7 +183,7 @@ model:
 
 # CONTINUOUS INTEGRATION
 ci:
-	signoff run signoff/tunja_sc.toml --only lock,design,bench,mutants --out $(BUILD)/ci_function
+	signoff run signoff/tunja_sc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
 	$(MAKE) global_place eqcheck place check-floorplan check-flow-faults early
 
 .PHONY: bench mutants model ci
