@@ -136,3 +136,12 @@ fix now in the specification, and the test or run that covers it. Test names are
      - A line's CAS waits for ``wr_done``, which pulses when the controller takes the write
        at the pins.
      - test=backpressure
+   * - DR-17
+     - Line A was rewritten into segment S while the notice for its older copy was still on
+       its way. S closed and was nominated, and the late notice killed A's swap because the
+       swap compare matched by line. S was released with A's newest copy still live, and
+       A was lost (protocol model, message side).
+     - high
+     - A notice kills a pending swap only when its location equals the swap's expected
+       location, which names exactly one copy.
+     - test=protocol, protocol model
