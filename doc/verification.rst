@@ -62,8 +62,8 @@ Checks
 
 While a run goes:
 
-- No control output is unknown from four cycles into the first reset on (Poppy runs
-  four-state), and no data output is unknown while its valid is high, counting only the
+- No control output is unknown from four cycles into the first reset on (the four-state
+  simulator shows it), and no data output is unknown while its valid is high, counting only the
   enabled bytes of a write.
 - A valid holds its fields until taken (DRAM read, DRAM write, CAS). Tags of outstanding
   CAS requests are distinct. At most 64 reads are outstanding.
@@ -195,10 +195,10 @@ cycles per line. The stall run prints ``cold_cycles_per_line`` for the all-cold 
 Results
 -------
 
-Verilator and Poppy gave the same verdicts on the nine runs before the slots run was
-added; Poppy runs four-state. The slots run and the later additions to the table, stall
+Verilator and the four-state simulator gave the same verdicts on the nine runs before the slots run was
+added. The slots run and the later additions to the table, stall
 and fill runs have been run in Verilator only. Cycles and times are Verilator's, on one
-core, 7.9 s for all ten runs. Poppy's bench timing differs slightly (the reset runs take
+core, 7.9 s for all ten runs. The four-state simulator's bench timing differs slightly (the reset runs take
 60,774 and 60,775 cycles there).
 
 ==========================  ========  ======  ==============================================
@@ -219,8 +219,8 @@ run                         cycles    time    result
 Every bench variable starts from a stated value, so the runs do not depend on how a
 simulator fills memory. Every run also passes from random starts of the design: in
 Verilator with ``--x-initial unique`` and ``+verilator+rand+reset+2`` at seeds 1, 2 and 3,
-and in Poppy with ``--two-state=random:N --two-state-module tunja_sc`` at N = 1, 2 and 3.
-Poppy's random-start runs take 2.4 s to 15 s each, the build included.
+and in the four-state simulator from three random starts of the design (tools/README.rst
+names it). Those random-start runs take 2.4 s to 15 s each, the build included.
 
 The assertions in the RTL are judged only after their module has seen ``rst`` high at an
 earlier tick of its clock. Each module keeps a flag that the reset sets and reads it
