@@ -44,3 +44,9 @@ STDCELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7
 define simulate
 poppy sim --top $(1) $(2) $(STDCELL_MODELS)
 endef
+
+# Scan shift of a layout netlist from X, with zero-delay cells and no timing checks.
+# $(call scan_shift,TOP,ARGUMENT_FILE,TESTBENCH,LOG)
+define scan_shift
+poppy sim --top $(1) -nospecify --threads 4 -f $(2) $(3) > $(4) 2>&1 || { tail -20 $(4); echo "FAIL scan shift: the simulation stopped on an error"; exit 1; }
+endef
