@@ -118,9 +118,9 @@ $(FLOW_OUT)/tunja_sc.gds: $(FLOW_OUT)/8_final.odb flow/stream_gds.py
 # SIGN-OFF
 # The whole sign-off of the final layout, then the project's own checks of the targets
 # that it does not measure: skew, insertion and clock slew on its parasitics, the SLVT
-# share and hold-buffer area, and the floorplan targets. Every check runs, and the target
-# fails if any of them failed.
-signoff: $(FLOW_OUT)/tunja_sc.gds check-signoff-faults
+# share and hold-buffer area, the floorplan targets and idle power; then the scan shift
+# through every chain. Every check runs, and the target fails if any of them failed.
+signoff: $(FLOW_OUT)/tunja_sc.gds check-signoff-faults check-scan-faults
 	status=0; \
 	signoff run signoff/tunja_sc.toml || status=1; \
 	python3 signoff/check_clock_tree.py --def $(FLOW_OUT)/8_final.def --spef $(BUILD)/signoff/tunja_sc/parasitics \
@@ -128,6 +128,7 @@ signoff: $(FLOW_OUT)/tunja_sc.gds check-signoff-faults
 	python3 signoff/check_cells.py --def $(FLOW_OUT)/8_final.def || status=1; \
 	python3 flow/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/4_place.def || status=1; \
 	python3 signoff/idle_power.py --out $(BUILD)/power_windows || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_OUT)/8_final.v || status=1; \
 	exit $$status
 
 # The project's own sign-off checks, each on a planted fault.
@@ -145,6 +146,43 @@ check-signoff-faults:
 	! python3 signoff/idle_power.py --reports tests/cases/power/idle_high.json tests/cases/power/busy.json > $(FLOW_OUT)/fault_idle.log
 	grep -q '^FAIL idle power' $(FLOW_OUT)/fault_idle.log
 	echo "every planted fault caught"
+
+# SCAN SHIFT
+# Every chain of a layout netlist is traced from scan_in to scan_out, then shifted in
+# simulation from X at the shift clock, and each scan_out must give its chain's stream
+# after exactly the traced length.
+NETLIST ?= $(FLOW_OUT)/8_final.v
+SCAN_OUT := $(BUILD)/scan_sim
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := $(sort $(wildcard models/*.sv))
+
+# $(call scan_prepare,NETLIST,DIR) and $(call scan_check,DIR)
+define scan_prepare
+python3 signoff/scan_shift.py prepare --netlist $(1) --cells $(CELL_MODELS) --models $(MACRO_MODELS) --work $(2)
+$(call scan_shift,tunja_sc_scan_tb,$(2)/sources.f,tb/scan/tunja_sc_scan_tb.sv,$(2)/shift.log)
+endef
+scan_check = python3 signoff/scan_shift.py check --work $(1) --log $(1)/shift.log
+
+scan-shift:
+	$(call scan_prepare,$(NETLIST),$(SCAN_OUT))
+	$(call scan_check,$(SCAN_OUT))
+
+# Chains 3, 5, 9 and 12 broken in a copy of the netlist; the others must still pass.
+check-scan-faults:
+	mkdir -p $(SCAN_OUT)/faults
+	python3 tests/cases/scan/plant_faults.py $(NETLIST) $(SCAN_OUT)/faults/tunja_sc.v
+	$(call scan_prepare,$(SCAN_OUT)/faults/tunja_sc.v,$(SCAN_OUT)/faults)
+	! $(call scan_check,$(SCAN_OUT)/faults) > $(SCAN_OUT)/faults/check.log
+	cat $(SCAN_OUT)/faults/check.log
+	grep -q '^FAIL chain 3: [0-9]* flops traced' $(SCAN_OUT)/faults/check.log
+	grep -q '^FAIL chain 5: trace ends at scan_out\[9\]' $(SCAN_OUT)/faults/check.log
+	grep -q '^FAIL chain 9: trace ends at scan_out\[5\]' $(SCAN_OUT)/faults/check.log
+	grep -q '^FAIL chain 12: trace' $(SCAN_OUT)/faults/check.log
+	grep -q '^FAIL flops' $(SCAN_OUT)/faults/check.log
+	test $$(grep -c '^PASS chain' $(SCAN_OUT)/faults/check.log) -eq 12
+	echo "every planted scan fault caught"
+
+.PHONY: scan-shift check-scan-faults
 
 # CHECKS
 # The last netlist of the flow against the RTL, with scan_en held low.
@@ -185,5 +223,6 @@ model:
 ci:
 	signoff run signoff/tunja_sc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
 	$(MAKE) global_place eqcheck place check-floorplan check-flow-faults early
+	$(MAKE) check-scan-faults scan-shift NETLIST=$(FLOW_OUT)/4_place.v
 
 .PHONY: bench mutants model ci
