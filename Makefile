@@ -17,7 +17,7 @@ export FLOW_DIR := $(CURDIR)/flow
 export FLOW_OUT := $(CURDIR)/$(FLOW_OUT)
 export FLOW_NETLIST := $(CURDIR)/$(SYNTH_OUT)/tunja_sc.v
 
-.PHONY: synth floorplan global_place place clock_tree global_route route final gds signoff check-signoff-faults eqcheck early check-floorplan check-flow-faults test-clocks FORCE
+.PHONY: synth floorplan global_place place clock_tree global_route route final gds views check-views-faults signoff check-signoff-faults eqcheck early check-floorplan check-flow-faults test-clocks FORCE
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and changes only when their content does,
@@ -115,12 +115,60 @@ gds: $(FLOW_OUT)/tunja_sc.gds
 $(FLOW_OUT)/tunja_sc.gds: $(FLOW_OUT)/8_final.odb flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py --def $(FLOW_OUT)/8_final.def --out $@ > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
 
+# HAND-OFF VIEWS
+# Each corner's timing model and parasitics come from a session of its own, and each
+# mode's constraints from one more, read on the slow parasitics. The sign-off writes the
+# SRAMs' clock insertion table into the same folder.
+VIEWS := $(FLOW_OUT)/views
+VIEW_INPUTS := $(FLOW_OUT)/8_final.odb $(SDC)
+VIEW_FILES := $(addprefix $(VIEWS)/tunja_sc,.lef _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc .v .gds)
+
+views: $(VIEW_FILES)
+	python3 flow/check_views.py --netlist $(VIEWS)/tunja_sc.v --lef $(VIEWS)/tunja_sc.lef \
+	  --slow $(VIEWS)/tunja_sc_slow.lib --fast $(VIEWS)/tunja_sc_fast.lib --files $(VIEW_FILES)
+	if [ -s $(VIEWS)/macro_clock_insertion.csv ]; then echo "macro clock insertion: $(VIEWS)/macro_clock_insertion.csv"; \
+	else echo "macro clock insertion: not written yet, make signoff writes it"; fi
+
+$(VIEWS)/tunja_sc_slow.lib $(VIEWS)/tunja_sc_slow.spef $(VIEWS)/tunja_sc.lef &: $(VIEW_INPUTS) flow/views.tcl
+	mkdir -p $(VIEWS)
+	CORNER=slow $(call layout_stage,flow/views.tcl,$(FLOW_OUT)/views_slow.log)
+
+$(VIEWS)/tunja_sc_fast.lib $(VIEWS)/tunja_sc_fast.spef &: $(VIEW_INPUTS) flow/views.tcl
+	mkdir -p $(VIEWS)
+	CORNER=fast $(call layout_stage,flow/views.tcl,$(FLOW_OUT)/views_fast.log)
+
+$(VIEWS)/tunja_sc_%.sdc: $(VIEW_INPUTS) $(VIEWS)/tunja_sc_slow.spef flow/views_sdc.tcl flow/common.tcl flow/settings.tcl
+	SDC_MODE=$* $(call layout_stage,flow/views_sdc.tcl,$(FLOW_OUT)/views_$*.log)
+
+$(VIEWS)/tunja_sc.v: $(FLOW_OUT)/8_final.odb
+	mkdir -p $(VIEWS)
+	cp $(FLOW_OUT)/8_final.v $@
+
+$(VIEWS)/tunja_sc.gds: $(FLOW_OUT)/tunja_sc.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# The views check, on an abstract and a fast model each short of a pin, the fast model
+# with the slow clock-to-output, and an empty file.
+check-views-faults:
+	mkdir -p $(FLOW_OUT)
+	! python3 flow/check_views.py --netlist tests/cases/views/ports.v --lef tests/cases/views/pin_missing.lef \
+	  --slow tests/cases/views/slow.lib --fast tests/cases/views/fast_as_slow.lib \
+	  --files tests/cases/views/empty.sdc > $(FLOW_OUT)/fault_views.log
+	grep -q '^FAIL file/empty.sdc' $(FLOW_OUT)/fault_views.log
+	grep -q '^FAIL lef/pins' $(FLOW_OUT)/fault_views.log
+	grep -q '^FAIL lib/fast/pins' $(FLOW_OUT)/fault_views.log
+	grep -q '^FAIL lib/fast_before_slow' $(FLOW_OUT)/fault_views.log
+	grep -q '^PASS lib/slow/pins' $(FLOW_OUT)/fault_views.log
+	echo "every planted views fault caught"
+
 # SIGN-OFF
 # The whole sign-off of the final layout, then the project's own checks of the targets
 # that it does not measure: skew, insertion and clock slew on its parasitics, the SLVT
 # share and hold-buffer area, the floorplan targets and idle power; then the scan shift
-# through every chain. Every check runs, and the target fails if any of them failed.
-signoff: $(FLOW_OUT)/tunja_sc.gds check-signoff-faults check-scan-faults
+# through every chain and the hand-off views. Every check runs, and the target fails if
+# any of them failed.
+signoff: $(FLOW_OUT)/tunja_sc.gds check-signoff-faults check-scan-faults check-views-faults
 	status=0; \
 	signoff run signoff/tunja_sc.toml || status=1; \
 	python3 signoff/check_clock_tree.py --def $(FLOW_OUT)/8_final.def --spef $(BUILD)/signoff/tunja_sc/parasitics \
@@ -129,6 +177,7 @@ signoff: $(FLOW_OUT)/tunja_sc.gds check-signoff-faults check-scan-faults
 	python3 flow/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/4_place.def || status=1; \
 	python3 signoff/idle_power.py --out $(BUILD)/power_windows || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_OUT)/8_final.v || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # The project's own sign-off checks, each on a planted fault.
@@ -222,7 +271,7 @@ model:
 # CONTINUOUS INTEGRATION
 ci:
 	signoff run signoff/tunja_sc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
-	$(MAKE) global_place eqcheck place check-floorplan check-flow-faults early
+	$(MAKE) global_place eqcheck place check-floorplan check-flow-faults early check-views-faults
 	$(MAKE) check-scan-faults scan-shift NETLIST=$(FLOW_OUT)/4_place.v
 
 .PHONY: bench mutants model ci
