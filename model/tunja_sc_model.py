@@ -319,13 +319,16 @@ def case_fill(outdir):
     table = Table()
     # The small victims sit in bucket 0, so they are nominated a pass ahead of the full ones
     # and each stream's order is fixed. Hot fills its first destination to exactly 65,536
-    # granules; cold closes its first at 65,533 granules and 16,384 lines. The full victims
-    # are aged into buckets 12 and 13, below the full destinations.
+    # granules; cold closes its first at 65,533 granules and 16,384 lines. Each stream then
+    # fills and closes a second destination, hot at 65,535 granules and cold at 65,534. The
+    # full victims are aged into buckets 12 and 13, below the full destinations.
     recipes = [
         Recipe(40, 3, 4, 100, 0, 0, 0x0C0001, 0x03000000),
-        Recipe(41, 16383, 4, 100, 0, 7, 0x0C0002, 0x03100000),
-        Recipe(42, 16384, 4, 100, 0, 12, 0x0C0003, 0x03200000),
+        Recipe(41, 16383, 0x34, 100, 0, 7, 0x0C0002, 0x03100000),
+        Recipe(42, 16384, 0x24, 100, 0, 12, 0x0C0003, 0x03200000),
         Recipe(43, 1, 1, 100, 0, 12, 0x0C0004, 0x03300000),
+        Recipe(44, 16383, 4, 100, 0, 7, 0x0C0005, 0x03400000),
+        Recipe(45, 16384, 4, 100, 0, 12, 0x0C0006, 0x03500000),
     ]
     for recipe in recipes:
         register(table, recipe)
@@ -352,7 +355,7 @@ def case_fill(outdir):
                                (len(dest["lines"]) << 24) | dest["granules"],
                                (int(closed) << 33) | (int(dest["end"]) << 32) | dest["lines"][0]))
     write_case(os.path.join(outdir, "fill.hex"),
-               "fill: destinations closed at 65,533 and 65,536 granules and at 16,384 lines",
+               "fill: destinations closed at 65,533 to 65,536 granules and at 16,384 lines",
                records)
 
 

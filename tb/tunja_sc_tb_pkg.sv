@@ -85,6 +85,7 @@ package tunja_sc_tb_pkg;
   int cas_inflight = 0;
   bit cas_waiting = 0;
   int unsigned issued_lines [$];
+  int unsigned issued_last_slot [$];  // lines requested into a destination's last slot
 
   function automatic bit models_idle();
     return dram_inflight == 0 && !dram_rd_waiting && !dram_wr_waiting && cas_inflight == 0 &&

@@ -840,6 +840,8 @@
     int granules;
     int seg;
     int requested;
+    int last_slot_fails;
+    int full;
     bit done;
     int unsigned line;
     load_case("tests/cases/fill.hex");
@@ -850,12 +852,15 @@
     supply_free(300, 16, 2);
     configure(max_bucket, 1);
     issued_lines.delete();
+    issued_last_slot.delete();
     kick_epoch();
 
     // Every 97th line is rewritten while its swap is in flight, so its CAS fails among the
     // passes of whichever destination holds it, the ones closing with swaps still pending
-    // included.
+    // included. The line in each destination's last slot is rewritten as well, so every
+    // close waits on a failed swap while lines of the packer's next destination pass.
     requested = 0;
+    last_slot_fails = 0;
     done = 0;
     fork
       begin
@@ -870,10 +875,21 @@
           if (requested % 97 == 0 && ntc_q.size() == 0)
             rewrite(line, 2);
         end
+        if (issued_last_slot.size() > 0) begin
+          rewrite(issued_last_slot.pop_front(), 2);
+          last_slot_fails++;
+        end
       end
     join
     if (n_fail == 0)
       fail("no CAS failed in the fill run");
+    full = 0;
+    for (int i = 0; i < case_len; i++)
+      if (case_mem[i][127:120] == 8'h05 && case_mem[i][33])
+        full++;
+    if (last_slot_fails != full)
+      fail($sformatf("%0d last-slot swaps made to fail, the model closes %0d destinations",
+                     last_slot_fails, full));
     check_nomination_order();
     final_checks(0, 0);
     for (int s = 0; s < SEGMENTS; s++)

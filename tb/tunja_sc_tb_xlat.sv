@@ -84,6 +84,8 @@ module tunja_sc_tb_xlat (
         if (cas_inflight > cas_out_max)
           cas_out_max = cas_inflight;
         issued_lines.push_back(cas_req_line);
+        if (cas_req_slot == 14'(SEG_SLOTS - 1))
+          issued_last_slot.push_back(cas_req_line);
         on_cas_request(cas_req_line, cas_req_expected, cas_req_new, int'(cas_req_slot));
       end else begin
         pending = 1;
