@@ -2,6 +2,7 @@
 """Hold the flow's settings, its floorplan and its placed design to the floorplan and scan targets."""
 import argparse
 import collections
+import fnmatch
 import glob
 import os
 import re
@@ -251,7 +252,7 @@ def check_pins(design, sizes, macros):
         check(f"pins/{kind}", not wrong[kind], f"{len(wrong[kind])} ports such as {wrong[kind][:4]}")
 
 
-def check_chains(design):
+def check_chains(design, unscanned):
     pins_of = collections.defaultdict(dict)
     nets_of_port = {}
     loads = collections.defaultdict(list)
@@ -264,7 +265,8 @@ def check_chains(design):
                 loads[net].append((instance, pin))
     masters = {name: master for name, (master, _) in design.components.items()}
     flops = {name for name, master in masters.items() if master.startswith("SDFH")}
-    plain = [name for name, master in masters.items() if re.match(r"(DFF|DHL|DLL)", master)]
+    plain = [name for name, master in masters.items() if re.match(r"(DFF|DHL|DLL)", master)
+             and not any(fnmatch.fnmatchcase(name, pattern) for pattern in unscanned)]
     check("chains/no_plain_flops", not plain, f"{len(plain)} flops without a scan twin, such as {plain[:3]}")
 
     def reach(net, want):
@@ -338,7 +340,7 @@ def main():
     macros = check_macros(placed, sizes, settings)
     check_keepouts(placed, sizes, settings, macros)
     check_pins(placed, sizes, macros)
-    check_chains(placed)
+    check_chains(placed, settings.get("unscanned_flops", []))
     check_layers(placed)
     print(f"{len(failures)} failed" if failures else "all passed")
     return 1 if failures else 0

@@ -1,7 +1,6 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/checks.tcl
 read_stage 4_place 0
-set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock M4-M7
 
 # CLOCK TREE
@@ -26,29 +25,6 @@ report_clock_skew
 report_clock_min_period
 
 # TIMING REPAIR
-# The divider stands ahead of the tree as the source of clk_axi, about 280 ps before the
-# flops, and hold repair does not pad its output, which is a clock net. The scan input
-# that it drives gets a buffer of its own first, so that its hold can be repaired.
-set divider [$block findInst {u_clocks.divider$_DFF_P_}]
-foreach output [$divider getITerms] {
-  if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-  foreach iterm [[$output getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] ne "SI"} continue
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] divider_scan_buffer]
-    set net [odb::dbNet_create $block divider_scan_out]
-    [$buffer findITerm A] connect [$output getNet]
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm Y] connect $net
-    lassign [$iterm getAvgXY] ok x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-
 # Hold is repaired at both corners with a margin for the extracted wires of sign-off.
 set hold_margin 5
 repair_timing -setup

@@ -7,10 +7,21 @@ set scan_en [[$block findBTerm scan_en] getNet]
 # Each DFFHQN becomes the SDFH of its size and threshold, under its own name and in its
 # own place; the scan input stays open until the chains are stitched after placement.
 set swapped 0
+set unscanned {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> size vt]} continue
   set name [$inst getName]
+  set kept 0
+  foreach pattern $unscanned_flops {
+    if {[string match $pattern $name]} {
+      set kept 1
+    }
+  }
+  if {$kept} {
+    lappend unscanned $name
+    continue
+  }
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -60,14 +71,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# No register may stay outside the chains.
+# No other register may stay outside the chains.
+if {[llength $unscanned] != [llength $unscanned_flops]} {
+  error "scan: the patterns $unscanned_flops kept $unscanned out of the chains, not one flop each"
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[lsearch -exact $unscanned [$inst getName]] >= 0} continue
   if {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
     error "scan: [$inst getName] is a $master, which has no scan twin"
   }
 }
-puts "scan: $swapped flops swapped, $gates clock gates on scan_en"
+puts "scan: $swapped flops swapped, $gates clock gates on scan_en, outside the chains: $unscanned"
 
 global_connect
 source $::env(FLOW_DIR)/checks.tcl

@@ -36,5 +36,10 @@ set m8_m9_cut_pitch 0.114
 # PLACEMENT
 set place_density 0.62
 set scan_chains 16
+
+# The divider sources clk_axi at the root of the tree, about 230 ps ahead of the other
+# registers. It stays a plain flop, so that scan_en reaches no register clocked that far
+# from the mean. scan_mode gives clk_axi's branch clk in test, so no pattern needs it.
+set unscanned_flops {u_clocks.divider*}
 set signal_layers M2-M7
 set clock_root_cells {u_clocks.u_gate_*.u_cell u_clocks.u_divider_buf.u_cell u_clocks.u_axi_mux.u_* u_clocks.divider*}

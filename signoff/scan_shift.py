@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import random
 import re
@@ -345,6 +346,15 @@ def cell_models(cell_dir, masters, design, model_files):
     return "\n\n".join(parts) + "\n"
 
 
+# The flops that the flow keeps out of the chains, from its settings
+def unscanned_patterns(path):
+    for line in open(path):
+        match = re.match(r"\s*set\s+unscanned_flops\s+\{(.*)\}\s*$", line)
+        if match:
+            return match.group(1).split()
+    raise NetlistError(f"no unscanned_flops in {path}")
+
+
 # PREPARE
 def prepare(args):
     work = Path(args.work)
@@ -380,6 +390,7 @@ def prepare(args):
         "cycles": cycles,
         "scan_flops": len(scan_flops),
         "unscanned": unscanned,
+        "unscanned_patterns": unscanned_patterns(args.settings),
         "chains": chains,
         "streams": ["".join(map(str, stream)) for stream in streams],
     }
@@ -476,11 +487,17 @@ def check(args):
         failed += 1
 
     traced = sum(len(chain["flops"]) for chain in chains)
-    unscanned = report["unscanned"]
-    passed = traced == report["scan_flops"] and not unscanned
+    patterns = report["unscanned_patterns"]
+    unscanned = [name for name in report["unscanned"]
+                 if not any(fnmatch.fnmatchcase(name.removeprefix("\\"), p) for p in patterns)]
+    kept = [name for name in report["unscanned"] if name not in unscanned]
+    unmatched = [p for p in patterns if not any(fnmatch.fnmatchcase(name.removeprefix("\\"), p) for name in kept)]
+    passed = traced == report["scan_flops"] and not unscanned and not unmatched
     print(("PASS" if passed else "FAIL") + f" flops: {traced} in {len(chains)} chains, "
           f"{report['scan_flops']} scan flops and {len(unscanned)} other flops in the netlist"
-          + (f" (such as {unscanned[0]})" if unscanned else ""))
+          + (f" (such as {unscanned[0]})" if unscanned else "")
+          + f"; kept out by the settings: {', '.join(kept) or 'none'}"
+          + (f"; patterns that match no flop: {', '.join(unmatched)}" if unmatched else ""))
     failed += not passed
     if failed:
         print(f"FAIL scan shift: {failed} of {len(chains) + 1} checks failed, {cycles} cycles")
@@ -498,6 +515,7 @@ def main():
     step.add_argument("--models", nargs="*", default=[], help="models of the macros")
     step.add_argument("--work", required=True)
     step.add_argument("--top", default="tunja_sc")
+    step.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings, for unscanned_flops")
     step.add_argument("--chains", type=int, default=16)
     step.add_argument("--seed", type=int, default=1)
     step = steps.add_parser("check", help="judge the simulation's scan_out samples")
