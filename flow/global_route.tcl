@@ -14,6 +14,32 @@ report_corners
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+
+# LAST HOLD MISSES
+# Hold repair leaves a few ends that it would mend only with setup slack taken elsewhere,
+# such as SRAM data inputs behind a late macro clock leaf. Each such end gets buffers of
+# its own ahead of its pin, one a round, while its own setup slack allows.
+set hold_target 10
+set setup_reserve 60
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -global_routing
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 200 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set padded 0
+  foreach end [lsort -unique $ends] {
+    set pin [get_pins $end]
+    if {[get_property $pin slack_max] < $setup_reserve} {
+      puts "hold pad: $end keeps its miss, setup slack [get_property $pin slack_max]"
+      continue
+    }
+    insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_pad -net_name hold_pad
+    incr padded
+  }
+  puts "hold pad round $round: [llength [lsort -unique $ends]] ends under $hold_target ps, $padded buffers"
+  if {!$padded} break
+}
 detailed_placement
 global_route -end_incremental -guide_file $::env(FLOW_OUT)/6_global_route.guide
 
