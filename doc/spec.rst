@@ -215,6 +215,133 @@ Throughput and sizes
   until the swap tracker takes the line, about 40 cycles of read latency and 30 of
   packing and writing, so 32 entries held the workload to 2.03 cycles a line.
 
+Floorplan
+---------
+
+The floorplan follows the data flow. Beats from the DRAM controller enter at the south
+edge and fan into the copy buffers and both packers, so the copy buffers and the chunk
+buffers stand in a band along that edge. Notices and CAS traffic come from the west, where
+a band 35 um wide is left for their port registers, the notice compare and the swap
+tracker. The victim bitmaps come next to that band, and the utilization strips beyond
+them, both against the north edge. AXI4-Lite, the reset and the clock enter on the north
+edge, and scan on the east edge.
+
+The core is sized from the synthesized netlist. The area of its cells and macros, taken
+from their LEF outlines, over a square core gives 52% starting utilization, and the side
+is rounded up to whole sites (0.054 um) and rows (0.27 um). A margin of 2.16 um (eight
+rows) on every side gives the die. The outline follows each synthesis until RTL freeze
+fixes it. For the present RTL (87,171 cells after synthesis):
+
+================================  ================================================
+item                              value
+================================  ================================================
+cells and macros                  41,013 um2, of which the macros are 26,795 um2
+side at 52%                       sqrt(41,013 / 0.52) = 280.84 um
+core                              280.854 x 281.070 um (5,201 sites, 1,041 rows)
+die                               285.174 x 285.390 um
+starting utilization              52.0%
+================================  ================================================
+
+The macro area is 4 x 20.33 x 166.60 + 10 x 16.72 x 42.00 + 4 x 33.25 x 46.80 um2. Every
+macro has its pins on its west edge, on M4, so R0 faces west and MY faces east. Macros
+stand in mirrored pairs whose pins face one channel, and the logic that serves both sits
+in that channel. Places below are in um from the core's south-west corner.
+
+=========================================  ================  =====  ==============  ==============================
+instances                                  master            count  size (um)       place
+=========================================  ================  =====  ==============  ==============================
+``u_live.u_bitmap0..3.u_macro``            fakeram_256x64    4      16.72 x 42.00   x 35.0, stacked down from the
+                                                                                    north edge, MY
+``u_live.u_bitmap4..7.u_macro``            fakeram_256x64    4      16.72 x 42.00   x 71.7, stacked down from the
+                                                                                    north edge, R0
+``u_live.u_util0..3.u_macro``              fakeram7_2048x39  4      20.33 x 166.60  north edge, x 88.4 (MY), 132.8
+                                                                                    (R0), 153.1 (MY), 197.4 (R0)
+``u_extr.u_chunk0..1.u_macro``             fakeram_256x64    2      16.72 x 42.00   south edge, x 54.4 (MY), 91.1
+                                                                                    (R0)
+``u_pack_hot.u_writer.u_copy_*.u_macro``   fakeram7_64x256   2      33.25 x 46.80   south edge, lo x 107.9 (MY),
+                                                                                    hi x 161.1 (R0)
+``u_pack_cold.u_writer.u_copy_*.u_macro``  fakeram7_64x256   2      33.25 x 46.80   south edge, lo x 194.4 (MY),
+                                                                                    hi x 247.6 (R0) in the corner
+=========================================  ================  =====  ==============  ==============================
+
+- The bitmap columns face a 20 um channel that holds the bitmap read-modify-write. The
+  bitmaps of a column stand about 1.1 um (four rows) apart, because the lowest pin of a
+  bitmap lies 0.05 um above its bottom edge, where the router could not reach it past an
+  abutting macro. The columns reach down to y 109.9.
+- Each pair of utilization banks faces a 24 um channel that holds the read-modify-write
+  pipelines of its two banks. Banks 0 and 1 face the western channel, which also holds the
+  clock root at the die centre, and banks 2 and 3 the eastern one. Bank 0 stands back to
+  back with the eastern bitmap column, and bank 1 with bank 2. The strips end 63.1 um from
+  the east edge, and that corner is left for the register file and the AXI4-Lite port.
+- The south band is laid from the east edge westwards: the cold copy pair, the hot pair
+  and the chunk buffers, each pair mirrored about its own 20 um channel and neighbouring
+  pairs back to back. The chunk buffers thus stand west of the packers, on the side of the
+  read request pins.
+
+A macro is flush with a core edge (within 0.5 um) or at least 14 um from it, because a row
+narrower than that beside a macro gets no tap cell. The macro script stops when the strips
+end, or the chunk buffers start, closer than 14 um to the east or west edge. Every macro
+has a halo of 2 um without rows or cells. Tap cells (TAPCELL_ASAP7_75t_R, also at the row
+ends) stand every 25 um. The open end of each of the six channels gets a partial blockage
+10 um deep that limits placement to 30% density, so that the channel's wires can leave.
+These blockages only guide global placement and are removed before detailed placement.
+
+Pins are spread evenly over their stretch of an edge and take the listed layers in turn.
+Stretches are given along the edge from the core's south-west corner.
+
+====================================  =====  ======  ==========================================
+ports                                 edge   layers  stretch
+====================================  =====  ======  ==========================================
+dram_rd_rsp_data, dram_wr_req_data    south  M5      x 107.9 to 279.9, under the packers, read
+                                                     and write bits alternating
+other dram_* ports                    south  M5      x 1 to 106.9, under the extractor and the
+                                                     read port
+cas_*                                 west   M4, M6  y 60.8 (14 um above the copy buffers) to
+                                                     mid-height
+ntc_*                                 west   M4, M6  mid-height to y 280.1, towards the banks
+s_axil_*, irq, clk_axi_phase, rst_n   north  M5      x 218.8 to 279.9, east of the strips
+clk                                   north  M7      x 120.8, at the mouth of the western strip
+                                                     channel
+scan_*                                east   M4, M6  y 60.8 to mid-height
+VDD, VSS                              top    M9      straps over the whole core
+====================================  =====  ======  ==========================================
+
+The power grid has rails on M1 and M2 along the rows, straps on M5 and M6 over the cells
+and the macros, and a mesh on M8 and M9. The M9 straps are the block's supply pins. Each
+strap layer carries VDD and VSS side by side, a pair every pitch.
+
+=====  ==========  ==========  ========  ==========  ===================================
+layer  direction   width (um)  gap (um)  pitch (um)  joined to
+=====  ==========  ==========  ========  ==========  ===================================
+M1     rails       0.018                 row         M2
+M2     rails       0.018                 row         M5
+M5     vertical    0.120       0.072     5.4         M6, and the macros' M4 supply bars
+M6     horizontal  0.288       0.096     5.4         M7, with a V6 cut pitch of 0.078 um
+M7     vertical    0.544       0.5       21.6        M8
+M8     horizontal  1.6         2.0       21.6        M9, with a V8 cut pitch of 0.114 um
+M9     vertical    1.6         2.0       21.6        supply pins
+=====  ==========  ==========  ========  ==========  ===================================
+
+The grid builder did not join M6 to M8 without straps on M7 between them, so M7 carries
+sparse straps at the M8 pitch. V6 and V8 cuts at the default pitch break the spacing rule
+on these straps, so both get their own pitch. Signals are routed on M2 to M7, with M1
+holding the cells' pins. M8 and M9 carry power only.
+
+The floorplan check, run in CI on the placed design and again in ``make signoff``, holds
+the floorplan and the placed design to these rules:
+
+- starting utilization 52% within one point, and an aspect ratio of at most 1.2
+- 18 macros by master, each R0 or MY, flush with an edge or 14 um clear of it, with at
+  least 14 um of channel in front of its pins and no overlap
+- no row or cell inside a macro halo, and the six channel blockages in the floorplan
+- every port on its edge, the DRAM and translation ports on their layers, the AXI4-Lite
+  group east of the strips, ``clk`` between banks 0 and 1, and no pin above M7
+- VDD and VSS on M8 and M9, with their pins on M9
+- every flop but the ``clk_axi`` divider a scan flop in one of the 16 chains of the Scan
+  section, the chains within one flop of each other, and ``scan_en`` buffered
+
+The same check holds the flow's settings to these targets before it reads the design.
+
 Clocking
 --------
 
@@ -264,9 +391,15 @@ that recount.
 Scan
 ----
 
-Full mux-D scan, 16 chains of about 800 flops (``scan_in``, ``scan_out``), ``scan_en``
-and ``scan_mode``. Shift runs at 100 MHz on ``clk``. Chains are stitched by location in
-the layout; the RTL ties ``scan_out`` low.
+Full mux-D scan, 16 chains of 1,684 or 1,685 flops (``scan_in``, ``scan_out``),
+``scan_en`` and ``scan_mode``. Shift runs at 100 MHz on ``clk``. Chains are stitched by
+location in the layout; the RTL ties ``scan_out`` low.
+
+Every flop is in a chain except the ``clk_axi`` divider. It stands at the root of the
+clock tree, about 230 ps ahead of the other registers, and a scan flop there would put
+the ``scan_en`` port path on a register that far from the mean clock arrival, against
+the port skew limit. In test, ``scan_mode`` gives ``clk_axi``'s branch ``clk``, so no
+pattern depends on the divider.
 
 Unit boundaries
 ---------------

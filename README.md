@@ -12,7 +12,8 @@ block. The block is flat ASAP7 at 1.0 GHz with 18 SRAM macros.
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review of the plan in
 [doc/design_review.rst](doc/design_review.rst), the test plan in
-[doc/verification.rst](doc/verification.rst) and the protocol models in
+[doc/verification.rst](doc/verification.rst), the integration notes for the chip team in
+[doc/integration.rst](doc/integration.rst) and the protocol models in
 [proto/README.rst](proto/README.rst). Which tool runs each step, and their versions, is in
 [tools/README.rst](tools/README.rst).
 
