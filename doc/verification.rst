@@ -130,11 +130,13 @@ run                         covers                                              
                             lines at the line rate, then with the write port
                             stalling; a single hot line; a CLOSE that must
                             start a pass without an EPOCH
-``+test=fill``              destinations filled to exactly 65,536 granules      DR-05
-                            and to 65,533, both at 16,384 lines, against the
-                            model's layout; every 97th swap made to fail by a
-                            rewrite, so destinations close with fails among
-                            their lines and swaps pending
+``+test=fill``              two destinations of each packer closed: hot at      DR-05
+                            65,536 and 65,535 granules, cold at 65,533 and
+                            65,534, all at 16,384 lines, against the model's
+                            layout; every 97th swap and the swap of every
+                            destination's last slot made to fail by a
+                            rewrite, so each close waits on a failed swap
+                            while the next destination's lines pass
 ``+test=random +seed=1``    random read latency and stalls, CAS latency 10 to   (none)
                             100 cycles answered out of order, notices at twice
                             the workload rate
@@ -195,10 +197,8 @@ cycles per line. The stall run prints ``cold_cycles_per_line`` for the all-cold 
 Results
 -------
 
-Verilator and the four-state simulator gave the same verdicts on the nine runs before the slots run was
-added. The slots run and the later additions to the table, stall
-and fill runs have been run in Verilator only. Cycles and times are Verilator's, on one
-core, 7.9 s for all ten runs. The four-state simulator's bench timing differs slightly (the reset runs take
+Verilator and the four-state simulator gave the same verdicts on all ten runs at commit
+149a05e. Cycles and times are Verilator's, on one core, about 7 s for all ten runs. The four-state simulator's bench timing differs slightly (the reset runs take
 60,774 and 60,775 cycles there).
 
 ==========================  ========  ======  ==============================================
@@ -210,7 +210,7 @@ run                         cycles    time    result
 ``+test=table``             153,220   1.1 s   pass
 ``+test=drain``             31,720    0.2 s   pass
 ``+test=stall``             114,400   0.8 s   pass, 1.802 cycles per line all cold
-``+test=fill``              92,640    2.4 s   pass
+``+test=fill``              159,466   2.5 s   pass
 ``+test=random +seed=1``    24,734    0.2 s   pass
 ``+test=slots``             85,878    1.0 s   pass
 ``+test=protocol``          80,616    0.5 s   pass
@@ -232,7 +232,7 @@ Mutants
 -------
 
 The sign-off mutant check (design, bench, mutants and coverage, default seed) catches 28
-of 30 mutants over all modules and 16 of 20 in control logic, and the ten runs reach
+of 30 mutants over all modules and 18 of 20 in control logic, and the ten runs reach
 99.7 % of the RTL's lines and 99.2 % of its branches. Each of these earlier survivors got a
 test that fails on it, checked by rerunning the mutated bench on that run alone:
 
@@ -244,15 +244,14 @@ test that fails on it, checked by rerunning the mutated bench on that run alone:
 - INIT comparing a notice's row with another bank's counter, or blocking a held entry by
   another bank's compare: notices between the counters of two banks during INIT;
 - a byte strobe of RMAP_BASE inverted: every byte of every RW register written alone;
-- a CLOSE that starts no pass: the stall run's last victim is never nominated.
+- a CLOSE that starts no pass: the stall run's last victim is never nominated;
+- granules credited on a CAS fail in the cold packer, and passes credited to the packer's
+  first destination: the fill run closes each packer's second destination while the
+  first one's last swap fails, and the closed entries' counts come out wrong.
 
 The survivors left are a read beat requested later (``~crosses``), the ranker's clock gate
 held on, a flush started before it is due and the write port's clock held on, none of which
-we found a port-visible effect for, and two in destination accounting (granules added on
-a CAS fail in the cold packer, passes credited to the packer's first destination). The
-fill run now makes every 97th swap fail, with destinations closing while swaps are pending,
-and passes with either of those two mutants, so the closed entry's counts do not yet see
-them.
+we found a port-visible effect for.
 
 Decisions the specification leaves to the bench
 ------------------------------------------------
@@ -279,15 +278,44 @@ Decisions the specification leaves to the bench
 - Software's recount after a reset stops at the first zero entry, because the bench clears
   a segment's map before handing it out.
 
+Scan shift
+----------
+
+``make scan-shift`` shifts every scan chain of a layout netlist in simulation, the final
+netlist unless ``NETLIST`` names another. ``signoff/scan_shift.py`` first traces each
+chain from ``scan_in[i]`` to ``scan_out[i]``, from each flop's QN to the next SI through
+buffers and inverters, and counts its flops and inversions. The testbench
+``tb/scan/tunja_sc_scan_tb.sv`` then runs the netlist from X with the kit's cell models and
+zero delay. It holds ``scan_mode`` and ``scan_en`` high, so that ``clk_axi``'s branch takes
+``clk`` and every clock gate is open, and runs ``clk`` at 10 ns. Each chain gets a
+pseudo-random stream of its own for 128 cycles more than the longest chain. ``rst_n`` is
+asserted for the first half of the shift and released for the second, because the resets
+are synchronous and must leave the shift path alone.
+
+A chain passes when its ``scan_out`` gives its stream after exactly the traced number of
+flops, with the traced polarity and no unknown sample after that. The script also finds
+the delay from the samples alone, and the two must agree. The chains together must hold
+every scan flop of the netlist, and no other flop may remain but those that the flow's
+settings keep out (``unscanned_flops``, the ``clk_axi`` divider).
+
+``make check-scan-faults`` breaks a copy of the netlist: the scan inputs of two flops in
+chains 5 and 9 are swapped, one scan input in chain 12 is tied low, and one scan enable in
+chain 3 is tied low. The last can be seen only in simulation. The target expects these
+four chains and the flop count to fail and the other twelve chains to pass. CI runs both
+targets on the placed netlist, and ``make signoff`` on the final one.
+
+The simulation has no delays, so it says nothing of setup or hold in shift. The 100 MHz
+shift timing is checked by the sign-off in its shift mode. Capture and the SRAMs are not
+simulated.
+
 Not covered
 -----------
 
-- Fills of 65,534 and 65,535 granules: each full destination costs 16,384 lines, about
-  30,000 cycles.
 - Every next-line size at a full destination. Because a line has at most four granules, a
   destination always fills its slots first, so the fill run checks both streams at 16,384
   lines (65,536 and 65,533 granules) and that no end entry is written.
 - Resets at every cycle of a transfer between clocks. Random starts are run at RTL as
   above, and the sign-off gate runs repeat every run from random and all-ones starts.
-- Scan shift and the clock gates' test enables.
+- Scan capture (``scan_en`` low in test mode) and test patterns. The scan shift below
+  holds every clock gate open through its test enable but does not test the enables alone.
 - INIT's length with notices applied during it (2,048 cycles plus two a notice).
