@@ -226,11 +226,13 @@ tracker. The victim bitmaps come next to that band, and the utilization strips b
 them, both against the north edge. AXI4-Lite, the reset and the clock enter on the north
 edge, and scan on the east edge.
 
-The core is sized from the synthesized netlist. The area of its cells and macros, taken
-from their LEF outlines, over a square core gives 52% starting utilization, and the side
-is rounded up to whole sites (0.054 um) and rows (0.27 um). A margin of 2.16 um (eight
-rows) on every side gives the die. The outline follows each synthesis until RTL freeze
-fixes it. For the present RTL (87,171 cells after synthesis):
+The core was sized from the synthesized netlist of the frozen RTL (commit ee382a7). The
+area of its cells and macros, taken from their LEF outlines, over a square core gives 52%
+starting utilization, and the side is rounded up to whole sites (0.054 um) and rows
+(0.27 um). A margin of 2.16 um (eight rows) on every side gives the die. The settings
+hold this outline as a number of sites and rows, and the floorplan stops if a netlist
+fills it to other than 52% within one point. For the frozen RTL (87,171 cells after
+synthesis):
 
 ================================  ================================================
 item                              value

@@ -11,6 +11,8 @@ import sys
 # TARGETS
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
 MOST_ASPECT = 1.2
 EDGE_CLEARANCE = 14.0
 FLUSH = 0.5
@@ -142,8 +144,10 @@ def core_of(design, sizes):
 def check_settings(settings):
     check("settings/utilization", float(settings.get("core_utilization", 0)) == UTILIZATION,
           f"core_utilization {settings.get('core_utilization')}, the target is {UTILIZATION}")
-    aspect = float(settings.get("core_aspect", 0))
-    check("settings/aspect", 1 / MOST_ASPECT <= aspect <= MOST_ASPECT, f"core_aspect {aspect}")
+    width = int(settings.get("core_sites", 0)) * SITE_WIDTH
+    height = int(settings.get("core_rows", 0)) * ROW_HEIGHT
+    check("settings/aspect", min(width, height) > 0 and max(width, height) / min(width, height) <= MOST_ASPECT,
+          f"core {width:.3f} x {height:.3f} um")
     check("settings/edge_clearance", float(settings.get("edge_clearance", 0)) >= EDGE_CLEARANCE,
           f"edge_clearance {settings.get('edge_clearance')}")
     check("settings/halo", float(settings.get("macro_halo", 0)) > 0, "no halo round the macros")

@@ -5,8 +5,8 @@ link_design tunja_sc
 read_timing
 
 # CORE SIZE
-# Cells and macros of the synthesized netlist fill the core to the starting utilization.
-# The core is square, in whole sites and rows.
+# The outline is fixed in the settings. Cells and macros of the synthesized netlist must
+# fill it to the starting utilization within one point.
 foreach lib [[ord::get_db] getLibs] {
   if {[set found [$lib findSite asap7sc7p5t]] ne "NULL"} {
     set site $found
@@ -19,11 +19,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set side [expr {sqrt($area / $core_utilization)}]
-set sites [expr {int(ceil($side / $site_w))}]
-set rows [expr {int(ceil($side * $core_aspect / $site_h))}]
-puts [format "floorplan: %.0f um2 of cells and macros, core %.3f x %.3f um" $area [expr {$sites * $site_w}] [expr {$rows * $site_h}]]
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
+set utilization [expr {$area / ($core_sites * $site_w * $core_rows * $site_h)}]
+puts [format "floorplan: %.0f um2 of cells and macros, core %.3f x %.3f um, %.1f%% utilization" \
+  $area [expr {$core_sites * $site_w}] [expr {$core_rows * $site_h}] [expr {100 * $utilization}]]
+if {abs($utilization - $core_utilization) > 0.01} {
+  error "the netlist fills [format %.1f [expr {100 * $utilization}]]% of the frozen core, not $core_utilization"
+}
+initialize_floorplan -site asap7sc7p5t -rows $core_rows -sites $core_sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 

@@ -1,6 +1,10 @@
 # FLOORPLAN
 set core_utilization 0.52
-set core_aspect 1.0
+
+# The outline is fixed at RTL freeze (commit ee382a7): 52% of its netlist's 41,013 um2,
+# square, in whole sites and rows.
+set core_sites 5201
+set core_rows 1041
 set core_margin 2.16
 set west_band 35.0
 set bitmap_channel 20.0

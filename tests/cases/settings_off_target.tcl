@@ -1,6 +1,7 @@
 # FLOORPLAN
 set core_utilization 0.60
-set core_aspect 1.0
+set core_sites 5201
+set core_rows 1400
 set core_margin 2.16
 set west_band 35.0
 set bitmap_channel 20.0
