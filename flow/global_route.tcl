@@ -34,7 +34,10 @@ for {set round 1} {$round <= 6} {incr round} {
       puts "hold pad: $end keeps its miss, setup slack [get_property $pin slack_max]"
       continue
     }
-    insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_pad -net_name hold_pad
+    # Beside its pin, so that the long wire stays ahead of the new buffer
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_pad -net_name hold_pad \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     incr padded
   }
   puts "hold pad round $round: [llength [lsort -unique $ends]] ends under $hold_target ps, $padded buffers"
