@@ -1,10 +1,14 @@
 include = "signoff/tunja_sc.limits.toml"
 design = "design.json"
 
+# The record of what the exceptions cover takes 53 minutes alone at 107,000 cells, and
+# went past the 60 minutes of the default time-out in a whole run.
+patience = 6
+
 [files]
 synth = "build/synth/tunja_sc.v"
-def = "build/flow/8_final.def"
-gds = "build/flow/tunja_sc.gds"
+def = "$layout/8_final.def"
+gds = "$layout/tunja_sc.gds"
 
 # MODES
 [[mode]]
@@ -80,6 +84,7 @@ load_ff = 4
 [vars]
 power_from = "busy_start_ns"
 power_to = "busy_end_ns"
+layout = "build/flow"
 
 [power]
 workload = "test=workload"
