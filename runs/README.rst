@@ -99,3 +99,23 @@ views are estimates. The RTL column names the last commit that changed ``rtl/``.
      - 0 router markers, drc not run
      - 18,385 (109,265 cells)
      - clock_tree_srams.rst
+   * - current RTL rebuilt, timing group only (port skew at the divider)
+     - ee382a7
+     - sign-off timing
+     - +56.7
+     - 0.00
+     - +5.1 (FF)
+     - 0
+     - 0 router markers, drc not run
+     - not recorded
+     - port_skew_divider.rst
+   * - divider out of the chains, hold pads at global route, second sign-off
+     - ee382a7
+     - sign-off
+     - +20.3
+     - 0.00
+     - +5.6 (FF)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 18,183 (107,265 cells)
+     - signoff_second.rst
