@@ -6,6 +6,10 @@ One row for each run that decided something. Slack figures are at the slow corne
 tree they use ideal clocks and estimated wires. Figures that rest on the macros' typical
 views are estimates. The RTL column names the last commit that changed ``rtl/``.
 
+RTL freeze is at commit ee382a7. The runs from ``port_skew_divider.rst`` on are of the
+frozen RTL, and the outline that its netlist gives at 52% starting utilization is fixed
+in the settings: core 280.854 x 281.070 um, die 285.174 x 285.390 um.
+
 .. list-table::
    :header-rows: 1
 
@@ -119,3 +123,13 @@ views are estimates. The RTL column names the last commit that changed ``rtl/``.
      - 0 router markers, 0 DRC violations
      - 18,183 (107,265 cells)
      - signoff_second.rst
+   * - hold pads beside their pins (final layout), timing group and own checks
+     - ee382a7
+     - sign-off timing
+     - +20.4
+     - 0.00
+     - +4.4 (FF)
+     - 0
+     - 0 router markers, drc not run
+     - 18,183 (107,265 cells)
+     - layout_final.rst
