@@ -40,14 +40,16 @@ clk skew, func (FF, SS, TT)                 32.8, 37.1, 34.3 ps (limit 80)
 clk skew, shift (FF, SS, TT)                43.2, 49.7, 44.8 ps
 clk insertion (FF, SS, TT)                  210.8, 319.7, 248.6 ps (limit 350)
 clk_axi skew / insertion, SS                20.8 / 343.7 ps (limit 80 / 420)
-slowest clock-tree pin, TT                  107.4 ps at ``clockgate$_75/CLK`` (the SDC
-                                            sets no clock slew limit; the sign-off's
-                                            clock-pin item counts register pins)
+slowest clock-tree pin, TT                  107.4 ps at ``clockgate$_75/CLK``; the SDC
+                                            sets no clock slew limit, and on the layout of
+                                            149a05e the sign-off gave 46.6 ps of clock-pin
+                                            slew where this check saw 81.5 ps at a clock
+                                            gate, so its item does not count these pins
 SLVT share                                  6.7% of 107,265 cells (limit 28%)
 hold buffers                                3.9% of cell area, 8,748 buffers (limit 10%)
-idle standard-cell power                    3.418 mW in the workload's idle window against 34.020 mW in its busy
-                                            window at TT, 10.0% (limit 15%); SRAM power
-                                            taken out
+idle standard-cell power                    3.418 mW in the workload's idle window
+                                            against 34.020 mW in its busy window at TT,
+                                            10.0% (limit 15%), SRAM power taken out
 scan shift                                  16 chains of 1,684 or 1,685 flops pass, 26,950
                                             scan flops, the divider kept out
 hand-off views                              LEF, two Liberty models, two SPEF, two SDC,
@@ -56,5 +58,5 @@ hand-off views                              LEF, two Liberty models, two SPEF, t
 
 The SRAM insertion table for the hand-off is written with the clock check: the 18 SRAM
 clock pins are clocked 1.2 to 21.4 ps after the mean flop arrival of their clock, at every
-mode and corner. Figures
-that involve the SRAMs rest on their typical view and are estimates.
+mode and corner. Figures that involve the SRAMs rest on their typical view and are
+estimates.
