@@ -74,3 +74,9 @@ load_ff = 4
 [[goal]]
 figure = "bench_cycles_per_line"
 max = 2.0
+
+# Outline fixed at RTL freeze: the frozen netlist's cells and macros at 52% starting
+# utilization over a square core give a die of 285.174 x 285.390 um
+[[goal]]
+figure = "die_area_um2"
+max = 81386
