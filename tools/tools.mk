@@ -13,10 +13,16 @@ laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -40 $(2);
 if grep -E '\[WARNING STA-[0-9]+\].*(not found|does nothing)' $(2); then echo "$(2): a constraint matches nothing"; exit 1; fi
 endef
 
-# Pictures of a layout come from OpenROAD, which reads the DEF that laypnr writes.
-# $(call layout_picture,SCRIPT,LOG)
+# Timer sessions of the own checks on a routed layout: one Tcl script, named last.
+TIMER = laypnr -threads 1 -no_splash -exit
+
+# Pictures of a layout come from OpenROAD's window, drawn offscreen, which reads the DEF
+# that laypnr writes. The window exits with status 0 even after an error, so its log is
+# searched, and the time limit ends a session that waits on a failed command.
+# $(call layout_picture,SCRIPT,LOG,PICTURE_DIR)
 define layout_picture
-QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(3) timeout 1800 openroad -gui -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+if grep -E '^ERROR|\[ERROR' $(2); then echo "$(2): the picture session stopped on an error"; exit 1; fi
 endef
 
 # Equivalence of the flow's last netlist with the RTL, with scan held off, in two proofs:
@@ -50,3 +56,4 @@ endef
 define scan_shift
 poppy sim --top $(1) -nospecify --threads 4 -f $(2) $(3) > $(4) 2>&1 || { tail -20 $(4); echo "FAIL scan shift: the simulation stopped on an error"; exit 1; }
 endef
+
