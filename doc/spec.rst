@@ -155,7 +155,9 @@ bitmap. The extractor holds one bitmap word and reads the next when the slot mov
 it. A clear entry is dropped (CNT_LINES_DEAD). A live one reserves its granules in its
 stream's copy-buffer credit, is handed to its packer as a line descriptor, and its data
 beats are requested once each: a beat shared by consecutive lines is read once, with a
-granule mask for each stream. Every returned beat goes to both packers with the two masks.
+granule mask for each stream. The open beat is requested after eight cycles without a
+line, so a line that drains later and shares it reads that beat again. Every returned beat
+goes to both packers with the two masks.
 
 Packers
 -------
@@ -365,6 +367,16 @@ clk_swap          swap tracker and CAS port                       entries or qui
 clk_wr            write port                                      writes pending
 clk_regs          register array on ``clk_axi``                   AXI write
 ================  ==============================================  ==================
+
+Every pin of the clock tree has a transition of at most 80 ps at every corner. That
+covers the buffers, the clock gates, the clock mux and the register and SRAM clock pins.
+The kit asks for 60 ps at register clock pins at typical. A tree buffer's edge at the slow
+corner is about 1.4 times its typical edge into the same load (BUFx12f into 46 fF: 47 ps
+against 34 ps), and 80 ps is that figure carried to the slow corner and rounded down. The
+constraints carry one figure for all corners, and the slow corner sets it. Slow edges at
+the gates would spread the insertion under on-chip variation, so the tree is built to this
+limit in both modes (``set_max_transition -clock_path``). The clock check holds every tree
+pin to 80 ps at each corner, and the register and SRAM clock pins to 60 ps at typical.
 
 Paths between ``clk`` and ``clk_axi`` are single cycle at 1.0 ns. A value from ``clk``
 logic to ``clk_axi`` logic changes only in the ``clk`` cycle that ends on a ``clk_axi``

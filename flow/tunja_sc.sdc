@@ -28,6 +28,11 @@ if {$sdc_mode eq "func"} {
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# CLOCK TRANSITION
+# One limit on every clock-tree pin, gates and buffers included, at every corner: the kit's
+# 60 ps at register clock pins at typical, carried to the slow corner, which binds.
+set_max_transition 80 -clock_path [all_clocks]
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

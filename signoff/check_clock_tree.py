@@ -13,6 +13,7 @@ from pathlib import Path
 # TARGETS
 MOST_SKEW_PS = 80.0
 MOST_INSERTION_PS = {"clk": 350.0, "clk_axi": 420.0}
+TYPICAL_SLEW_PS = 60.0
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
@@ -47,7 +48,7 @@ def libraries(corner, folder):
     return found
 
 
-def measure(def_file, spef_dir, sdc, folder, sessions):
+def measure(def_file, spef_dir, sdc, folder, sessions, timer):
     """One openroad session for each corner and mode; each writes a table of pins."""
     folder.mkdir(parents=True, exist_ok=True)
     lefs = [PLATFORM / "lef" / "asap7_tech_1x_201209.lef"]
@@ -71,7 +72,7 @@ def measure(def_file, spef_dir, sdc, folder, sessions):
     def run(key):
         table, environment, log = jobs[key]
         with open(log, "w") as out:
-            result = subprocess.run(["openroad", "-no_splash", "-exit", str(HERE / "clock_arrivals.tcl")],
+            result = subprocess.run(timer.split() + [str(HERE / "clock_arrivals.tcl")],
                                     env=environment, stdout=out, stderr=subprocess.STDOUT)
         if result.returncode != 0 or not table.exists():
             raise SystemExit(f"FAIL clock_tree: the timer stopped at {key[0]} {key[1]}; see {log}")
@@ -141,12 +142,19 @@ def judge(tables, sdc, table_out):
         tree = [row for row in rows if row["kind"] in ("tree", "flop", "sram")]
         worst = max(tree, key=lambda row: row["slew"])
         if limit is None:
-            print(f"NOTE slew/{mode}/{corner}: the SDC sets no clock-path slew limit; worst clock pin "
+            check(f"slew/{mode}/{corner}", False, f"the SDC sets no clock-path slew limit; worst clock pin "
                   f"{worst['pin']} {worst['slew']:.1f} ps over {len(tree)} pins")
         else:
             over = [row for row in tree if row["slew"] > limit]
             check(f"slew/{mode}/{corner}", not over,
                   f"{len(over)} of {len(tree)} clock pins over {limit:.0f} ps, worst {worst['pin']} {worst['slew']:.1f}")
+        if corner == "TT":
+            pins = [row for row in rows if row["kind"] in ("flop", "sram")]
+            latest = max(pins, key=lambda row: row["slew"])
+            over = [row for row in pins if row["slew"] > TYPICAL_SLEW_PS]
+            check(f"register_slew/{mode}/{corner}", not over,
+                  f"{len(over)} of {len(pins)} register and SRAM clock pins over {TYPICAL_SLEW_PS:.0f} ps, "
+                  f"worst {latest['pin']} {latest['slew']:.1f}")
 
     # MACRO INSERTION TABLE
     if table_out and macro_rows:
@@ -169,6 +177,7 @@ def main():
     parser.add_argument("--tables", type=Path, nargs="*", help="tables MODE_CORNER.csv measured before")
     parser.add_argument("--macro-table", type=Path, help="CSV of the SRAMs' clock insertion, for the hand-off")
     parser.add_argument("--sessions", type=int, default=6, help="timer sessions at once")
+    parser.add_argument("--timer", help="command line that runs a Tcl script in the timer, the script last")
     args = parser.parse_args()
 
     if args.tables:
@@ -177,7 +186,10 @@ def main():
             mode, corner = path.stem.split("_")[-2:]
             tables[(mode, corner)] = path
     else:
-        tables = measure(args.def_file.resolve(), args.spef.resolve(), args.sdc.resolve(), args.work.resolve(), args.sessions)
+        if not args.timer:
+            raise SystemExit("FAIL clock_tree: no --timer command to measure with")
+        tables = measure(args.def_file.resolve(), args.spef.resolve(), args.sdc.resolve(), args.work.resolve(),
+                         args.sessions, args.timer)
     expected = {(mode, corner) for mode in MODES for corner in CORNERS}
     if not args.tables and set(tables) != expected:
         raise SystemExit("FAIL clock_tree: a corner or mode was not measured")

@@ -1,4 +1,4 @@
-# Run by check_clock_tree.py in openroad, one corner and one mode a session.
+# Run by check_clock_tree.py in the timer, one corner and one mode a session.
 foreach lef $::env(CLOCK_LEFS) {
   read_lef $lef
 }
@@ -10,9 +10,14 @@ read_def $::env(CLOCK_DEF)
 # PARASITICS
 # A flat layout's SPEF may name its divider '|', since a slash is part of the names.
 set spef $::env(CLOCK_SPEF)
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+set divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+if {$divider ne "/"} {
+  sta::set_path_divider $divider
+}
 read_spef $spef
-sta::set_path_divider /
+if {$divider ne "/"} {
+  sta::set_path_divider /
+}
 
 # CONSTRAINTS
 set sdc_mode $::env(CLOCK_MODE)
