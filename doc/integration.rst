@@ -1,145 +1,457 @@
 Tunja-SC integration notes
 ==========================
 
-Tunja-SC is handed to the chip team as one flat hard block in ASAP7, ``tunja_sc``, on a
-1.0 GHz clock with 18 SRAM macros inside. Ports and their protocols are in the Tunja-SC
-interface note, and the floorplan in the Tunja-SC specification, section Floorplan.
+Tunja-SC is handed to the chip team as one flat hard block in ASAP7, ``tunja_sc``, with a
+die of 285.174 x 285.390 um, a 1.0 GHz clock and 18 SRAM macros inside. Ports and their
+protocols are in the Tunja-SC interface note, and the floorplan in the Tunja-SC
+specification, section Floorplan.
+
+The block is not signed off. Every figure below names the run that gave it, either by the
+title of its run record or by its layout and date, and the chip team should take the
+figures of the signed-off layout once there is one.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final routed database into ``build/flow/views/``.
-``make signoff`` ends with the same target.
+``make views`` builds every view from the final routed database into ``build/flow/views/``,
+and ``make signoff`` ends with the same target. ``VIEWS_FROM`` names another layout folder
+and ``VIEWS`` another output folder. The abstract and the three timing models are also
+committed under ``views/``, where ``make views-commit`` copies them after a rebuild, and the
+sign-off holds the committed files equal to the rebuilt ones.
 
-==============================  ===========================================================
-file                            contents
-==============================  ===========================================================
-``tunja_sc.lef``                abstract: outline, signal pins, VDD and VSS on the M9
-                                straps, every layer obstructed over the block
-``tunja_sc_slow.lib``           timing model at SS, 0.63 V, 100 C, mode ``func``
-``tunja_sc_fast.lib``           timing model at FF, 0.77 V, 0 C, mode ``func``
-``tunja_sc_slow.spef``,         parasitics extracted in the session of each corner
+==================================  ==========================  =====================================
+file                                corner or mode              use at the top
+==================================  ==========================  =====================================
+``tunja_sc.lef``                    any                         placement and routing: outline, signal
+                                                                pins, VDD and VSS on M9, M1 to M8
+                                                                obstructed
+``tunja_sc_slow.lib``               SS, 0.63 V, 100 C, func     setup of paths through the block
+``tunja_sc_typical.lib``            TT, 0.70 V, 25 C, func      power and typical timing
+``tunja_sc_fast.lib``               FF, 0.77 V, 0 C, func       hold of paths through the block
+``tunja_sc_slow.spef``,             each corner                 flat timing with the netlist
+``tunja_sc_typical.spef``,
 ``tunja_sc_fast.spef``
-``tunja_sc_func.sdc``,          constraints of each mode, with the port budgets
-``tunja_sc_shift.sdc``
-``tunja_sc.v``                  scan-inserted netlist of the final layout
-``tunja_sc.gds``                layout, with the SRAMs as outlines only
-``macro_clock_insertion.csv``   clock insertion at each SRAM clock pin, by mode and corner
-==============================  ===========================================================
+``tunja_sc_MODE_CORNER.sdc``        func and shift, at each     flat timing with the netlist, port
+                                    corner                      budgets included
+``tunja_sc.v``                      any                         scan-inserted netlist of the layout
+``tunja_sc.gds``                    any                         layout, SRAMs as outlines only
+``tunja_sc_scan.json``              shift and capture           pattern generation and tester set-up
+``macro_clock_insertion.csv``       func and shift, SS, TT, FF  clock insertion at each SRAM clock pin
+==================================  ==========================  =====================================
 
-We write each corner's Liberty model and SPEF from a router session of its own, in which
-only that corner's libraries are loaded. With both corners loaded, the fast model took the
+The committed files begin with a line that names ``make views`` as their generator, in place
+of the router's own stamp. Their generation is deterministic: two builds from the same
+database gave byte-identical abstracts and models.
+
+Timing models. Each corner's model and SPEF come from a router session of its own, in which
+only that corner's libraries are loaded. With two corners loaded, the fast model took the
 slow corner's clock-to-output and would hide hold misses at the top. The model is written
 from a copy of the SDC without ``set_driving_cell``, because the model would otherwise count
-the clock port's driver into every arc. The slow session also writes the abstract. The
-platform has one set of RC rules, so both SPEF files hold the same wires.
+the clock port's driver into every arc. Its clock tree arcs on ``clk`` give the insertion
+delay, early and late, so the top sees the block's clock latency. The platform has one set
+of RC rules, so the three SPEF files hold the same wires.
 
-Each mode's SDC comes from one more session, which reads the block's SDC as the sign-off
-reads it (drivers included, on the slow parasitics) and writes it back. Every port budget
-then names the register clock pin that it is counted from, and the file needs no helper
-script. The netlist and the GDS are copies of the final stage's. The kit has no layout for
-the SRAMs, so the GDS carries only their outlines.
+Abstract. The router writes the abstract with every occupied layer obstructed over the whole
+block. That obstruction also covers the VDD and VSS straps on M9, where the top's grid must
+land, so ``flow/views_finish.py`` takes the M9 obstruction off. M1 to M7 carry the block's
+signals and M8 its power mesh, and all of them stay obstructed. The implant layers keep the
+router's obstruction.
 
-The SRAM insertion table is written by the clock tree check of ``make signoff`` from the
-sign-off parasitics, not by ``make views``, which says whether the table is there yet. For
-each SRAM clock pin, mode and corner it gives the pin's insertion delay, the mean insertion
-of the flops on the same clock, and how much earlier the SRAM is clocked than that mean.
+Constraints. Each mode's SDC is written at each corner from one more session with that
+corner alone, as the sign-off times it. The session reads the block's SDC with its port
+budget procedures, then writes the constraints back once they are applied. Every budget then
+stands as a number against its clock and a reference register (``-reference_pin``), the one
+whose clock arrival is nearest the mean at that corner, and the file sources nothing. We
+write a file for each corner because another corner can take another register, and a
+budget counts from that register's early or late arrival, not from the mean. An SDC written
+with all three corners loaded, whose register was chosen across them, moved port slacks at
+the slow corner by up to 6.6 ps against the block's SDC. ``make views`` times every port twice in each mode and corner, once on the block's
+SDC and once on the written file alone, and the check requires the same setup and hold slack
+at every port, and the same worst and total slack, within 0.01 ps.
 
-``make views`` then checks the views. Every file must be present and not empty. The
-abstract and both models must carry exactly the netlist's ports with the same directions,
-the abstract must have VDD and VSS, each model must hold the one cell ``tunja_sc`` with an
-arc to every output, and every clock-to-output of the fast model must be shorter than its
-slow one. CI runs the check on planted faults: a pin missing from the abstract and from
-the fast model, a fast model timed with the slow clock-to-output, and an empty file.
+Scan description. ``flow/scan_chains.py`` traces the 16 chains in the layout netlist from
+each ``scan_in`` through the scan flops' SI pins to its ``scan_out``, through buffers and
+inverters. For each chain it lists the ports, the length, whether the chain inverts, and the
+flops in shift order from ``scan_in`` to ``scan_out``. The values of ``scan_en`` come from its
+polarity at the scan flops' SE pins, and those of ``scan_mode`` from the interface.
+
+==========  =============  ===========
+mode        ``scan_mode``  ``scan_en``
+==========  =============  ===========
+shift       1              1
+capture     1              0
+functional  0              0
+==========  =============  ===========
+
+SRAM insertion. The clock tree check of ``make signoff`` measures every clock pin in each mode
+at SS, TT and FF on the sign-off parasitics, and ``make views`` takes the SRAM rows from those
+tables. For each SRAM clock pin, mode and corner the table gives the pin's insertion delay,
+the mean insertion of the flops on the same clock, and how much earlier the SRAM is clocked
+than that mean. Without those tables ``make views`` stops.
+
+Views check. ``make views`` then checks the views, and fails on any of these:
+
+- a view missing or empty;
+- abstract or model ports that differ from the netlist's, in name or direction;
+- a signal pin off its edge or layer (the specification, section Floorplan), a layer from M1
+  to M8 not obstructed over the whole block, or a supply pin off M9 or under an obstruction;
+- a model with another cell, an output without an arc, nominal conditions other than its
+  corner's, or no clock tree arcs on ``clk``;
+- a clock-to-output that does not shorten from SS to TT and from TT to FF;
+- an SDC that sources or calls an outside procedure, or a port budget without a clock and a number;
+- a port slack that differs between the block's SDC and the written one;
+- a scan description without 16 chains on their own ports, with a length other than its
+  count of flops, with a flop twice or a scan flop left out, or with other mode values;
+- an SRAM table without every SRAM clock pin in both modes at the three corners.
+
+CI runs the check on planted faults in ``tests/cases/views/``: a pin missing from the abstract
+and from the fast model, fast and typical models with the slow clock-to-output, an empty file,
+an SDC that sources the port budget procedures, a port budget timed 3.1 ps apart, a broken scan description,
+an SRAM table without TT, and an abstract with its supply pins obstructed, M6 open and a
+pin on the wrong edge.
 
 Clocks
 ------
 
-``clk`` is the only clock input. It runs at 1.0 GHz in mode ``func`` and at 100 MHz for scan
-shift. ``clk_axi`` (500 MHz) is made inside by a divide-by-2 at the clock root and is not a
-port. The block drives ``clk_axi_phase`` high in the ``clk`` cycle that starts a
-``clk_axi`` period, so the top finds the ``clk_axi`` edges from it. In mode ``func``
-``scan_mode`` and ``scan_en`` are held low. In scan shift both are high, and ``scan_mode``
-gives the ``clk_axi`` branch ``clk``.
+``clk`` is the only clock input. It enters on the north edge on M7 (x 120.8 um), at the
+mouth of the western strip channel, and the root of the tree stands at the die centre in
+that channel. It runs at 1.0 GHz in mode ``func`` and at 100 MHz for scan shift.
 
-Every arc of the timing models is related to ``clk`` at the port, the AXI4-Lite ports and
-``irq`` included. The top must therefore give paths to and from ``s_axil_*`` and ``irq`` the
-2 ns of ``clk_axi``, for example as two-cycle paths on ``clk`` launched at a ``clk_axi``
-edge. Timed as single-cycle ``clk`` paths, the 1.0 ns budget alone would fill the cycle.
+``clk_axi`` (500 MHz) is made at the root and is not a port. A divide-by-2 flop
+(``u_clocks.divider$_DFF_P_``) drives a clock buffer, and ``clk_axi`` is defined on that
+buffer's output (``u_clocks.u_divider_buf.u_cell/Y``), because the tree builder stops at a
+generated clock on a register output. The clock mux behind it (``u_clocks.u_axi_mux``)
+gives the ``clk_axi`` branch ``clk`` while ``scan_mode`` is high, so in test the whole block
+runs on ``clk``. In mode ``func`` the chip must hold ``scan_mode`` and ``scan_en`` low.
 
-The block's sign-off takes 30 ps setup and 8 ps hold uncertainty, 5% on-chip variation and
-10% on the SRAM cells.
+The block drives ``clk_axi_phase`` high, from a ``clk`` register, in the ``clk`` cycle that
+starts a ``clk_axi`` period, so the chip finds the ``clk_axi`` edges from it. Every arc of
+the timing models is related to ``clk`` at the port, the AXI4-Lite ports and ``irq``
+included. The chip must therefore give paths to and from ``s_axil_*`` and ``irq`` the 2 ns of
+``clk_axi``, for example as two-cycle paths on ``clk`` launched at a ``clk_axi`` edge. Timed
+as single-cycle ``clk`` paths, the 1.0 ns budget alone would fill the cycle.
 
-Port timing
+Every pin of the clock tree, buffers, clock gates and the clock mux included, has a
+transition of at most 80 ps at every corner, and the register and SRAM clock pins at most
+60 ps at typical (the specification, section Clocking). The block's SDC carries the 80 ps as
+``set_max_transition -clock_path``, so the hand-off SDC files carry it too. The tree was
+built and measured with ``BUFx4_ASAP7_75t_R`` driving ``clk``, and the chip's edge at the
+pin must be no slower.
+
+The figures below, for the chip's tree balancing, come from the layout of 2026-12-25 that
+the flow built with the clock-path transition limit. The router's timer measured them on
+the project's extraction with the block's SDC, on-chip variation included, and the
+sign-off run of that layout will replace them. Insertion is the latest register's clock
+arrival after the ``clk`` port, the mean of its early and late arrival. Skew spans the
+flops and SRAM clock pins of one clock.
+
+=========================================  =======  =======  =======  ============
+figure (layout of 2026-12-25)              SS       TT       FF       limit
+=========================================  =======  =======  =======  ============
+``clk`` insertion (ps)                     313.1    241.3    203.2    350
+``clk`` skew, mode ``func`` (ps)           39.4     31.4     27.0     80
+``clk`` skew, mode ``shift`` (ps)          40.0     34.1     31.6     80
+``clk_axi`` insertion (ps)                 345.4    248.8    196.9    420
+worst clock-tree pin transition (ps)       66.8     61.1     59.0     80
+worst register clock pin transition (ps)            47.9              60 at TT
+=========================================  =======  =======  =======  ============
+
+The Liberty models give the insertion as clock tree arcs on ``clk``, late and early. The
+late arc follows the latest register of either clock. The early arc is the divider flop's,
+which is clocked next to the root and says nothing of the other registers, so the chip
+balances on the figures above. The port budgets count from the mean clock arrival at the
+registers instead, which each corner's views session prints (``mean arrival clk`` and
+``mean arrival clk_axi`` in ``build/flow/views/work/views_CORNER.log``). The insertion of
+each SRAM clock pin, by mode and corner, is in ``macro_clock_insertion.csv``.
+
+Pins and budgets
+----------------
+
+Signal pins stand on the die edge, grouped by interface. Each group's stretch of its edge
+is in the specification, section Floorplan. A budget is the outside's share of the cycle,
+the maximum input or output delay in the block's SDC. It counts from the clock edge as it
+arrives, on average, at the block's registers, so it holds behind any clock tree, and the
+minimum is 0 from the same edge. For an input, the chip's launch and wire must bring the signal within the
+budget after that edge and must not change it before the edge. For an output, the block
+delivers the signal by the period less the budget, the chip's wire and capture setup must
+fit in the budget, and the chip's capture must meet hold with the output changing as early
+as the edge.
+
+The SDC drives each input, ``clk`` included, with ``BUFx4_ASAP7_75t_R`` and loads each
+output with 4 fF, and the sign-off configuration asks for the same, so the chip's drivers
+must be at least that strong and its loads at most 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 5 14 8 10 17 30
+
+   * - ports
+     - dir
+     - edge, layer
+     - clock
+     - max / min (ps)
+     - driver or load
+     - the chip must give
+   * - ``dram_*``
+     - in
+     - south, M5
+     - ``clk``
+     - 400 / 0
+     - ``BUFx4_ASAP7_75t_R``
+     - arrival within 400 ps, and at least the delay of the assumed driver for hold (below)
+   * - ``dram_*``
+     - out
+     - south, M5
+     - ``clk``
+     - 400 / 0
+     - 4 fF
+     - wire and capture within 400 ps
+   * - ``cas_*``
+     - in
+     - west, M4 and M6
+     - ``clk``
+     - 550 / 0
+     - ``BUFx4_ASAP7_75t_R``
+     - the trip from the translation block, across the die, within 550 ps
+   * - ``cas_*``
+     - out
+     - west, M4 and M6
+     - ``clk``
+     - 550 / 0
+     - 4 fF
+     - the trip to the translation block within 550 ps
+   * - ``ntc_*``
+     - in
+     - west, M4 and M6
+     - ``clk``
+     - 500 / 0
+     - ``BUFx4_ASAP7_75t_R``
+     - arrival within 500 ps
+   * - ``s_axil_*``
+     - in
+     - north, M5
+     - ``clk_axi``
+     - 1,000 / 0
+     - ``BUFx4_ASAP7_75t_R``
+     - arrival within 1.0 ns of the 2 ns ``clk_axi`` period, timed from a ``clk_axi`` edge
+   * - ``s_axil_*``, ``irq``
+     - out
+     - north, M5
+     - ``clk_axi``
+     - 1,000 / 0
+     - 4 fF
+     - wire and capture within 1.0 ns, timed to a ``clk_axi`` edge, with the reset false
+       path (Reset)
+   * - ``rst_n``
+     - in
+     - north, M5
+     - ``clk``
+     - 500 / 0
+     - ``BUFx4_ASAP7_75t_R``
+     - synchronous to ``clk``, low for at least 8 cycles
+   * - ``clk_axi_phase``
+     - out
+     - north, M5
+     - ``clk``
+     - 500 / 0
+     - 4 fF
+     - wire and capture within 500 ps
+   * - ``clk``
+     - in
+     - north, M7
+     - 
+     - none
+     - ``BUFx4_ASAP7_75t_R``
+     - the clock, balanced to the insertion under Clocks, with an edge no slower than the
+       assumed driver's
+   * - ``scan_en``, ``scan_in``
+     - in
+     - east, M4 and M6
+     - ``clk``
+     - 200 / 0
+     - ``BUFx4_ASAP7_75t_R``
+     - launch from the tester's pad registers beside the east edge
+   * - ``scan_out``
+     - out
+     - east, M4 and M6
+     - ``clk``
+     - 200 / 0
+     - 4 fF
+     - capture in the tester's pad registers beside the east edge
+   * - ``scan_mode``
+     - in
+     - east, M4 and M6
+     - 
+     - constant
+     - ``BUFx4_ASAP7_75t_R``
+     - 0 in functional mode, 1 in test, static
+
+``scan_en`` has its budget in mode ``func``, where the chip holds it low. In scan shift the
+SDC keeps the other budgets against the 10 ns clock, the AXI4-Lite ones on ``clk``, and holds
+``scan_en`` high. The block's sign-off takes 30 ps setup and 8 ps hold uncertainty and 5%
+on-chip variation.
+
+Hold at the ``dram_*`` inputs needs care. Without an outside driver the hold requirement at
+these inputs is close to the mean clock arrival, so the minimum input delay of 0 leaves hold
+to the driver that the SDC models. The chip's launch and wiring must supply at least the
+delay of a ``BUFx4_ASAP7_75t_R`` driving the pin.
+
+The timing models count from ``clk`` at the port, so their figures include the mean clock
+arrival. ``make views`` prints the models' figures at the three corners at the first entry
+of each table (no input slew, the least load). The mean arrivals and these figures change
+with each layout, and the chip team takes those of the signed-off layout.
+
+Reset
+-----
+
+``rst_n`` is a synchronous, active-low reset on ``clk`` for both clocks. It must be held
+low for at least 8 ``clk`` cycles (the specification, section Reset), which covers the port
+register, the reset register and the clock gates' enable latches. The port register resets
+all ``clk`` registers on the next edge and holds the divider at its reset phase, so
+``clk_axi`` stops. The ``clk_axi`` reset is held until two ``clk_axi`` edges after the
+divider restarts. The utilization table keeps its contents through a reset, and software
+resynchronizes it as the specification describes.
+
+From the second ``clk`` edge that samples ``rst_n`` low until the ``clk_axi`` domain leaves
+reset, the AXI4-Lite ready and valid outputs are low and no new DRAM or CAS request is
+issued. A request already at the pins in those first two edges may still be taken, and its
+response is discarded. After ``rst_n`` rises (the interface note, section Meeting points):
+
+- a notice in the first cycle is applied;
+- for 2,048 cycles the block sends no DRAM or CAS request, and it discards and counts
+  each read and CAS response;
+- the first AXI4-Lite transfer is accepted at the ninth ``clk`` edge at the latest. The
+  testbench's reset runs, in both divider phases, saw it at the ninth edge (the
+  verification notes, section Results).
+
+The block's SDC has a false path in mode ``func`` from the two reset registers
+(``u_clocks.rst*`` and ``u_clocks.rst_axi*``) to ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_bvalid``, ``s_axil_arready``, ``s_axil_rvalid`` and ``irq``. Reset entry lowers these
+outputs at once from ``clk`` registers, because ``clk_axi`` stops while the divider is held.
+The reset registers only ever lower them. The outputs rise from ``clk_axi`` registers, which
+the stretched ``clk_axi`` reset holds low until it has ended, and the testbench's reset runs
+check that the handshakes rise only at ``clk_axi`` edges.
+
+The hand-off SDC files keep this exception. The Liberty models cannot, because the router's
+timing model takes no exception that ends at a pin (the Tools notes, section Notes), so their
+clock-to-output arcs of these six ports are pessimistic. For flat timing of the chip with
+the block's netlist, the chip's SDC needs this line, where ``u_sc`` stands for the block's
+instance name:
+
+.. code-block:: tcl
+
+   set_false_path -from [get_cells {u_sc/u_clocks.rst$_DFF_P_ u_sc/u_clocks.rst_axi$_DFFE_PP_}] -through [get_pins {u_sc/s_axil_awready u_sc/s_axil_wready u_sc/s_axil_bvalid u_sc/s_axil_arready u_sc/s_axil_rvalid u_sc/irq}]
+
+The register names are the layout netlist's, as the written mode SDC files give them, and
+must follow them if a later layout renames the registers.
+
+Power
+-----
+
+The block has one supply, VDD, and its ground, VSS. Both are pins on the M9 straps, 13
+shapes for each net, which run north to south over the whole core. The straps are 1.6 um
+wide with 2.0 um between VDD and VSS, a pair at a pitch of 21.6 um. They stand on an M8
+mesh of the same pitch, sparse M7 straps at 21.6 um, M5 and M6 straps at 5.4 um and rails
+on M1 and M2 (the specification, section Floorplan). The chip's grid must join all the M9
+straps, which the abstract leaves open.
+
+=========================================  ===================================  ==================
+figure (TT)                                value                                run
+=========================================  ===================================  ==================
+static IR drop, busy window                9.9 mV, 1.41% (limit 3% per rail)    Second sign-off
+standard-cell power, busy window           34.02 mW                             Final layout
+standard-cell power, idle window           3.42 mW, 10.0% of busy (limit 15%)   Final layout
+total power, busy window                   130.8 mW, of which SRAMs 96.8 mW     Second sign-off
+                                           (estimate)
+=========================================  ===================================  ==================
+
+The windows are those of the testbench's workload run. Idle means no victim selected while
+notices arrive at the workload rate, which is where most slices spend most of their time.
+The IR drop is static, at the busy window's power, with ideal supplies at the M9 pins. The
+chip's drop up to those pins adds to it, so the chip's share of each rail must leave room
+for the block's 1.41%.
+
+The SRAM power is an estimate. The sign-off adds the specification's estimate for each macro
+(4 mW for each 2048x39, 2 mW for each 256x64 and 3 mW for each 64x256, 48 mW for the 18) to
+what their typical-only Liberty views give, and the idle figure leaves the SRAMs out.
+
+SRAM models
 -----------
 
-Each budget is the outside's share of the cycle, the maximum input or output delay in the
-block's SDC. It is counted from the mean clock arrival at the block's registers, so it
-holds behind any clock tree. The minimum input and output delay is 0 from the same point.
-The SDC drives every input with ``BUFx4_ASAP7_75t_R`` and loads every output with 4 fF.
-The timing models count from ``clk`` at the port instead, so their figures include the
-mean clock arrival, which the log of each corner's views session gives.
+The 18 SRAM macros (four ``fakeram7_2048x39``, ten ``fakeram_256x64`` and four
+``fakeram7_64x256``) have a typical Liberty view only. The block's SDC derates their cell
+delays by 10% (0.90 early, 1.10 late) at all corners, where other cells take the 5%
+on-chip variation, and the sign-off uses the same view. Figures that rest on these views are estimates:
 
-================  ====  ========  ===========  ======================================
-ports             dir   clock     budget (ps)  figures of the timing models
-================  ====  ========  ===========  ======================================
-dram_*            out   clk       400          clock to output, late and early
-dram_*            in    clk       400          setup and hold
-cas_*             out   clk       550          clock to output, late and early
-cas_*             in    clk       550          setup and hold
-ntc_*             in    clk       500          setup and hold
-s_axil_*          out   clk_axi   1,000        clock to output, late and early
-s_axil_*          in    clk_axi   1,000        setup and hold
-irq               out   clk_axi   1,000        clock to output, late and early
-rst_n             in    clk       500          setup and hold
-clk_axi_phase     out   clk       500          clock to output, late and early
-scan_en, scan_in  in    clk       200          setup and hold
-scan_out          out   clk       200          clock to output, late and early
-clk               in                           clock tree, late and early
-================  ====  ========  ===========  ======================================
+- setup and hold of paths that start or end at an SRAM, and the slack figures that
+  include them;
+- the clock insertion of the SRAM clock pins in ``macro_clock_insertion.csv``, and the skew
+  figures under Clocks, which span the SRAM pins;
+- the SRAM power and the IR drop under Power.
 
-In scan shift the SDC keeps these budgets against the 10 ns clock, the AXI4-Lite ones on
-``clk``, and holds ``scan_en`` high. ``scan_mode`` is constant in both modes and has no
-budget. ``make views`` prints the figures of both corners at the first entry of each table
-(no input slew, the least load), and the session logs ``build/flow/views_slow.log`` and
-``views_fast.log`` give the mean clock arrivals of ``clk`` and ``clk_axi``. The figures
-change with every layout, so we record them with each sign-off run in the run records, and
-the chip team takes those of the signed-off layout.
+The kit has no layout for the SRAMs, so the GDS holds their outlines only, and the chip's
+GDS merge must supply the macros.
 
-Supplies, pins and layers
--------------------------
+Scan
+----
 
-The block has one supply, VDD, and its ground, VSS. Both are pins on the M9 straps, 1.6 um
-wide with a VDD and VSS pair every 21.6 um, which run north to south over the whole core
-and sit on an M8 mesh of the same pitch. The block's static IR drop is judged at 3% per
-rail, and the top's own drop adds to it.
+The block has full mux-D scan in 16 chains of 1,684 or 1,685 flops, 26,950 scan flops in
+all (run record Final layout), stitched by location in the layout. ``scan_in[15:0]``,
+``scan_out[15:0]``, ``scan_en`` and ``scan_mode`` stand on the east edge on M4 and M6. Shift
+runs at 100 MHz on ``clk``. ``scan_mode`` and ``scan_en`` take the values of the mode table
+under Hand-off views. In shift both are high, so the ``clk_axi`` branch takes ``clk`` and
+all clock gates are open through their test enable. The scan shift simulation of the final
+layout's netlist passed through all 16 chains (Final layout).
 
-Signal pins stand on the die edge, grouped by interface: DRAM on the south edge (M5), the
-translation side on the west edge (M4 and M6), AXI4-Lite, ``irq``, ``clk_axi_phase`` and
-``rst_n`` on the north edge east of the utilization strips (M5), ``clk`` on the north edge
-at the western strip channel (M7), and scan on the east edge (M4 and M6). Each group's
-stretch of its edge is in the specification, section Floorplan.
+``tunja_sc_scan.json`` gives each chain's ports, its length, whether it inverts from
+``scan_in`` to ``scan_out``, and its flops in shift order, for the chip's pattern generation
+and tester set-up.
 
-Signals inside the block use M1 to M7, and M8 and M9 carry only power. The abstract
-obstructs every layer from M1 to M9 over the whole block, so the top routes nothing across
-it.
+Every flop is in a chain except the ``clk_axi`` divider (``u_clocks.divider$_DFF_P_``). It is
+clocked at the root of the tree, about 230 ps ahead of the other registers, and a scan flop
+there would put the ``scan_en`` port path on a register that far from the mean clock
+arrival, against the port skew limit. Because ``scan_mode`` gives the ``clk_axi`` branch
+``clk`` in test, no pattern depends on the divider (the specification, section Scan).
 
-Caveats
--------
+Capture timing and capture simulation are covered by the project's own checks, described in
+the verification notes, section Scan capture.
 
-- Hold at the ``dram_*`` inputs. Without an outside driver the hold requirement at these
-  inputs is close to the mean clock arrival, so the minimum input delay of 0 leaves hold to
-  the driver that the SDC models. The top's launch and wiring must supply at least the
-  delay of a ``BUFx4_ASAP7_75t_R`` driving the pin.
-- The reset exception. The block's SDC takes a false path from the two reset registers to
-  the AXI4-Lite handshake outputs and ``irq``, with its reason. The router's timing model
-  takes no exception that ends at a pin, so it leaves this one out, and the clock-to-output
-  arcs of ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready``,
-  ``s_axil_rvalid`` and ``irq`` are pessimistic.
-- SRAM figures are estimates. The SRAM macros have typical timing views only, with 10%
-  derates at both corners, so every figure that involves them, the SRAM insertion table
-  included, is an estimate.
-- First access after reset. ``rst_n`` must be held low for at least 8 ``clk`` cycles. The
-  first AXI4-Lite transfer is accepted at the ninth ``clk`` edge after ``rst_n`` rises at the
-  latest (the interface note, section Meeting points), and the block issues no DRAM or CAS
-  request for 2,048 cycles after reset.
+Not checked
+-----------
+
+- Sign-off. No whole sign-off has passed. The last whole run (Second sign-off) failed on
+  two stale rows of the open items, one hold pad's input slew and a time-out, under which
+  the constraint, exception and clock items went unreported. The final layout got the
+  sign-off's timing group and the project's checks only (Final layout), and the clock
+  figures of the layout of 2026-12-25 come from the project's extraction, not from the
+  sign-off's.
+- Port skew. The sign-off's port skew item failed while the divider was in a chain (Port
+  skew at the divider) and has not been reported on a layout without it.
+- Test patterns. No ATPG was run, since the flow has no pattern generation step. No
+  pattern set exists, and stuck-at and transition coverage are not measured, for shift
+  and capture alike.
+- LVT and SLVT cells in simulation. The kit ships simulation models of its RVT cells only,
+  so the scan shift and capture simulations run the LVT and SLVT cells as renamed copies
+  of the RVT models, with no cell timing. Their function is assumed equal to the RVT
+  cells'.
+- SRAM timing and power rest on typical-only views (SRAM models).
+- The reset false path is missing from the Liberty models (Reset).
+- Flat timing in the chip. The block has not been timed inside a chip, and the Liberty
+  models have not been compared with flat timing of the netlist and SPEF at a top. The
+  views check times the written SDC files against the block's SDC, but holds the models
+  only to their ports, arcs and corner order.
+- RC corners. The three SPEF files hold the same wires (Hand-off views).
+- DRC and antennas. The sign-off's DRC deck ran on 169 of the die's 841 windows, and 101,319
+  markers in 15 rule classes that stock blocks break too were not judged (Second sign-off).
+  The later layouts (Final layout, and the layout of 2026-12-25) have no DRC result.
+  ASAP7 has no antenna rules.
+- LVS. ASAP7 has no LVS deck. The sign-off traced the metal and vias of the GDS to the
+  cells' pins and extracted no device, and took the SRAMs as black boxes from their LEF pins.
+- Power and IR drop. The activity comes from a simulation without cell delays, so glitch
+  power is left out. Only static drop was analysed, with no dynamic drop and no current
+  density (electromigration).
+- Scan in the equivalence and crossing checks. Both held ``scan_en`` at 0. The scan outputs
+  were not compared, and neither the paths along the chains nor mode ``shift`` were searched
+  for crossings (Second sign-off).
+- Resets in each cycle of a transfer between ``clk`` and ``clk_axi`` were not simulated.
+  Runs from random start states stand in (the verification notes, section Not covered).

@@ -1,11 +1,12 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macro_masters {fakeram7_2048x39 fakeram_256x64 fakeram7_64x256}
 set corner $::env(CORNER)
-set views $::env(FLOW_OUT)/views
+set views $::env(VIEWS)
+set work $views/work
 
 # LIBRARIES
-# One corner a session: with both loaded, the fast model takes the slow corner's
-# clock-to-output and hides hold misses at the top.
+# One corner a session: with two loaded, the fast model took the slow corner's
+# clock-to-output and would hide hold misses at the top.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -14,7 +15,7 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 define_corners $corner
 foreach vt {RVT LVT SLVT} {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
@@ -26,10 +27,10 @@ foreach macro $macro_masters {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
-read_db $::env(FLOW_OUT)/8_final.odb
+read_db $::env(VIEWS_FROM)/8_final.odb
 
 # PARASITICS
-# The platform has one set of RC rules, so both corners get the same wires.
+# The platform has one set of RC rules, so every corner gets the same wires.
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -39,7 +40,7 @@ read_spef $views/tunja_sc_$corner.spef
 # CONSTRAINTS
 # The model is written from a copy of the SDC without set_driving_cell, because
 # write_timing_model counts the clock port's driver into every arc.
-set undriven $::env(FLOW_OUT)/views_${corner}_undriven.sdc
+set undriven $work/undriven_$corner.sdc
 set source [open $::env(FLOW_DIR)/tunja_sc.sdc]
 set copy [open $undriven w]
 set dropped 0
@@ -68,10 +69,5 @@ foreach clock {clk clk_axi} {
 }
 
 # TIMING MODEL
-write_timing_model -library_name tunja_sc_$corner -cell_name tunja_sc $views/tunja_sc_$corner.lib
-
-# ABSTRACT
-# The abstract holds no timing, so the slow session alone writes it.
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/tunja_sc.lef
-}
+# The clock tree's insertion goes into the model as its clock tree arcs on clk.
+write_timing_model -library_name tunja_sc_$corner -cell_name tunja_sc $work/tunja_sc_$corner.lib

@@ -96,3 +96,21 @@ to_ns = "$power_to"
 what = "unread_input"
 names = ["ntc_line"]
 reason = "a notice names its dead copy by location and slot, which the cleaner compares; the line address completes the translation side's message and is not needed here"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models, rebuilt from the final layout by make views.
+[[rebuilt]]
+committed = "views/tunja_sc.lef"
+built = "build/flow/views/tunja_sc.lef"
+
+[[rebuilt]]
+committed = "views/tunja_sc_slow.lib"
+built = "build/flow/views/tunja_sc_slow.lib"
+
+[[rebuilt]]
+committed = "views/tunja_sc_typical.lib"
+built = "build/flow/views/tunja_sc_typical.lib"
+
+[[rebuilt]]
+committed = "views/tunja_sc_fast.lib"
+built = "build/flow/views/tunja_sc_fast.lib"
