@@ -145,3 +145,63 @@ fix now in the specification, and the test or run that covers it. Test names are
      - A notice kills a pending swap only when its location equals the swap's expected
        location, which names exactly one copy.
      - test=protocol, protocol model
+
+Layout review
+-------------
+
+The final layout of the frozen RTL was reviewed in the same way. Each row gives the
+finding, its severity, the fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R-01
+     - The clock path had no transition limit. The tree was built to 75 ps at the
+       registers only, and the nets into clock gates and leaf buffers, a few loads spread
+       over up to 260 um, reached 114 ps at SS (``clockgate$_75/CLK``).
+     - medium
+     - The Clocking section of the specification derives 80 ps on every tree pin at every
+       corner, and the SDC sets it in both modes. The tree builder reads it and builds
+       every tree net to it. The clock check holds every tree pin to it at each corner,
+       and register and SRAM clock pins to 60 ps at typical.
+     - ``make signoff`` (clock check); run record Clock-path transition
+   * - R-02
+     - No record of the worst paths of the final layout.
+     - medium
+     - ``make worst-paths`` times the ten worst setup paths at SS and hold paths at FF in
+       both modes and classes each.
+     - ``make worst-paths``; run record Worst paths of the final layout
+   * - R-03
+     - The picture of the layout showed wires only.
+     - medium
+     - The picture stage also draws the placement by unit with the SRAMs named, the clock
+       tree and the global-route congestion.
+     - ``make final``, runs/placement.png, runs/clock_tree.png, runs/congestion.png
+   * - R-04
+     - Four mutants survived: the ranker's and the write port's clock gates held on, a late
+       read beat request and an early flush.
+     - medium
+     - The stall run cleans a mixed victim with FLUSH_WAIT at its maximum and requires every
+       data beat to be written once and whole, which catches the early flush. The other
+       three change nothing at the ports that the specification defines, and the bench may
+       not reach inside the design, so they stay listed.
+     - ``test=stall``; Tunja-SC verification, section Mutants
+   * - R-05
+     - The equivalence proof treats a read past the end of an array as any value.
+     - low
+     - The only such reads are of the packers' 40-entry line queues through 6-bit
+       pointers, which wrap at 39. Assertions in the packer hold every pointer below 40.
+     - every bench run, ``make check-bounds-faults``
+   * - R-06
+     - A make target and the README named a tool, and the clock check's timer sessions ran
+       in OpenROAD, not in the place-and-route tool.
+     - low
+     - The target is ``make equivalence``. The clock check and the worst-path record run
+       their sessions in the place-and-route tool's timer, named only in the make include.
+     - ``make signoff``; Tools, section Steps

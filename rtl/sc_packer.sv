@@ -499,4 +499,23 @@ module sc_packer import sc_pkg::*; #(
   a_switch_dest_known: assert property (@(posedge clk) disable iff (rst)
     $past(reset_seen) |-> !(intake && ln_switch) || (dest_valid_q[place_gen_q[0]] && dest_gen_q[place_gen_q[0]] == place_gen_q));
 
+  // QUEUE POINTERS
+  // The line queue's depth is not a power of two, and an entry past its end reads as
+  // unknown, so every pointer into it must wrap at the last entry.
+  a_tail_in_queue: assert property (@(posedge clk) disable iff (rst)
+    $past(reset_seen) |-> int'(tail_q) < QUEUE)
+    else $error("line queue pointer tail at %0d, past entry %0d", $sampled(tail_q), QUEUE - 1);
+
+  a_head_in_queue: assert property (@(posedge clk) disable iff (rst)
+    $past(reset_seen) |-> int'(head_q) < QUEUE)
+    else $error("line queue pointer head at %0d, past entry %0d", $sampled(head_q), QUEUE - 1);
+
+  a_next_in_queue: assert property (@(posedge clk) disable iff (rst)
+    $past(reset_seen) |-> int'(next_index) < QUEUE)
+    else $error("line queue pointer next_index at %0d, past entry %0d", $sampled(next_index), QUEUE - 1);
+
+  a_map_in_queue: assert property (@(posedge clk) disable iff (rst)
+    $past(reset_seen) |-> int'(map_index_q) < QUEUE)
+    else $error("line queue pointer map_index at %0d, past entry %0d", $sampled(map_index_q), QUEUE - 1);
+
 endmodule

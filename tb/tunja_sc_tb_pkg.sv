@@ -164,6 +164,12 @@ package tunja_sc_tb_pkg;
   int rd_out_max = 0;
   int cas_out_max = 0;
 
+  // DATA BEATS WRITTEN WHILE NO FLUSH IS DUE
+  bit flush_watch = 0;
+  int partial_data_writes = 0;
+  int data_rewrites = 0;
+  int data_written [int unsigned];
+
 
   // Responses that reach the block in or just after its reset are discarded there, so they
   // move pointers but count nowhere.
@@ -528,6 +534,13 @@ package tunja_sc_tb_pkg;
       if (is_data(addr, seg, beat)) begin
         if (!is_dest[seg])
           fail($sformatf("data write to segment %0d, which was never a free segment", seg));
+        if (flush_watch) begin
+          if (strb != '1)
+            partial_data_writes++;
+          if (data_written.exists(addr))
+            data_rewrites++;
+          data_written[addr] = 1;
+        end
         for (int g = 0; g < 4; g++) begin
           key = gran_key(seg, beat * 4 + g);
           if (gran_owner.exists(key) && merged[128*g +: 128] != current[128*g +: 128])

@@ -827,6 +827,30 @@
     v = recipe(35, 64, 2, 100, 0, 0, 32'h0550_0000);
     add_segment(v, 1);
     wait_released_one(35, 20000);
+
+    // Hot and cold lines of every size with FLUSH_WAIT at its largest. No beat may be written
+    // partly filled before its lines have waited that long, and no destination fills here, so
+    // until the data reads end every data beat is written once and whole.
+    reg_write(R_FLUSH_WAIT, 32'h0000_FFFF);
+    data_written.delete();
+    partial_data_writes = 0;
+    data_rewrites = 0;
+    flush_watch = 1;
+    v = recipe(36, 800, 0, 100, 50, 0, 32'h0560_0000);
+    add_segment(v, 1);
+    while ((vict_first_read[36] == 0 || last_data_read < vict_first_read[36] ||
+            cycle < last_data_read + 1000) && cycle < watchdog_cycles - 20000)
+      @(negedge clk);
+    flush_watch = 0;
+    $display("early flush window: %0d data beats written, %0d partly filled, %0d again",
+             data_written.size(), partial_data_writes, data_rewrites);
+    if (data_written.size() == 0)
+      fail("no data beat written with FLUSH_WAIT at its largest");
+    if (partial_data_writes != 0 || data_rewrites != 0)
+      fail($sformatf("%0d data beats written partly filled and %0d again before FLUSH_WAIT",
+                     partial_data_writes, data_rewrites));
+    reg_write(R_FLUSH_WAIT, 32'd256);
+    wait_released_one(36, 20000);
     final_checks(0, 0);
   endtask
 
