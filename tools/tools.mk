@@ -57,3 +57,8 @@ define scan_shift
 poppy sim --top $(1) -nospecify --threads 4 -f $(2) $(3) > $(4) 2>&1 || { tail -20 $(4); echo "FAIL scan shift: the simulation stopped on an error"; exit 1; }
 endef
 
+# Scan capture of a netlist from X, with the same zero-delay cells and no timing checks.
+# $(call scan_capture,TOP,ARGUMENT_FILE,TESTBENCH,LOG)
+define scan_capture
+poppy sim --top $(1) -nospecify --threads 4 -f $(2) $(3) > $(4) 2>&1 || { tail -20 $(4); echo "FAIL scan capture: the simulation stopped on an error"; exit 1; }
+endef
