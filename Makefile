@@ -17,7 +17,7 @@ export FLOW_DIR := $(CURDIR)/flow
 export FLOW_OUT := $(CURDIR)/$(FLOW_OUT)
 export FLOW_NETLIST := $(CURDIR)/$(SYNTH_OUT)/tunja_sc.v
 
-.PHONY: synth floorplan global_place place clock_tree global_route route final gds views check-views-faults signoff check-signoff-faults eqcheck early check-floorplan check-flow-faults test-clocks FORCE
+.PHONY: synth floorplan global_place place clock_tree global_route route final gds views check-views-faults signoff check-signoff-faults equivalence early check-floorplan check-flow-faults test-clocks check-bounds-faults FORCE
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and changes only when their content does,
@@ -100,13 +100,27 @@ $(FLOW_OUT)/7_route.odb: $(FLOW_OUT)/7_route.sha256
 # FILL AND FINAL VIEWS
 $(eval $(call stamp,$(FLOW_OUT)/8_final.sha256,$(FLOW_OUT)/7_route.odb $(ROUTE_COMMON) flow/final.tcl))
 
-final: $(FLOW_OUT)/8_final.odb runs/layout.png
+PICTURE_DIR := runs
+PICTURES := $(addprefix $(PICTURE_DIR)/,layout.png clock_tree.png congestion.png placement.png)
+
+final: $(FLOW_OUT)/8_final.odb $(PICTURES)
 
 $(FLOW_OUT)/8_final.odb: $(FLOW_OUT)/8_final.sha256
 	$(call layout_stage,flow/final.tcl,$(FLOW_OUT)/8_final.log)
 
-runs/layout.png: $(FLOW_OUT)/8_final.odb flow/picture.tcl
-	$(call layout_picture,flow/picture.tcl,$(FLOW_OUT)/picture.log)
+# PICTURES
+# Routed view and clock tree from the final DEF, congestion from a second global route
+# of the placed DEF, placement by unit drawn by KLayout.
+PICTURE_INPUTS := $(FLOW_OUT)/8_final.def $(FLOW_OUT)/6_global_route.def flow/settings.tcl \
+  flow/picture_common.tcl flow/picture.tcl flow/picture_congestion.tcl flow/picture_placement.py
+$(eval $(call stamp,$(FLOW_OUT)/picture.sha256,$(PICTURE_INPUTS)))
+$(FLOW_OUT)/picture.sha256: $(FLOW_OUT)/8_final.odb $(FLOW_OUT)/6_global_route.odb
+
+$(PICTURES) &: $(FLOW_OUT)/picture.sha256
+	$(call layout_picture,flow/picture.tcl,$(FLOW_OUT)/picture.log,$(PICTURE_DIR))
+	$(call layout_picture,flow/picture_congestion.tcl,$(FLOW_OUT)/picture_congestion.log,$(PICTURE_DIR))
+	$(PYTHON_EXE) flow/picture_placement.py --def $(FLOW_OUT)/8_final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  --out $(PICTURE_DIR)/placement.png > $(FLOW_OUT)/picture_placement.log 2>&1 || { tail -20 $(FLOW_OUT)/picture_placement.log; exit 1; }
 
 # GDS
 # The final DEF with the cells' own layouts, streamed by the platform's layer map.
@@ -116,68 +130,131 @@ $(FLOW_OUT)/tunja_sc.gds: $(FLOW_OUT)/8_final.odb flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py --def $(FLOW_OUT)/8_final.def --out $@ > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
 
 # HAND-OFF VIEWS
-# Each corner's timing model and parasitics come from a session of its own, and each
-# mode's constraints from one more, read on the slow parasitics. The sign-off writes the
-# SRAMs' clock insertion table into the same folder.
-VIEWS := $(FLOW_OUT)/views
-VIEW_INPUTS := $(FLOW_OUT)/8_final.odb $(SDC)
-VIEW_FILES := $(addprefix $(VIEWS)/tunja_sc,.lef _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc .v .gds)
+# Each corner's timing model and parasitics come from a session of its own, and so do the
+# constraints of each mode at each corner and the abstract.
+# VIEWS_FROM names the folder of the final layout and VIEWS the folder written, so that
+# views of a saved layout can be built elsewhere. The SRAMs' clock insertion is taken from
+# the tables that the clock tree check of make signoff measures in the layout folder.
+VIEWS_FROM ?= $(FLOW_OUT)
+VIEWS ?= $(VIEWS_FROM)/views
+export VIEWS_FROM VIEWS
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tunja_sc_$(corner).lib)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tunja_sc_$(corner).spef)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tunja_sc_$(mode)_$(corner).sdc))
+VIEW_FILES := $(VIEWS)/tunja_sc.lef $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEW_SDCS) \
+  $(addprefix $(VIEWS)/,tunja_sc.v tunja_sc.gds tunja_sc_scan.json macro_clock_insertion.csv)
+VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach sdc,project view,$(VIEWS)/timing/$(mode)_$(corner)_$(sdc).csv)))
+CLOCK_TABLES := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(VIEWS_FROM)/clock_tree/$(mode)_$(corner).csv))
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_TIMING)
 	python3 flow/check_views.py --netlist $(VIEWS)/tunja_sc.v --lef $(VIEWS)/tunja_sc.lef \
-	  --slow $(VIEWS)/tunja_sc_slow.lib --fast $(VIEWS)/tunja_sc_fast.lib --files $(VIEW_FILES)
-	if [ -s $(VIEWS)/macro_clock_insertion.csv ]; then echo "macro clock insertion: $(VIEWS)/macro_clock_insertion.csv"; \
-	else echo "macro clock insertion: not written yet, make signoff writes it"; fi
+	  --slow $(VIEWS)/tunja_sc_slow.lib --typical $(VIEWS)/tunja_sc_typical.lib --fast $(VIEWS)/tunja_sc_fast.lib \
+	  --sdc $(VIEW_SDCS) --timing $(VIEW_TIMING) --scan $(VIEWS)/tunja_sc_scan.json \
+	  --macro-table $(VIEWS)/macro_clock_insertion.csv --files $(VIEW_FILES)
 
-$(VIEWS)/tunja_sc_slow.lib $(VIEWS)/tunja_sc_slow.spef $(VIEWS)/tunja_sc.lef &: $(VIEW_INPUTS) flow/views.tcl
+$(VIEWS)/tunja_sc.lef: $(VIEWS_FROM)/8_final.odb flow/views_abstract.tcl flow/views_finish.py
+	mkdir -p $(VIEWS)/work
+	$(call layout_stage,flow/views_abstract.tcl,$(VIEWS)/work/abstract.log)
+	python3 flow/views_finish.py abstract $(VIEWS)/work/tunja_sc.lef $@
+
+$(VIEWS)/tunja_sc_%.lib $(VIEWS)/tunja_sc_%.spef: $(VIEWS_FROM)/8_final.odb $(SDC) flow/views.tcl flow/views_finish.py
+	mkdir -p $(VIEWS)/work
+	CORNER=$* $(call layout_stage,flow/views.tcl,$(VIEWS)/work/views_$*.log)
+	python3 flow/views_finish.py liberty $(VIEWS)/work/tunja_sc_$*.lib $(VIEWS)/tunja_sc_$*.lib
+
+# The session that writes a mode's SDC at a corner times the ports on the block's SDC,
+# and one more times them on the written file alone.
+$(VIEWS)/tunja_sc_%.sdc $(VIEWS)/timing/%_project.csv: $(VIEWS_FROM)/8_final.odb $(VIEW_SPEFS) $(SDC) flow/views_sdc.tcl
+	mkdir -p $(VIEWS)/timing
+	VIEW_RUN=$* SDC_FROM=project $(call layout_stage,flow/views_sdc.tcl,$(VIEWS)/work/sdc_$*.log)
+
+$(VIEWS)/timing/%_view.csv: $(VIEWS)/tunja_sc_%.sdc flow/views_sdc.tcl
+	VIEW_RUN=$* SDC_FROM=view $(call layout_stage,flow/views_sdc.tcl,$(VIEWS)/work/sdc_$*_alone.log)
+
+$(VIEWS)/tunja_sc.v: $(VIEWS_FROM)/8_final.odb
 	mkdir -p $(VIEWS)
-	CORNER=slow $(call layout_stage,flow/views.tcl,$(FLOW_OUT)/views_slow.log)
+	cp $(VIEWS_FROM)/8_final.v $@
 
-$(VIEWS)/tunja_sc_fast.lib $(VIEWS)/tunja_sc_fast.spef &: $(VIEW_INPUTS) flow/views.tcl
-	mkdir -p $(VIEWS)
-	CORNER=fast $(call layout_stage,flow/views.tcl,$(FLOW_OUT)/views_fast.log)
-
-$(VIEWS)/tunja_sc_%.sdc: $(VIEW_INPUTS) $(VIEWS)/tunja_sc_slow.spef flow/views_sdc.tcl flow/common.tcl flow/settings.tcl
-	SDC_MODE=$* $(call layout_stage,flow/views_sdc.tcl,$(FLOW_OUT)/views_$*.log)
-
-$(VIEWS)/tunja_sc.v: $(FLOW_OUT)/8_final.odb
-	mkdir -p $(VIEWS)
-	cp $(FLOW_OUT)/8_final.v $@
-
-$(VIEWS)/tunja_sc.gds: $(FLOW_OUT)/tunja_sc.gds
+$(VIEWS)/tunja_sc.gds: $(VIEWS_FROM)/tunja_sc.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-# The views check, on an abstract and a fast model each short of a pin, the fast model
-# with the slow clock-to-output, and an empty file.
+$(VIEWS)/tunja_sc_scan.json: $(VIEWS)/tunja_sc.v flow/scan_chains.py signoff/scan_shift.py
+	python3 flow/scan_chains.py --netlist $< --out $@
+
+# The clock tree check also judges skew, insertion and clock slew, which is the sign-off's
+# part, so its verdict is kept in the log and only a missing table stops the views.
+$(VIEWS)/macro_clock_insertion.csv: $(CLOCK_TABLES) $(SDC)
+	mkdir -p $(VIEWS)/work
+	rm -f $@
+	python3 signoff/check_clock_tree.py --sdc $(SDC) --tables $(CLOCK_TABLES) --macro-table $@ > $(VIEWS)/work/clock_tree.log || true
+	test -s $@ || { tail -5 $(VIEWS)/work/clock_tree.log; echo "FAIL views: no SRAM clock insertion table"; exit 1; }
+
+$(CLOCK_TABLES):
+	@echo "FAIL views: no clock tree table $@; the clock tree check of make signoff measures it"; exit 1
+
+# The committed abstract and timing models, which the sign-off holds equal to rebuilt ones.
+views-commit: $(VIEWS)/tunja_sc.lef $(VIEW_MODELS)
+	mkdir -p views
+	cp $^ views/
+
+# The views check on planted faults: an abstract and a fast model each short of a pin, a
+# fast model with the slow clock-to-output, a typical one with the slow delays, an empty
+# file, a mode SDC that sources an outside script, a port budget timed apart from the block's SDC,
+# a broken scan description and an SRAM table without the typical corner; then an
+# abstract with the supply pins obstructed, a layer left open and pins off their edge.
+VIEW_CASES := tests/cases/views
 check-views-faults:
 	mkdir -p $(FLOW_OUT)
-	! python3 flow/check_views.py --netlist tests/cases/views/ports.v --lef tests/cases/views/pin_missing.lef \
-	  --slow tests/cases/views/slow.lib --fast tests/cases/views/fast_as_slow.lib \
-	  --files tests/cases/views/empty.sdc > $(FLOW_OUT)/fault_views.log
+	! python3 flow/check_views.py --netlist $(VIEW_CASES)/ports.v --lef $(VIEW_CASES)/pin_missing.lef \
+	  --slow $(VIEW_CASES)/slow.lib --typical $(VIEW_CASES)/typical_as_slow.lib --fast $(VIEW_CASES)/fast_as_slow.lib \
+	  --sdc $(VIEW_CASES)/sourced_func.sdc --timing $(VIEW_CASES)/timing/func_slow_project.csv $(VIEW_CASES)/timing/func_slow_view.csv \
+	  --scan $(VIEW_CASES)/scan_broken.json --macro-table $(VIEW_CASES)/macro_without_typical.csv \
+	  --files $(VIEW_CASES)/empty.sdc > $(FLOW_OUT)/fault_views.log
 	grep -q '^FAIL file/empty.sdc' $(FLOW_OUT)/fault_views.log
 	grep -q '^FAIL lef/pins' $(FLOW_OUT)/fault_views.log
 	grep -q '^FAIL lib/fast/pins' $(FLOW_OUT)/fault_views.log
-	grep -q '^FAIL lib/fast_before_slow' $(FLOW_OUT)/fault_views.log
+	grep -q '^FAIL lib/fast_before_typical' $(FLOW_OUT)/fault_views.log
+	grep -q '^FAIL lib/typical_before_slow' $(FLOW_OUT)/fault_views.log
 	grep -q '^PASS lib/slow/pins' $(FLOW_OUT)/fault_views.log
+	grep -q '^FAIL sdc/sourced_func.sdc/standalone' $(FLOW_OUT)/fault_views.log
+	grep -q '^FAIL timing/func/slow' $(FLOW_OUT)/fault_views.log
+	grep -q '^FAIL scan/chains' $(FLOW_OUT)/fault_views.log
+	grep -q '^FAIL scan/flops' $(FLOW_OUT)/fault_views.log
+	grep -q '^FAIL scan/modes' $(FLOW_OUT)/fault_views.log
+	grep -q '^FAIL macro_table/complete' $(FLOW_OUT)/fault_views.log
+	! python3 flow/check_views.py --netlist $(VIEW_CASES)/ports.v --lef $(VIEW_CASES)/abstract_faults.lef \
+	  > $(FLOW_OUT)/fault_abstract.log
+	grep -q '^FAIL lef/supply_access' $(FLOW_OUT)/fault_abstract.log
+	grep -q '^FAIL lef/obstructions' $(FLOW_OUT)/fault_abstract.log
+	grep -q '^FAIL lef/edges' $(FLOW_OUT)/fault_abstract.log
+	grep -q '^PASS lef/pins' $(FLOW_OUT)/fault_abstract.log
 	echo "every planted views fault caught"
 
+.PHONY: views-commit
+
 # SIGN-OFF
+# The abstract and timing models are built first, since the sign-off holds the committed
+# ones equal to them. SIGNOFF_ARGS passes --record or --release to the sign-off.
 # The whole sign-off of the final layout, then the project's own checks of the targets
 # that it does not measure: skew, insertion and clock slew on its parasitics, the SLVT
 # share and hold-buffer area, the floorplan targets and idle power; then the scan shift
-# through every chain and the hand-off views. Every check runs, and the target fails if
-# any of them failed.
-signoff: $(FLOW_OUT)/tunja_sc.gds check-signoff-faults check-scan-faults check-views-faults
+# through every chain, the hand-off views, the record of the worst paths, and scan capture
+# timed and simulated. Every check runs, and the target fails if any of them failed.
+signoff: $(FLOW_OUT)/tunja_sc.gds $(VIEWS)/tunja_sc.lef $(VIEW_MODELS) check-signoff-faults check-scan-faults check-views-faults check-worst-paths-faults
 	status=0; \
-	signoff run signoff/tunja_sc.toml || status=1; \
-	python3 signoff/check_clock_tree.py --def $(FLOW_OUT)/8_final.def --spef $(BUILD)/signoff/tunja_sc/parasitics \
+	signoff run signoff/tunja_sc.toml $(SIGNOFF_ARGS) || status=1; \
+	python3 signoff/check_clock_tree.py --timer "$(TIMER)" --def $(FLOW_OUT)/8_final.def --spef $(BUILD)/signoff/tunja_sc/parasitics \
 	  --sdc $(SDC) --work $(FLOW_OUT)/clock_tree --macro-table $(FLOW_OUT)/views/macro_clock_insertion.csv || status=1; \
 	python3 signoff/check_cells.py --def $(FLOW_OUT)/8_final.def || status=1; \
 	python3 flow/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/4_place.def || status=1; \
 	python3 signoff/idle_power.py --out $(BUILD)/power_windows || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_OUT)/8_final.v || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory worst-paths || status=1; \
+	$(MAKE) -k --no-print-directory check-capture-faults capture-timing check-capture-sim-faults scan-capture NETLIST=$(FLOW_OUT)/8_final.v || status=1; \
 	exit $$status
 
 # The project's own sign-off checks, each on a planted fault.
@@ -188,6 +265,8 @@ check-signoff-faults:
 	grep -q '^FAIL insertion/' $(FLOW_OUT)/fault_skew.log
 	! python3 signoff/check_clock_tree.py --sdc tests/cases/clock_slew_limit.sdc --tables tests/cases/clock_slow_edges_func_SS.csv > $(FLOW_OUT)/fault_slew.log
 	grep -q '^FAIL slew/' $(FLOW_OUT)/fault_slew.log
+	! python3 signoff/check_clock_tree.py --sdc $(SDC) --tables tests/cases/clock_slow_register_func_TT.csv > $(FLOW_OUT)/fault_register_slew.log
+	grep -q '^FAIL register_slew/' $(FLOW_OUT)/fault_register_slew.log
 	! python3 signoff/check_cells.py --def tests/cases/cells_slvt_heavy.def > $(FLOW_OUT)/fault_slvt.log
 	grep -q '^FAIL slvt_share' $(FLOW_OUT)/fault_slvt.log
 	! python3 signoff/check_cells.py --def tests/cases/cells_hold_heavy.def > $(FLOW_OUT)/fault_hold.log
@@ -195,6 +274,40 @@ check-signoff-faults:
 	! python3 signoff/idle_power.py --reports tests/cases/power/idle_high.json tests/cases/power/busy.json > $(FLOW_OUT)/fault_idle.log
 	grep -q '^FAIL idle power' $(FLOW_OUT)/fault_idle.log
 	echo "every planted fault caught"
+
+# WORST PATHS
+# The ten worst setup paths at SS and hold paths at FF of the final layout, in both modes,
+# on a sign-off's parasitics, with their class. Where that sign-off's timing reports list
+# an endpoint, its slack there is written beside ours.
+PARASITICS ?= $(BUILD)/signoff/tunja_sc/parasitics
+WORST_OUT := $(BUILD)/worst_paths
+SIGNOFF_TIMING = $(wildcard $(dir $(PARASITICS))timing)
+
+worst-paths:
+	python3 signoff/worst_paths.py --timer "$(TIMER)" --def $(FLOW_OUT)/8_final.def --spef $(PARASITICS) --sdc $(SDC) \
+	  --work $(WORST_OUT) $(if $(SIGNOFF_TIMING),--compare $(SIGNOFF_TIMING))
+
+# A report with a line that cannot be read, an empty one and one cut short; then no
+# parasitics, and a layout that the timer cannot read.
+WORST_CASES := tests/cases/worst_paths
+check-worst-paths-faults:
+	mkdir -p $(WORST_OUT)/faults/parasitics
+	! python3 signoff/worst_paths.py --work $(WORST_OUT)/faults --reports $(WORST_CASES)/unread_line/setup_func_SS.rpt > $(WORST_OUT)/faults/unread_line.log
+	grep -q '^FAIL worst_paths: .*setup_func_SS.rpt:[0-9]*: cannot parse' $(WORST_OUT)/faults/unread_line.log
+	! python3 signoff/worst_paths.py --work $(WORST_OUT)/faults --reports $(WORST_CASES)/empty/setup_func_SS.rpt > $(WORST_OUT)/faults/empty.log
+	grep -q '^FAIL worst_paths: .*setup_func_SS.rpt: report is empty or cut short' $(WORST_OUT)/faults/empty.log
+	! python3 signoff/worst_paths.py --work $(WORST_OUT)/faults --reports $(WORST_CASES)/cut_short/setup_func_SS.rpt > $(WORST_OUT)/faults/cut_short.log
+	grep -q '^FAIL worst_paths: .*setup_func_SS.rpt: report is empty or cut short' $(WORST_OUT)/faults/cut_short.log
+	! python3 signoff/worst_paths.py --timer "$(TIMER)" --def $(WORST_CASES)/layout_cut.def --spef $(WORST_CASES) --sdc $(SDC) \
+	  --work $(WORST_OUT)/faults > $(WORST_OUT)/faults/no_parasitics.log 2>&1
+	grep -q '^FAIL worst_paths: no parasitics' $(WORST_OUT)/faults/no_parasitics.log
+	touch $(WORST_OUT)/faults/parasitics/SS.spef $(WORST_OUT)/faults/parasitics/FF.spef
+	! python3 signoff/worst_paths.py --timer "$(TIMER)" --def $(WORST_CASES)/layout_cut.def --spef $(WORST_OUT)/faults/parasitics --sdc $(SDC) \
+	  --work $(WORST_OUT)/faults > $(WORST_OUT)/faults/layout_cut.log 2>&1
+	grep -q '^FAIL worst_paths: the timer stopped' $(WORST_OUT)/faults/layout_cut.log
+	echo "every planted worst-path fault caught"
+
+.PHONY: worst-paths check-worst-paths-faults
 
 # SCAN SHIFT
 # Every chain of a layout netlist is traced from scan_in to scan_out, then shifted in
@@ -233,10 +346,70 @@ check-scan-faults:
 
 .PHONY: scan-shift check-scan-faults
 
+# SCAN CAPTURE TIMING
+# Setup at the shift period and hold with scan_mode high and scan_en low, at every corner,
+# on the routed layout and the sign-off's parasitics.
+CAPTURE_LAYOUT ?= $(FLOW_OUT)
+CAPTURE_SPEF ?= $(BUILD)/signoff/tunja_sc/parasitics
+
+capture-timing:
+	python3 signoff/check_capture.py --timer "$(TIMER)" --def $(CAPTURE_LAYOUT)/8_final.def --spef $(CAPTURE_SPEF) \
+	  --sdc $(SDC) --work $(BUILD)/capture_timing
+
+# Capture constraints with 1 ns left of the period and a 300 ps hold margin, at the fast
+# corner, and the log of a session that stopped.
+check-capture-faults:
+	mkdir -p $(BUILD)/capture_faults
+	! python3 signoff/check_capture.py --timer "$(TIMER)" --def $(CAPTURE_LAYOUT)/8_final.def --spef $(CAPTURE_SPEF) \
+	  --sdc tests/cases/capture/tight_capture.sdc --work $(BUILD)/capture_faults --corners FF > $(BUILD)/capture_faults/tight.log
+	grep -q '^FAIL setup/FF' $(BUILD)/capture_faults/tight.log
+	grep -q '^FAIL hold/FF' $(BUILD)/capture_faults/tight.log
+	! python3 signoff/check_capture.py --sdc $(SDC) --logs --work tests/cases/capture/stopped --corners SS > $(BUILD)/capture_faults/stopped.log
+	grep -q '^FAIL session/SS' $(BUILD)/capture_faults/stopped.log
+	echo "every planted capture timing fault caught"
+
+.PHONY: capture-timing check-capture-faults
+
+# SCAN CAPTURE
+# Random flop states go in through every chain of a layout netlist, one clock is captured
+# with scan_en low and scan_mode high, and the states unloaded must equal those of the
+# synthesized netlist, loaded with the same states and inputs.
+CAPTURE_OUT := $(BUILD)/capture_sim
+REFERENCE_NETLIST ?= $(SYNTH_OUT)/tunja_sc.v
+
+# $(call capture_prepare,NETLIST,DIR) and $(call capture_check,DIR)
+define capture_prepare
+python3 signoff/scan_capture.py prepare --netlist $(1) --reference $(REFERENCE_NETLIST) --cells $(CELL_MODELS) --models $(MACRO_MODELS) --work $(2)
+$(call scan_capture,tunja_sc_capture_tb,$(2)/layout.f,tb/scan/tunja_sc_capture_tb.sv,$(2)/layout.log)
+$(call scan_capture,tunja_sc_capture_ref_tb,$(2)/reference.f,tb/scan/tunja_sc_capture_ref_tb.sv,$(2)/reference.log)
+endef
+capture_check = python3 signoff/scan_capture.py check --work $(1) --layout-log $(1)/layout.log --reference-log $(1)/reference.log
+
+scan-capture:
+	$(call capture_prepare,$(NETLIST),$(CAPTURE_OUT))
+	$(call capture_check,$(CAPTURE_OUT))
+
+# A write data register with its D tied low, two registers with their D nets traded and
+# the swap tracker's clock gate with its enable tied low, in a copy of the netlist.
+check-capture-sim-faults:
+	mkdir -p $(CAPTURE_OUT)/faults
+	python3 tests/cases/scan/plant_capture_faults.py $(NETLIST) $(CAPTURE_OUT)/faults/tunja_sc.v
+	$(call capture_prepare,$(CAPTURE_OUT)/faults/tunja_sc.v,$(CAPTURE_OUT)/faults)
+	! $(call capture_check,$(CAPTURE_OUT)/faults) > $(CAPTURE_OUT)/faults/check.log
+	cat $(CAPTURE_OUT)/faults/check.log
+	grep -q '^FAIL scan capture' $(CAPTURE_OUT)/faults/check.log
+	grep -qF 'flop \u_dram.wr_or_data_q[5]$$_DFFE_PP_: reference 1, layout 0' $(CAPTURE_OUT)/faults/mismatches.txt
+	grep -qF 'flop \u_dram.wr_sk_strb_q[37]$$_DFFE_PP_:' $(CAPTURE_OUT)/faults/mismatches.txt
+	grep -qF 'flop \u_dram.wr_or_data_q[54]$$_DFFE_PP_:' $(CAPTURE_OUT)/faults/mismatches.txt
+	grep -q '^  unit u_swap: ' $(CAPTURE_OUT)/faults/check.log
+	echo "every planted capture fault caught"
+
+.PHONY: scan-capture check-capture-sim-faults
+
 # CHECKS
 # The last netlist of the flow against the RTL, with scan_en held low.
-eqcheck: $(FLOW_OUT)/3_global_place.odb
-	$(call equivalence,$(RTL),$(SYNTH_OUT)/tunja_sc.v,$(FLOW_OUT)/3_global_place.v,$(realpath $(BUILD))/eqcheck,$(SYNTH_OUT)/hints)
+equivalence: $(FLOW_OUT)/3_global_place.odb
+	$(call equivalence,$(RTL),$(SYNTH_OUT)/tunja_sc.v,$(FLOW_OUT)/3_global_place.v,$(realpath $(BUILD))/equivalence,$(SYNTH_OUT)/hints)
 
 # Constraints and taps of the legalized design in every mode and corner.
 early: $(FLOW_OUT)/4_place.odb
@@ -257,6 +430,28 @@ check-flow-faults: $(FLOW_OUT)/4_place.odb
 test-clocks:
 	$(call simulate,sc_clocks_tb,rtl/sc_pkg.sv rtl/sc_clocks.sv rtl/sc_clock_gate.sv rtl/sc_clock_buf.sv rtl/sc_clock_mux.sv tb/unit/clocks/sc_clocks_tb.sv)
 
+# Each patch lets one pointer of the packer's line queue pass the queue's 40 entries, and
+# the workload run must then stop on that pointer's bound check. The run is cut at the
+# first check that fires, because every later cycle repeats it.
+BOUNDS_OUT := $(BUILD)/bounds
+BOUNDS_FAULTS := $(sort $(wildcard tests/cases/bounds/*.patch))
+BENCH_FILES = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+BOUNDS_BENCH = $(BENCH_FILES)
+
+check-bounds-faults:
+	rm -rf $(BOUNDS_OUT) && mkdir -p $(BOUNDS_OUT)
+	$(call simulate,tunja_sc_tb,$(MACRO_MODELS) $(RTL) $(BOUNDS_BENCH) +test=workload +period_ns=1) > $(BOUNDS_OUT)/unpatched.log 2>&1
+	grep -qx 'BENCH PASS' $(BOUNDS_OUT)/unpatched.log
+	! grep -q 'past entry' $(BOUNDS_OUT)/unpatched.log
+	for fault in $(BOUNDS_FAULTS); do \
+	  pointer=$$(basename $$fault .patch); work=$(BOUNDS_OUT)/$$pointer; \
+	  mkdir -p $$work && cp -r rtl $$work/rtl && patch -s -p1 -d $$work < $$fault || exit 1; \
+	  { $(call simulate,tunja_sc_tb,$(MACRO_MODELS) $(patsubst rtl/%,$$work/rtl/%,$(RTL)) $(BOUNDS_BENCH) +test=workload +period_ns=1) 2>&1 || true; } | { grep -m1 'past entry' || true; } > $$work/first.log; \
+	  grep -q "pointer $$pointer at" $$work/first.log || { echo "$$pointer: its bound check was not the first to fire"; exit 1; }; \
+	  echo "$$pointer: $$(cat $$work/first.log)"; \
+	done
+	echo "every planted bound fault caught"
+
 # FUNCTION
 # The testbench, its coverage and mutants, and the protocol models (outside CI).
 bench:
@@ -271,7 +466,9 @@ model:
 # CONTINUOUS INTEGRATION
 ci:
 	signoff run signoff/tunja_sc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
-	$(MAKE) global_place eqcheck place check-floorplan check-flow-faults early check-views-faults
+	$(MAKE) global_place equivalence place check-floorplan check-flow-faults early check-views-faults
 	$(MAKE) check-scan-faults scan-shift NETLIST=$(FLOW_OUT)/4_place.v
+	$(MAKE) check-capture-sim-faults scan-capture NETLIST=$(FLOW_OUT)/4_place.v
+	$(MAKE) check-bounds-faults check-worst-paths-faults
 
 .PHONY: bench mutants model ci

@@ -129,7 +129,9 @@ run                         covers                                              
                             port not ready; all-cold victim of 4-granule        DR-07
                             lines at the line rate, then with the write port
                             stalling; a single hot line; a CLOSE that must
-                            start a pass without an EPOCH
+                            start a pass without an EPOCH; a victim of 800
+                            mixed lines at FLUSH_WAIT 65,535, where every data
+                            beat must be written once and whole
 ``+test=fill``              two destinations of each packer closed: hot at      DR-05
                             65,536 and 65,535 granules, cold at 65,533 and
                             65,534, all at 16,384 lines, against the model's
@@ -198,7 +200,7 @@ Results
 -------
 
 Verilator and the four-state simulator gave the same verdicts on all ten runs at commit
-149a05e. Cycles and times are Verilator's, on one core, about 7 s for all ten runs. The four-state simulator's bench timing differs slightly (the reset runs take
+149a05e, and on the stall run again once its FLUSH_WAIT phase was added. Cycles and times are Verilator's, on one core, about 7 s for all ten runs. The four-state simulator's bench timing differs slightly (the reset runs take
 60,774 and 60,775 cycles there).
 
 ==========================  ========  ======  ==============================================
@@ -209,7 +211,7 @@ run                         cycles    time    result
 ``+test=reset +phase=1``    52,571    0.6 s   pass, first AXI transfer at the ninth edge
 ``+test=table``             153,220   1.1 s   pass
 ``+test=drain``             31,720    0.2 s   pass
-``+test=stall``             114,400   0.8 s   pass, 1.802 cycles per line all cold
+``+test=stall``             132,778   1.0 s   pass, 1.802 cycles per line all cold
 ``+test=fill``              159,466   2.5 s   pass
 ``+test=random +seed=1``    24,734    0.2 s   pass
 ``+test=slots``             85,878    1.0 s   pass
@@ -232,9 +234,10 @@ Mutants
 -------
 
 The sign-off mutant check (design, bench, mutants and coverage, default seed) catches 28
-of 30 mutants over all modules and 18 of 20 in control logic, and the ten runs reach
+of 30 mutants over all modules and 19 of 20 in control logic, and the ten runs reach
 99.7 % of the RTL's lines and 99.2 % of its branches. Each of these earlier survivors got a
-test that fails on it, checked by rerunning the mutated bench on that run alone:
+test that fails on it, checked by rerunning the bench on a copy of the RTL with that one
+change, on that run alone:
 
 - hot credit charged for cold lines: the slots run's 240 cold granules then hot lines
   (victim 41 is never released);
@@ -247,11 +250,38 @@ test that fails on it, checked by rerunning the mutated bench on that run alone:
 - a CLOSE that starts no pass: the stall run's last victim is never nominated;
 - granules credited on a CAS fail in the cold packer, and passes credited to the packer's
   first destination: the fill run closes each packer's second destination while the
-  first one's last swap fails, and the closed entries' counts come out wrong.
+  first one's last swap fails, and the closed entries' counts come out wrong;
+- a flush started before it is due (``flush_want_q & flush_due_q`` stuck at 1 in the cold
+  packer's front end): the stall run's last victim has 800 hot and cold lines of every size
+  and is cleaned with FLUSH_WAIT at 65,535, so until its data reads end every data beat
+  must be written once and whole. The mutant wrote 224 beats partly filled and 223 of them
+  again, in Verilator and in the four-state simulator.
 
-The survivors left are a read beat requested later (``~crosses``), the ranker's clock gate
-held on, a flush started before it is due and the write port's clock held on, none of which
-we found a port-visible effect for.
+Three survivors remain. None of them changes what the block does at its ports as the
+specification defines it:
+
+- the ranker's clock gate held on (the enable of ``u_gate_rank`` stuck at 1) and the write
+  port's clock gate held on (``|wr_done_q`` stuck at 1 in ``wr_busy``). Both change only a
+  gate enable. A probe bound to the kit's clock gate cell counted the enabled cycles of each
+  unit gate in the workload run's idle window (no victim, cleaning disabled, notices
+  arriving), where the clock table of the specification leaves every unit gate closed. The
+  design kept all seven closed for the 3,000 cycles, and each mutant kept its gate enabled
+  for all of them. The sign-off does not accept a bench that reaches inside the design, so
+  the probe is not part of the bench.
+- a read beat requested later (``~crosses`` stuck at 0 in the extractor's ``ends_beat``). A
+  line that fills its beat to the last granule then stays in the open beat, which is
+  requested with the next line, after eight cycles without a line, or at the victim's end,
+  rather than at once. The same beats are read, in the same order in the workload run, and
+  the workload moves a line every 1.963 cycles (1.966 without the mutant). The specification
+  gives no latency from an entry's drain to the read of its data, so no check at the ports
+  can fail on it.
+
+Comparing the read requests with and without that mutant showed that the extractor reads
+a beat twice when two consecutive lines that share it drain more than eight cycles apart.
+The open beat is sent after eight cycles without a line, and the later line reads the beat
+again for its own granules (18 beats of the stall run and one of the workload run). The
+Extractor section of the specification said that such a beat is read once, and now states
+the eight-cycle rule. The bench does not check how often a beat is read.
 
 Decisions the specification leaves to the bench
 ------------------------------------------------
@@ -277,6 +307,46 @@ Decisions the specification leaves to the bench
   room for notices.
 - Software's recount after a reset stops at the first zero entry, because the bench clears
   a segment's map before handing it out.
+
+Reads past the end of an array
+------------------------------
+
+The equivalence proof of the synthesized netlist against the RTL takes a read past the
+end of an array as any value, so we listed every read at a computed index in the RTL. We
+used Verilator's lint (``-Wall``, which names no index out of range), a Yosys pass over the
+elaborated design that compares each memory read's address width with the memory's depth,
+and the code itself. Only the packer's line queue has a depth that is not a power of two:
+40 entries behind 6-bit pointers, in both packers. Every other array read at a computed
+index has exactly as many entries as its index can name.
+
+=============================  ===============================================  ===============
+read (``rtl/sc_packer.sv``)    arrays, 40 entries each                          index, 0 to 63
+=============================  ===============================================  ===============
+lines 225 and 226              ``queue_old``, ``queue_switch``                  ``next_index``
+lines 268, 269 and 272         ``queue_line``, ``queue_old``, ``queue_vslot``   ``head_q``
+lines 407 to 409 (``u_map``)   ``queue_line``, ``queue_old``, ``queue_switch``  ``map_index_q``
+=============================  ===============================================  ===============
+
+None of them can pass the end in operation. ``head_q``, ``map_index_q`` and the write
+pointer ``tail_q`` are cleared by reset and change only through ``queue_next``, which
+returns 0 after 39 and the index plus one otherwise, so each stays within 0 to 39.
+``next_index`` is ``head_q`` or ``queue_next(head_q)``.
+
+``rtl/sc_packer.sv`` holds one assertion for each of the four pointers
+(``a_tail_in_queue``, ``a_head_in_queue``, ``a_next_in_queue``, ``a_map_in_queue``). Each
+must hold in every cycle after the module's first reset, whether or not an entry is read
+then, so every bench run checks them. They were added after RTL freeze for this review
+finding and change no logic: the synthesized netlist is the same file as before.
+
+``make check-bounds-faults`` applies each patch in ``tests/cases/bounds/`` to a copy of
+the RTL. Each lets one pointer count past 39 (``tail``, ``head``, ``next_index``,
+``map_index``), and the workload run must report that pointer's assertion first. The
+unpatched run must pass with none firing.
+
+Writes at a computed index into arrays of three entries (``half_gstrb_q``,
+``half_closing_q`` and ``half_gen_q`` in the packer's front end, ``dq_mem`` in the
+extractor) are not reads and have no assertion. Their indices wrap after 2 (``next_half``,
+``dq_wr_q``), and their reads use constant indices.
 
 Scan shift
 ----------
@@ -305,8 +375,137 @@ four chains and the flop count to fail and the other twelve chains to pass. CI r
 targets on the placed netlist, and ``make signoff`` on the final one.
 
 The simulation has no delays, so it says nothing of setup or hold in shift. The 100 MHz
-shift timing is checked by the sign-off in its shift mode. Capture and the SRAMs are not
-simulated.
+shift timing is checked by the sign-off in its shift mode. The SRAMs are not simulated,
+and capture has a section of its own.
+
+Scan capture
+------------
+
+In capture, ``scan_mode`` stays high, so ``clk_axi``'s branch takes ``clk`` through the
+clock mux, and ``scan_en`` is low, so every scan flop takes its D and every clock gate its
+functional enable. The registers on ``clk_axi`` and on ``clk`` then share one clock,
+which neither sign-off mode times. The constraints have a third mode for it,
+``capture``, with ``clk`` at the 10 ns shift period and the uncertainty, derates,
+drivers, loads and port budgets of the shift mode. The sign-off keeps its two modes, and
+the capture mode is timed and simulated by the project's own checks below.
+
+Timing
+~~~~~~
+
+``make capture-timing`` runs ``signoff/check_capture.py``, which starts one session of the
+router's timer for each corner (SS, TT, FF) on the final DEF and the sign-off's
+parasitics of that corner. The sessions load the kit's LEF and Liberty as the clock tree
+check does, with the copies of the sequential libraries whose clock gate arc has no
+condition, and time the capture mode with propagated clocks and 5% OCV. The check fails
+on any setup or hold violation, on a register that takes no clock, and on a session
+that stops or leaves out a section of its log. It also lists the worst paths into data
+pins other than the scan inputs, and the worst paths between the registers behind the
+``clk_axi`` mux and the others. Scan inputs stay in the verdict, because ``scan_en`` low
+does not disable their checks in the cell library, but those paths are the shift mode's.
+
+The final layout (flow of commit c9bb237, RTL ee382a7), on the parasitics that the
+sign-off's timing group extracted from it, gave these figures. All 26,969 registers take
+``clk`` in capture, 261 of them behind the ``clk_axi`` mux. The three sessions took 30 s.
+
+=======  ==========  ==========  ========  ================  ==========================
+corner   setup WNS   hold WNS    TNS       hold WNS, D pins  hold WNS between branches
+=======  ==========  ==========  ========  ================  ==========================
+SS       +8,355.6    +17.9       0         +24.8             +61.7 (``clk_axi`` to ``clk``)
+TT       +8,542.9    +14.7       0         +20.9             +36.4 (``clk_axi`` to ``clk``)
+FF       +8,638.1    +4.5        0         +9.5              +15.0 (``clk_axi`` to ``clk``)
+=======  ==========  ==========  ========  ================  ==========================
+
+Slacks are in ps. The worst setup path at every corner is the AXI4-Lite input budget
+(``s_axil_araddr[1]`` to ``u_regs.ar_error``). The worst hold path is a chain hop
+(``u_dram.wr_sk_data_q[169]`` to the SI of ``u_pack_hot.u_front.window[0][6]``), the
+same as in the shift mode. Into D pins it is an input port register
+(``cas_rsp_tag[3]`` to ``u_swap.rsp_tag_q[3]``). Between the branches the worst hold
+path runs from ``u_regs.cmd_arg_lo[14]`` behind the mux into the command queue
+``u_regs.cmd_q_data[3][14]`` on ``clk``, and the other way it is +60.0 ps at FF
+(``u_regs.rd_data[2]`` to ``u_regs.rdata[2]``). No path fails, so the flow keeps its hold
+repair in the functional mode alone.
+
+``make check-capture-faults`` runs the fast corner on ``tests/cases/capture/tight_capture.sdc``,
+which leaves 1 ns of the period and asks 300 ps of hold margin, and expects setup and hold
+to fail (-331.9 ps and -287.5 ps on this layout). It then expects the log of a session
+that stopped (``tests/cases/capture/stopped``) to fail.
+
+Simulation
+~~~~~~~~~~
+
+``make scan-capture`` loads random states through every chain of a layout netlist,
+captures one clock and compares the unloaded states with the synthesized netlist
+(``build/synth/tunja_sc.v``), which has no scan flops and whose flops have the same names.
+``signoff/scan_capture.py`` traces each chain as the shift check does and keeps the
+inversion in front of every flop, so that it can shift in a chosen state and read the
+unloaded one. It makes eight patterns of random flop states and random values on every
+functional input. The first pattern sets the reset register, so every clock gate is
+enabled and the synchronous resets are captured. The others clear it.
+
+The testbench ``tb/scan/tunja_sc_capture_tb.sv`` runs the layout netlist from X with the
+kit's cell models and zero delay, holds ``scan_mode`` high throughout and runs ``clk`` at
+10 ns. It shifts pattern k in while the captures of pattern k-1 come out, then lowers
+``scan_en`` for one capture edge. ``scan_en`` changes 1 ns after a falling edge, because
+a gate whose enable is unknown leaves its clock unknown until that edge, and a scan input
+that changes with it makes the cell models' flops unknown. The sequential cell models
+drive their outputs 10 ps after the clock, so that a zero-delay clock tree cannot let a
+register see its neighbour's new value.
+
+The reference testbench ``tb/scan/tunja_sc_capture_ref_tb.sv`` loads each pattern into
+the synthesized netlist on one clock edge, by forcing the net that each flop samples,
+with every clock gate opened inside the cell. Synthesis ties the test enable of its
+inferred gates low, so ``scan_en`` cannot open them there. Forcing the flop outputs
+alone would not do, because a flop whose gate stays closed then shows its own earlier
+state after the capture. The capture then runs as in the layout's testbench, and the
+state is read where the first unload edge would take it. The ``clk_axi`` divider, which
+no chain loads, and the outputs of the 18 SRAMs, whose contents differ after the shift,
+are held unknown through the capture edge.
+
+A pattern passes when every flop that the reference knows unloads with the reference's
+value (an unknown in the layout is a mismatch), and at least 1% of the compared flops
+changed, which shows that the capture clock reached them. Flops that the reference does
+not know are counted and not compared. The final netlist gave:
+
+=======  ========  =======  =======
+pattern  compared  changed  unknown
+=======  ========  =======  =======
+0        26,879    3,458    71
+1        26,873    1,234    77
+2        26,910    2,138    40
+3        26,770    1,781    180
+4        26,837    2,092    113
+5        26,949    1,853    1
+6        26,879    2,288    71
+7        26,885    1,635    65
+=======  ========  =======  =======
+
+Every pattern passed: 214,982 captured values compared, 16,479 of them changed by the
+capture and 618 unknown in the reference. The run took 77 s, and the same figures came
+from the placed netlist (``4_place.v``).
+
+``make check-capture-sim-faults`` plants three faults that the chains cannot show in a
+copy of the netlist: the D of ``u_dram.wr_or_data_q[5]`` tied low, the D nets of
+``u_dram.wr_sk_strb_q[37]`` and ``u_dram.wr_or_data_q[54]`` traded, and the functional
+enable of the swap tracker's clock gate tied low. Every pattern fails, and the target
+expects each planted flop among the mismatches and a count of them in ``u_swap``. CI runs
+both targets on the placed netlist, and ``make signoff`` on the final one.
+
+Not covered
+~~~~~~~~~~~
+
+- Capture at the functional clock. The capture mode is timed at the 10 ns shift period
+  only, and the simulation has no delays.
+- Values that depend on the SRAM outputs or the divider, which the reference leaves
+  unknown. The SRAMs take no part in the test.
+- The primary outputs, which come from port registers, are not compared.
+- Stuck-at fault coverage is not measured, because no test-pattern generator on this
+  machine finishes on a block of 107,000 cells. The open ATPG from the Python registry
+  (fault-dft 0.9.4) has been seen not to finish a block of 2,700 cells in 4 minutes, and
+  its first step, which cuts the flops out of the synthesized netlist, had not finished on
+  this block after 15 minutes. ABC's ``&fftest`` is no ATPG at this size, Debian's packages
+  offer none, and synthesis, the router, the simulator and the equivalence checker
+  generate no test patterns. The eight random patterns check the capture path and its
+  clocking and give no coverage figure.
 
 Not covered
 -----------
@@ -316,6 +515,7 @@ Not covered
   lines (65,536 and 65,533 granules) and that no end entry is written.
 - Resets at every cycle of a transfer between clocks. Random starts are run at RTL as
   above, and the sign-off gate runs repeat every run from random and all-ones starts.
-- Scan capture (``scan_en`` low in test mode) and test patterns. The scan shift below
-  holds every clock gate open through its test enable but does not test the enables alone.
+- Test patterns and their fault coverage (see Scan capture). The scan shift above holds
+  every clock gate open through its test enable, and the scan capture tests the enables
+  with eight random patterns only.
 - INIT's length with notices applied during it (2,048 cycles plus two a notice).

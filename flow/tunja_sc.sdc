@@ -1,9 +1,9 @@
-# Times in ps, loads in fF. The caller sets sdc_mode to func or shift.
+# Times in ps, loads in fF. The caller sets sdc_mode to func, shift or capture.
 if {![info exists sdc_mode]} {
   set sdc_mode func
 }
-if {$sdc_mode ni {func shift}} {
-  error "sdc_mode is $sdc_mode, not func or shift"
+if {$sdc_mode ni {func shift capture}} {
+  error "sdc_mode is $sdc_mode, not func, shift or capture"
 }
 
 # CLOCKS
@@ -16,13 +16,21 @@ if {$sdc_mode eq "func"} {
 
   # Functional mode holds the clk_axi select on the divider, as the interface requires.
   set_case_analysis 0 [get_ports scan_mode]
-} else {
+} elseif {$sdc_mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
 
   # Scan shift: clk_axi's branch takes clk, and every scan flop and clock gate takes
   # its test input.
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  create_clock -name clk -period 10000 [get_ports clk]
+
+  # Scan capture at the shift clock: clk_axi's branch still takes clk, while the scan
+  # flops take their functional inputs and the clock gates their functional enables.
+  # The project's own capture check times this mode; the sign-off does not.
+  set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 set_clock_uncertainty -setup 30 [all_clocks]

@@ -68,12 +68,16 @@ The test command, which CI runs, is:
 It runs the testbench, coverage and mutants through the sign-off command, synthesis, floorplan and
 placement, the equivalence check of the placed netlist against the RTL, the floorplan and
 scan check, the flow's planted-fault checks, the early sign-off on the placed layout, the
-views check on planted faults, and the scan shift of the placed netlist with its planted
-faults.
-Other targets: `make synth`, `make place`, `make final`, `make gds`, `make views` (the
-hand-off views), `make signoff` (the whole sign-off and the project's own checks of skew,
-insertion, cell shares, floorplan, idle power, the scan shift and the views),
-`make scan-shift`, `make eqcheck`, `make model` (protocol models, outside CI), `make bench`,
-`make mutants`.
+views check on planted faults, the scan shift and the scan capture of the placed netlist
+with their planted faults, the line-queue assertions on planted patches, and the
+worst-path record on planted reports.
+Other targets: `make synth`, `make place`, `make final` (the layout and its pictures),
+`make gds`, `make views` (the hand-off views), `make views-commit` (rebuilds the committed
+abstract and timing models in `views/`), `make signoff` (the whole sign-off and the
+project's own checks of skew, insertion, clock transition, cell shares, floorplan, idle
+power, the scan shift, the scan capture timing and simulation, the views and the worst
+paths; `SIGNOFF_ARGS=--record` records its figures), `make scan-shift`, `make scan-capture`,
+`make capture-timing`, `make worst-paths`, `make equivalence`, `make model` (protocol
+models, outside CI), `make bench`, `make mutants`.
 
 `build/` holds every generated file and is not committed.
