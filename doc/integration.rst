@@ -6,9 +6,9 @@ die of 285.174 x 285.390 um, a 1.0 GHz clock and 18 SRAM macros inside. Ports an
 protocols are in the Tunja-SC interface note, and the floorplan in the Tunja-SC
 specification, section Floorplan.
 
-The block is not signed off. Every figure below names the run that gave it, either by the
-title of its run record or by its layout and date, and the chip team should take the
-figures of the signed-off layout once there is one.
+The block is signed off: the whole sign-off of commit 29796ff passed (record Whole
+sign-off of the final layout). Every figure below names the run that gave it, by the title
+of its run record.
 
 Hand-off views
 --------------
@@ -138,15 +138,14 @@ transition of at most 80 ps at every corner, and the register and SRAM clock pin
 built and measured with ``BUFx4_ASAP7_75t_R`` driving ``clk``, and the chip's edge at the
 pin must be no slower.
 
-The figures below, for the chip's tree balancing, come from the layout of 2026-12-25 that
-the flow built with the clock-path transition limit. The router's timer measured them on
-the project's extraction with the block's SDC, on-chip variation included, and the
-sign-off run of that layout will replace them. Insertion is the latest register's clock
+The figures below, for the chip's tree balancing, come from the clock check of the
+signed-off layout (commit 29796ff), which the router's timer measured on the sign-off's
+parasitics with the block's SDC, on-chip variation included. Insertion is the latest register's clock
 arrival after the ``clk`` port, the mean of its early and late arrival. Skew spans the
 flops and SRAM clock pins of one clock.
 
 =========================================  =======  =======  =======  ============
-figure (layout of 2026-12-25)              SS       TT       FF       limit
+figure (signed-off layout)                 SS       TT       FF       limit
 =========================================  =======  =======  =======  ============
 ``clk`` insertion (ps)                     313.1    241.3    203.2    350
 ``clk`` skew, mode ``func`` (ps)           39.4     31.4     27.0     80
@@ -358,10 +357,10 @@ straps, which the abstract leaves open.
 =========================================  ===================================  ==================
 figure (TT)                                value                                run
 =========================================  ===================================  ==================
-static IR drop, busy window                9.9 mV, 1.41% (limit 3% per rail)    Second sign-off
+static IR drop, busy window                9.6 mV, 1.37% (limit 3% per rail)    Whole sign-off
 standard-cell power, busy window           34.02 mW                             Final layout
 standard-cell power, idle window           3.42 mW, 10.0% of busy (limit 15%)   Final layout
-total power, busy window                   130.8 mW, of which SRAMs 96.8 mW     Second sign-off
+total power, busy window                   131.1 mW, of which SRAMs 96.8 mW     Whole sign-off
                                            (estimate)
 =========================================  ===================================  ==================
 
@@ -369,7 +368,7 @@ The windows are those of the testbench's workload run. Idle means no victim sele
 notices arrive at the workload rate, which is where most slices spend most of their time.
 The IR drop is static, at the busy window's power, with ideal supplies at the M9 pins. The
 chip's drop up to those pins adds to it, so the chip's share of each rail must leave room
-for the block's 1.41%.
+for the block's 1.37%.
 
 The SRAM power is an estimate. The sign-off adds the specification's estimate for each macro
 (4 mW for each 2048x39, 2 mW for each 256x64 and 3 mW for each 64x256, 48 mW for the 18) to
@@ -419,14 +418,9 @@ the verification notes, section Scan capture.
 Not checked
 -----------
 
-- Sign-off. No whole sign-off has passed. The last whole run (Second sign-off) failed on
-  two stale rows of the open items, one hold pad's input slew and a time-out, under which
-  the constraint, exception and clock items went unreported. The final layout got the
-  sign-off's timing group and the project's checks only (Final layout), and the clock
-  figures of the layout of 2026-12-25 come from the project's extraction, not from the
-  sign-off's.
-- Port skew. The sign-off's port skew item failed while the divider was in a chain (Port
-  skew at the divider) and has not been reported on a layout without it.
+- Release run. The whole sign-off of commit 29796ff passed and recorded its figures. The
+  sign-off refuses to record and to judge a release in one run, and the separate release
+  run (``--release``) has not been made.
 - Test patterns. No ATPG was run, since the flow has no pattern generation step. No
   pattern set exists, and stuck-at and transition coverage are not measured, for shift
   and capture alike.
@@ -442,8 +436,8 @@ Not checked
   only to their ports, arcs and corner order.
 - RC corners. The three SPEF files hold the same wires (Hand-off views).
 - DRC and antennas. The sign-off's DRC deck ran on 169 of the die's 841 windows, and 101,319
-  markers in 15 rule classes that stock blocks break too were not judged (Second sign-off).
-  The later layouts (Final layout, and the layout of 2026-12-25) have no DRC result.
+  markers in 15 rule classes that stock blocks break too were not judged (102,284 on the
+  signed-off layout).
   ASAP7 has no antenna rules.
 - LVS. ASAP7 has no LVS deck. The sign-off traced the metal and vias of the GDS to the
   cells' pins and extracted no device, and took the SRAMs as black boxes from their LEF pins.

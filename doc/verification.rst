@@ -403,31 +403,32 @@ pins other than the scan inputs, and the worst paths between the registers behin
 ``clk_axi`` mux and the others. Scan inputs stay in the verdict, because ``scan_en`` low
 does not disable their checks in the cell library, but those paths are the shift mode's.
 
-The final layout (flow of commit c9bb237, RTL ee382a7), on the parasitics that the
-sign-off's timing group extracted from it, gave these figures. All 26,969 registers take
-``clk`` in capture, 261 of them behind the ``clk_axi`` mux. The three sessions took 30 s.
+The final layout (flow of commit 29796ff), on the parasitics that the whole sign-off of
+that commit extracted from it, gave these figures. All 26,969 registers take ``clk`` in
+capture, 261 of them behind the ``clk_axi`` mux. The three sessions took under a minute.
 
 =======  ==========  ==========  ========  ================  ==========================
 corner   setup WNS   hold WNS    TNS       hold WNS, D pins  hold WNS between branches
 =======  ==========  ==========  ========  ================  ==========================
-SS       +8,355.6    +17.9       0         +24.8             +61.7 (``clk_axi`` to ``clk``)
-TT       +8,542.9    +14.7       0         +20.9             +36.4 (``clk_axi`` to ``clk``)
-FF       +8,638.1    +4.5        0         +9.5              +15.0 (``clk_axi`` to ``clk``)
+SS       +8,302.0    +15.2       0         +15.2             +53.3 (``clk_axi`` to ``clk``)
+TT       +8,522.8    +11.8       0         +11.8             +36.1 (``clk_axi`` to ``clk``)
+FF       +8,641.3    +4.0        0         +4.9              +21.0 (``clk_axi`` to ``clk``)
 =======  ==========  ==========  ========  ================  ==========================
 
 Slacks are in ps. The worst setup path at every corner is the AXI4-Lite input budget
-(``s_axil_araddr[1]`` to ``u_regs.ar_error``). The worst hold path is a chain hop
-(``u_dram.wr_sk_data_q[169]`` to the SI of ``u_pack_hot.u_front.window[0][6]``), the
+(``s_axil_araddr[0]`` to ``u_regs.ar_error``). The worst hold path at FF is a chain hop
+(``u_dram.wr_or_data_q[369]`` to the SI of ``u_pack_hot.u_writer.wr_data[505]``), the
 same as in the shift mode. Into D pins it is an input port register
-(``cas_rsp_tag[3]`` to ``u_swap.rsp_tag_q[3]``). Between the branches the worst hold
-path runs from ``u_regs.cmd_arg_lo[14]`` behind the mux into the command queue
-``u_regs.cmd_q_data[3][14]`` on ``clk``, and the other way it is +60.0 ps at FF
-(``u_regs.rd_data[2]`` to ``u_regs.rdata[2]``). No path fails, so the flow keeps its hold
-repair in the functional mode alone.
+(``dram_rd_rsp_data[39]`` to ``u_dram.rsp_data_q[39]`` at FF). Between the branches the
+worst hold path at FF runs from ``u_regs.cfg_data_base[31]`` behind the mux into
+``u_extr.u_reads.rd_addr_q[31]`` on ``clk``, and the other way it is +49.6 ps
+(``u_regs.rd_data[21]`` to ``u_regs.rdata[21]``). No path fails, so the flow keeps its hold
+repair in the functional mode alone. On the earlier layout of c9bb237 the same check gave
++4.5 ps of hold at FF.
 
 ``make check-capture-faults`` runs the fast corner on ``tests/cases/capture/tight_capture.sdc``,
 which leaves 1 ns of the period and asks 300 ps of hold margin, and expects setup and hold
-to fail (-331.9 ps and -287.5 ps on this layout). It then expects the log of a session
+to fail (-331.9 ps and -287.5 ps on the layout of c9bb237). It then expects the log of a session
 that stopped (``tests/cases/capture/stopped``) to fail.
 
 Simulation
@@ -464,24 +465,26 @@ are held unknown through the capture edge.
 A pattern passes when every flop that the reference knows unloads with the reference's
 value (an unknown in the layout is a mismatch), and at least 1% of the compared flops
 changed, which shows that the capture clock reached them. Flops that the reference does
-not know are counted and not compared. The final netlist gave:
+not know are counted and not compared. The netlist of the final layout (flow of commit
+29796ff) gave:
 
 =======  ========  =======  =======
 pattern  compared  changed  unknown
 =======  ========  =======  =======
-0        26,879    3,458    71
-1        26,873    1,234    77
-2        26,910    2,138    40
-3        26,770    1,781    180
-4        26,837    2,092    113
-5        26,949    1,853    1
-6        26,879    2,288    71
-7        26,885    1,635    65
+0        26,918    2,896    32
+1        26,949    1,822    1
+2        26,942    1,707    8
+3        26,898    2,056    52
+4        26,373    2,348    577
+5        26,900    1,926    50
+6        26,873    2,411    77
+7        26,949    1,944    1
 =======  ========  =======  =======
 
-Every pattern passed: 214,982 captured values compared, 16,479 of them changed by the
-capture and 618 unknown in the reference. The run took 77 s, and the same figures came
-from the placed netlist (``4_place.v``).
+Every pattern passed: 214,802 captured values compared, 17,110 of them changed by the
+capture and 798 unknown in the reference. The run took 75 s. The netlist of the earlier
+layout of c9bb237 passed as well (214,982 values, 618 unknown), and so did its placed
+netlist.
 
 ``make check-capture-sim-faults`` plants three faults that the chains cannot show in a
 copy of the netlist: the D of ``u_dram.wr_or_data_q[5]`` tied low, the D nets of

@@ -133,3 +133,23 @@ in the settings: core 280.854 x 281.070 um, die 285.174 x 285.390 um.
      - 0 router markers, drc not run
      - 18,183 (107,265 cells)
      - layout_final.rst
+   * - clock-path transition limit in the SDC, tree rebuilt to it
+     - ee382a7
+     - GDS, own extraction and clock check
+     - +24.4 (router's timer)
+     - 0.00
+     - +4.0 (FF)
+     - 0
+     - 0 router markers, drc not run
+     - not recorded
+     - clock_slew.rst
+   * - whole sign-off of commit 29796ff (SIGNOFF PASS, recorded)
+     - 2d3c725 (assertions only)
+     - sign-off
+     - +23.3
+     - 0.00
+     - +3.7 (FF)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 18,305 (107,633 cells)
+     - signoff_final.rst, worst_paths.rst

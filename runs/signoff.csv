@@ -1,0 +1,26 @@
+name,figure,value
+tunja_sc,bench_busy_end_ns,21173
+tunja_sc,bench_busy_start_ns,14919
+tunja_sc,bench_cold_cycles_per_line,1.802
+tunja_sc,bench_cycles_per_line,1.966
+tunja_sc,bench_first_axi_cycles,9
+tunja_sc,bench_idle_end_ns,5626
+tunja_sc,bench_idle_start_ns,2626
+tunja_sc,bench_lines_moved,3181
+tunja_sc,bench_read_beats_per_cycle,0.801
+tunja_sc,bench_reads_outstanding,40
+tunja_sc,bench_reads_outstanding_no_free,62
+tunja_sc,bench_swap_entries,20
+tunja_sc,bench_write_beats_per_cycle,0.378
+tunja_sc,cell_area_um2,18305
+tunja_sc,core_area_um2,78939.6
+tunja_sc,die_area_um2,81385.8
+tunja_sc,excepted_endpoints,6
+tunja_sc,exceptions,4
+tunja_sc,hold_slack_ns,0.003733
+tunja_sc,period_ns,1
+tunja_sc,power_mw,131.119
+tunja_sc,setup_slack_ns,0.023257
+tunja_sc,synth_cells,87153
+tunja_sc,timed_endpoints,142386
+tunja_sc,wire_length_um,1.15788e+06
