@@ -358,8 +358,8 @@ straps, which the abstract leaves open.
 figure (TT)                                value                                run
 =========================================  ===================================  ==================
 static IR drop, busy window                9.6 mV, 1.37% (limit 3% per rail)    Whole sign-off
-standard-cell power, busy window           34.02 mW                             Final layout
-standard-cell power, idle window           3.42 mW, 10.0% of busy (limit 15%)   Final layout
+standard-cell power, busy window           34.35 mW                             Whole sign-off
+standard-cell power, idle window           3.50 mW, 10.2% of busy (limit 15%)   Whole sign-off
 total power, busy window                   131.1 mW, of which SRAMs 96.8 mW     Whole sign-off
                                            (estimate)
 =========================================  ===================================  ==================
@@ -395,12 +395,13 @@ Scan
 ----
 
 The block has full mux-D scan in 16 chains of 1,684 or 1,685 flops, 26,950 scan flops in
-all (run record Final layout), stitched by location in the layout. ``scan_in[15:0]``,
-``scan_out[15:0]``, ``scan_en`` and ``scan_mode`` stand on the east edge on M4 and M6. Shift
-runs at 100 MHz on ``clk``. ``scan_mode`` and ``scan_en`` take the values of the mode table
-under Hand-off views. In shift both are high, so the ``clk_axi`` branch takes ``clk`` and
-all clock gates are open through their test enable. The scan shift simulation of the final
-layout's netlist passed through all 16 chains (Final layout).
+all (run record Whole sign-off of the final layout), stitched by location in the layout.
+``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en`` and ``scan_mode`` stand on the east
+edge on M4 and M6. Shift runs at 100 MHz on ``clk``. ``scan_mode`` and ``scan_en`` take
+the values of the mode table under Hand-off views. In shift both are high, so the
+``clk_axi`` branch takes ``clk`` and all clock gates are open through their test enable.
+The scan shift simulation of the final layout's netlist passed through all 16 chains
+(Whole sign-off of the final layout).
 
 ``tunja_sc_scan.json`` gives each chain's ports, its length, whether it inverts from
 ``scan_in`` to ``scan_out``, and its flops in shift order, for the chip's pattern generation

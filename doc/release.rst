@@ -1,0 +1,103 @@
+Tunja-SC release 1.0
+====================
+
+Release 1.0 hands the Tunja-SC segment cleaner to chip integration as one flat ASAP7 hard
+block at 1.0 GHz with 18 SRAM macros. The RTL is frozen at commit ee382a7. The only later
+RTL change adds four assertions on the packers' line-queue pointers, which change no
+logic (the synthesized netlist is the same file). The layout is built from commit
+29796ff by ``make final gds`` and is byte-identical between builds.
+
+Contents
+--------
+
+- RTL (``rtl/``) with the SRAM and clock-gate wrappers, and the SRAM models
+  (``models/``).
+- The self-checking testbench (``tb/``) with its ten runs, the unit benches, the reference
+  model (``model/``) and the protocol models (``proto/``).
+- Constraints for the func and shift modes, and for the project's own capture check
+  (``flow/tunja_sc.sdc``).
+- Floorplan, flow and settings (``flow/``), from synthesis to GDS, and the hand-off views.
+- The sign-off configuration and the project's own checks (``signoff/``).
+- The committed hand-off views (``views/``): the abstract and the timing models at SS, TT
+  and FF.
+- Documents: the specification, the interface note, the design review, the verification
+  notes and the integration notes.
+
+Views
+-----
+
+``make views`` builds the views from the final layout. The integration notes, section
+Hand-off views, say what each one is for.
+
+==================================  =============================================
+view                                built or committed
+==================================  =============================================
+``tunja_sc.lef``                    committed in ``views/``, rebuilt
+``tunja_sc_slow.lib``               committed in ``views/``, rebuilt
+``tunja_sc_typical.lib``            committed in ``views/``, rebuilt
+``tunja_sc_fast.lib``               committed in ``views/``, rebuilt
+``tunja_sc_{slow,typical,fast}``    built (SPEF)
+``tunja_sc_{func,shift}_CORNER``    built (SDC, one a mode and corner)
+``tunja_sc.v``                      built (scan-inserted layout netlist)
+``tunja_sc.gds``                    built
+``tunja_sc_scan.json``              built (16 chains, order and pins)
+``macro_clock_insertion.csv``       built (each SRAM clock pin, mode and corner)
+==================================  =============================================
+
+Targets
+-------
+
+Every figure comes from the whole sign-off of commit 29796ff (record Whole sign-off of the
+final layout), or from the project's own checks on the same layout. Figures that rest on
+the SRAMs' typical-only views are estimates.
+
+==============================================  =================================  ==============================
+target                                          figure                             check
+==============================================  =================================  ==============================
+one relocated line every two cycles             1.966 cycles per line              sign-off bench
+setup at SS with OCV                            +23.3 ps (func), +8.30 ns (shift)  sign-off slack
+hold at SS and FF                               +12.1 ps (SS), +3.7 ps (FF)        sign-off slack
+port budgets and port skew                      met, port skew 26.2 ps             sign-off slack, clocks
+clock skew at most 80 ps                        27.0 to 40.0 ps                    clock check
+insertion at most 350 ps (clk_axi 420 ps)       313.1 ps, clk_axi 345.4 ps (SS)    clock check
+clock-tree transition at most 80 ps             66.8 ps (SS)                       clock check
+register clock pins at most 60 ps at TT         47.9 ps                            clock check
+SLVT at most 28% of cells                       6.8%                               cell check
+hold buffers under 10% of cell area             4.1%                               cell check
+idle power at most 15% of busy (TT)             10.2% (3.50 of 34.35 mW)           idle power check
+IR drop within 3%                               1.37% (estimate)                   sign-off ir
+DRC, LVS, routing                               0 violations, passes, 0 markers    sign-off drc, lvs, routing
+die at most 81,386 um2                          81,385.8 um2                       sign-off goals
+scan shift, 16 chains                           pass                               make scan-shift
+scan capture                                    hold +4.0 ps (FF), 8 patterns      make capture-timing,
+                                                match                              make scan-capture
+mutants                                         28 of 30, 19 of 20 control         sign-off mutants
+coverage                                        99.7% lines, 99.2% branches        sign-off coverage
+==============================================  =================================  ==============================
+
+Known limits and open items
+---------------------------
+
+- The release run (``signoff run signoff/tunja_sc.toml --release``) has not been made.
+  The sign-off refuses ``--record`` and ``--release`` in one run, the record run took
+  2 h 21 min, and a second whole run did not fit. The record run passed with an empty
+  pending list, and the configuration lists no release-only fault or extra bench.
+- Stuck-at fault coverage is not measured. No test-pattern tool on the machine finished
+  on a block of this size (verification notes, section Scan capture).
+- Three mutants survive with no effect at the ports that the specification defines: the
+  ranker's and the write port's clock gates held on, and a read beat requested later.
+  The bench may not reach inside the design, so the gate enables are not checked.
+- Hold at FF is +3.7 ps after the 8 ps hold uncertainty. The worst ends are scan hops and
+  the DRAM read-data and notice port registers, whose minimum input delay is 0 against
+  the mean clock arrival (integration notes, section Pins and budgets).
+- The block has 87,024 logic cells and 107,633 placed cells, against the plan's estimate
+  of about 50,000.
+- The SRAMs have typical-only timing and power views. Timing through them is derated by
+  10%, and their power (96.8 mW of 131.1 mW) and the IR drop rest on estimates.
+- The hand-off Liberty models leave out the false path from the reset registers to the
+  AXI4-Lite handshakes and ``irq``. The chip's SDC must carry it (integration notes,
+  section Reset).
+- The scan shift and capture simulations use the kit's RVT cell models for the LVT and
+  SLVT cells, since the kit ships RVT models only. Capture is timed at the shift period,
+  not at speed.
+- The sign-off's DRC draws 169 of the die's 841 windows.

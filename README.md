@@ -7,7 +7,11 @@ the lines into hot and cold append streams, packs them into 512-bit beats for ne
 segments, and moves each line's pointer by compare-and-swap against the translation
 block. The block is flat ASAP7 at 1.0 GHz with 18 SRAM macros.
 
-![routed layout](runs/layout.png)
+![placement by unit, SRAMs named](runs/placement.png)
+
+The routed view, the clock tree and the global-route congestion are in
+[runs/layout.png](runs/layout.png), [runs/clock_tree.png](runs/clock_tree.png) and
+[runs/congestion.png](runs/congestion.png).
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review of the plan in
@@ -19,40 +23,47 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit ee382a7: `rtl/` has not
-changed since, the outline is fixed in `flow/settings.tcl` (core 280.854 x 281.070 um, die
-285.174 x 285.390 um, 52.0% starting utilization), and CI runs coverage. The last whole
-sign-off (commit c6c6aff, `runs/signoff_second.rst`) passed 21 checks and failed on two
-stale rows of `signoff/pending`, one hold buffer's input slew and a time-out in the
-record of what the timing exceptions cover. The flow of commit c9bb237 places the hold
-buffers beside their pins, and the configuration now gives the sign-off more patience.
-The figures of that final layout come from the sign-off's timing group (slack,
-electrical, parasitics and corners reported; the clock and constraint items were still
-running) and the own checks (`runs/layout_final.rst`). No whole run has been made on it.
-Open items are listed in `signoff/pending`.
+Release 1.0. The design is **signed off**: `make signoff` from a clean checkout of commit
+29796ff ended `SIGNOFF PASS tunja_sc: 29 passed` (not applicable: frozen, antenna,
+levels, faults, record), and every own check of the target passed. Its figures are in
+`runs/signoff.csv`, and the run is recorded in `runs/signoff_final.rst`. RTL freeze is at
+commit ee382a7; the only later RTL change adds four assertions on the packers' line-queue
+pointers (commit 2d3c725), which leave the synthesized netlist unchanged. The outline is
+fixed in `flow/settings.tcl` (core 280.854 x 281.070 um, die 285.174 x 285.390 um, 52.0%
+starting utilization). `signoff/pending` is empty. The release run (`--release`) has not
+been made: the sign-off refuses `--record` and `--release` in one run, and a second whole
+run did not fit. Release notes and open items are in [doc/release.rst](doc/release.rst).
+
+All figures below come from that run on commit 29796ff, or from the own checks on the same
+layout.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
-| one relocated line every two cycles | 1.966 cycles per line, SWAP_ENTRIES 20 | sign-off bench, RTL ee382a7 | met |
-| setup at SS, 0.63 V, 100 C with OCV | WNS +20.4 ps, TNS 0 (func); shift +8.36 ns | sign-off timing group, final layout, runs/layout_final.rst | met |
-| hold at SS and FF | +17.4 ps at SS, +4.4 ps at FF | sign-off timing group, final layout, runs/layout_final.rst | met |
-| port budgets (DRAM 400 ps, notices 500 ps, CAS 550 ps, AXI 1.0 ns) and port skew | port paths meet their budgets in slack; port skew failed at 149a05e (divider at the tree root), divider since kept out of the chains, not yet reported | sign-off timing group, final layout, runs/layout_final.rst | open |
-| SLVT at most 28% of cells | 6.7% of 107,265 cells | signoff/check_cells.py, final layout | met |
-| skew within 80 ps across flops and SRAM clock pins | 32.8 to 49.7 ps at every corner and mode | signoff/check_clock_tree.py, final layout | met |
-| insertion at most 350 ps (420 ps on clk_axi) | 319.7 ps (SS), clk_axi 343.7 ps | signoff/check_clock_tree.py, final layout | met |
-| idle standard-cell power at most 15% of full load | 10.0% (3.42 mW idle, 34.02 mW busy, TT) | signoff/idle_power.py, final layout | met |
-| hold buffers under 10% of cell area | 3.9% (8,748 buffers) | signoff/check_cells.py, final layout | met |
-| starting utilization 52%, outline at most 1.2:1 | 52.0%, core 280.854 x 281.070 um, fixed at freeze | flow/check_floorplan.py | met |
+| one relocated line every two cycles | 1.966 cycles per line, SWAP_ENTRIES 20 | sign-off bench | met |
+| setup at SS, 0.63 V, 100 C with OCV | WNS +23.3 ps, TNS 0 (func); shift +8.30 ns | sign-off slack | met |
+| hold at SS and FF | +12.1 ps at SS, +3.7 ps at FF (shift; +3.9 ps func) | sign-off slack | met, thin at FF |
+| port budgets (DRAM 400 ps, notices 500 ps, CAS 550 ps, AXI 1.0 ns) and port skew | met; port skew 26.2 ps (limit 50 ps) | sign-off slack, clocks | met |
+| clock-path transition at most 80 ps on every tree pin, 60 ps at register pins at TT | worst 66.8 ps (SS), 61.1 ps (TT), 59.0 ps (FF); register pins 47.9 ps at TT | signoff/check_clock_tree.py | met |
+| SLVT at most 28% of cells | 6.8% of 107,633 cells | signoff/check_cells.py | met |
+| skew within 80 ps across flops and SRAM clock pins | 27.0 to 40.0 ps at every corner and mode | signoff/check_clock_tree.py | met |
+| insertion at most 350 ps (420 ps on clk_axi) | 313.1 ps (SS), clk_axi 345.4 ps | signoff/check_clock_tree.py | met |
+| idle standard-cell power at most 15% of full load | 10.2% (3.50 mW idle, 34.35 mW busy, TT) | signoff/idle_power.py | met |
+| hold buffers under 10% of cell area | 4.1% (9,074 buffers) | signoff/check_cells.py | met |
+| starting utilization 52%, outline at most 1.2:1, die at most 81,386 um2 | 52.0%, die 81,385.8 um2 | flow/check_floorplan.py, sign-off goals | met |
 | edges: DRAM south, translation west, AXI and clock north | pins placed so | flow/check_floorplan.py | met |
-| signals M1 to M7, M8 and M9 for power | routing passes, 0 router markers | runs/signoff_second.rst | met |
-| static IR drop within 3% per rail | 1.41% (9.9 mV) | runs/signoff_second.rst | met |
-| DRC and LVS | 0 DRC violations beyond the stock classes; LVS passes | runs/signoff_second.rst | met |
-| gate-level simulation | 20 of 20 runs pass | runs/signoff_second.rst | met |
-| scan shift through every chain | 16 chains of 1,684 or 1,685 flops pass | make scan-shift, final layout | met |
-| mutants and coverage | 28 of 30 and 18 of 20 caught; 99.7% of lines, 99.2% of branches | runs/signoff_second.rst | met |
-| about 50,000 standard cells | 87,153 after synthesis, 107,265 placed | runs/signoff_second.rst | over the estimate |
+| signals M1 to M7, M8 and M9 for power | 0 router markers | sign-off routing | met |
+| static IR drop within 3% per rail | 1.37% (9.6 mV) | sign-off ir (estimate: SRAM power) | met |
+| DRC and LVS | 0 DRC violations beyond the stock classes; LVS passes | sign-off drc, lvs | met |
+| gate-level simulation | 20 of 20 runs pass | sign-off gatesim | met |
+| scan shift through every chain | 16 chains of 1,684 or 1,685 flops pass | make scan-shift | met |
+| scan capture (own check) | hold +4.0 ps at FF, setup met; 8 patterns match the reference | make capture-timing, make scan-capture | met |
+| mutants and coverage | 28 of 30 and 19 of 20 caught; 99.7% of lines, 99.2% of branches | sign-off mutants, coverage | met |
+| about 50,000 standard cells | 87,153 after synthesis, 107,633 placed | sign-off size | over the estimate |
 
-Figures that involve the SRAMs rest on their typical-only timing views and are estimates.
+Figures that involve the SRAMs rest on their typical-only timing and power views and are
+estimates. Open items: the release run, stuck-at coverage (not measured, no pattern tool
+finished on this block), three mutants with no port-visible effect, and the cell count
+over the plan's estimate (doc/release.rst).
 
 ## Use
 
