@@ -64,7 +64,8 @@ buffers) and 122 um2. Hold at FF is thin. Its worst ends are a scan hop from the
 arbiter's output register into the hot writer's data register and the DRAM read-data
 port registers (record Worst paths of the final layout).
 
-The project's own checks then ran on the same layout: the clock check (skew 27.0 to
+``make signoff`` then ran the project's own checks on the same layout and ended with exit
+status 0 after 3 h 23 min in all: the clock check (skew 27.0 to
 40.0 ps, insertion 313.1 ps at SS, clk_axi 345.4 ps, no clock-tree pin over 80 ps, worst
 66.8 ps at SS; register clock pins at most 47.9 ps at TT), SLVT 6.8% of cells, hold
 buffers 4.1% of cell area (9,074), the floorplan targets, idle power (3.50 mW against
