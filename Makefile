@@ -255,6 +255,7 @@ signoff: $(FLOW_OUT)/tunja_sc.gds $(VIEWS)/tunja_sc.lef $(VIEW_MODELS) check-sig
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) -k --no-print-directory check-capture-faults capture-timing check-capture-sim-faults scan-capture NETLIST=$(FLOW_OUT)/8_final.v || status=1; \
+	$(MAKE) --no-print-directory check-atpg-faults fault-coverage fault-patterns NETLIST=$(FLOW_OUT)/8_final.v || status=1; \
 	exit $$status
 
 # The project's own sign-off checks, each on a planted fault.
@@ -406,6 +407,81 @@ check-capture-sim-faults:
 
 .PHONY: scan-capture check-capture-sim-faults
 
+# FAULT COVERAGE
+# Single stuck-at faults on every cell pin of a layout netlist, in one capture with
+# scan_mode high and scan_en low: random patterns first, then a SAT call for each fault
+# left. The cell functions come from the kit's Liberty files.
+FAULT_OUT := $(BUILD)/fault_coverage
+ATPG_OUT := $(BUILD)/atpg
+FAULT_SIM := $(ATPG_OUT)/fault_sim
+FAULT_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) \
+              $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram*.lib)
+FAULT_SCAN ?= $(VIEWS)/tunja_sc_scan.json
+SAT_CALLS ?= 400000
+SAT_SECONDS ?= 10
+FAULT_COVERAGE = python3 signoff/fault_coverage.py --liberty $(FAULT_LIBS) --simulator $(FAULT_SIM) --threads 4
+
+$(FAULT_SIM): signoff/fault_sim.cpp
+	mkdir -p $(@D)
+	g++ -O2 -std=c++17 -pthread -o $@ $<
+
+fault-coverage: $(FAULT_SIM)
+	$(FAULT_COVERAGE) --netlist $(NETLIST) $(if $(FAULT_SCAN),--scan $(FAULT_SCAN)) --sat-calls $(SAT_CALLS) \
+	  --sat-seconds $(SAT_SECONDS) --work $(FAULT_OUT)
+
+# Eight of the patterns, half random and half from SAT, loaded through the chains of the
+# layout netlist in the scan capture testbench with the kit's cell models. Every captured
+# value that the fault simulator predicts as known must come out equal.
+FAULT_PATTERNS_OUT := $(ATPG_OUT)/patterns_sim
+ATPG_CASES := tests/cases/atpg
+
+fault-patterns:
+	python3 signoff/fault_patterns.py prepare --netlist $(NETLIST) --coverage $(FAULT_OUT) --cells $(CELL_MODELS) \
+	  --models $(MACRO_MODELS) --work $(FAULT_PATTERNS_OUT)
+	$(call scan_capture,tunja_sc_capture_tb,$(FAULT_PATTERNS_OUT)/layout.f,tb/scan/tunja_sc_capture_tb.sv,$(FAULT_PATTERNS_OUT)/layout.log)
+	python3 signoff/fault_patterns.py check --work $(FAULT_PATTERNS_OUT) --log $(FAULT_PATTERNS_OUT)/layout.log
+	flop=$$(python3 $(ATPG_CASES)/flip_prediction.py $(FAULT_PATTERNS_OUT) $(FAULT_PATTERNS_OUT)/flipped); \
+	! python3 signoff/fault_patterns.py check --work $(FAULT_PATTERNS_OUT)/flipped --log $(FAULT_PATTERNS_OUT)/layout.log \
+	  > $(FAULT_PATTERNS_OUT)/flipped.log; \
+	grep -qF "flop $$flop: predicted" $(FAULT_PATTERNS_OUT)/flipped.log
+	echo "a flipped prediction is caught"
+
+# Five netlists that must not be read, a missing and a crashing z3, a small netlist whose
+# fault classes are known by hand, and its result with one fault left unclassified.
+ATPG_FAULTS := $(ATPG_OUT)/faults
+
+check-atpg-faults: $(FAULT_SIM)
+	rm -rf $(ATPG_FAULTS) && mkdir -p $(ATPG_FAULTS)
+	for name in unknown_cell undriven two_drivers no_function parse_error; do \
+	  ! $(FAULT_COVERAGE) --liberty $(FAULT_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib \
+	    --netlist $(ATPG_CASES)/$$name.v --top atpg_$$name --work $(ATPG_FAULTS)/$$name > $(ATPG_FAULTS)/$$name.log; \
+	  cat $(ATPG_FAULTS)/$$name.log; \
+	done
+	grep -q '^FAIL fault coverage: no Liberty cell for XOR2x9_ASAP7_75t_R' $(ATPG_FAULTS)/unknown_cell.log
+	grep -q '^FAIL fault coverage: 1 undriven nets, such as n2' $(ATPG_FAULTS)/undriven.log
+	grep -q '^FAIL fault coverage: net n1 has 2 drivers' $(ATPG_FAULTS)/two_drivers.log
+	grep -q '^FAIL fault coverage: no function for fakeregfile_32x46 output rdata_out' $(ATPG_FAULTS)/no_function.log
+	grep -q "^FAIL fault coverage: expected ';', read 'wire'" $(ATPG_FAULTS)/parse_error.log
+	! $(FAULT_COVERAGE) --netlist $(ATPG_CASES)/good.v --top atpg_good --z3 $(ATPG_FAULTS)/no_z3 \
+	  --work $(ATPG_FAULTS)/no_z3_run > $(ATPG_FAULTS)/no_z3.log
+	grep -q '^FAIL fault coverage: no z3 at' $(ATPG_FAULTS)/no_z3.log
+	! $(FAULT_COVERAGE) --netlist $(ATPG_CASES)/good.v --top atpg_good --z3 $(ATPG_CASES)/crashing_z3.sh \
+	  --work $(ATPG_FAULTS)/crash > $(ATPG_FAULTS)/crash.log
+	grep -q '^FAIL fault simulator: z3 gave no verdict' $(ATPG_FAULTS)/crash.log
+	$(FAULT_COVERAGE) --netlist $(ATPG_CASES)/good.v --top atpg_good --work $(ATPG_FAULTS)/good > $(ATPG_FAULTS)/good.log
+	diff $(ATPG_CASES)/good_expected.csv $(ATPG_FAULTS)/good/faults.csv
+	grep -qx 'detected,28,50.000' $(ATPG_FAULTS)/good/summary.csv
+	mkdir -p $(ATPG_FAULTS)/unclassified
+	cp $(ATPG_FAULTS)/good/graph.json $(ATPG_FAULTS)/good/faults.txt $(ATPG_FAULTS)/unclassified
+	line=$$(grep -nx 'u_and/B sa1' $(ATPG_FAULTS)/good/faults.txt | cut -d: -f1); \
+	sed "s/^$$((line - 1)) .*/$$((line - 1)) pending/" $(ATPG_FAULTS)/good/result.txt > $(ATPG_FAULTS)/unclassified/result.txt
+	! $(FAULT_COVERAGE) --report-only --netlist $(ATPG_CASES)/good.v --work $(ATPG_FAULTS)/unclassified \
+	  > $(ATPG_FAULTS)/unclassified.log
+	grep -q '^FAIL fault coverage: fault u_and/B sa1 left unclassified (pending)' $(ATPG_FAULTS)/unclassified.log
+	echo "every planted fault coverage fault caught, and the small netlist gives its expected classes"
+
+.PHONY: fault-coverage fault-patterns check-atpg-faults
+
 # CHECKS
 # The last netlist of the flow against the RTL, with scan_en held low.
 equivalence: $(FLOW_OUT)/3_global_place.odb
@@ -469,6 +545,6 @@ ci:
 	$(MAKE) global_place equivalence place check-floorplan check-flow-faults early check-views-faults
 	$(MAKE) check-scan-faults scan-shift NETLIST=$(FLOW_OUT)/4_place.v
 	$(MAKE) check-capture-sim-faults scan-capture NETLIST=$(FLOW_OUT)/4_place.v
-	$(MAKE) check-bounds-faults check-worst-paths-faults
+	$(MAKE) check-bounds-faults check-worst-paths-faults check-atpg-faults
 
 .PHONY: bench mutants model ci
