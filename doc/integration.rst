@@ -7,8 +7,9 @@ protocols are in the Tunja-SC interface note, and the floorplan in the Tunja-SC
 specification, section Floorplan.
 
 The block is signed off: the whole sign-off of commit 29796ff passed (record Whole
-sign-off of the final layout). Every figure below names the run that gave it, by the title
-of its run record.
+sign-off of the final layout), and the release run of commit f56de91 passed the release
+bars on the same layout (record Release run). Every figure below names the run that gave
+it, by the title of its run record.
 
 Hand-off views
 --------------
@@ -416,15 +417,20 @@ arrival, against the port skew limit. Because ``scan_mode`` gives the ``clk_axi`
 Capture timing and capture simulation are covered by the project's own checks, described in
 the verification notes, section Scan capture.
 
+Stuck-at coverage was measured with the project's own fault simulator over one capture
+(``make fault-coverage``, verification notes, section Stuck-at coverage). On the final
+layout's netlist it detects 65.0% of all 945,742 pin faults, with a test coverage of
+69.8% and 90.7% of the faults inside its capture model. Its 17,772 patterns are not
+compacted and are not a tester pattern set. The chip team's ATPG should regenerate
+patterns from ``tunja_sc.v`` and ``tunja_sc_scan.json``. The SRAMs need their own memory
+test, since patterns through them are not generated.
+
 Not checked
 -----------
 
-- Release run. The whole sign-off of commit 29796ff passed and recorded its figures. The
-  sign-off refuses to record and to judge a release in one run, and the separate release
-  run (``--release``) has not been made.
-- Test patterns. No ATPG was run, since the flow has no pattern generation step. No
-  pattern set exists, and stuck-at and transition coverage are not measured, for shift
-  and capture alike.
+- Test patterns. No production ATPG was run, and no compacted pattern set exists. The
+  own stuck-at figure leaves out the clock tree, the test controls and the scan path
+  (21% of the faults), and transition coverage is not measured.
 - LVT and SLVT cells in simulation. The kit ships simulation models of its RVT cells only,
   so the scan shift and capture simulations run the LVT and SLVT cells as renamed copies
   of the RVT models, with no cell timing. Their function is assumed equal to the RVT

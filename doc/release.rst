@@ -7,6 +7,11 @@ RTL change adds four assertions on the packers' line-queue pointers, which chang
 logic (the synthesized netlist is the same file). The layout is built from commit
 29796ff by ``make final gds`` and is byte-identical between builds.
 
+``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of commit f56de91 ended
+``SIGNOFF PASS tunja_sc: 30 passed`` (not applicable: frozen, antenna, levels, faults),
+with nothing on the pending list and every figure equal to the record of the signed-off
+run. The record of that run is in ``runs/signoff_release.rst``.
+
 Contents
 --------
 
@@ -48,8 +53,10 @@ Targets
 -------
 
 Every figure comes from the whole sign-off of commit 29796ff (record Whole sign-off of the
-final layout), or from the project's own checks on the same layout. Figures that rest on
-the SRAMs' typical-only views are estimates.
+final layout), or from the project's own checks on the same layout. The release run of
+commit f56de91 rebuilt the same layout, byte for byte, and passed the release bars with
+the same figures (record Release run). Figures that rest on the SRAMs' typical-only views
+are estimates.
 
 ==============================================  =================================  ==============================
 target                                          figure                             check
@@ -71,6 +78,7 @@ die at most 81,386 um2                          81,385.8 um2                    
 scan shift, 16 chains                           pass                               make scan-shift
 scan capture                                    hold +4.0 ps (FF), 8 patterns      make capture-timing,
                                                 match                              make scan-capture
+stuck-at coverage (one capture, own tool)       65.0% fault, 69.8% test coverage   make fault-coverage
 mutants                                         28 of 30, 19 of 20 control         sign-off mutants
 coverage                                        99.7% lines, 99.2% branches        sign-off coverage
 ==============================================  =================================  ==============================
@@ -78,12 +86,12 @@ coverage                                        99.7% lines, 99.2% branches     
 Known limits and open items
 ---------------------------
 
-- The release run (``signoff run signoff/tunja_sc.toml --release``) has not been made.
-  The sign-off refuses ``--record`` and ``--release`` in one run, the record run took
-  2 h 21 min, and a second whole run did not fit. The record run passed with an empty
-  pending list, and the configuration lists no release-only fault or extra bench.
-- Stuck-at fault coverage is not measured. No test-pattern tool on the machine finished
-  on a block of this size (verification notes, section Scan capture).
+- Stuck-at coverage is measured by the project's own fault simulator over one capture,
+  not by a production ATPG tool (verification notes, section Stuck-at coverage). Fault
+  coverage is 65.0% and test coverage 69.8%. The 21% of faults on the clock tree, the
+  test controls and the scan path are outside its model and have no figure, and 6.7% need
+  SRAM or divider data. No compacted pattern set for a tester exists, and transition
+  coverage is not measured.
 - Three mutants survive with no effect at the ports that the specification defines: the
   ranker's and the write port's clock gates held on, and a read beat requested later.
   The bench may not reach inside the design, so the gate enables are not checked.

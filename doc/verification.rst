@@ -501,14 +501,72 @@ Not covered
 - Values that depend on the SRAM outputs or the divider, which the reference leaves
   unknown. The SRAMs take no part in the test.
 - The primary outputs, which come from port registers, are not compared.
-- Stuck-at fault coverage is not measured, because no test-pattern generator on this
-  machine finishes on a block of 107,000 cells. The open ATPG from the Python registry
-  (fault-dft 0.9.4) has been seen not to finish a block of 2,700 cells in 4 minutes, and
-  its first step, which cuts the flops out of the synthesized netlist, had not finished on
-  this block after 15 minutes. ABC's ``&fftest`` is no ATPG at this size, Debian's packages
-  offer none, and synthesis, the router, the simulator and the equivalence checker
-  generate no test patterns. The eight random patterns check the capture path and its
-  clocking and give no coverage figure.
+- Stuck-at coverage. The eight random patterns check the capture path and its clocking
+  and give no coverage figure. The figure comes from the fault simulator below.
+
+Stuck-at coverage
+-----------------
+
+No test-pattern generator on this machine finishes on a block of 107,000 cells. The open
+ATPG from the Python registry (fault-dft 0.9.4) has been seen not to finish a block of
+2,700 cells in 4 minutes, and its first step had not finished on this block after 15
+minutes. ABC's ``&fftest`` is no ATPG at this size. The project therefore measures
+stuck-at coverage with its own tool, ``signoff/fault_coverage.py`` and the fault simulator
+``signoff/fault_sim.cpp``.
+
+The tool reads the layout netlist and the function of each cell from the kit's Liberty
+files, and places a stuck-at-0 and a stuck-at-1 fault on every cell pin, without
+collapsing. It models one capture with ``scan_mode`` high and ``scan_en`` low. The
+functional inputs and the scan flops' states are controlled, and the outputs and the
+values that the scan flops capture are observed. A flop behind a clock gate keeps its
+state when the gate's enable is low. The SRAM outputs and the ``clk_axi`` divider are
+unknown (three-valued simulation), and the SRAM inputs are not observed. Faults on the
+clock tree, on the ``scan_en`` and ``scan_mode`` nets and on the scan path are outside
+the model and are counted in classes of their own.
+
+The simulator applies 4,096 random patterns, 64 at a time, and keeps each pattern that
+detects a new fault. For every fault left it asks z3 for a pattern on the fault's cone,
+with a 10 s limit. With the SRAM outputs left free, UNSAT proves the fault untestable. A
+SAT pattern is simulated again with the SRAM outputs unknown, and only then does the
+fault count as detected. A time-out counts as aborted. The test coverage keeps the faults
+that need SRAM or divider data in its base, because a memory test or patterns through the
+SRAMs could reach them.
+
+The layout netlist of the release run gave (run record Stuck-at coverage of the final
+layout):
+
+===============================================  =========  =======
+class                                            faults     share
+===============================================  =========  =======
+detected                                         615,180    65.05%
+untestable (tied or blocked)                     64,592     6.83%
+ATPG untestable (SRAM or divider data)           63,109     6.67%
+aborted                                          77         0.01%
+not modelled (clock, test controls, scan path)   202,784    21.44%
+===============================================  =========  =======
+
+Fault coverage is 65.0%, test coverage 69.8%, and 90.7% of the faults inside the capture
+model are detected. The run took 17 minutes on 4 threads. The SAT limit is wall-clock
+time, so a second run moved four faults between aborted and a verdict.
+
+``make fault-patterns`` loads eight of the patterns (four random, four from SAT) through
+the chains in the scan capture testbench on the layout netlist. Every one of the 214,938
+captured values that the tool predicts as known matched the kit's cell models. A copy
+with one prediction flipped fails. ``make check-atpg-faults`` runs the tool on planted
+netlists in ``tests/cases/atpg/`` (an unknown cell, a cell output without a function, an
+undriven net, two drivers on a net, a syntax error) and with a missing and a crashing
+solver, and each ends in a FAIL. A fault left unclassified fails the report, and a small
+netlist gives exactly the 56 classes worked out by hand. CI runs this target, and
+``make signoff`` runs all three on the final netlist.
+
+Not covered
+~~~~~~~~~~~
+
+- Shift. Faults on the clock tree, the test controls and the scan path (21% of all) have
+  no figure, although the scan shift check passes every chain.
+- Faults that need two captures, SRAM data or the divider.
+- UNSAT answers are not checked by a second engine.
+- Transition faults, and a compacted pattern set for a tester.
 
 Not covered
 -----------

@@ -153,3 +153,23 @@ in the settings: core 280.854 x 281.070 um, die 285.174 x 285.390 um.
      - 0 router markers, 0 DRC violations
      - 18,305 (107,633 cells)
      - signoff_final.rst, worst_paths.rst
+   * - release run of commit f56de91 (SIGNOFF PASS at the release bars)
+     - 2d3c725 (assertions only)
+     - sign-off
+     - +23.3
+     - 0.00
+     - +3.7 (FF)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 18,305 (107,633 cells)
+     - signoff_release.rst
+   * - stuck-at coverage of the release run's layout netlist (own fault simulator)
+     - 2d3c725 (assertions only)
+     - layout netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fault_coverage.rst

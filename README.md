@@ -30,12 +30,15 @@ levels, faults, record), and every own check of the target passed. Its figures a
 commit ee382a7; the only later RTL change adds four assertions on the packers' line-queue
 pointers (commit 2d3c725), which leave the synthesized netlist unchanged. The outline is
 fixed in `flow/settings.tcl` (core 280.854 x 281.070 um, die 285.174 x 285.390 um, 52.0%
-starting utilization). `signoff/pending` is empty. The release run (`--release`) has not
-been made: the sign-off refuses `--record` and `--release` in one run, and a second whole
-run did not fit. Release notes and open items are in [doc/release.rst](doc/release.rst).
+starting utilization). `signoff/pending` is empty. The release run, `make signoff
+SIGNOFF_ARGS=--release` on a fresh clone of commit f56de91, rebuilt the same layout byte
+for byte and ended `SIGNOFF PASS tunja_sc: 30 passed` at the release bars, with every
+figure equal to the record (`runs/signoff_release.rst`). Release notes and open items are
+in [doc/release.rst](doc/release.rst).
 
 All figures below come from that run on commit 29796ff, or from the own checks on the same
-layout.
+layout. The stuck-at figure comes from `make fault-coverage` at commit f391c8c on the
+release run's layout netlist, which is the same file.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
@@ -57,13 +60,14 @@ layout.
 | gate-level simulation | 20 of 20 runs pass | sign-off gatesim | met |
 | scan shift through every chain | 16 chains of 1,684 or 1,685 flops pass | make scan-shift | met |
 | scan capture (own check) | hold +4.0 ps at FF, setup met; 8 patterns match the reference | make capture-timing, make scan-capture | met |
+| stuck-at coverage (own fault simulator, one capture) | 65.0% fault coverage, 69.8% test coverage; clock, test-control and scan-path faults (21%) not modelled | make fault-coverage | measured; no production ATPG |
 | mutants and coverage | 28 of 30 and 19 of 20 caught; 99.7% of lines, 99.2% of branches | sign-off mutants, coverage | met |
 | about 50,000 standard cells | 87,153 after synthesis, 107,633 placed | sign-off size | over the estimate |
 
 Figures that involve the SRAMs rest on their typical-only timing and power views and are
-estimates. Open items: the release run, stuck-at coverage (not measured, no pattern tool
-finished on this block), three mutants with no port-visible effect, and the cell count
-over the plan's estimate (doc/release.rst).
+estimates. Open items: stuck-at coverage rests on the project's own one-capture fault
+simulator and leaves shift-path faults out, three mutants have no port-visible effect, and
+the cell count is over the plan's estimate (doc/release.rst).
 
 ## Use
 
@@ -80,15 +84,18 @@ It runs the testbench, coverage and mutants through the sign-off command, synthe
 placement, the equivalence check of the placed netlist against the RTL, the floorplan and
 scan check, the flow's planted-fault checks, the early sign-off on the placed layout, the
 views check on planted faults, the scan shift and the scan capture of the placed netlist
-with their planted faults, the line-queue assertions on planted patches, and the
-worst-path record on planted reports.
+with their planted faults, the line-queue assertions on planted patches, the
+worst-path record on planted reports, and the stuck-at fault simulator on planted
+netlists. CI installs g++ and z3 for the fault simulator.
 Other targets: `make synth`, `make place`, `make final` (the layout and its pictures),
 `make gds`, `make views` (the hand-off views), `make views-commit` (rebuilds the committed
 abstract and timing models in `views/`), `make signoff` (the whole sign-off and the
 project's own checks of skew, insertion, clock transition, cell shares, floorplan, idle
-power, the scan shift, the scan capture timing and simulation, the views and the worst
-paths; `SIGNOFF_ARGS=--record` records its figures), `make scan-shift`, `make scan-capture`,
-`make capture-timing`, `make worst-paths`, `make equivalence`, `make model` (protocol
+power, the scan shift, the scan capture timing and simulation, the views, the worst
+paths and stuck-at coverage; `SIGNOFF_ARGS=--record` records its figures,
+`SIGNOFF_ARGS=--release` judges a release), `make scan-shift`, `make scan-capture`,
+`make capture-timing`, `make worst-paths`, `make fault-coverage`, `make fault-patterns`,
+`make equivalence`, `make model` (protocol
 models, outside CI), `make bench`, `make mutants`.
 
 `build/` holds every generated file and is not committed.
