@@ -205,3 +205,82 @@ finding, its severity, the fix and the test or run that covers it.
      - The target is ``make equivalence``. The clock check and the worst-path record run
        their sessions in the place-and-route tool's timer, named only in the make include.
      - ``make signoff``; Tools, section Steps
+
+Release 1.1 review
+------------------
+
+The plan of release 1.1, the dropped-notice capture and the ADD command made as a
+functional ECO, was reviewed in the same way, against the requirements and the released
+specification and RTL that it changes. E-06 was found later, when the RTL of the holding
+stage was written, and is kept here with the review's rows. The fixes are in the specification, section Dropped-notice capture, and in the
+interface note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-01
+     - Notice A is captured (VALID 1). A notice is taken in cycle 7 and notice B follows in
+       cycle 8 and is dropped. Its event is held to the ``clk_axi`` edge that ends cycle 11,
+       where a W1C of NOTICE_ERROR also acts. The flag is set again by B, but B's location
+       had left ``n1_loc`` at the end of cycle 9 while VALID was still 1, so VALID stayed
+       set with A's data and firmware mended A twice.
+     - high
+     - A holding stage keeps each drop's location, slot and cause until the edge at which
+       its event reaches IRQ_STATUS. The capture loads from it at that edge when the flag
+       is clear or is being cleared, and VALID is the flag itself.
+     - test=notice_capture (W1C at each edge from three before to one after a drop, in
+       both divider phases)
+   * - E-02
+     - The one-cycle compare runs on ``n1_loc`` and ``n1_seg``, not on the port registers,
+       and an INIT drop is decided in its overflow cycle while ``n1_loc`` holds it. A tap
+       on the port registers recorded the pins of an idle cycle as its location. A
+       too-close drop and an INIT drop in one cycle had no stated outcome.
+     - medium
+     - The capture taps the ``n1`` registers through one buffer per bit beside them. A
+       too-close drop is taken there one cycle after its port register, an INIT drop in
+       its overflow cycle. Of both in one cycle the INIT one, the older, is captured
+       (CAUSE 1).
+     - test=notice_capture (both causes alone and together)
+   * - E-03
+     - Release 1.0 has 16 chains of 1,684 or 1,685 flops, and the floorplan check allows
+       one flop of difference. The new flops (at least 48) in the nearest chain made it
+       1,732 flops or more, which failed the check in CI and in ``make signoff``.
+     - medium
+     - The new flops are spread over all 16 chains, with no port added. Chain lengths, the
+       scan description and the scan checks follow.
+     - the floorplan check's chain balance and the scan shift and capture checks on the
+       ECO layout
+   * - E-04
+     - Firmware mended an entry by queuing READ S, reading TABLE_DATA, writing CMD_ARG and
+       queuing WRITE S, about 30 cycles at best. A notice for S applied in that window was
+       overwritten by the WRITE with no count or flag.
+     - medium
+     - ADD (OP 7) adds ARG to the counts modulo their widths and keeps the epoch and
+       state, in the bank's read-modify-write pipeline like every other update.
+     - test=add (ADD meeting a notice to the same segment, wraps)
+   * - E-05
+     - The read stage indexes its registers by ``word[4:0]``, so 0x0C0 and 0x0C4 decoded as
+       TABLE_DATA_LO and TABLE_DATA_HI if only the readable set was widened. After a READ,
+       INFO.VALID read 1 with no drop.
+     - low
+     - A class bit for the new words is decoded when the address is taken and selects
+       them ahead of the index, as the counters and histogram have theirs.
+     - test=notice_capture (0x0C4 after a READ, 0x0C8 SLVERR)
+   * - E-06
+     - With VALID set, an INIT drop of notice A is decided in cycle N (A in ``n1`` in N),
+       and the too-close drop of B, the next notice, in the same cycle (B in ``n1`` in
+       N+1). With a ``clk_axi`` edge at the end of N+2, A's event reaches the flag at N+2
+       and B's at N+4, so a W1C at N+2 must capture A and one at N+4 must capture B. Both
+       records must be held across N+1 and N+2, and a single holding entry leaves one of
+       the two cases with the wrong record or none.
+     - medium
+     - The holding stage has two entries of 47 bits. A record whose event reaches the flag
+       at the same edge as an older record's is never captured and is not stored, so two
+       entries always suffice.
+     - test=notice_capture (two drops in flight, W1C at either edge)

@@ -345,6 +345,54 @@ instance name:
 The register names are the layout netlist's, as the written mode SDC files give them, and
 must follow them if a later layout renames the registers.
 
+Firmware
+--------
+
+From release 1.1 firmware can mend the utilization entry of a dropped notice. A notice is
+dropped when the translation block sends one in the cycle right after another, or during
+INIT when a notice to a row that INIT has not yet written finds two other such rows waiting
+in its bank. Either way
+the segment's entry stays one line and the line's granules too high, and the ranker
+misjudges the segment until the entry is mended. The registers and the capture rule are in
+the interface note, section Dropped notices.
+
+When IRQ_STATUS.NOTICE_ERROR is set, firmware mends the captured notice:
+
+1. Read NOTICE_ERROR_INFO. If VALID (bit 31) is 0, there is nothing to mend.
+2. Read NOTICE_ERROR_LOCATION. The segment is location[31:19], and the size in granules
+   is location[2:1] + 1.
+3. Write CMD_ARG_LO with ARG[16:0] = -size mod 2^17 and ARG[31:17] = 0x7FFF, which is
+   -1 mod 2^15. Together the two fields are 2^32 - size.
+4. Write CMD with OP 7 (ADD) and the segment in bits 28:16. A write refused with SLVERR
+   found the command queue full and is repeated once STATUS.CMD_FULL is clear.
+5. Clear IRQ_STATUS.NOTICE_ERROR by writing 0x4 to IRQ_STATUS.
+
+INFO is read first and LOCATION only while VALID is set. The capture changes only at an
+edge at which the flag is clear or is being cleared, and only firmware clears it, so the
+two reads see the same notice. ADD is a read-modify-write in the bank, so notices to the
+same segment that arrive meanwhile are kept. An ADD for a drop during INIT waits behind
+INIT in the command queue and lands after INIT has written the row, as the lost update
+would have.
+
+For example, a notice for a 2-granule line at location 0x01280802 is dropped. The segment
+is 0x01280802 >> 19 = 37, and location[2:1] = 1 gives a size of 2 granules:
+
+====  ==================  ==========  ================================================
+step  register            value       fields
+====  ==================  ==========  ================================================
+3     CMD_ARG_LO (0x034)  0xFFFFFFFE  ARG[31:17] = 0x7FFF (-1 line),
+                                      ARG[16:0] = 0x1FFFE (-2 granules)
+4     CMD (0x030)         0x00250007  SEGMENT = 37 (0x025), OP = 7
+5     IRQ_STATUS (0x00C)  0x00000004  NOTICE_ERROR
+====  ==================  ==========  ================================================
+
+Only one notice is captured until the flag is cleared. A drop whose event reaches the flag
+while it is set, and not at the edge of the clear, is counted in CNT_NOTICES_DROPPED but
+not recorded. Firmware that must mend every drop compares CNT_NOTICES_DROPPED with the
+number of drops that it has mended. A difference means an entry that these registers
+cannot name. ADD mends the counts only. A notice dropped as too close also loses its
+bitmap clear and its swap kill, as in release 1.0.
+
 Power
 -----
 

@@ -120,7 +120,8 @@ request is answered within 2,048 cycles, in any order.
 A notice is sent after the expander has cleared the live bit of the dead copy's
 reverse-map entry in DRAM. Notices come at most one every two cycles. A notice in the
 cycle right after another is a protocol error: it is dropped, counted in
-CNT_NOTICES_DROPPED and flagged in IRQ_STATUS.NOTICE_ERROR.
+CNT_NOTICES_DROPPED and flagged in IRQ_STATUS.NOTICE_ERROR. From release 1.1 the first
+dropped notice is also recorded (Registers, section Dropped notices).
 
 AXI4-Lite and clock (north)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -159,40 +160,45 @@ All registers are 32 bits at word-aligned offsets. Reads of unlisted offsets ret
 with SLVERR, and writes to them are ignored with SLVERR. Configuration registers honour
 byte strobes. A write to CMD or FREE_PUSH with any strobe low is refused with SLVERR.
 
-============  ================  ======  ==========================================
-offset        name              access  fields
-============  ================  ======  ==========================================
-0x000         ID                RO      0x5C5C_0001
-0x004         CTRL              RW      [0] ENABLE (0), [7:4] MAX_BUCKET (8)
-0x008         STATUS            RO      [0] INIT_BUSY, [1] CMD_FULL, [2] SWEEP_BUSY,
-                                        [3] QUIET, [7:4] VICTIMS, [12:8] EPOCH,
-                                        [20:16] FREE_LEVEL, [27:24] RELEASED_LEVEL
-0x00C         IRQ_STATUS        W1C     [0] RELEASED, [1] FREE_LOW, [2] NOTICE_ERROR,
-                                        [3] CMD_DONE
-0x010         IRQ_ENABLE        RW      [3:0] (0)
-0x014         DATA_BASE         RW      beat address of segment 0 data (0)
-0x018         RMAP_BASE         RW      beat address of segment 0 map (0)
-0x01C         COLD_AGE          RW      [4:0] epochs (8)
-0x020         DRAIN_INTERVAL    RW      [15:0] cycles (64)
-0x024         FLUSH_WAIT        RW      [15:0] cycles (256)
-0x028         FREE_LOW          RW      [4:0] free-FIFO level for IRQ FREE_LOW (2)
-0x030         CMD               WO      [2:0] OP, [28:16] SEGMENT
-0x034         CMD_ARG_LO        RW      argument bits 31:0 (0)
-0x038         CMD_ARG_HI        RW      [6:0] argument bits 38:32 (0)
-0x040         TABLE_DATA_LO     RO      entry bits 31:0 of the last READ
-0x044         TABLE_DATA_HI     RO      [6:0] entry bits 38:32, [31] VALID
-0x050         FREE_PUSH         WO      [12:0] segment into the free-segment FIFO
-0x054         RELEASED_POP      RO      [31] VALID, [12:0] segment; a read pops
-0x060         CNT_NOTICES       RO      notices taken
-0x064         CNT_NOTICES_DROPPED RO    notices dropped as too close
-0x068         CNT_LINES_MOVED   RO      CAS passes
-0x06C         CNT_CAS_FAILED    RO      CAS fails and dropped dead swaps
-0x070         CNT_LINES_DEAD    RO      drained entries dropped on a clear bitmap bit
-0x074         CNT_VICTIMS_RELEASED RO   victim slots released
-0x078         CNT_RESP_DISCARDED RO     read and CAS responses discarded after reset
-0x07C         CNT_DEST_CLOSED   RO      destination segments closed by the cleaner
-0x080-0x0BC   HIST0 to HIST15   RO      [13:0] CLOSED segments in each bucket, last pass
-============  ================  ======  ==========================================
+============  =====================  ======  ===============================================
+offset        name                   access  fields
+============  =====================  ======  ===============================================
+0x000         ID                     RO      0x5C5C_0001
+0x004         CTRL                   RW      [0] ENABLE (0), [7:4] MAX_BUCKET (8)
+0x008         STATUS                 RO      [0] INIT_BUSY, [1] CMD_FULL, [2] SWEEP_BUSY,
+                                             [3] QUIET, [7:4] VICTIMS, [12:8] EPOCH,
+                                             [20:16] FREE_LEVEL, [27:24] RELEASED_LEVEL
+0x00C         IRQ_STATUS             W1C     [0] RELEASED, [1] FREE_LOW, [2] NOTICE_ERROR,
+                                             [3] CMD_DONE
+0x010         IRQ_ENABLE             RW      [3:0] (0)
+0x014         DATA_BASE              RW      beat address of segment 0 data (0)
+0x018         RMAP_BASE              RW      beat address of segment 0 map (0)
+0x01C         COLD_AGE               RW      [4:0] epochs (8)
+0x020         DRAIN_INTERVAL         RW      [15:0] cycles (64)
+0x024         FLUSH_WAIT             RW      [15:0] cycles (256)
+0x028         FREE_LOW               RW      [4:0] free-FIFO level for IRQ FREE_LOW (2)
+0x030         CMD                    WO      [2:0] OP, [28:16] SEGMENT
+0x034         CMD_ARG_LO             RW      argument bits 31:0 (0)
+0x038         CMD_ARG_HI             RW      [6:0] argument bits 38:32 (0)
+0x040         TABLE_DATA_LO          RO      entry bits 31:0 of the last READ
+0x044         TABLE_DATA_HI          RO      [6:0] entry bits 38:32, [31] VALID
+0x050         FREE_PUSH              WO      [12:0] segment into the free-segment FIFO
+0x054         RELEASED_POP           RO      [31] VALID, [12:0] segment; a read pops
+0x060         CNT_NOTICES            RO      notices taken
+0x064         CNT_NOTICES_DROPPED    RO      notices dropped as too close, and count
+                                             updates dropped during INIT
+0x068         CNT_LINES_MOVED        RO      CAS passes
+0x06C         CNT_CAS_FAILED         RO      CAS fails and dropped dead swaps
+0x070         CNT_LINES_DEAD         RO      drained entries dropped on a clear bitmap bit
+0x074         CNT_VICTIMS_RELEASED   RO      victim slots released
+0x078         CNT_RESP_DISCARDED     RO      read and CAS responses discarded after reset
+0x07C         CNT_DEST_CLOSED        RO      destination segments closed by the cleaner
+0x080-0x0BC   HIST0 to HIST15        RO      [13:0] CLOSED segments in each bucket, last pass
+0x0C0         NOTICE_ERROR_LOCATION  RO      ``ntc_location`` of the captured notice (from
+                                             release 1.1)
+0x0C4         NOTICE_ERROR_INFO      RO      [13:0] SLOT, [16] CAUSE, [31] VALID (from
+                                             release 1.1)
+============  =====================  ======  ===============================================
 
 Reset values are in parentheses. Counters are 32 bits, wrap, and clear on reset.
 
@@ -212,13 +218,73 @@ OP    name     effect on the entry of SEGMENT
 4     READ     TABLE_DATA gets the entry; TABLE_DATA_HI.VALID set
 5     WRITE    entry = ARG[38:0]
 6     EPOCH    the epoch advances by one at the start of the ranker's next pass
+7     ADD      granules += ARG[16:0], lines += ARG[31:17], epoch and state kept (from
+               release 1.1)
 ====  =======  ===============================================================
 
 Queuing a READ clears TABLE_DATA_HI.VALID. IRQ_STATUS.CMD_DONE is set when an INIT or a
 READ completes.
 
+ADD takes its argument from CMD_ARG_LO alone. Both counts wrap modulo their widths, so a
+field of all ones (0x7FFF lines, 0x1FFFF granules) subtracts one. ADD raises no interrupt
+and leaves TABLE_DATA as it is. A full queue refuses it with SLVERR, as it refuses the
+other commands. OP 0 is refused with SLVERR, and so is OP 7 in release 1.0.
+
+Dropped notices
+~~~~~~~~~~~~~~~
+
+From release 1.1 the block records one dropped notice, so that software can take it off
+the entry that it should have decremented (the integration notes, section Firmware).
+Release 1.0 answers 0x0C0 and 0x0C4 with SLVERR, like any unlisted offset.
+
+A notice is dropped for one of two causes. Each drop adds one to CNT_NOTICES_DROPPED and
+sets IRQ_STATUS.NOTICE_ERROR through one flag event.
+
+=====  ==============================================================  ===========
+CAUSE  dropped notice                                                  flag event
+=====  ==============================================================  ===========
+0      a notice in the cycle right after a taken notice, lost whole    cycle 2
+       with its bitmap clear and its swap kill
+1      during INIT, a notice to a third distinct row ahead of INIT in  cycle 3
+       one bank, whose count update is lost while its bitmap clear
+       still takes place
+=====  ==============================================================  ===========
+
+Cycles count from the notice's port register (cycle 0, the cycle after ``ntc_valid`` is
+high at the pins). CNT_NOTICES_DROPPED counts the drop at the end of its event's cycle.
+The event reaches IRQ_STATUS at the ``clk_axi`` edge that ends that cycle, or at the next
+edge if that cycle does not end on one. Two events never share a cycle: a cause 0 notice
+right behind a cause 1 notice is decided in the same cycle, and its event moves to its
+cycle 3.
+
+The capture (NOTICE_ERROR_LOCATION and NOTICE_ERROR_INFO bits 16:0) changes only at a
+``clk_axi`` edge at which one or more drop events reach IRQ_STATUS. At that edge it takes
+the oldest of those notices if NOTICE_ERROR was clear before the edge, or if a W1C write
+that clears IRQ_STATUS bit 2 acts at the same edge. Otherwise it is unchanged. The first
+drop that sets the flag from clear is therefore captured, later drops only count and
+flag, and a set wins over a clear at one edge for the capture as it does for the flag.
+
+=======  ========  ==============================================================
+bits     field     value
+=======  ========  ==============================================================
+13:0     SLOT      ``ntc_slot`` of the captured notice
+16       CAUSE     0 too close, 1 count update dropped during INIT
+31       VALID     IRQ_STATUS.NOTICE_ERROR
+=======  ========  ==============================================================
+
+VALID is the flag itself, not a copy: a read of INFO and a read of IRQ_STATUS that act at
+the same edge return the same value, and the W1C of IRQ_STATUS bit 2 clears both.
+LOCATION and INFO bits 16:0 keep the last capture while VALID is 0, until the next
+capture. Reset clears both registers. The other bits of INFO read 0. Writes to either
+register are ignored with SLVERR.
+
+Accesses act at ``clk_axi`` edges. A write acts at the first edge after the one at which
+both its address and its data have been taken. A read acts at the first edge after the one
+at which its address was taken, and returns the registers as they stood just before that
+edge, so an update at that edge is seen by later reads only.
+
 Meeting points
--------------
+--------------
 
 Notice and table update. Every change of an entry is a read-modify-write in its bank's
 pipeline, so a notice, a command, a victim or destination state change, the ranker's
@@ -258,3 +324,93 @@ DRAM or CAS request and discards, and counts, every read and CAS response. Victi
 are set to all ones during the first 256 of those cycles. The first AXI4-Lite transfer is
 accepted once the ``clk_axi`` domain has left reset, at the ninth ``clk`` edge after
 ``rst_n`` rises at the latest.
+
+W1C clear and dropped notice (from release 1.1). Notice A is captured and VALID is 1.
+Notice B is dropped, and its event reaches IRQ_STATUS at edge E0. The outcome depends on
+the edge at which a W1C clear of bit 2 acts, and is the same in both divider phases. The
+phase only decides which cycle each edge ends. With B's event in cycle e (cycle 2 for
+cause 0, cycle 3 for cause 1, counted from B's port register):
+
+=====  ==========================  ==================================
+edge   ends cycle, if e ends on a  ends cycle, if e does not end on a
+       ``clk_axi`` edge            ``clk_axi`` edge
+=====  ==========================  ==================================
+E0-3   e-6                         e-5
+E0-2   e-4                         e-3
+E0-1   e-2                         e-1
+E0     e                           e+1
+E0+1   e+2                         e+3
+=====  ==========================  ==================================
+
+VALID and the captured notice just after each edge:
+
+============  ======  ======  ======  ======  ======
+W1C acts at   E0-3    E0-2    E0-1    E0      E0+1
+============  ======  ======  ======  ======  ======
+E0-3          0, A    0, A    0, A    1, B    1, B
+E0-2          1, A    0, A    0, A    1, B    1, B
+E0-1          1, A    1, A    0, A    1, B    1, B
+E0            1, A    1, A    1, A    1, B    1, B
+E0+1          1, A    1, A    1, A    1, A    0, A
+no W1C        1, A    1, A    1, A    1, A    1, A
+============  ======  ======  ======  ======  ======
+
+A read that acts at an edge returns the state after the edge before it. CNT_NOTICES_DROPPED
+counts B in every row. If VALID was 0 before, B is captured at E0 whatever the clear, and a
+clear at E0+1 leaves VALID 0 with B's location, slot and cause.
+
+Two dropped notices in one cycle (from release 1.1). A cause 1 drop of notice A and a
+cause 0 drop of B, the notice right behind it, are decided in one cycle d, which is A's
+cycle 1 and B's cycle 0. A is the older notice. Its event falls in cycle d+2 and B's in
+d+3, and both are counted. Where the events reach IRQ_STATUS depends on the divider phase.
+VALID was 1 with notice X captured before, except in the row that says otherwise. The
+table gives VALID and the captured notice once both events have reached IRQ_STATUS.
+
+===============================  ===============================  ==========================
+case                             cycle d+2 ends on a ``clk_axi``  cycle d+3 ends on a
+                                 edge                             ``clk_axi`` edge
+===============================  ===============================  ==========================
+events reach IRQ_STATUS at       the edge ending d+2 (A) and the  the edge ending d+3 (both)
+                                 edge ending d+4 (B)
+VALID 0 before, no W1C           1, A (CAUSE 1)                   1, A (CAUSE 1)
+no W1C                           1, X                             1, X
+W1C at A's edge or before it     1, A                             1, A
+W1C at B's edge                  1, B (CAUSE 0)                   1, A (B's edge is A's)
+W1C at A's edge and at B's edge  1, A after A's edge, then 1, B   1, A
+W1C after B's edge               0, X                             0, X
+===============================  ===============================  ==========================
+
+B is captured only if A's event reached the flag at an earlier edge and a clear acts at
+B's edge.
+
+Second dropped notice while VALID is set (from release 1.1). A drop whose event reaches
+IRQ_STATUS while NOTICE_ERROR is set, with no W1C at that edge, is counted and leaves the
+capture as it was. A W1C alone clears VALID and keeps the capture.
+
+ADD and notice (from release 1.1). ADD is a read-modify-write in its bank's pipeline like
+every other command, so an ADD and a notice to the same segment are both applied, in
+either order, with the same sum. An entry of 10 granules and 4 lines that gets a notice of
+a 3-granule line and an ADD with ARG 0xFFFFFFFE (one line and two granules off) ends with 5
+granules and 2 lines. The counts wrap, and the epoch and state are kept:
+
+========================  ======================  =========================
+entry (granules, lines)   ARG[16:0], ARG[31:17]   result (granules, lines)
+========================  ======================  =========================
+10, 4                     100, 3                  110, 7
+0, 0                      0x1FFFE, 0x7FFF         0x1FFFE, 0x7FFF
+0x1FFFF, 0x7FFF           3, 1                    2, 0
+========================  ======================  =========================
+
+An ADD queued during INIT waits behind it, like every command.
+
+Dropped notice and reset (from release 1.1). Reset clears NOTICE_ERROR, the capture and
+every drop whose event has not reached IRQ_STATUS. Such a drop is lost, as its count is.
+Notices are taken from the first cycle after reset, so a drop after reset is captured by
+the rule above. A read whose address is taken in the first cycle in which ARREADY is 1
+after reset returns 0 from NOTICE_ERROR_LOCATION and NOTICE_ERROR_INFO, unless a notice
+dropped after reset has already reached IRQ_STATUS.
+
+Reads of the new offsets (from release 1.1). NOTICE_ERROR_LOCATION and NOTICE_ERROR_INFO
+never return TABLE_DATA_LO or TABLE_DATA_HI. After a READ completes with no dropped notice
+since reset, INFO reads 0, with VALID 0, while TABLE_DATA_HI.VALID reads 1. 0x0C8 to
+0x0FC still answer SLVERR with data 0.

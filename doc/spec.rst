@@ -49,7 +49,8 @@ instance       module           job
 u_clocks       sc_clocks        divide-by-2, scan clock mux, unit clock gates, reset
                                 register and stretch, post-reset quiet window
 u_regs         sc_regfile       AXI4-Lite registers on ``clk_axi``, command queue,
-                                free-segment and released-victim FIFOs, counters, irq
+                                free-segment and released-victim FIFOs, counters, irq,
+                                dropped-notice capture (from release 1.1)
 u_rank         sc_ranker        table scan, histogram, epoch, nominations
 u_live         sc_liveness      notice port and compare, four bank pipelines, victim
                                 slots, bitmaps, release
@@ -104,6 +105,67 @@ cycles for it. A notice to a row ahead is held, merging by segment, until INIT h
 that row. A third distinct row ahead in one bank finds the buffer full: its count update is
 dropped and counted in CNT_NOTICES_DROPPED, while its bitmap clear still takes place. INIT
 takes 2,048 cycles plus two for each notice applied.
+
+From release 1.1 the ADD command is one more read-modify-write of this kind. It adds the
+two fields of CMD_ARG_LO to the live granules and live lines, modulo their widths, and
+writes the epoch and state back as it read them. It waits in the command queue during INIT
+and meets notices and the ranker as the other commands do.
+
+Dropped-notice capture
+----------------------
+
+From release 1.1 the block records the first dropped notice, so that software can take it
+off the utilization entry that it should have decremented. Software reads its location,
+slot and cause from NOTICE_ERROR_LOCATION and NOTICE_ERROR_INFO and mends the entry with
+an ADD of minus one line and minus the line's granules. A READ followed by a WRITE would
+lose every notice that the bank applies between them, which is why the release adds ADD.
+The interface note gives the registers, the cycle of each drop's flag event and the
+outcome at every meeting point.
+
+The capture follows IRQ_STATUS.NOTICE_ERROR, which is also its VALID bit. Every drop has
+one flag event, which reaches the flag at a ``clk_axi`` edge by the rule of release 1.0: an
+event in the cycle after an edge waits for the next edge. At an edge at which one or more
+events arrive, the capture takes the oldest of their notices if the flag was clear before
+the edge or is cleared by a W1C at it, and otherwise keeps what it holds.
+
+Release 1.1 is made as a functional ECO on the routed layout of release 1.0, which keeps
+its outline, pins and placement. The capture is built from four parts:
+
+- Tap. The one-cycle compare runs on the notice pipeline's cycle-1 registers (``n1_loc``,
+  ``n1_slot``), which are also the only place that holds an INIT drop's location. A
+  too-close notice reaches them one cycle after its port register, and an INIT drop is
+  decided while they hold its notice. The capture reads them through one buffer per bit,
+  placed beside the ``n1`` registers, so the compare nets gain one load each. A register
+  delays the too-close decision (``port_close``) by one cycle to meet its notice in
+  ``n1``. ``u_live`` sends each drop's record (location, slot, cause) to ``u_regs`` with
+  the number of cycles to its flag event, one or two.
+- Holding stage. A dropped notice leaves ``n1`` before its event reaches the flag, so
+  its record waits in a holding stage until that edge. The stage has two entries of 47
+  bits (location 32, slot 14, cause 1), because two records can be needed at once. An
+  INIT drop of notice A decided in cycle N (in ``n1`` in N) and the too-close drop of B
+  in the same cycle (in ``n1`` in N+1) have events one cycle apart. With a ``clk_axi``
+  edge at the end of N+2, A's event reaches the flag at N+2 and B's at N+4. With VALID
+  already set, a W1C at N+2 must capture A and a W1C at N+4 must capture B, so both
+  records are held across N+1 and N+2. A record whose event reaches the flag at the same
+  edge as an older record's is never captured and is not stored. Records needed at two
+  consecutive edges (the ends of cycles E and E+2) can overlap, and one needed two edges
+  later (E+4) arrives after E, so two entries always suffice. A 2-bit counter of the cycles to the last record's event tells whether a new
+  record shares its edge.
+- Capture. At the edge at which a record's event reaches the flag, the oldest record is
+  loaded into the 47-bit capture register if the flag is clear or a W1C of bit 2 acts at
+  that edge. There is no VALID register. INFO.VALID is read from IRQ_STATUS bit 2, so
+  the two never disagree.
+- Read class. The read stage keeps the low five bits of the word address as its index, and
+  0x0C0 and 0x0C4 share them with TABLE_DATA_LO and TABLE_DATA_HI. A class bit for the two
+  new words is decoded into a ``clk_axi`` register when the address is taken, as the
+  counters and histogram have theirs, and selects them ahead of the index.
+
+The release adds 146 registers on ``clk`` (two holding entries of 47 bits, the 47-bit
+capture, two holding valid bits, the 2-bit counter and the too-close register) and the
+read class bit on ``clk_axi``. They hang on the always-enabled ``clk_core`` branch and on
+``clk_axi`` beside the other read decode registers. The path from ``n1`` through the tap
+buffers to the holding stage has one ``clk`` cycle, and the path from the capture to the
+register file's read data register is a ``clk`` to ``clk`` path like every counter's.
 
 Ranker
 ------
@@ -409,6 +471,10 @@ Full mux-D scan, 16 chains of 1,684 or 1,685 flops (``scan_in``, ``scan_out``),
 ``scan_en`` and ``scan_mode``. Shift runs at 100 MHz on ``clk``. Chains are stitched by
 location in the layout; the RTL ties ``scan_out`` low.
 
+The 147 flops of release 1.1 are scan flops too. They are spread over all 16 chains, so
+that the chains stay within one flop of each other (about 1,694 flops each), and no port
+is added.
+
 Every flop is in a chain except the ``clk_axi`` divider. It stands at the root of the
 clock tree, about 230 ps ahead of the other registers, and a scan flop there would put
 the ``scan_en`` port path on a register that far from the mean clock arrival, against
@@ -426,7 +492,11 @@ registers.
 signals               from, to              meaning
 ====================  ====================  ===========================================
 cmd_*                 u_regs, u_live        one queued command (READ, WRITE, OPEN, CLOSE,
-                                            INIT); handshake
+                                            INIT, and ADD from release 1.1); handshake
+drop_*                u_live, u_regs        from release 1.1, pulse with a dropped
+                                            notice's record from ``n1`` (location, slot,
+                                            cause) and whether its flag event is one or
+                                            two cycles later
 tbl_rd_*              u_live, u_regs        pulse with the entry of a READ
 table_closed          u_live, u_rank        pulse when any CLOSE writes an entry
 epoch_advance         u_regs, u_rank        pulse for an EPOCH command

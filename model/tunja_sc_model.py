@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import os
 import sys
 
@@ -12,6 +13,7 @@ BUCKETS = 16
 VICTIM_SLOTS = 8
 
 FREE, OPEN, CLOSED, VICTIM = 0, 1, 2, 3
+OP_ADD = 7
 
 GRAN_MASK = (1 << 17) - 1
 LINE_MASK = (1 << 15) - 1
@@ -78,6 +80,11 @@ class Table:
     def read(self, seg):
         return self.entries[seg]
 
+    def add(self, seg, arg):
+        g, n, epoch, state = unpack_util(self.entries[seg])
+        self.entries[seg] = pack_util(g + (arg & GRAN_MASK), n + ((arg >> 17) & LINE_MASK), epoch,
+                                      state)
+
     def notice(self, location):
         seg, _, size = loc_fields(location)
         g, n, epoch, state = unpack_util(self.entries[seg])
@@ -134,6 +141,76 @@ class Table:
 
     def release(self, seg):
         self.set_state(seg, FREE)
+
+
+# DROPPED-NOTICE CAPTURE
+
+TOO_CLOSE, INIT_FULL = 0, 1
+
+Drop = collections.namedtuple("Drop", "location slot cause")
+NO_DROP = Drop(0, 0, 0)
+
+
+def capture_edge(drops, flag, capture, clear):
+    """One clk_axi edge: drops are the dropped notices whose events reach the flag at it."""
+    if drops and (not flag or clear):
+        capture = drops[0]
+    flag = bool(drops) or (flag and not clear)
+    return flag, capture
+
+
+def flag_edges(drops, phase):
+    """Dropped notices by the clk_axi edge at which their events reach NOTICE_ERROR.
+
+    drops holds (port register cycle, Drop) pairs. A cycle whose parity is phase ends on a
+    clk_axi edge, and an edge is named by the cycle that it ends."""
+    edges = collections.defaultdict(list)
+    events = set()
+    for port_cycle, drop in sorted(drops, key=lambda item: item[0]):
+        event = port_cycle + (3 if drop.cause == INIT_FULL else 2)
+        # Only a too-close notice right behind an INIT drop can meet its event; it goes
+        # one cycle later.
+        if event in events:
+            event += 1
+        assert event not in events
+        events.add(event)
+        edges[event if event % 2 == phase else event + 1].append(drop)
+    return edges
+
+
+class NoticeCapture:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.flag = False
+        self.capture = NO_DROP
+
+    def edge(self, drops=(), clear=False):
+        self.flag, self.capture = capture_edge(list(drops), self.flag, self.capture, clear)
+        return self.flag, self.capture
+
+    def run(self, drops, phase, first, last, clears=()):
+        """Edges ending cycles first to last; returns (VALID, capture) after each."""
+        edges = flag_edges(drops, phase)
+        states = []
+        for cycle in range(first, last + 1):
+            if cycle % 2 == phase:
+                states.append(self.edge(edges.get(cycle, ()), cycle in clears))
+        return states
+
+    def location_word(self):
+        return self.capture.location
+
+    def info_word(self):
+        return (int(self.flag) << 31) | (self.capture.cause << 16) | self.capture.slot
+
+
+def mend_command(location):
+    """CMD and CMD_ARG_LO words of the ADD that takes a dropped notice off its entry."""
+    seg, _, size = loc_fields(location)
+    arg = ((-1 & LINE_MASK) << 17) | (-size & GRAN_MASK)
+    return (seg << 16) | OP_ADD, arg
 
 
 # SEGMENT RECIPES
@@ -480,12 +557,145 @@ def case_table(outdir):
                "table: commands, notices, epoch, clamp, histogram and nominations", records)
 
 
+# SELF-TEST
+
+def selftest():
+    failures = []
+
+    def check(name, got, want):
+        if got != want:
+            failures.append(name)
+            print("FAIL %s: got %s, expected %s" % (name, got, want))
+
+    def short(states, names):
+        return [("1" if flag else "0") + names[capture] for flag, capture in states]
+
+    old = Drop(make_loc(37, 0x100, 2), 5, TOO_CLOSE)
+    names = {NO_DROP: "-", old: "A"}
+
+    # W1C clear at each edge from three before to one after the drop's edge
+    sweep = {
+        -3: ["0A", "0A", "0A", "1B", "1B"],
+        -2: ["1A", "0A", "0A", "1B", "1B"],
+        -1: ["1A", "1A", "0A", "1B", "1B"],
+        0: ["1A", "1A", "1A", "1B", "1B"],
+        1: ["1A", "1A", "1A", "1A", "0A"],
+        None: ["1A", "1A", "1A", "1A", "1A"],
+    }
+    flag_edge = {(TOO_CLOSE, 0): 2, (TOO_CLOSE, 1): 3, (INIT_FULL, 0): 4, (INIT_FULL, 1): 3}
+    for cause in (TOO_CLOSE, INIT_FULL):
+        new = Drop(make_loc(1029, 0x40, 4), 9000, cause)
+        names[new] = "B"
+        for phase in (0, 1):
+            first = flag_edge[(cause, phase)]
+            check("edge of cause %d, phase %d" % (cause, phase),
+                  sorted(flag_edges([(0, new)], phase)), [first])
+            for offset, want in sweep.items():
+                model = NoticeCapture()
+                model.edge([old])
+                clears = () if offset is None else (first + 2 * offset,)
+                states = model.run([(0, new)], phase, first - 6, first + 2, clears)
+                check("W1C %s, cause %d, phase %d" % (offset, cause, phase), short(states, names),
+                      want)
+            model = NoticeCapture()
+            states = model.run([(0, new)], phase, first - 6, first + 2, (first + 2,))
+            check("W1C after, VALID clear before, cause %d, phase %d" % (cause, phase),
+                  short(states, names), ["0-", "0-", "0-", "1B", "0B"])
+
+    # INIT drop of A and too-close drop of B in one cycle (cycle 1 of A, cycle 0 of B)
+    first_init = Drop(make_loc(12, 0x20, 3), 77, INIT_FULL)
+    close = Drop(make_loc(13, 0x30, 1), 78, TOO_CLOSE)
+    pair = [(0, first_init), (1, close)]
+    names.update({first_init: "A", close: "B"})
+    check("pair, cycle 3 ends on an edge", dict(flag_edges(pair, 1)), {3: [first_init], 5: [close]})
+    check("pair, cycle 4 ends on an edge", dict(flag_edges(pair, 0)), {4: [first_init, close]})
+    earlier = Drop(make_loc(2, 0, 1), 2, TOO_CLOSE)
+    names[earlier] = "X"
+    for phase, edge_a, edge_b in ((1, 3, 5), (0, 4, 4)):
+        model = NoticeCapture()
+        check("pair alone, phase %d" % phase, short(model.run(pair, phase, 0, 7), names)[-1], "1A")
+        outcomes = {edge_a - 2: "1A", edge_a: "1A", edge_b: "1A" if edge_a == edge_b else "1B",
+                    edge_b + 2: "0X"}
+        for clear, want in outcomes.items():
+            model = NoticeCapture()
+            model.edge([earlier])
+            got = short(model.run(pair, phase, 0, 9, (clear,)), names)[-1]
+            check("pair, VALID set, W1C at %d, phase %d" % (clear, phase), got, want)
+
+    # Two records in flight: INIT drop decided in cycle N, too close in N, edge ending N+2
+    n = 10
+    pair = [(n - 1, first_init), (n, close)]
+    for clears, want in (((n + 2,), ["1A", "1A"]), ((n + 4,), ["1X", "1B"]),
+                         ((n + 2, n + 4), ["1A", "1B"])):
+        model = NoticeCapture()
+        model.edge([earlier])
+        states = model.run(pair, n % 2, n + 1, n + 4, clears)
+        check("two in flight, W1C at %s" % (clears,), short(states, names), want)
+
+    # Later drops leave the capture; a clear alone keeps it
+    model = NoticeCapture()
+    model.edge([old])
+    model.edge([close])
+    check("second drop while VALID", (model.flag, model.capture), (True, old))
+    model.edge(clear=True)
+    check("W1C without a drop", (model.flag, model.capture), (False, old))
+    check("INFO after the clear", model.info_word(), (TOO_CLOSE << 16) | 5)
+    model.edge([first_init])
+    check("INFO after an INIT drop", model.info_word(), (1 << 31) | (1 << 16) | 77)
+    check("LOCATION", model.location_word(), make_loc(12, 0x20, 3))
+    model.reset()
+    check("reset", (model.location_word(), model.info_word()), (0, 0))
+    fresh = NoticeCapture()
+    check("no drop since reset", (fresh.location_word(), fresh.info_word()), (0, 0))
+
+    # ADD keeps epoch and state and wraps both counts
+    table = Table()
+    table.write(100, pack_util(10, 4, 7, CLOSED))
+    table.add(100, (3 << 17) | 100)
+    check("ADD", unpack_util(table.read(100)), (110, 7, 7, CLOSED))
+    table.write(101, pack_util(GRAN_MASK, LINE_MASK, 3, OPEN))
+    table.add(101, (1 << 17) | 3)
+    check("ADD wraps up", unpack_util(table.read(101)), (2, 0, 3, OPEN))
+    table.write(102, pack_util(0, 0, 30, VICTIM))
+    table.add(102, (LINE_MASK << 17) | (GRAN_MASK - 1))
+    check("ADD wraps down", unpack_util(table.read(102)), (GRAN_MASK - 1, LINE_MASK, 30, VICTIM))
+
+    # ADD and a notice to one segment, in either order; the mend of a dropped notice
+    location = make_loc(37, 0x100, 2)
+    check("example location", location, 0x01280802)
+    cmd, arg = mend_command(location)
+    check("mend of a 2-granule line", (cmd, arg), (0x00250007, 0xFFFFFFFE))
+    for size in range(1, 5):
+        check("mend ARG, size %d" % size, mend_command(make_loc(37, 0, size))[1], (1 << 32) - size)
+    sums = []
+    for notice_first in (True, False):
+        table.write(37, pack_util(10, 4, 2, CLOSED))
+        if notice_first:
+            table.notice(make_loc(37, 0x200, 3))
+        table.add(37, arg)
+        if not notice_first:
+            table.notice(make_loc(37, 0x200, 3))
+        sums.append(unpack_util(table.read(37)))
+    check("ADD meets a notice", sums, [(5, 2, 2, CLOSED)] * 2)
+    table.write(37, pack_util(10, 4, 2, CLOSED))
+    table.notice(location)
+    applied = table.read(37)
+    table.write(37, pack_util(10, 4, 2, CLOSED))
+    table.add(cmd >> 16, arg)
+    check("mend equals the lost notice", table.read(37), applied)
+
+    print("selftest: %d failed" % len(failures) if failures else "selftest: every case passed")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=["cases"])
+    parser.add_argument("command", choices=["cases", "selftest"])
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests",
                                                       "cases"))
     args = parser.parse_args()
+    if args.command == "selftest":
+        return selftest()
     os.makedirs(args.out, exist_ok=True)
     case_workload(args.out)
     case_fill(args.out)
