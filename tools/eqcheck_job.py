@@ -3,7 +3,7 @@
 holds the layout's netlist to the synthesized one, register by register."""
 import sys
 
-kind, libraries = sys.argv[1], sys.argv[2:]
+kind, threads, libraries = sys.argv[1], sys.argv[2], sys.argv[3:]
 quoted = ", ".join(f"'{path}'" for path in libraries)
 common = f"""verilog_design1_top: 'tunja_sc'
 verilog_design2_top: 'tunja_sc'
@@ -12,7 +12,7 @@ clock: ['clk']
 control_rule: off
 constants: {{scan_en: 0}}
 ignored_cells: ['TAPCELL_ASAP7_75t_R']
-threads: 8
+threads: {threads}
 budget_wall_s: 1800
 report_json: 'report.json'"""
 if kind == "rtl":

@@ -28,21 +28,37 @@ endef
 # Equivalence of the flow's last netlist with the RTL, with scan held off, in two proofs:
 # the synthesized netlist against the RTL, guided by the hints of synthesis, which tell
 # the inferred clock gates; then the layout's netlist against the synthesized one,
-# register by register.
+# register by register. Each proof runs alone as well, in a folder of its own.
 # $(call equivalence,RTL,SYNTH_NETLIST,LAST_NETLIST,DIR,HINTS)
+# $(call equivalence_rtl,RTL,SYNTH_NETLIST,DIR,HINTS)
+# $(call equivalence_layout,SYNTH_NETLIST,LAYOUT_NETLIST,DIR)
 EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
           $(foreach macro,fakeram7_2048x39 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 define equivalence
-rm -rf $(4) && mkdir -p $(4)/rtl/in $(4)/layout/in
-gatesyn ref --top tunja_sc $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out -o $(4)/rtl/in/ref.v $(1) > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
-python3 tools/drop_port.py scan_out $(2) $(4)/rtl/in/net.v
-cp -r $(5) $(4)/rtl/in/hints
-python3 tools/eqcheck_job.py rtl $(EQ_LIBS) > $(4)/rtl/job.yaml
-cp $(4)/rtl/in/net.v $(4)/layout/in/golden.v
-python3 tools/drop_port.py scan_out $(3) $(4)/layout/in/net.v
-python3 tools/eqcheck_job.py layout $(EQ_LIBS) > $(4)/layout/job.yaml
-for proof in rtl layout; do (cd $(4)/$$proof && eqcheck --config job.yaml > eqcheck.log 2>&1); status=$$?; echo "$$proof:"; tail -2 $(4)/$$proof/eqcheck.log; [ $$status -eq 0 ] || exit $$status; done
+$(call equivalence_rtl,$(1),$(2),$(4)/rtl,$(5))
+$(call equivalence_layout,$(2),$(3),$(4)/layout)
 endef
+
+define equivalence_rtl
+rm -rf $(3) && mkdir -p $(3)/in
+gatesyn ref --top tunja_sc $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out -o $(3)/in/ref.v $(1) > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
+python3 tools/drop_port.py scan_out $(2) $(3)/in/net.v
+cp -r $(4) $(3)/in/hints
+python3 tools/eqcheck_job.py rtl $(THREADS) $(EQ_LIBS) > $(3)/job.yaml
+$(call eqcheck_run,$(3))
+endef
+
+define equivalence_layout
+rm -rf $(3) && mkdir -p $(3)/in
+python3 tools/drop_port.py scan_out $(1) $(3)/in/golden.v
+python3 tools/drop_port.py scan_out $(2) $(3)/in/net.v
+python3 tools/eqcheck_job.py layout $(THREADS) $(EQ_LIBS) > $(3)/job.yaml
+$(call eqcheck_run,$(3))
+endef
+
+# Only exit 0 is a pass: 2 (no answer) can hide a real difference.
+eqcheck_run = status=0; (cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1) || status=$$?; \
+  echo "$(notdir $(1)):"; tail -2 $(1)/eqcheck.log; exit $$status
 
 # Four-state simulation of a unit test, with the kit's cell models read where they lie.
 # $(call simulate,TOP,FILES)
