@@ -242,21 +242,42 @@ check-views-faults:
 # that it does not measure: skew, insertion and clock slew on its parasitics, the SLVT
 # share and hold-buffer area, the floorplan targets and idle power; then the scan shift
 # through every chain, the hand-off views, the record of the worst paths, and scan capture
-# timed and simulated. Every check runs, and the target fails if any of them failed.
-signoff: $(FLOW_OUT)/tunja_sc.gds $(VIEWS)/tunja_sc.lef $(VIEW_MODELS) check-signoff-faults check-scan-faults check-views-faults check-worst-paths-faults
+# timed and simulated. Release 1.1's layout, built on 1.0's, has its own sign-off and the
+# same checks. Every check runs, and the target fails if any of them failed.
+signoff: $(FLOW_OUT)/tunja_sc.gds $(VIEWS)/tunja_sc.lef $(VIEW_MODELS) check-signoff-faults check-scan-faults check-views-faults check-worst-paths-faults \
+  eco-layout eco-view-models
 	status=0; \
 	signoff run signoff/tunja_sc.toml $(SIGNOFF_ARGS) || status=1; \
-	python3 signoff/check_clock_tree.py --timer "$(TIMER)" --def $(FLOW_OUT)/8_final.def --spef $(BUILD)/signoff/tunja_sc/parasitics \
-	  --sdc $(SDC) --work $(FLOW_OUT)/clock_tree --macro-table $(FLOW_OUT)/views/macro_clock_insertion.csv || status=1; \
-	python3 signoff/check_cells.py --def $(FLOW_OUT)/8_final.def || status=1; \
-	python3 flow/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/4_place.def || status=1; \
-	python3 signoff/idle_power.py --out $(BUILD)/power_windows || status=1; \
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_OUT)/8_final.v || status=1; \
+	signoff run signoff/tunja_sc_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(MAKE) --no-print-directory eco-layout-checks || status=1; \
+	exit $$status
+
+# OWN CHECKS OF A LAYOUT
+# LAYOUT is the folder of a routed layout, PARASITICS the sign-off's extraction of it and
+# RESULTS the folder of the checks' work, so that another release's layout takes the same
+# checks. The floorplan check follows the chains in PLACED_DEF, and the idle power runs
+# the sign-off configuration SIGNOFF_CONFIG.
+LAYOUT ?= $(BUILD)/flow
+RESULTS ?= $(BUILD)
+PLACED_DEF ?= $(LAYOUT)/4_place.def
+SIGNOFF_CONFIG ?= signoff/tunja_sc.toml
+
+layout-checks:
+	status=0; \
+	python3 signoff/check_clock_tree.py --timer "$(TIMER)" --def $(LAYOUT)/8_final.def --spef $(PARASITICS) \
+	  --sdc $(SDC) --work $(LAYOUT)/clock_tree --macro-table $(VIEWS)/macro_clock_insertion.csv || status=1; \
+	python3 signoff/check_cells.py --def $(LAYOUT)/8_final.def || status=1; \
+	python3 flow/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(PLACED_DEF) || status=1; \
+	python3 signoff/idle_power.py --config $(SIGNOFF_CONFIG) --layout $(LAYOUT) --out $(RESULTS)/power_windows || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(LAYOUT)/8_final.v || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
-	$(MAKE) -k --no-print-directory check-capture-faults capture-timing check-capture-sim-faults scan-capture NETLIST=$(FLOW_OUT)/8_final.v || status=1; \
-	$(MAKE) --no-print-directory check-atpg-faults fault-coverage fault-patterns NETLIST=$(FLOW_OUT)/8_final.v || status=1; \
+	$(MAKE) -k --no-print-directory check-capture-faults capture-timing check-capture-sim-faults scan-capture NETLIST=$(LAYOUT)/8_final.v || status=1; \
+	$(MAKE) --no-print-directory check-atpg-faults fault-coverage fault-patterns NETLIST=$(LAYOUT)/8_final.v || status=1; \
 	exit $$status
+
+.PHONY: layout-checks
 
 # The project's own sign-off checks, each on a planted fault.
 check-signoff-faults:
@@ -281,11 +302,11 @@ check-signoff-faults:
 # on a sign-off's parasitics, with their class. Where that sign-off's timing reports list
 # an endpoint, its slack there is written beside ours.
 PARASITICS ?= $(BUILD)/signoff/tunja_sc/parasitics
-WORST_OUT := $(BUILD)/worst_paths
+WORST_OUT := $(RESULTS)/worst_paths
 SIGNOFF_TIMING = $(wildcard $(dir $(PARASITICS))timing)
 
 worst-paths:
-	python3 signoff/worst_paths.py --timer "$(TIMER)" --def $(FLOW_OUT)/8_final.def --spef $(PARASITICS) --sdc $(SDC) \
+	python3 signoff/worst_paths.py --timer "$(TIMER)" --def $(LAYOUT)/8_final.def --spef $(PARASITICS) --sdc $(SDC) \
 	  --work $(WORST_OUT) $(if $(SIGNOFF_TIMING),--compare $(SIGNOFF_TIMING))
 
 # A report with a line that cannot be read, an empty one and one cut short; then no
@@ -315,7 +336,7 @@ check-worst-paths-faults:
 # simulation from X at the shift clock, and each scan_out must give its chain's stream
 # after exactly the traced length.
 NETLIST ?= $(FLOW_OUT)/8_final.v
-SCAN_OUT := $(BUILD)/scan_sim
+SCAN_OUT := $(RESULTS)/scan_sim
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := $(sort $(wildcard models/*.sv))
 
@@ -350,23 +371,23 @@ check-scan-faults:
 # SCAN CAPTURE TIMING
 # Setup at the shift period and hold with scan_mode high and scan_en low, at every corner,
 # on the routed layout and the sign-off's parasitics.
-CAPTURE_LAYOUT ?= $(FLOW_OUT)
-CAPTURE_SPEF ?= $(BUILD)/signoff/tunja_sc/parasitics
+CAPTURE_LAYOUT ?= $(LAYOUT)
+CAPTURE_SPEF ?= $(PARASITICS)
 
 capture-timing:
 	python3 signoff/check_capture.py --timer "$(TIMER)" --def $(CAPTURE_LAYOUT)/8_final.def --spef $(CAPTURE_SPEF) \
-	  --sdc $(SDC) --work $(BUILD)/capture_timing
+	  --sdc $(SDC) --work $(RESULTS)/capture_timing
 
 # Capture constraints with 1 ns left of the period and a 300 ps hold margin, at the fast
 # corner, and the log of a session that stopped.
 check-capture-faults:
-	mkdir -p $(BUILD)/capture_faults
+	mkdir -p $(RESULTS)/capture_faults
 	! python3 signoff/check_capture.py --timer "$(TIMER)" --def $(CAPTURE_LAYOUT)/8_final.def --spef $(CAPTURE_SPEF) \
-	  --sdc tests/cases/capture/tight_capture.sdc --work $(BUILD)/capture_faults --corners FF > $(BUILD)/capture_faults/tight.log
-	grep -q '^FAIL setup/FF' $(BUILD)/capture_faults/tight.log
-	grep -q '^FAIL hold/FF' $(BUILD)/capture_faults/tight.log
-	! python3 signoff/check_capture.py --sdc $(SDC) --logs --work tests/cases/capture/stopped --corners SS > $(BUILD)/capture_faults/stopped.log
-	grep -q '^FAIL session/SS' $(BUILD)/capture_faults/stopped.log
+	  --sdc tests/cases/capture/tight_capture.sdc --work $(RESULTS)/capture_faults --corners FF > $(RESULTS)/capture_faults/tight.log
+	grep -q '^FAIL setup/FF' $(RESULTS)/capture_faults/tight.log
+	grep -q '^FAIL hold/FF' $(RESULTS)/capture_faults/tight.log
+	! python3 signoff/check_capture.py --sdc $(SDC) --logs --work tests/cases/capture/stopped --corners SS > $(RESULTS)/capture_faults/stopped.log
+	grep -q '^FAIL session/SS' $(RESULTS)/capture_faults/stopped.log
 	echo "every planted capture timing fault caught"
 
 .PHONY: capture-timing check-capture-faults
@@ -375,7 +396,7 @@ check-capture-faults:
 # Random flop states go in through every chain of a layout netlist, one clock is captured
 # with scan_en low and scan_mode high, and the states unloaded must equal those of the
 # synthesized netlist, loaded with the same states and inputs.
-CAPTURE_OUT := $(BUILD)/capture_sim
+CAPTURE_OUT := $(RESULTS)/capture_sim
 REFERENCE_NETLIST ?= $(SYNTH_OUT)/tunja_sc.v
 
 # $(call capture_prepare,NETLIST,DIR) and $(call capture_check,DIR)
@@ -411,8 +432,8 @@ check-capture-sim-faults:
 # Single stuck-at faults on every cell pin of a layout netlist, in one capture with
 # scan_mode high and scan_en low: random patterns first, then a SAT call for each fault
 # left. The cell functions come from the kit's Liberty files.
-FAULT_OUT := $(BUILD)/fault_coverage
-ATPG_OUT := $(BUILD)/atpg
+FAULT_OUT := $(RESULTS)/fault_coverage
+ATPG_OUT := $(RESULTS)/atpg
 FAULT_SIM := $(ATPG_OUT)/fault_sim
 FAULT_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) \
               $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram*.lib)
@@ -546,5 +567,8 @@ ci:
 	$(MAKE) check-scan-faults scan-shift NETLIST=$(FLOW_OUT)/4_place.v
 	$(MAKE) check-capture-sim-faults scan-capture NETLIST=$(FLOW_OUT)/4_place.v
 	$(MAKE) check-bounds-faults check-worst-paths-faults check-atpg-faults
+	$(MAKE) eco-bench check-eco-netlist-faults
 
 .PHONY: bench mutants model ci
+
+include eco/eco.mk

@@ -14,9 +14,9 @@ WINDOWS = {
 }
 
 
-def run_power(name, out, layout):
+def run_power(name, out, layout, config):
     start, end = WINDOWS[name]
-    command = ["signoff", "run", CONFIG, "--only", "power", "-D", f"layout={layout}",
+    command = ["signoff", "run", config, "--only", "power", "-D", f"layout={layout}",
                "-D", f"power_from={start}", "-D", f"power_to={end}", "--out", str(out)]
     print(" ".join(command), flush=True)
     subprocess.run(command, check=False)
@@ -43,6 +43,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", nargs=2, metavar=("IDLE", "BUSY"),
                         help="judge two existing report.json files instead of running")
+    parser.add_argument("--config", default=CONFIG, help="sign-off configuration of the layout")
     parser.add_argument("--out", default="build/power_windows")
     parser.add_argument("--layout", default="build/flow", help="folder of the final DEF and GDS")
     args = parser.parse_args()
@@ -51,8 +52,8 @@ def main():
         idle_report, busy_report = args.reports
     else:
         out = pathlib.Path(args.out)
-        idle_report = run_power("idle", out / "idle", args.layout)
-        busy_report = run_power("busy", out / "busy", args.layout)
+        idle_report = run_power("idle", out / "idle", args.layout, args.config)
+        busy_report = run_power("busy", out / "busy", args.layout, args.config)
 
     idle = cell_power(idle_report)
     busy = cell_power(busy_report)
