@@ -284,3 +284,14 @@ interface note.
        at the same edge as an older record's is never captured and is not stored, so two
        entries always suffice.
      - test=notice_capture (two drops in flight, W1C at either edge)
+   * - E-07
+     - During INIT, bank 2 holds two rows ahead of INIT and a notice comes to a row that
+       INIT has already written. The specification said such a notice is applied at once
+       and only a third row ahead is dropped. The released RTL drops it (count lost,
+       counted, flagged), so release 1.1 captures it with CAUSE 1 where the text
+       promised no drop. Found by the testbench of release 1.1.
+     - low
+     - The notice path of release 1.0 stays as released. The specification and interface
+       note now state the drop for any notice that finds its bank's buffer full with two
+       rows ahead, and firmware mends it like any other.
+     - test=notice_capture (a notice to a written row while two rows ahead are held)

@@ -245,9 +245,10 @@ CAUSE  dropped notice                                                  flag even
 =====  ==============================================================  ===========
 0      a notice in the cycle right after a taken notice, lost whole    cycle 2
        with its bitmap clear and its swap kill
-1      during INIT, a notice to a third distinct row ahead of INIT in  cycle 3
-       one bank, whose count update is lost while its bitmap clear
-       still takes place
+1      during INIT, a notice that finds its bank's holding buffer      cycle 3
+       full with two other rows ahead of INIT (a row INIT has
+       written too), whose count update is lost while its bitmap
+       clear still takes place
 =====  ==============================================================  ===========
 
 Cycles count from the notice's port register (cycle 0, the cycle after ``ntc_valid`` is

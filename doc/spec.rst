@@ -100,11 +100,15 @@ burst on one segment leaves free bank cycles. Other sources start only on a bank
 holding buffer is empty and are served in turn, so outside INIT a notice never waits.
 
 INIT writes every row of the four banks in parallel, each bank with its own row counter.
-A notice to a row that INIT has already written is applied at once and INIT pauses two
-cycles for it. A notice to a row ahead is held, merging by segment, until INIT has written
-that row. A third distinct row ahead in one bank finds the buffer full: its count update is
-dropped and counted in CNT_NOTICES_DROPPED, while its bitmap clear still takes place. INIT
-takes 2,048 cycles plus two for each notice applied.
+A notice to a row that INIT has already written is applied as soon as its bank's holding
+buffer lets it start, and INIT pauses two cycles for it. A notice to a row ahead is held,
+merging by segment, until INIT has written that row. A notice that finds its bank's buffer
+full with two other rows ahead is dropped, whether its own row is ahead or already
+written: its count update is lost and counted in CNT_NOTICES_DROPPED, while its bitmap
+clear still takes place. INIT takes 2,048 cycles plus two for each notice applied.
+Release 1.0's text named only a third row ahead. The testbench of release 1.1 found that a
+notice to a written row is dropped in the same way, as the released RTL does, and the
+text now states it.
 
 From release 1.1 the ADD command is one more read-modify-write of this kind. It adds the
 two fields of CMD_ARG_LO to the live granules and live lines, modulo their widths, and
