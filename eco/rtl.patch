@@ -1,7 +1,15 @@
 diff -ruN a/rtl/sc_liveness.sv b/rtl/sc_liveness.sv
 --- a/rtl/sc_liveness.sv	2026-12-25 23:39:03.549035663 +0000
-+++ b/rtl/sc_liveness.sv	2026-12-25 23:39:10.377696080 +0000
-@@ -85,7 +85,14 @@
++++ b/rtl/sc_liveness.sv	2026-12-26 00:25:46.727660593 +0000
+@@ -18,6 +18,7 @@
+   input  logic                             cmd_valid,
+   output logic                             cmd_ready,
+   input  logic [2:0]                       cmd_op,
++  input  logic                             cmd_add,
+   input  logic [SEG_W-1:0]                 cmd_seg,
+   input  logic [ENTRY_W-1:0]               cmd_data,
+   output logic                             tbl_rd_valid,
+@@ -85,7 +86,14 @@
    output logic                             vict_busy,
    output logic                             ev_notice,
    output logic                             ev_notice_drop,
@@ -17,7 +25,7 @@ diff -ruN a/rtl/sc_liveness.sv b/rtl/sc_liveness.sv
  );
  
    localparam int BANKS   = 4;
-@@ -183,6 +190,7 @@
+@@ -183,6 +191,7 @@
  
    logic [BANKS-1:0]    overflow;
    logic                drop_carry;
@@ -25,7 +33,7 @@ diff -ruN a/rtl/sc_liveness.sv b/rtl/sc_liveness.sv
  
    // The port register has no reset, so that a notice in the first cycle after reset is
    // taken. Everything behind it is reset and gated with its valid.
-@@ -227,6 +235,23 @@
+@@ -227,6 +236,23 @@
      end
    end
  
@@ -49,31 +57,22 @@ diff -ruN a/rtl/sc_liveness.sv b/rtl/sc_liveness.sv
    // Deltas are held negated, so every count update is an addition.
    assign n1_row = n1_seg[SEG_W-1:2];
    assign n1_gran_delta = {{(GCOUNT_W-2){1'b1}}, ~n1_size_m1};
-@@ -421,7 +446,8 @@
-   logic [SOURCES-1:0]          src_grant;
- 
-   assign cmd_init = cmd_op == OP_INIT;
--  assign cmd_table = cmd_op == OP_OPEN || cmd_op == OP_CLOSE || cmd_op == OP_READ || cmd_op == OP_WRITE;
-+  assign cmd_table = cmd_op == OP_OPEN || cmd_op == OP_CLOSE || cmd_op == OP_READ || cmd_op == OP_WRITE
-+                   || cmd_op == OP_ADD;
-   assign init_take = cmd_valid && cmd_ready && cmd_init;
- 
-   always_comb begin
-@@ -456,6 +482,13 @@
-         src_op[SRC_CMD].keep_epoch = 1'b1;
-         src_op[SRC_CMD].keep_state = 1'b1;
+@@ -462,6 +488,14 @@
        end
-+      OP_ADD: begin
-+        src_op[SRC_CMD].keep_counts = 1'b1;
-+        src_op[SRC_CMD].keep_epoch = 1'b1;
-+        src_op[SRC_CMD].keep_state = 1'b1;
-+        src_op[SRC_CMD].write = 1'b1;
-+        src_op[SRC_CMD].operand = ent_pack('0, '0, ent_lines(cmd_data), ent_granules(cmd_data));
-+      end
-       default: begin
-         src_op[SRC_CMD].write = 1'b1;
-         src_op[SRC_CMD].operand = cmd_data;
-@@ -1088,6 +1121,11 @@
+     endcase
+ 
++    // An ADD comes as a WRITE that keeps the entry's fields and adds the operand's counts;
++    // its epoch and state bits are not used.
++    if (cmd_add) begin
++      src_op[SRC_CMD].keep_counts = 1'b1;
++      src_op[SRC_CMD].keep_epoch = 1'b1;
++      src_op[SRC_CMD].keep_state = 1'b1;
++    end
++
+     // Ranker
+     src_op[SRC_RANK] = '0;
+     src_op[SRC_RANK].keep_counts = 1'b1;
+@@ -1088,6 +1122,11 @@
    a_hold_overflow: assert property (@(posedge clk_core) disable iff (rst)
      $past(reset_seen) && !init_busy |-> overflow == '0);
  
@@ -98,8 +97,16 @@ diff -ruN a/rtl/sc_pkg.sv b/rtl/sc_pkg.sv
    localparam logic RANK_SCAN     = 1'b0;  // read, score and clamp the epoch
 diff -ruN a/rtl/sc_regfile.sv b/rtl/sc_regfile.sv
 --- a/rtl/sc_regfile.sv	2026-12-25 23:39:03.549340855 +0000
-+++ b/rtl/sc_regfile.sv	2026-12-25 23:39:27.227228590 +0000
-@@ -69,7 +69,13 @@
++++ b/rtl/sc_regfile.sv	2026-12-26 00:38:33.456595264 +0000
+@@ -40,6 +40,7 @@
+   output logic                      cmd_valid,
+   input  logic                      cmd_ready,
+   output logic [2:0]                cmd_op,
++  output logic                      cmd_add,
+   output logic [SEG_W-1:0]          cmd_seg,
+   output logic [ENTRY_W-1:0]        cmd_data,
+   input  logic                      tbl_rd_valid,
+@@ -69,7 +70,13 @@
    input  logic                      ev_line_dead,
    input  logic                      ev_victim_rel,
    input  logic [1:0]                ev_rsp_discard,
@@ -114,7 +121,7 @@ diff -ruN a/rtl/sc_regfile.sv b/rtl/sc_regfile.sv
  );
  
    // REGISTER MAP (word offsets)
-@@ -93,6 +99,8 @@
+@@ -93,6 +100,8 @@
    localparam logic [9:0] A_RELEASED_POP   = 10'h015;
    localparam logic [9:0] A_COUNTER        = 10'h018;
    localparam logic [9:0] A_HIST           = 10'h020;
@@ -123,7 +130,7 @@ diff -ruN a/rtl/sc_regfile.sv b/rtl/sc_regfile.sv
    localparam logic [9:0] A_UNMAPPED       = 10'h3FF;
  
    localparam logic [31:0] ID_VALUE = 32'h5C5C_0001;
-@@ -126,6 +134,7 @@
+@@ -126,6 +135,7 @@
    logic                 ar_counter;
    logic                 ar_hist;
    logic                 ar_released;
@@ -131,7 +138,21 @@ diff -ruN a/rtl/sc_regfile.sv b/rtl/sc_regfile.sv
    logic                 ar_error;
    logic [31:0]          w_data;
    logic [3:0]           w_strb;
-@@ -223,6 +232,20 @@
+@@ -177,10 +187,13 @@
+   logic                 go_error;
+   logic [HIST_W-1:0]    hist_count [BUCKETS];
+   logic [31:0]          read_word;
++  logic [31:0]          notice_word;
++  logic [31:0]          rd_notice;
+ 
+   // COMMAND QUEUE
+   logic [CMD_DEPTH-1:0] cmd_full;
+   logic [2:0]           cmd_q_op   [CMD_DEPTH];
++  logic [CMD_DEPTH-1:0] cmd_q_add;
+   logic [SEG_W-1:0]     cmd_q_seg  [CMD_DEPTH];
+   logic [ENTRY_W-1:0]   cmd_q_data [CMD_DEPTH];
+   logic [CMD_DEPTH-1:0] cmd_kept;
+@@ -223,6 +236,20 @@
    logic [3:0]           irq_event;
    logic [3:0]           irq_clear;
  
@@ -152,7 +173,7 @@ diff -ruN a/rtl/sc_regfile.sv b/rtl/sc_regfile.sv
    assign in_reset = rst || rst_axi;
  
    for (genvar i = 0; i < BUCKETS; i++) begin : g_hist
-@@ -244,11 +267,13 @@
+@@ -244,11 +271,13 @@
    function automatic logic is_readable(input logic [9:0] word);
      return word <= A_FREE_LOW || word == A_CMD_ARG_LO || word == A_CMD_ARG_HI
          || word == A_TABLE_DATA_LO || word == A_TABLE_DATA_HI || word == A_RELEASED_POP
@@ -168,7 +189,16 @@ diff -ruN a/rtl/sc_regfile.sv b/rtl/sc_regfile.sv
    endfunction
  
    // AXI PORTS
-@@ -368,6 +393,7 @@
+@@ -352,7 +381,7 @@
+       if (rd_pending && rd_acted) begin
+         rvalid <= 1'b1;
+         rresp <= rd_error ? SLVERR : OKAY;
+-        rdata <= rd_data;
++        rdata <= ar_notice ? rd_notice : rd_data;
+       end
+ 
+       if (rvalid && s_axil_rready) begin
+@@ -368,6 +397,7 @@
        ar_counter <= ar_in_word >= A_COUNTER && ar_in_word < A_HIST;
        ar_hist <= ar_in_word >= A_HIST && ar_in_word < A_HIST + 10'(BUCKETS);
        ar_released <= ar_in_word == A_RELEASED_POP;
@@ -176,22 +206,71 @@ diff -ruN a/rtl/sc_regfile.sv b/rtl/sc_regfile.sv
        ar_error <= !is_readable(ar_in_word);
      end
    end
-@@ -484,6 +510,14 @@
-       read_word = counter[ar_index[2:0]];
-     end else if (ar_hist) begin
-       read_word[HIST_W-1:0] = hist_count[ar_index[3:0]];
-+    end else if (ar_notice) begin
-+      if (ar_index[0]) begin
-+        read_word[SLOT_W-1:0] = capture[LOC_W +: SLOT_W];
-+        read_word[16] = capture[RECORD_W-1];
-+        read_word[31] = irq_status[2];
-+      end else begin
-+        read_word = capture[LOC_W-1:0];
-+      end
-     end else if (!ar_error) begin
-       case (ar_index)
-         A_ID[4:0]: begin
-@@ -768,4 +802,70 @@
+@@ -552,6 +582,17 @@
+     end
+   end
+ 
++  always_comb begin
++    notice_word = '0;
++    if (ar_index[0]) begin
++      notice_word[SLOT_W-1:0] = capture[LOC_W +: SLOT_W];
++      notice_word[16] = capture[RECORD_W-1];
++      notice_word[31] = irq_status[2];
++    end else begin
++      notice_word = capture[LOC_W-1:0];
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       rd_data <= '0;
+@@ -562,6 +603,15 @@
+     end
+   end
+ 
++  // The notice words have a read data register of their own, which the AXI side selects
++  // by the read class, so the read mux of the other registers stays as it is. It takes
++  // the words at every clk_axi edge, so a read returns them as they stood at the edge at
++  // which it acted, and needs no reset.
++  always_ff @(posedge clk) begin
++    if (axi_edge)
++      rd_notice <= notice_word;
++  end
++
+   // COMMAND QUEUE
+   // Entry 0 is the head, so the command port comes straight from registers.
+   assign cmd_pop = cmd_full[0] && cmd_ready;
+@@ -587,15 +637,20 @@
+         cmd_full[i] <= cmd_kept[i] || load;
+     end
+ 
++    // An ADD is queued as a WRITE with its add bit set, so the table unit takes it as one
++    // and only the kept fields of the entry differ.
+     always_ff @(posedge clk) begin
+       if (rst) begin
+         cmd_q_op[i] <= '0;
++        cmd_q_add[i] <= 1'b0;
+         cmd_q_seg[i] <= '0;
+       end else if (load) begin
+-        cmd_q_op[i] <= w_op;
++        cmd_q_op[i] <= w_op == OP_ADD ? OP_WRITE : w_op;
++        cmd_q_add[i] <= w_op == OP_ADD;
+         cmd_q_seg[i] <= w_data[28:16];
+       end else if (cmd_pop && i < CMD_DEPTH - 1) begin
+         cmd_q_op[i] <= cmd_q_op[(i + 1) % CMD_DEPTH];
++        cmd_q_add[i] <= cmd_q_add[(i + 1) % CMD_DEPTH];
+         cmd_q_seg[i] <= cmd_q_seg[(i + 1) % CMD_DEPTH];
+       end
+     end
+@@ -610,6 +665,7 @@
+ 
+   assign cmd_valid = cmd_full[0] && !rst;
+   assign cmd_op    = cmd_q_op[0];
++  assign cmd_add   = cmd_q_add[0];
+   assign cmd_seg   = cmd_q_seg[0];
+   assign cmd_data  = cmd_q_data[0];
+ 
+@@ -768,4 +824,70 @@
      end
    end
  
@@ -264,8 +343,16 @@ diff -ruN a/rtl/sc_regfile.sv b/rtl/sc_regfile.sv
  endmodule
 diff -ruN a/rtl/tunja_sc.sv b/rtl/tunja_sc.sv
 --- a/rtl/tunja_sc.sv	2026-12-25 23:39:03.549512036 +0000
-+++ b/rtl/tunja_sc.sv	2026-12-25 23:39:27.227603122 +0000
-@@ -242,6 +242,11 @@
++++ b/rtl/tunja_sc.sv	2026-12-26 00:25:46.729650745 +0000
+@@ -102,6 +102,7 @@
+   logic                cmd_valid;
+   logic                cmd_ready;
+   logic [2:0]          cmd_op;
++  logic                cmd_add;
+   logic [SEG_W-1:0]    cmd_seg;
+   logic [ENTRY_W-1:0]  cmd_data;
+   logic                tbl_rd_valid;
+@@ -242,6 +243,11 @@
    logic                vict_busy;
    logic                ev_notice;
    logic                ev_notice_drop;
@@ -277,7 +364,15 @@ diff -ruN a/rtl/tunja_sc.sv b/rtl/tunja_sc.sv
    logic                ev_line_moved;
    logic                ev_cas_fail;
    logic                ev_line_dead;
-@@ -360,7 +365,12 @@
+@@ -334,6 +340,7 @@
+     .cmd_valid      (cmd_valid),
+     .cmd_ready      (cmd_ready),
+     .cmd_op         (cmd_op),
++    .cmd_add        (cmd_add),
+     .cmd_seg        (cmd_seg),
+     .cmd_data       (cmd_data),
+     .tbl_rd_valid   (tbl_rd_valid),
+@@ -360,7 +367,12 @@
      .ev_line_dead   (ev_line_dead),
      .ev_victim_rel  (ev_victim_rel),
      .ev_rsp_discard (ev_rsp_discard),
@@ -291,7 +386,15 @@ diff -ruN a/rtl/tunja_sc.sv b/rtl/tunja_sc.sv
    );
  
    sc_liveness u_live (
-@@ -431,7 +441,12 @@
+@@ -376,6 +388,7 @@
+     .cmd_valid          (cmd_valid),
+     .cmd_ready          (cmd_ready),
+     .cmd_op             (cmd_op),
++    .cmd_add            (cmd_add),
+     .cmd_seg            (cmd_seg),
+     .cmd_data           (cmd_data),
+     .tbl_rd_valid       (tbl_rd_valid),
+@@ -431,7 +444,12 @@
      .vict_busy          (vict_busy),
      .ev_notice          (ev_notice),
      .ev_notice_drop     (ev_notice_drop),
