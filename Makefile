@@ -242,8 +242,10 @@ check-views-faults:
 # that it does not measure: skew, insertion and clock slew on its parasitics, the SLVT
 # share and hold-buffer area, the floorplan targets and idle power; then the scan shift
 # through every chain, the hand-off views, the record of the worst paths, and scan capture
-# timed and simulated. Release 1.1's layout, built on 1.0's, has its own sign-off and the
-# same checks. Every check runs, and the target fails if any of them failed.
+# timed and simulated. Release 1.1's layout, built on 1.0's, has its own sign-off, into
+# its own folder, and the same checks. The two sign-offs run one after the other, since
+# each takes about 36 GB of the machine's 48. Every check runs, and the target fails if
+# any of them failed.
 signoff: $(FLOW_OUT)/tunja_sc.gds $(VIEWS)/tunja_sc.lef $(VIEW_MODELS) check-signoff-faults check-scan-faults check-views-faults check-worst-paths-faults \
   eco-layout eco-view-models
 	status=0; \

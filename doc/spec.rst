@@ -153,8 +153,8 @@ its outline, pins and placement. The capture is built from four parts:
   records are held across N+1 and N+2. A record whose event reaches the flag at the same
   edge as an older record's is never captured and is not stored. Records needed at two
   consecutive edges (the ends of cycles E and E+2) can overlap, and one needed two edges
-  later (E+4) arrives after E, so two entries always suffice. A 2-bit counter of the cycles to the last record's event tells whether a new
-  record shares its edge.
+  later (E+4) arrives after E, so two entries always suffice. A 2-bit counter of the
+  cycles to the last record's event tells whether a new record shares its edge.
 - Capture. At the edge at which a record's event reaches the flag, the oldest record is
   loaded into the 47-bit capture register if the flag is clear or a W1C of bit 2 acts at
   that edge. There is no VALID register. INFO.VALID is read from IRQ_STATUS bit 2, so
@@ -162,14 +162,24 @@ its outline, pins and placement. The capture is built from four parts:
 - Read class. The read stage keeps the low five bits of the word address as its index, and
   0x0C0 and 0x0C4 share them with TABLE_DATA_LO and TABLE_DATA_HI. A class bit for the two
   new words is decoded into a ``clk_axi`` register when the address is taken, as the
-  counters and histogram have theirs, and selects them ahead of the index.
+  counters and histogram have theirs. The notice words have a 32-bit read data register
+  of their own, which takes the word of the index's low bit at every ``clk_axi`` edge, so
+  a read returns it as it stood at the edge at which the read acts. The class bit selects
+  it in place of the other registers' read data at the AXI read data register, so the read
+  mux of release 1.0 stays as it is.
+- ADD. The command queue keeps an ADD as a WRITE with an add bit beside it
+  (``cmd_add``). The table unit takes it as a WRITE, and the add bit sets the kept fields
+  of the bank operation: counts read and added to, epoch and state kept. The command
+  decode and bank arbitration of release 1.0 are unchanged, and so is every other source
+  of bank operations.
 
-The release adds 146 registers on ``clk`` (two holding entries of 47 bits, the 47-bit
-capture, two holding valid bits, the 2-bit counter and the too-close register) and the
-read class bit on ``clk_axi``. They hang on the always-enabled ``clk_core`` branch and on
-``clk_axi`` beside the other read decode registers. The path from ``n1`` through the tap
-buffers to the holding stage has one ``clk`` cycle, and the path from the capture to the
-register file's read data register is a ``clk`` to ``clk`` path like every counter's.
+The release adds 182 registers on ``clk`` (two holding entries of 47 bits, the 47-bit
+capture, two holding valid bits, the 2-bit counter, the too-close register, the notice
+read data register of 32 bits and the queue's four add bits) and the read class bit on
+``clk_axi``. They hang on the ``clk_core`` branch and on ``clk_axi`` beside the other read
+decode registers. The path from ``n1`` through the tap buffers to the holding stage has
+one ``clk`` cycle, and the path from the capture to the notice read data register is a
+``clk`` to ``clk`` path like every counter's.
 
 Ranker
 ------
@@ -475,8 +485,8 @@ Full mux-D scan, 16 chains of 1,684 or 1,685 flops (``scan_in``, ``scan_out``),
 ``scan_en`` and ``scan_mode``. Shift runs at 100 MHz on ``clk``. Chains are stitched by
 location in the layout; the RTL ties ``scan_out`` low.
 
-The 147 flops of release 1.1 are scan flops too. They are spread over all 16 chains, so
-that the chains stay within one flop of each other (about 1,694 flops each), and no port
+The 183 flops of release 1.1 are scan flops too. They are spread over all 16 chains, so
+that the chains stay within one flop of each other (1,695 or 1,696 flops each), and no port
 is added.
 
 Every flop is in a chain except the ``clk_axi`` divider. It stands at the root of the
@@ -496,7 +506,8 @@ registers.
 signals               from, to              meaning
 ====================  ====================  ===========================================
 cmd_*                 u_regs, u_live        one queued command (READ, WRITE, OPEN, CLOSE,
-                                            INIT, and ADD from release 1.1); handshake
+                                            INIT); handshake. From release 1.1
+                                            ``cmd_add`` marks a WRITE that is an ADD
 drop_*                u_live, u_regs        from release 1.1, pulse with a dropped
                                             notice's record from ``n1`` (location, slot,
                                             cause) and whether its flag event is one or

@@ -21,7 +21,10 @@ file                               contents
 ``tb/tunja_sc_tb.sv``              clock, reset, notice port, AXI4-Lite master, software and
                                    expander models, end-of-run checks
 ``tb/tunja_sc_tb_tests.svh``       the runs
-``model/tunja_sc_model.py``        reference model and case generator (``cases``)
+``model/tunja_sc_model.py``        reference model and case generator (``cases``); from
+                                   release 1.1 also ADD and the capture rule, with worked
+                                   cases checked by ``selftest``
+``eco/tb.patch``                   the testbench change of release 1.1
 ``tests/cases/*.hex``              cases written by the model
 =================================  ===========================================================
 
@@ -150,7 +153,22 @@ run                         covers                                              
 ``+test=protocol``          notices in every cycle of a pass that clamps and    DR-01
                             nominates their segment; one scenario for each
                             protocol-model counterexample (table below)
+``+test=notice_capture``    from release 1.1: each cause captured alone and     E-01, E-02,
+                            both in one cycle; a later drop leaving the         E-05, E-06,
+                            capture; the W1C at each edge from three before to  E-07
+                            one after a drop in both divider phases; two drops
+                            in flight; a notice to a written row during INIT;
+                            0x0C4 after a READ and SLVERR from 0x0C8; reset in
+                            mid-capture and a read in the first cycle after it
+``+test=add``               from release 1.1: ADD against notices to its        E-04
+                            segment from -8 to +60 cycles, wraps of both
+                            counts, epoch and state kept, SLVERR with the
+                            queue full, firmware's mend procedure
 ==========================  ==================================================  =============
+
+The two runs of release 1.1 and the changes to the table run (0x0C8 is now the unlisted
+offset it reads) are in ``eco/tb.patch``, which make applies to a copy of ``tb/``;
+``eco/design.json`` lists the twelve runs for the sign-off of release 1.1.
 
 The protocol models in ``proto/`` list nine bad variants, each with a failing scenario.
 The bench replays each at the ports; all but HOLD_DEST_MAP in the protocol run.

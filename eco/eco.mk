@@ -51,9 +51,10 @@ $(ECO_SYNTH)/tunja_sc.v: $(ECO_SYNTH)/inputs.sha256 | $(ECO_BUILD)/rtl_patch.log
 	cat $(ECO_SYNTH)/thresholds.txt
 
 # LAYOUT
-# The change placed and routed on 1.0's routed database, build/flow/8_final.odb, in three
+# The change placed and routed on 1.0's routed database, build/flow/8_final.odb, in four
 # stages: the netlist change with the new cells placed, their trees and chains; the route
-# of the new and touched nets with repair on them alone; fill and the final views.
+# of the new and touched nets with repair on them alone; hold pads on the ends that the
+# extracted wires show under 5 ps; fill and the final views.
 export ECO_OUT := $(abspath $(ECO_FLOW))
 export ECO_START := $(abspath $(FLOW_OUT))
 ECO_CHANGE_JSON := $(ECO_CHANGE)/change.json
@@ -63,7 +64,8 @@ eco-layout: $(ECO_FLOW)/8_final.odb $(ECO_FLOW)/tunja_sc.gds
 $(eval $(call stamp,$(ECO_FLOW)/change.sha256,$(ECO_CHANGE_JSON) eco/change_tcl.py))
 $(eval $(call stamp,$(ECO_FLOW)/1_eco_place.sha256,$(FLOW_OUT)/8_final.odb $(ECO_FLOW)/change.tcl $(ROUTE_COMMON) eco/eco_place.tcl))
 $(eval $(call stamp,$(ECO_FLOW)/2_eco_route.sha256,$(ECO_FLOW)/1_eco_place.odb $(ROUTE_COMMON) eco/eco_route.tcl))
-$(eval $(call stamp,$(ECO_FLOW)/8_final.sha256,$(ECO_FLOW)/2_eco_route.odb $(ROUTE_COMMON) eco/eco_final.tcl))
+$(eval $(call stamp,$(ECO_FLOW)/3_eco_hold.sha256,$(ECO_FLOW)/2_eco_route.odb $(ROUTE_COMMON) eco/eco_hold.tcl))
+$(eval $(call stamp,$(ECO_FLOW)/8_final.sha256,$(ECO_FLOW)/3_eco_hold.odb $(ROUTE_COMMON) eco/eco_final.tcl))
 
 $(ECO_FLOW)/change.tcl: $(ECO_FLOW)/change.sha256
 	python3 eco/change_tcl.py --change $(ECO_CHANGE_JSON) --out $@
@@ -74,8 +76,20 @@ $(ECO_FLOW)/1_eco_place.odb: $(ECO_FLOW)/1_eco_place.sha256
 $(ECO_FLOW)/2_eco_route.odb: $(ECO_FLOW)/2_eco_route.sha256
 	$(call layout_stage,eco/eco_route.tcl,$(ECO_FLOW)/2_eco_route.log)
 
+$(ECO_FLOW)/3_eco_hold.odb: $(ECO_FLOW)/3_eco_hold.sha256
+	$(call layout_stage,eco/eco_hold.tcl,$(ECO_FLOW)/3_eco_hold.log)
+
 $(ECO_FLOW)/8_final.odb: $(ECO_FLOW)/8_final.sha256
 	$(call layout_stage,eco/eco_final.tcl,$(ECO_FLOW)/8_final.log)
+
+# The ECO layout with the new and removed cells marked, for runs/.
+eco-picture: runs/eco_layout.png
+
+runs/eco_layout.png: $(ECO_FLOW)/8_final.odb eco/picture_eco.py
+	$(PYTHON_EXE) eco/picture_eco.py --start $(FLOW_OUT)/8_final.def --final $(ECO_FLOW)/8_final.def \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --out $@ > $(ECO_FLOW)/picture.log 2>&1 || { tail -20 $(ECO_FLOW)/picture.log; exit 1; }
+
+.PHONY: eco-picture
 
 $(ECO_FLOW)/tunja_sc.gds: $(ECO_FLOW)/8_final.odb flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py --def $(ECO_FLOW)/8_final.def --out $@ > $(ECO_FLOW)/gds.log 2>&1 || { tail -20 $(ECO_FLOW)/gds.log; exit 1; }

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/checks.tcl
-read_db $::env(ECO_OUT)/2_eco_route.odb
+read_db $::env(ECO_OUT)/3_eco_hold.odb
 read_timing
 
 # FILL

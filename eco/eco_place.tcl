@@ -185,7 +185,11 @@ if {[llength $unplaced] > 0} {
 # CLOCK BRANCHES
 # The change leaves a new clock pin on the root net of its clock. It moves to the leaf of
 # that tree nearest to it that drives the same kind of sink: a clock gate beside the gates
-# and a register beside the registers, so its latency matches theirs.
+# and a register beside the registers, so its latency matches theirs. A leaf takes at most
+# two new sinks, because a word of new registers on one leaf slows that leaf and its
+# released registers miss hold (a leaf of 1.0 with 47 new registers was 15 ps late).
+set leaf_room 2
+set leaf_added [dict create]
 proc tree_nets {root} {
   set nets [list $root]
   set seen [dict create [$root getName] 1]
@@ -243,7 +247,24 @@ foreach cell $eco_cells {
     error "eco: no $kind on the tree of [$root getName] for [$inst getName]"
   }
   lassign [$inst getLocation] x y
-  set leaf [lindex [nearest $x $y $candidates] 1]
+  set ranked {}
+  foreach item $candidates {
+    lassign [[lindex $item 0] getLocation] cx cy
+    lappend ranked [list [expr {abs($cx - $x) + abs($cy - $y)}] [lindex $item 1]]
+  }
+  set leaf ""
+  foreach item [lsort -integer -index 0 $ranked] {
+    set net [lindex $item 1]
+    set name [$net getName]
+    if {![dict exists $leaf_added $name] || [dict get $leaf_added $name] < $leaf_room} {
+      set leaf $net
+      dict incr leaf_added $name
+      break
+    }
+  }
+  if {$leaf eq ""} {
+    error "eco: no leaf with room for [$inst getName]"
+  }
   $clock_pin disconnect
   $clock_pin connect $leaf
   incr hung

@@ -17,6 +17,25 @@ gds = "$layout/tunja_sc.gds"
 [frozen]
 start = "build/flow/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# The cells of release 1.0 that the change sweeps: the cones of the 50 changed points that
+# drive nothing once the new cones take their points, as eco/eco_netlist.py lists them
+# under removed_cells. They leave the layout; no other released cell moves or goes.
+except = [
+  "_095543_", "_103454_", "_103457_", "_103458_", "_103459_", "_103460_",
+  "_103461_", "_103462_", "_107122_", "_107123_", "_107124_", "_107127_",
+  "_111827_", "_111904_", "_111905_", "_111906_", "_111907_", "_111908_",
+  "_111909_", "_111910_", "_111911_", "_111912_", "_111913_", "_111914_",
+  "_111915_", "_111916_", "_114737_", "_114738_", "_114739_", "_114740_",
+  "_114741_", "_114742_", "_114743_", "_114744_", "_114745_", "_114746_",
+  "_114747_", "_115194_", "_115195_", "_115196_", "_115197_", "_115198_",
+  "_115199_", "_115200_", "_115201_", "_115787_", "_118684_", "_118685_",
+  "_118686_", "_119138_", "_119158_", "_119159_", "_119160_", "_122190_",
+  "_123078_", "_125962_", "_126354_", "_126440_", "_126441_", "_130576_",
+  "_132424_", "_132428_", "_132517_", "_132684_", "_136711_", "_136719_",
+  "_136723_", "_136724_", "rebuffer10862", "rebuffer11916", "rebuffer11917", "rebuffer12377",
+  "rebuffer13468", "rebuffer13469", "rebuffer5865", "remap17485",
+]
+reason = "cones of the changed points that the ECO replaces and sweeps"
 
 # MODES
 [[mode]]
@@ -106,25 +125,30 @@ names = ["ntc_line"]
 reason = "a notice names its dead copy by location and slot, which the cleaner compares; the line address completes the translation side's message and is not needed here"
 
 # ECO TARGETS
-# Placeholders: the bounds on added and removed cells and on rerouted nets are to be set
-# from the cell and net counts of the change's plan.
+# The bounds of the ECO plan (doc/eco.rst, section Size of the change): about 830 cells
+# added, bounded at 950; exactly the 76 swept cells removed; none moved or resized; about
+# 1,600 nets routed again, bounded at 1,700.
 [[goal]]
 figure = "cells_added"
-max = 2000
+max = 950
 
 [[goal]]
 figure = "cells_removed"
-max = 200
+min = 76
+max = 76
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"
-max = 3000
+figure = "cells_resized"
+max = 0
 
-# HAND-OFF VIEWS
+[[goal]]
+figure = "nets_rerouted"
+max = 1700
+
 # The committed abstract and timing models of release 1.1, rebuilt from the ECO layout
 # by make views. The abstract must also equal release 1.0's.
 [[rebuilt]]

@@ -1,0 +1,67 @@
+Release 1.1 ECO rounds
+======================
+
+Each round applied a netlist change to the routed database of release 1.0 with the ECO
+stage and read the result after the route of the new and touched nets. Slack is the
+router's estimate from global-route parasitics at the slow corner (setup) and the fast
+corner (hold), after repair of the new cells. Every round kept all 1.0 cells in place and
+left 0 router markers. Round 6 was also timed by the sign-off on its own extraction.
+
+Rounds
+------
+
+1. The first RTL draft decoded ADD as a table command in the liveness unit and widened
+   the read mux. The netlist comparison, still by simulation signatures alone, found 368
+   changed points and copied 1,840 cells for 1,436 removed; the copied read mux missed
+   setup by 304 ps (``ar_counter`` through eight new levels to ``rd_data[8]``). A proof of
+   that ECO netlist then failed on 147 points: signatures over 4,096 patterns miss changes
+   that show in one pattern of thousands, such as an ADD in a full command queue. The
+   comparison now proves every point with z3; on that draft it finds 843 changed points.
+2. ADD is queued as a WRITE with an add bit, so the command decode and bank arbitration
+   keep their function; a kept net for the old read words did not help, because 1.0's
+   synthesis had merged them into the read data register's enable. 41 points, 850 cells,
+   still -287 ps on ``rd_data``.
+3. The notice words got a read data register of their own, selected at the AXI read data
+   register. The copied read mux is gone, but that register's enable (``rd_go`` and the
+   read class) arrived at 946 ps and missed by 309 ps.
+4. The register takes the notice words at every ``clk_axi`` edge, so its enable is a
+   flop. Setup met (+13.3 ps), but the registers behind the four new clock gates came up
+   to 112 ps after the ``n1`` registers that feed them, and repair put in 392 hold
+   buffers.
+5. Each new gate now moves up its tree while its registers are more than 20 ps behind
+   their released neighbours: 32 hold buffers in the last pass.
+6. The exact comparison found 8 more changed points than the signatures had (the read
+   class decode, the queue's op bits and bank 3's kept fields): 50 in all, 604 cells added
+   and 76 removed. Setup +0.2 ps, hold -17.0 ps on released scan hops of the command
+   queue, and the sign-off's own timing of this round missed hold at FF by 8.7 ps there:
+   one leaf had taken 47 new registers and grew to 80 sinks and 63.5 fF, so its registers
+   clocked 15 ps later.
+7. A leaf now takes at most two new sinks. The sign-off's timing of this round still
+   missed hold at FF by 4.1 ps (``tbl_rd_valid``, ``cmd_q_data`` hops, ``counter[6][28]``
+   behind a scan hop from the cold packer's branch): the new gates, lifted up the core
+   tree, load its upper buffers, and registers of that branch clock up to 7 ps later than
+   in 1.0 against other branches (``port_loc[25]`` went from +5.8 to -1.4 ps).
+8. A hold stage extracts the routed layout with the platform's rules and pads every end
+   under 5 ps (31 pads); its extraction read -3.1 ps where the sign-off read -4.1 ps, and
+   +4.8 ps after the pads.
+
+Before and after
+----------------
+
+=========================  =======  =======  =======  =======  =======  =======  =======
+figure                     1        2        3        4        5        6        7
+=========================  =======  =======  =======  =======  =======  =======  =======
+changed points             368      41       42       42       42       50       50
+cells added by the change  1,840    850      663      591      591      604      604
+cells removed              1,436    514      55       55       55       76       76
+setup after repair (ps)    -399.6   -286.7   -309.3   +13.3    +8.9     +0.2     +14.6
+hold after repair (ps)     -3.1     -3.0     -4.2     -4.3     -4.0     -17.0    -1.9
+hold buffers, last pass    432      406      441      392      32       89       34
+new scan flops             147      147      183      183      183      183      183
+=========================  =======  =======  =======  =======  =======  =======  =======
+
+Round 7's -1.9 ps is on the DRAM read data port registers, which stand at +3.7 ps in the
+sign-off of release 1.0 and which the change does not touch. Round 1's first pass, before
+the new gates had trees, put in 1,991 hold buffers. Round 7 added 784 cells in all: 416
+copied logic cells and inverters, 183 scan flops, 5 clock gates, 50 tap buffers, 31 clock
+buffers and 99 repair buffers.
