@@ -31,8 +31,9 @@ final DEF, layout netlist and database byte-identical to those of the 1.0 releas
    wires and are routed again; every other wire stays. Repair may change only new cells
    and touched nets.
 4. Hold pads (``eco/eco_hold.tcl``). The routed layout is extracted with the platform's
-   rules, and every end under 5 ps of hold slack gets a buffer beside its pin while its
-   setup slack allows. The new clock sinks make some released leaves a few ps later, and
+   rules, the ends under 5 ps of hold slack are listed in the func and the shift mode,
+   each by a session of its own, and each gets a buffer beside its pin while its setup
+   slack allows. The new clock sinks make some released leaves a few ps later, and
    released scan hops and port registers behind them lose that much hold; these pads are
    the only change to released nets beyond the hookup.
 5. Fill and views (``eco/eco_final.tcl``), then the GDS as for 1.0.
@@ -44,9 +45,15 @@ Hookup
   buffer per tapped net, placed on the register, so each compare net gains one load.
 - A new clock pin goes to the nearest leaf of its clock tree that drives the same kind of
   sink: a clock gate beside the gates, a register beside the registers.
-- The new clock gates take the size of the nearest 1.0 gate and get a tree of the 1.0
-  tree's buffers. A gate then moves up its tree one buffer at a time while its latest
-  register is more than 20 ps behind the nearest 1.0 register.
+- The registers behind each new clock gate are drawn together at their mean place with
+  the gate among them, so that the gate's tree is one small cluster like those of the 1.0
+  gates. The gates take the size of the nearest 1.0 gate and get a tree of the 1.0 tree's
+  buffers.
+- Each new gate then hangs on the net of its clock tree, among those driven within 60 um
+  of it, at which its latest register comes nearest the mean latency of the 1.0 registers
+  of that tree within 20 um, and whose wire leaves the gate's clock pin under 70 ps by the
+  placement estimate (the limit is 80 ps at every tree pin and corner). A gate whose tree
+  inputs are over 70 ps takes the next size.
 - New scan flops take the scan enable of the nearest 1.0 scan flop.
 - Chains: release 1.0 has 16 chains of 1,684 or 1,685 flops. The 183 new flops go in
   groups, one group a chain, sized so that the chains end at 1,695 or 1,696 flops, each
@@ -85,12 +92,13 @@ cells removed (swept cones)                                    76
 The layout adds to that:
 
 - tap buffers: one per tapped ``n1`` net, 50;
-- buffers of the trees under the five new gates: about six a gate, 30;
+- buffers of the trees under the five new gates: with each gate's registers drawn
+  together, one a gate, 5;
 - repair on the new and touched nets (slew, load and hold buffers): the trial runs of the
-  stage took 100 to 170;
-- hold pads on ends that the new clock loads moved: about 30.
+  stage took 70 to 170;
+- hold pads on ends that the new clock loads moved: the trials took 4 to 31.
 
-So we expect about 830 cells added and bound the goal at 950, exactly 76 removed, none
+So we expect 730 to 830 cells added and bound the goal at 950, exactly 76 removed, none
 moved and none resized. The nets routed again are the new nets (one per new cell, about 830),
 the 1.0 nets that gain or lose a pin (the 220 tapped nets less the 50 behind tap buffers,
 the clock leaves and scan-enable nets that take new sinks, the 16 scan hops that are
@@ -110,14 +118,14 @@ The place stage listed 1,063 nets to route before repair.
 =================  ========  ==========
 figure             expected  ECO layout
 =================  ========  ==========
-cells added        ~830      815
+cells added        730-830   736
 cells removed      76        76
 cells moved        0         0
 cells resized      0         0
 nets routed again  ~1,600    1,595
 =================  ========  ==========
 
-The 815 added cells are 416 copied logic cells and inverters, 183 scan flops, 5 clock
-gates, 50 tap buffers, 31 clock buffers, 99 repair buffers (34 of them for hold) and 31
-hold pads. The
+The 736 added cells are 416 copied logic cells and inverters, 183 scan flops, 5 clock
+gates, 50 tap buffers, 4 clock buffers, 74 repair buffers (5 of them for hold) and 4 hold
+pads. The
 rounds that led to this change are in ``runs/eco_rounds.rst``.

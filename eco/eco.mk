@@ -77,7 +77,9 @@ $(ECO_FLOW)/2_eco_route.odb: $(ECO_FLOW)/2_eco_route.sha256
 	$(call layout_stage,eco/eco_route.tcl,$(ECO_FLOW)/2_eco_route.log)
 
 $(ECO_FLOW)/3_eco_hold.odb: $(ECO_FLOW)/3_eco_hold.sha256
-	$(call layout_stage,eco/eco_hold.tcl,$(ECO_FLOW)/3_eco_hold.log)
+	ECO_HOLD_STEP=func $(call layout_stage,eco/eco_hold.tcl,$(ECO_FLOW)/3_eco_hold_func.log)
+	ECO_HOLD_STEP=shift $(call layout_stage,eco/eco_hold.tcl,$(ECO_FLOW)/3_eco_hold_shift.log)
+	ECO_HOLD_STEP=pad $(call layout_stage,eco/eco_hold.tcl,$(ECO_FLOW)/3_eco_hold.log)
 
 $(ECO_FLOW)/8_final.odb: $(ECO_FLOW)/8_final.sha256
 	$(call layout_stage,eco/eco_final.tcl,$(ECO_FLOW)/8_final.log)

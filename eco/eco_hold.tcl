@@ -1,7 +1,16 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/checks.tcl
 read_db $::env(ECO_OUT)/2_eco_route.odb
-read_timing
+set step $::env(ECO_HOLD_STEP)
+if {$step eq "shift"} {
+  set ::sdc_mode shift
+  set ::clock_tree_built 1
+  source $platform/setRC.tcl
+  read_sdc $::env(FLOW_DIR)/tunja_sc.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_timing
+}
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock M4-M7
 
@@ -20,17 +29,35 @@ proc extracted_timing {name} {
   report_corners
 }
 
-extracted_timing 3_eco_hold_before
+# HOLD ENDS
+# The ends under the target are listed in each mode by a session of its own, since each
+# mode has its own constraints; the pad session takes both lists.
+set hold_target 5
+if {$step ne "pad"} {
+  extracted_timing 3_eco_hold_$step
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 400 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set channel [open $::env(ECO_OUT)/3_eco_hold_$step.txt w]
+  puts $channel [join [lsort -unique $ends] \n]
+  close $channel
+  puts "eco: [llength [lsort -unique $ends]] ends under $hold_target ps in mode $step"
+  exit
+}
 
 # HOLD PADS
-# Each end under the target gets a buffer of its own beside its pin while its setup slack
-# allows, as the released flow's global-route stage does; the net it hung on is routed
-# again.
-set hold_target 5
+# Each listed end gets a buffer of its own beside its pin while its setup slack allows, as
+# the released flow's global-route stage does; the net it hung on is routed again.
+extracted_timing 3_eco_hold_before
 set setup_reserve 60
 set ends {}
-foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 400 -endpoint_path_count 1] {
-  lappend ends [get_full_name [get_property $path endpoint]]
+foreach mode {func shift} {
+  foreach end [split [string trim [read [open $::env(ECO_OUT)/3_eco_hold_$mode.txt]]] \n] {
+    if {$end ne ""} {
+      lappend ends $end
+    }
+  }
 }
 set padded 0
 global_route -start_incremental
@@ -41,8 +68,7 @@ foreach end [lsort -unique $ends] {
     continue
   }
   set db_pin [sta::sta_to_db_pin $pin]
-  set net [$db_pin getNet]
-  set wire [$net getWire]
+  set wire [[$db_pin getNet] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
@@ -51,7 +77,7 @@ foreach end [lsort -unique $ends] {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   incr padded
 }
-puts "eco: [llength [lsort -unique $ends]] ends under $hold_target ps, $padded hold pads"
+puts "eco: [llength [lsort -unique $ends]] ends under $hold_target ps in either mode, $padded hold pads"
 detailed_placement
 global_route -end_incremental -guide_file $::env(ECO_OUT)/3_eco_hold.guide
 

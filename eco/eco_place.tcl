@@ -339,6 +339,34 @@ puts "eco: $fill fill cells taken out"
 # placement goes on from the first places for short wires among the new cells.
 global_placement -incremental -skip_io
 detailed_placement
+
+# GATED GROUPS
+# The registers behind a new clock gate are drawn together at their mean place, with the
+# gate among them, so that the gate's tree is one small cluster like those of the released
+# gates, and its latency needs no long wire up the core tree.
+foreach cell $eco_cells {
+  set gate [eco_inst [lindex $cell 0]]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set group {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend group [$iterm getInst]
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach inst $group {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  foreach inst [concat $group [list $gate]] {
+    $inst setLocation $x $y
+  }
+}
+detailed_placement
 check_placement -verbose
 
 # SCAN CHAINS
@@ -490,14 +518,19 @@ foreach cell $eco_cells {
 if {$gated_nets ne ""} {
   set_wire_rc -clock -layer M5
   set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-  clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_slew 75 -max_skew 40
+  clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_slew 60 -max_skew 40
   set_propagated_clock [all_clocks]
   detailed_placement
 
-  # A new gate drives a tree of its own below a leaf, so its registers come later than
-  # those around them. The gate moves up its tree a buffer at a time while its latest
-  # register is over 20 ps behind the nearest released register.
-  set released_flops [lmap item $scan_en_loads {list [lindex $item 0]}]
+  # A new gate drives a tree of its own, so hung beside the released gates its registers
+  # come later than those around them. Each gate takes the net of its clock tree, among
+  # those driven within 60 um of it, at which its latest register comes nearest the mean
+  # of the released registers of that tree around it, and whose wire leaves its clock pin
+  # under 70 ps by this estimate: every tree pin must stay under 80 ps at every corner,
+  # and the sign-off's extraction read some 5 ps more at such pins.
+  set clock_slew_aim 70
+  set hang_reach [ord::microns_to_dbu 60.0]
+  set aim_reach [ord::microns_to_dbu 20.0]
   foreach net_name $gated_nets {
     set gclk [eco_net $net_name]
     set gate ""
@@ -515,29 +548,108 @@ if {$gated_nets ne ""} {
       }
     }
     lassign [$gate getLocation] x y
-    set reference "[[lindex [nearest $x $y $released_flops] 0] getName]/CLK"
-    for {set step 0} {$step < 6} {incr step} {
-      estimate_parasitics -placement
-      set late 0
-      foreach pin $sinks {
-        set late [expr {max($late, [get_property [get_pins $pin] arrival_max_rise])}]
-      }
-      set aim [get_property [get_pins $reference] arrival_max_rise]
-      puts [format "eco: gate %s, registers up to %.1f ps against %.1f ps" [$gate getName] $late $aim]
-      if {$late - $aim < 20} break
-      set clock_pin [$gate findITerm CLK]
+    set clock_pin [$gate findITerm CLK]
+
+    # Hang points: nets of the gate's clock tree driven by a tree buffer within reach
+    set points {}
+    set root [$clock_pin getNet]
+    while 1 {
       set driver ""
-      foreach iterm [[$clock_pin getNet] getITerms] {
+      foreach iterm [$root getITerms] {
         if {[$iterm isOutputSignal]} {
           set driver [$iterm getInst]
         }
       }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-      set upper [[$driver findITerm A] getNet]
+      if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+      set root [[$driver findITerm A] getNet]
+    }
+    # The aim is the mean latency of the released registers of the same tree within 20 um,
+    # or of the nearest one.
+    set same_tree {}
+    foreach net [tree_nets $root] {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          lassign [$inst getLocation] dx dy
+          if {abs($dx - $x) + abs($dy - $y) < $hang_reach} {
+            lappend points $net
+          }
+        } elseif {[$inst isFixed] && [string match SDFH* [[$inst getMaster] getName]]} {
+          lappend same_tree [list $inst]
+        }
+      }
+    }
+    estimate_parasitics -placement
+    set around {}
+    foreach item $same_tree {
+      set inst [lindex $item 0]
+      lassign [$inst getLocation] dx dy
+      if {abs($dx - $x) + abs($dy - $y) < $aim_reach} {
+        lappend around [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+      }
+    }
+    if {$around eq ""} {
+      lappend around [get_property [get_pins "[[lindex [nearest $x $y $same_tree] 0] getName]/CLK"] arrival_max_rise]
+    }
+    set aim [expr {[tcl::mathop::+ {*}$around] / [llength $around]}]
+
+    set best ""
+    set best_miss 0
+    foreach net $points {
       $clock_pin disconnect
-      $clock_pin connect $upper
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      set slew [get_property [get_pins "[$gate getName]/CLK"] slew_max]
+      if {$slew > $clock_slew_aim} {
+        puts [format "eco: gate %s on %s, clock pin %.1f ps, over the aim" [$gate getName] [$net getName] $slew]
+        continue
+      }
+      set late 0
+      foreach pin $sinks {
+        set late [expr {max($late, [get_property [get_pins $pin] arrival_max_rise])}]
+      }
+      set miss [expr {abs($late - $aim)}]
+      puts [format "eco: gate %s on %s, clock pin %.1f ps, registers at %.1f ps against %.1f ps" \
+        [$gate getName] [$net getName] $slew $late $aim]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $net
+        set best_miss $miss
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no hang point for [$gate getName] keeps its clock pin under $clock_slew_aim ps"
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    puts [format "eco: gate %s hangs on %s of %d points, registers %.1f ps from their neighbours" \
+      [$gate getName] [$best getName] [llength $points] $best_miss]
+  }
+
+  # A gate whose own output is slow at the first pins of its tree takes the next size.
+  foreach net_name $gated_nets {
+    set gclk [eco_net $net_name]
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    for {set step 0} {$step < 3} {incr step} {
+      estimate_parasitics -placement
+      set worst 0
+      foreach iterm [$gclk getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+      }
+      if {$worst <= $clock_slew_aim} break
+      if {![regexp {^ICGx(\d+)(_ASAP7_75t_\w+)$} [[$gate getMaster] getName] -> size vt]} break
+      set bigger [$db findMaster "ICGx[expr {$size + 1}]$vt"]
+      if {$bigger eq "NULL"} break
+      puts [format "eco: gate %s, %.1f ps at its tree, takes ICGx%d" [$gate getName] $worst [expr {$size + 1}]]
+      $gate swapMaster $bigger
     }
   }
+  detailed_placement
   estimate_parasitics -placement
   report_clock_skew
 }

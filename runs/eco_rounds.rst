@@ -43,7 +43,19 @@ Rounds
    in 1.0 against other branches (``port_loc[25]`` went from +5.8 to -1.4 ps).
 8. A hold stage extracts the routed layout with the platform's rules and pads every end
    under 5 ps (31 pads); its extraction read -3.1 ps where the sign-off read -4.1 ps, and
-   +4.8 ps after the pads.
+   +4.8 ps after the pads. The whole sign-off of this layout (commit 62e8652, stopped
+   after 44 minutes) passed 22 items, frozen, equiv, gatesim, drc and lvs among them, but
+   missed hold in the shift mode at FF by 4.1 ps (``tbl_rd_valid`` behind a scan hop): the
+   hold stage had timed the func mode only. The own clock check found 3 tree pins over the
+   80 ps transition limit (84.5 ps at the clock pins of two new gates lifted onto a
+   distant net, 83.2 ps at the first buffer of a gate's tree). A guard on the clock pin's
+   transition alone stopped the lifts early and left the gated registers 65 ps late (skew
+   95.6 ps against 80).
+9. The registers behind each gate are now drawn together, so each gate's tree is one
+   level, and each gate takes the hang point that brings its registers nearest their
+   neighbours with its clock pin under 70 ps; the hold stage lists its ends in both modes.
+   The own clock check, on the stage's own extraction, gives skew 44.5 ps, insertion
+   312.5 ps and a worst tree pin of 68.7 ps at SS.
 
 Before and after
 ----------------
