@@ -1,5 +1,51 @@
-Tunja-SC release 1.0
-====================
+Tunja-SC releases
+=================
+
+Release 1.1 (not signed off yet)
+--------------------------------
+
+Release 1.1 adds the capture of the first dropped notice (NOTICE_ERROR_LOCATION at 0x0C0
+and NOTICE_ERROR_INFO at 0x0C4) and the ADD command (OP 7), so that firmware can find the
+utilization entry that a dropped notice left one line too high and mend it without losing
+the notices that arrive meanwhile (specification, sections Dropped-notice capture and
+Table commands; interface note; integration notes, section Firmware). Everything else is
+as in release 1.0. The review of the change is in the design review, rows E-01 to E-07.
+E-07 corrects the specification of release 1.0: during INIT a notice that finds its bank's
+buffer full with two rows ahead is dropped even when its own row is already written, as
+the released RTL does.
+
+The change is a functional ECO on the routed database of release 1.0. ``rtl/``, ``tb/``
+and ``flow/`` stay as released, and ``make`` rebuilds the 1.0 database byte for byte
+(final DEF, layout netlist and database equal to those of the release run). The RTL and
+bench changes are ``eco/rtl.patch`` and ``eco/tb.patch``; ``eco/`` holds the netlist
+comparison and the layout stages, and ``doc/eco.rst`` the plan with the size of the
+change. The ECO layout keeps every 1.0 cell in place and the pins, pin order and outline,
+adds 736 cells (183 scan flops and 5 clock gates among them), removes 76 cells whose
+cones the change replaces, and keeps the abstract of release 1.0.
+
+Views of release 1.1 come from the ECO layout: ``views11/`` holds its abstract (equal to
+``views/tunja_sc.lef``) and its timing models at SS, TT and FF, which the configuration
+``signoff/tunja_sc_eco.toml`` holds equal to rebuilt ones; ``make eco-layout-checks`` builds
+the SPEF, SDC, netlist, GDS, scan description (16 chains of 1,695 or 1,696 flops) and SRAM
+insertion table from it.
+
+State at commit e60f5c4:
+
+- Run alone on its ECO layout, the sign-off's frozen (6 of 6), slack (36 of 36) and
+  electrical (13 of 13) items passed: setup +22.5 ps at SS, hold +14.9 ps at SS and
+  +3.6 ps at FF (func), +4.2 ps at FF (shift). The own checks passed on the sign-off's
+  extraction of that layout: skew 28.4 to 42.9 ps, insertion 316.5 ps (clk_axi 347.5 ps),
+  worst clock-tree pin 66.9 ps, SLVT 6.8%, hold buffers 4.0% of cell area, chains and
+  floorplan targets, scan shift of 16 chains.
+- The bench of release 1.1 (12 runs, 7 s), coverage and mutants pass through the
+  sign-off; the ECO netlist is proven equal to the patched RTL's netlist at all 31,360
+  points by the comparison tool, and the sign-off's equiv item passed on the previous ECO
+  layout.
+- Open: the whole sign-off of the final ECO layout with ``--record`` and then with
+  ``--release``; until then release 1.1 is not signed off.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the Tunja-SC segment cleaner to chip integration as one flat ASAP7 hard
 block at 1.0 GHz with 18 SRAM macros. The RTL is frozen at commit ee382a7. The only later
@@ -13,7 +59,7 @@ with nothing on the pending list and every figure equal to the record of the sig
 run. The record of that run is in ``runs/signoff_release.rst``.
 
 Contents
---------
+~~~~~~~~
 
 - RTL (``rtl/``) with the SRAM and clock-gate wrappers, and the SRAM models
   (``models/``).
@@ -29,7 +75,7 @@ Contents
   notes and the integration notes.
 
 Views
------
+~~~~~
 
 ``make views`` builds the views from the final layout. The integration notes, section
 Hand-off views, say what each one is for.
@@ -50,7 +96,7 @@ view                                built or committed
 ==================================  =============================================
 
 Targets
--------
+~~~~~~~
 
 Every figure comes from the whole sign-off of commit 29796ff (record Whole sign-off of the
 final layout), or from the project's own checks on the same layout. The release run of
@@ -84,7 +130,7 @@ coverage                                        99.7% lines, 99.2% branches     
 ==============================================  =================================  ==============================
 
 Known limits and open items
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Stuck-at coverage is measured by the project's own fault simulator over one capture,
   not by a production ATPG tool (verification notes, section Stuck-at coverage). Fault

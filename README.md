@@ -23,7 +23,9 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-Release 1.0. The design is **signed off**: `make signoff` from a clean checkout of commit
+### Release 1.0
+
+Release 1.0 is **signed off**: `make signoff` from a clean checkout of commit
 29796ff ended `SIGNOFF PASS tunja_sc: 29 passed` (not applicable: frozen, antenna,
 levels, faults, record), and every own check of the target passed. Its figures are in
 `runs/signoff.csv`, and the run is recorded in `runs/signoff_final.rst`. RTL freeze is at
@@ -69,6 +71,43 @@ estimates. Open items: stuck-at coverage rests on the project's own one-capture 
 simulator and leaves shift-path faults out, three mutants have no port-visible effect, and
 the cell count is over the plan's estimate (doc/release.rst).
 
+### Release 1.1 (in progress)
+
+Release 1.1 adds the dropped-notice capture (NOTICE_ERROR_LOCATION at 0x0C0 and
+NOTICE_ERROR_INFO at 0x0C4) and the ADD command (OP 7), which firmware uses to mend the
+utilization entry of a dropped notice (specification, section Dropped-notice capture;
+integration notes, section Firmware). It is made as a functional ECO on the routed
+database of release 1.0, whose RTL, testbench and flow stay as released: the RTL and
+bench changes are `eco/rtl.patch` and `eco/tb.patch`, and `make eco-layout` places and
+routes only the new logic on 1.0's final database, which `make` rebuilds byte for byte.
+The plan, with the size of the change that the sign-off of 1.1 holds as goals, is in
+[doc/eco.rst](doc/eco.rst), the review rows E-01 to E-07 in the design review, the rounds
+that shaped the change in `runs/eco_rounds.rst`, and the layout with the new cells marked
+in [runs/eco_layout.png](runs/eco_layout.png).
+
+Release 1.1 is **not signed off yet**. Its configuration is `signoff/tunja_sc_eco.toml`.
+The figures below come from commit e60f5c4: the sign-off items named in the source column
+run alone on its ECO layout (`--only`), and the project's own checks on the same layout
+and the sign-off's extraction of it. A whole sign-off run of an earlier ECO layout (commit
+62e8652) passed 22 items, equiv, frozen, gatesim, drc and lvs among them, and missed hold
+in the shift mode at FF, which commit e60f5c4 mends. The whole run of the final layout,
+with `--record` and then `--release`, is open (`signoff/pending`).
+
+| target | measured on the ECO layout of e60f5c4 | source | state |
+|---|---|---|---|
+| 1.0 cells kept in place, pins and outline kept | 0 moved, 0 resized, 76 swept cells removed as listed; ports, pins, pin order, outline unchanged | sign-off frozen (6 of 6) | met |
+| size of the change (plan: 730 to 830 added, at most 950) | 736 cells added, 76 removed | sign-off frozen | met |
+| nets routed again (plan: at most 1,700) | 1,595 on the layout of 62e8652; not yet reported on e60f5c4 | sign-off frozen, goals | open |
+| setup at SS with OCV | +22.5 ps (func), +8.29 ns (shift) | sign-off slack (`--only`) | met |
+| hold at SS and FF | +14.9 ps (SS func), +12.8 ps (SS shift), +3.6 ps (FF func), +4.2 ps (FF shift) | sign-off slack (`--only`) | met, thin at FF |
+| skew within 80 ps, insertion at most 350 ps (clk_axi 420 ps) | 28.4 to 42.9 ps; 316.5 ps, clk_axi 347.5 ps (SS) | signoff/check_clock_tree.py | met |
+| clock-path transition at most 80 ps, register pins 60 ps at TT | worst 66.9 ps (SS); register pins 48.3 ps | signoff/check_clock_tree.py | met |
+| chains within one flop of each other, no port added | 16 chains of 1,695 or 1,696 flops; scan shift passes | flow/check_floorplan.py, make scan-shift | met |
+| abstract equal to release 1.0's | equal | make views, sign-off rebuilt | met |
+| SLVT share, hold-buffer area | 6.8%, 4.0% | signoff/check_cells.py | met |
+| testbench, coverage, mutants (12 runs) | 12 of 12 runs pass in 7 s; coverage and mutants pass | sign-off bench, coverage, mutants | met |
+| equivalence | ECO netlist proven against the patched RTL's netlist at every point | eco/eco_netlist.py; sign-off equiv on the layout of 62e8652 | met on the change; open on e60f5c4 |
+
 ## Use
 
 The project needs the installed tools named in tools/README.rst, the ASAP7 platform of
@@ -86,7 +125,9 @@ scan check, the flow's planted-fault checks, the early sign-off on the placed la
 views check on planted faults, the scan shift and the scan capture of the placed netlist
 with their planted faults, the line-queue assertions on planted patches, the
 worst-path record on planted reports, and the stuck-at fault simulator on planted
-netlists. CI installs g++ and z3 for the fault simulator.
+netlists; then, for release 1.1, the lock, design and bench items of its configuration on
+the patched copies and the ECO netlist comparison on planted cases. CI installs g++ and
+z3 for the fault simulator and the ECO netlist comparison.
 Other targets: `make synth`, `make place`, `make final` (the layout and its pictures),
 `make gds`, `make views` (the hand-off views), `make views-commit` (rebuilds the committed
 abstract and timing models in `views/`), `make signoff` (the whole sign-off and the
@@ -96,6 +137,10 @@ paths and stuck-at coverage; `SIGNOFF_ARGS=--record` records its figures,
 `SIGNOFF_ARGS=--release` judges a release), `make scan-shift`, `make scan-capture`,
 `make capture-timing`, `make worst-paths`, `make fault-coverage`, `make fault-patterns`,
 `make equivalence`, `make model` (protocol
-models, outside CI), `make bench`, `make mutants`.
+models, outside CI), `make bench`, `make mutants`. For release 1.1: `make eco-sources`
+(the patched copies of `rtl/` and `tb/`), `make eco-synth`, `make eco-netlist` (the netlist
+change), `make eco-layout` (the ECO on 1.0's database), `make eco-view-models`,
+`make eco-picture`, `make eco-bench`, `make eco-mutants`, `make eco-equivalence`,
+`make check-eco-netlist`; `make signoff` signs off both layouts.
 
 `build/` holds every generated file and is not committed.
