@@ -173,3 +173,43 @@ in the settings: core 280.854 x 281.070 um, die 285.174 x 285.390 um.
      - n/a
      - n/a
      - fault_coverage.rst
+   * - release 1.1 ECO, first RTL draft (estimates from global-route parasitics)
+     - eco/rtl.patch of 6769175
+     - ECO detailed route
+     - -399.6
+     - n/a
+     - -3.1 (FF)
+     - 0
+     - 0 router markers
+     - n/a (1,840 cells copied, 1,436 removed)
+     - eco_rounds.rst
+   * - release 1.1 ECO, reshaped RTL, gates lifted (estimates)
+     - eco/rtl.patch of c764c16
+     - ECO detailed route
+     - +14.6
+     - 0.00
+     - -1.9 (FF)
+     - 0
+     - 0 router markers
+     - n/a (815 cells added)
+     - eco_rounds.rst
+   * - release 1.1 ECO of commit 62e8652, whole sign-off stopped after 44 minutes
+     - eco/rtl.patch of c764c16
+     - sign-off (22 items passed)
+     - +21.6
+     - 0.00
+     - -4.1 (FF shift)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - n/a (815 cells added)
+     - eco_rounds.rst
+   * - release 1.1 ECO of commit e60f5c4, frozen, slack and electrical run alone
+     - eco/rtl.patch of c764c16
+     - sign-off items
+     - +22.5
+     - 0.00
+     - +3.6 (FF func)
+     - 0
+     - 0 router markers
+     - n/a (736 cells added)
+     - eco_rounds.rst

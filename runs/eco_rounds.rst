@@ -77,3 +77,21 @@ sign-off of release 1.0 and which the change does not touch. Round 1's first pas
 the new gates had trees, put in 1,991 hold buffers. Round 7 added 784 cells in all: 416
 copied logic cells and inverters, 183 scan flops, 5 clock gates, 50 tap buffers, 31 clock
 buffers and 99 repair buffers.
+
+Sign-off timing of the last two rounds
+--------------------------------------
+
+=============================  =====================  =====================
+figure (sign-off extraction)   round 8 (62e8652)      round 9 (e60f5c4)
+=============================  =====================  =====================
+setup at SS, func              +21.6 ps               +22.5 ps
+hold at SS, func / shift       +16.4 / +14.7 ps       +14.9 / +12.8 ps
+hold at FF, func / shift       +3.8 / -4.1 ps         +3.6 / +4.2 ps
+worst clock-tree pin (own)     84.5 ps                66.9 ps
+skew, insertion at SS (own)    51.8 ps, 325.7 ps      41.9 ps, 316.5 ps
+cells added                    815                    736
+=============================  =====================  =====================
+
+Round 8's func FF figure is from the run stopped after its slack item; round 9's items
+ran alone (``--only frozen,slack,electrical,goals,clocks``). Release 1.0 stands at +3.7 ps
+hold at FF in its whole sign-off.
