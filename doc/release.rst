@@ -36,13 +36,18 @@ State at commit e60f5c4:
   +3.6 ps at FF (func), +4.2 ps at FF (shift). The own checks passed on the sign-off's
   extraction of that layout: skew 28.4 to 42.9 ps, insertion 316.5 ps (clk_axi 347.5 ps),
   worst clock-tree pin 66.9 ps, SLVT 6.8%, hold buffers 4.0% of cell area, chains and
-  floorplan targets, scan shift of 16 chains.
+  floorplan targets, scan shift of 16 chains; scan capture is the exception below.
 - The bench of release 1.1 (12 runs, 7 s), coverage and mutants pass through the
   sign-off; the ECO netlist is proven equal to the patched RTL's netlist at all 31,360
   points by the comparison tool, and the sign-off's equiv item passed on the previous ECO
   layout.
+- Idle power is 11.1% of full load (limit 15%), the views of 1.1 pass their check, and
+  scan capture timing holds (+3.4 ps at FF).
 - Open: the whole sign-off of the final ECO layout with ``--record`` and then with
-  ``--release``; until then release 1.1 is not signed off.
+  ``--release``; until then release 1.1 is not signed off. One of eight scan capture
+  patterns differs at one flop (``u_live.queue_tail[2]``: the layout netlist gives X,
+  the synthesized netlist 1), not yet diagnosed. Stuck-at coverage of the ECO netlist is
+  not yet recorded.
 
 Release 1.0
 -----------
