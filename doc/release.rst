@@ -41,13 +41,14 @@ State at commit e60f5c4:
   sign-off; the ECO netlist is proven equal to the patched RTL's netlist at all 31,360
   points by the comparison tool, and the sign-off's equiv item passed on the previous ECO
   layout.
-- Idle power is 11.1% of full load (limit 15%), the views of 1.1 pass their check, and
-  scan capture timing holds (+3.4 ps at FF).
+- Idle power is 11.1% of full load (limit 15%), the views of 1.1 pass their check,
+  scan capture timing holds (+3.4 ps at FF), and stuck-at coverage of the ECO netlist is
+  65.1% (test coverage 69.8%, own fault simulator), with 8 of its patterns matching
+  216,403 predicted captures in simulation.
 - Open: the whole sign-off of the final ECO layout with ``--record`` and then with
   ``--release``; until then release 1.1 is not signed off. One of eight scan capture
   patterns differs at one flop (``u_live.queue_tail[2]``: the layout netlist gives X,
-  the synthesized netlist 1), not yet diagnosed. Stuck-at coverage of the ECO netlist is
-  not yet recorded.
+  the synthesized netlist 1), not yet diagnosed.
 
 Release 1.0
 -----------

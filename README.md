@@ -92,8 +92,8 @@ and the sign-off's extraction of it. A whole sign-off run of an earlier ECO layo
 62e8652) passed 22 items, equiv, frozen, gatesim, drc and lvs among them, and missed hold
 in the shift mode at FF, which commit e60f5c4 mends. The whole run of the final layout,
 with `--record` and then `--release`, is open, and so is one scan capture pattern that
-differs at one flop (`signoff/pending`). Stuck-at coverage of the ECO netlist was still
-running when these figures were written.
+differs at one flop (`signoff/pending`). Stuck-at coverage of the ECO netlist is 65.1%
+(test coverage 69.8%), as in 1.0.
 
 | target | measured on the ECO layout of e60f5c4 | source | state |
 |---|---|---|---|
@@ -109,6 +109,7 @@ running when these figures were written.
 | SLVT share, hold-buffer area | 6.8%, 4.0% | signoff/check_cells.py | met |
 | idle standard-cell power at most 15% of full load | 11.1% (3.87 mW idle, 34.73 mW busy, TT) | signoff/idle_power.py | met |
 | hand-off views of 1.1 (Liberty, SDC per mode and corner timed equal, scan description, SRAM table) | every check passes | make views on the ECO layout | met |
+| stuck-at coverage (own fault simulator, one capture) | 65.1% fault coverage, 69.8% test coverage of 950,890 faults; 8 patterns match 216,403 predicted captures | make fault-coverage, make fault-patterns | measured |
 | scan capture timing and simulation | hold +3.4 ps at FF, setup met; 1 of 8 patterns differs at one flop (layout X, reference 1) | make capture-timing, make scan-capture | open (signoff/pending) |
 | testbench, coverage, mutants (12 runs) | 12 of 12 runs pass in 7 s; coverage and mutants pass | sign-off bench, coverage, mutants | met |
 | equivalence | ECO netlist proven against the patched RTL's netlist at every point | eco/eco_netlist.py; sign-off equiv on the layout of 62e8652 | met on the change; open on e60f5c4 |
