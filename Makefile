@@ -407,14 +407,15 @@ python3 signoff/scan_capture.py prepare --netlist $(1) --reference $(REFERENCE_N
 $(call scan_capture,tunja_sc_capture_tb,$(2)/layout.f,tb/scan/tunja_sc_capture_tb.sv,$(2)/layout.log)
 $(call scan_capture,tunja_sc_capture_ref_tb,$(2)/reference.f,tb/scan/tunja_sc_capture_ref_tb.sv,$(2)/reference.log)
 endef
-capture_check = python3 signoff/scan_capture.py check --work $(1) --layout-log $(1)/layout.log --reference-log $(1)/reference.log
+capture_check = python3 signoff/scan_capture.py check --work $(1) --layout-log $(1)/layout.log --reference-log $(1)/reference.log --liberty $(FAULT_LIBS)
 
 scan-capture:
 	$(call capture_prepare,$(NETLIST),$(CAPTURE_OUT))
 	$(call capture_check,$(CAPTURE_OUT))
 
-# A write data register with its D tied low, two registers with their D nets traded and
-# the swap tracker's clock gate with its enable tied low, in a copy of the netlist.
+# A write data register with its D tied low, two registers with their D nets traded, the
+# swap tracker's clock gate with its enable tied low, and a register fed by an SRAM's read
+# data, whose unknown no proof may accept, in a copy of the netlist.
 check-capture-sim-faults:
 	mkdir -p $(CAPTURE_OUT)/faults
 	python3 tests/cases/scan/plant_capture_faults.py $(NETLIST) $(CAPTURE_OUT)/faults/tunja_sc.v
@@ -426,6 +427,7 @@ check-capture-sim-faults:
 	grep -qF 'flop \u_dram.wr_sk_strb_q[37]$$_DFFE_PP_:' $(CAPTURE_OUT)/faults/mismatches.txt
 	grep -qF 'flop \u_dram.wr_or_data_q[54]$$_DFFE_PP_:' $(CAPTURE_OUT)/faults/mismatches.txt
 	grep -q '^  unit u_swap: ' $(CAPTURE_OUT)/faults/check.log
+	grep -qE 'flop \\u_dram.wr_or_data_q\[7\]\$$_DFFE_PP_: reference [01], layout x \(D can differ' $(CAPTURE_OUT)/faults/mismatches.txt
 	echo "every planted capture fault caught"
 
 .PHONY: scan-capture check-capture-sim-faults

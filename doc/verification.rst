@@ -481,8 +481,20 @@ no chain loads, and the outputs of the 18 SRAMs, whose contents differ after the
 are held unknown through the capture edge.
 
 A pattern passes when every flop that the reference knows unloads with the reference's
-value (an unknown in the layout is a mismatch), and at least 1% of the compared flops
-changed, which shows that the capture clock reached them. Flops that the reference does
+value, and at least 1% of the compared flops changed, which shows that the capture clock
+reached them. An unknown in the layout where the reference knows the value is a
+mismatch unless a proof settles it. Zero-delay gate-level simulation propagates an
+unknown through any gate that has one at an input, so a layout netlist built of other
+gates than the reference can show X where the reference, with the same unknown SRAM
+outputs, gives 0 or 1. For each such flop the check writes the flop's D cone in the
+layout netlist as an SMT problem: every chained flop at the state loaded in that
+pattern, every input port at its pattern value, ``scan_mode`` 1 and ``scan_en`` 0, and
+the SRAM outputs and the divider free, exactly the unknowns of the reference. z3
+(60 s limit) must show that no value of the free bits gives D other than the
+reference's value. A cone that can take either value, an undecided or timed-out proof,
+and a leaf that is neither a chained flop, a port, an SRAM output nor the divider keep
+the mismatch. Each settled flop is printed with ``NOTE`` and stays listed in
+``mismatches.txt`` with the proof's outcome; the SMT files stay in ``unknowns/``. Flops that the reference does
 not know are counted and not compared. The netlist of the final layout (flow of commit
 29796ff) gave:
 
@@ -504,11 +516,15 @@ capture and 798 unknown in the reference. The run took 75 s. The netlist of the 
 layout of c9bb237 passed as well (214,982 values, 618 unknown), and so did its placed
 netlist.
 
-``make check-capture-sim-faults`` plants three faults that the chains cannot show in a
+``make check-capture-sim-faults`` plants four faults that the chains cannot show in a
 copy of the netlist: the D of ``u_dram.wr_or_data_q[5]`` tied low, the D nets of
-``u_dram.wr_sk_strb_q[37]`` and ``u_dram.wr_or_data_q[54]`` traded, and the functional
-enable of the swap tracker's clock gate tied low. Every pattern fails, and the target
-expects each planted flop among the mismatches and a count of them in ``u_swap``. CI runs
+``u_dram.wr_sk_strb_q[37]`` and ``u_dram.wr_or_data_q[54]`` traded, the functional
+enable of the swap tracker's clock gate tied low, and the D of
+``u_dram.wr_or_data_q[7]`` taken from the first read data bit of ``u_live.u_util0``.
+Every pattern fails, and the target expects each planted flop among the mismatches, a
+count of them in ``u_swap``, and the SRAM-fed flop unknown in the layout with the proof
+showing that its D can differ from the reference: an unknown that really depends on an
+SRAM is never settled. CI runs
 both targets on the placed netlist, and ``make signoff`` on the final one.
 
 Not covered
@@ -518,6 +534,8 @@ Not covered
   only, and the simulation has no delays.
 - Values that depend on the SRAM outputs or the divider, which the reference leaves
   unknown. The SRAMs take no part in the test.
+- A layout unknown settled by proof rests on the kit's Liberty functions of the cells in
+  its cone, not on the simulation models.
 - The primary outputs, which come from port registers, are not compared.
 - Stuck-at coverage. The eight random patterns check the capture path and its clocking
   and give no coverage figure. The figure comes from the fault simulator below.

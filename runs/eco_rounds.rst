@@ -95,3 +95,21 @@ cells added                    815                    736
 Round 8's func FF figure is from the run stopped after its slack item; round 9's items
 ran alone (``--only frozen,slack,electrical,goals,clocks``). Release 1.0 stands at +3.7 ps
 hold at FF in its whole sign-off.
+
+Scan capture of the final ECO layout
+------------------------------------
+
+``make scan-capture`` on the netlist of round 9 (e60f5c4) first failed one of its eight
+patterns at one flop: pattern 1, ``u_live.queue_tail[2]``, layout X, reference 1. The
+D cone of that flop in the layout netlist holds 244 gates. A run of the capture bench
+that printed every net of the cone just before the capture edge showed 47 unknown
+leaves, all of them read data of the four ``u_live`` utilization SRAMs, which the
+reference holds unknown too; every flop and port leaf had the value loaded in that
+pattern. With those 47 bits free and the other leaves at their values, z3 found no
+assignment that gives D = 0 (unsat): the X is the simulation's pessimism on a cone built
+of other gates than the reference's, and the flop captures 1 in every case. The check
+now settles such unknowns by that proof alone (``doc/verification.rst``, scan capture)
+and lists them; a planted SRAM-fed register shows that a real dependence stays a
+mismatch. The rerun gave: 8 patterns, 216,385 values compared, 16,298 changed, 679
+unknown in the reference, 1 unknown in the layout settled by proof (48 free bits, the
+divider among them). Release 1.0's final netlist passes with none to settle.

@@ -5,12 +5,15 @@ import fnmatch
 import json
 import random
 import re
+import shutil
+import subprocess
 import sys
 from collections import Counter
 from pathlib import Path
 from types import SimpleNamespace
 
 import scan_shift
+from fault_coverage import parse_function, read_liberty
 from scan_shift import NetlistError
 
 REFERENCE_FLOP = re.compile(r"^DFFHQNx\d+_ASAP7_75t_(R|L|SL)$")
@@ -19,6 +22,7 @@ CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
 TEST_PORTS = ("clk", "scan_en", "scan_mode", "scan_in", "scan_out")
 RESET_FLOP = "\\u_clocks.rst$_DFF_P_"
 SHOWN_MISMATCHES = 12
+PROOF_SECONDS = 60
 
 # The kit's flop models change their outputs in the same time step as the clock edge. A
 # zero-delay clock tree then lets a register see its neighbour's new value, so every
@@ -299,6 +303,142 @@ def unit(flop):
     return flop.removeprefix("\\").split(".")[0]
 
 
+# UNKNOWNS OF THE LAYOUT
+# The reference holds the SRAM outputs and the divider unknown, and the layout's SRAMs
+# read unknown data after the shift. Gate-level simulation can then give a layout flop X
+# where the reference, built of other gates, gives 0 or 1. Such a value is accepted only
+# when a proof shows that the flop's D cone in the layout netlist, with every chained flop
+# at its loaded state, every input at its pattern value, and the SRAM outputs and the
+# divider free, takes the reference's value for every value of those free bits. A cone
+# that can take either value, an undecided proof or a leaf of another kind fails.
+class UnknownResolver:
+    def __init__(self, report, liberty, work):
+        if not liberty:
+            raise NetlistError("layout unknowns to resolve, but no Liberty files given (--liberty)")
+        if shutil.which("z3") is None:
+            raise NetlistError("layout unknowns to resolve, but no z3 on PATH")
+        self.report = report
+        self.work = Path(work)
+        module = scan_shift.read_netlist(report["netlist"], "tunja_sc")
+        self.design = scan_shift.Design(module)
+        self.module = module
+        self.cells = read_liberty(liberty, {master for master, _ in self.design.instances.values()})
+        self.driver = {}
+        for name, (master, pins) in self.design.instances.items():
+            cell = self.cells.get(master)
+            for pin, nets in pins.items():
+                if MACRO.match(master) and pin.startswith("rd_out") or \
+                        cell is not None and cell.pins.get(pin, {}).get("direction") == "output":
+                    for net in nets:
+                        self.driver[net] = (name, pin)
+        self.free_flops = set(report["divider"])
+        self.inputs = sorted(functional_inputs(module))
+
+    def leaves(self, pattern):
+        """Values of the chained flops' outputs and the input ports in one pattern."""
+        state = dict(zip(self.report["order"], self.report["states"][pattern]))
+        stimulus = (self.work / "inputs.txt").read_text().split()[pattern][::-1]
+        # The capture cycle holds scan_mode high and scan_en low.
+        ports = {self.design.root("scan_mode"): "1", self.design.root("scan_en"): "0"}
+        low = 0
+        for name, bits in self.inputs:
+            if name in self.module.ranges:
+                first, last = self.module.ranges[name]
+                step = 1 if first >= last else -1
+                for bit in range(bits):
+                    ports[self.design.root(f"{name}[{last + step * bit}]")] = stimulus[low + bit]
+            else:
+                ports[self.design.root(name)] = stimulus[low]
+            low += bits
+        return state, ports
+
+    def prove(self, pattern, flop, expected):
+        """(True, text) when the D cone of a layout flop takes the expected value for every
+        value of its free leaves, else (False, reason)."""
+        state, ports = self.leaves(pattern)
+        master, pins = self.design.instances[flop]
+        if len(pins.get("D", [])) != 1:
+            return False, "no single D net"
+        names, lines, free, memo = {}, [], [], {}
+
+        def symbol(net):
+            names.setdefault(net, f"n{len(names)}")
+            return names[net]
+
+        def tree(node, env):
+            kind = node[0]
+            if kind == "var":
+                return env[node[1]]
+            if kind == "const":
+                return "true" if node[1] else "false"
+            if kind == "not":
+                return f"(not {tree(node[1], env)})"
+            return f"({kind} {' '.join(tree(child, env) for child in node[1:])})"
+
+        def value(net):
+            # Iterative depth-first walk: cones run thousands of cells deep.
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in memo:
+                    stack.pop()
+                    continue
+                if current in ports:
+                    memo[current] = "true" if ports[current] == "1" else "false"
+                    stack.pop()
+                    continue
+                if current not in self.driver:
+                    raise NetlistError(f"net {current} has no driver")
+                name, pin = self.driver[current]
+                cell_master, cell_pins = self.design.instances[name]
+                if MACRO.match(cell_master) or name in self.free_flops:
+                    lines.append(f"(declare-const {symbol(current)} Bool)")
+                    free.append(current)
+                    memo[current] = symbol(current)
+                    stack.pop()
+                    continue
+                if name in state:
+                    if pin not in ("Q", "QN"):
+                        raise NetlistError(f"flop {name} drives the cone from pin {pin}")
+                    memo[current] = "true" if (state[name] == "1") == (pin == "Q") else "false"
+                    stack.pop()
+                    continue
+                cell = self.cells.get(cell_master)
+                if cell is None or cell.ff or cell.latch or cell.statetable or not cell.pins[pin]["function"]:
+                    raise NetlistError(f"cell {name} ({cell_master}) in the cone is no combinational gate")
+                inputs = {other: nets[0] for other, nets in cell_pins.items()
+                          if cell.pins.get(other, {}).get("direction") == "input" and len(nets) == 1}
+                waiting = [net for net in inputs.values() if net not in memo]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                env = {other: memo[net] for other, net in inputs.items()}
+                lines.append(f"(define-fun {symbol(current)} () Bool {tree(parse_function(cell.pins[pin]['function']), env)})")
+                memo[current] = symbol(current)
+                stack.pop()
+            return memo[net]
+
+        try:
+            root = value(pins["D"][0])
+        except NetlistError as error:
+            return False, str(error)
+        # SDFH samples D and shows it inverted at QN; the flop's value is its state.
+        want = "true" if expected == "1" else "false"
+        smt = self.work / "unknowns" / f"pattern{pattern}_{len(list((self.work / 'unknowns').glob('*.smt2')))}.smt2"
+        smt.write_text(f"; {flop} in pattern {pattern}: can D differ from {expected}?\n" + "\n".join(lines) +
+                       f"\n(assert (not (= {root} {want})))\n(check-sat)\n")
+        try:
+            answer = subprocess.run(["z3", f"-T:{PROOF_SECONDS}", str(smt)], capture_output=True, text=True,
+                                    timeout=PROOF_SECONDS + 30).stdout.strip()
+        except subprocess.TimeoutExpired:
+            answer = "timeout"
+        if answer == "unsat":
+            return True, f"D is {expected} for every value of its {len(free)} free bits (SRAM outputs, divider)"
+        if answer == "sat":
+            return False, f"D can differ from {expected} as its {len(free)} free bits vary"
+        return False, f"the proof gave '{answer or 'nothing'}'"
+
+
 def check(args):
     report_path = Path(args.work) / "capture.json"
     if not report_path.is_file():
@@ -309,11 +449,16 @@ def check(args):
     order = report["order"]
 
     failed = 0
-    compared_total = masked_total = changed_total = 0
+    compared_total = masked_total = changed_total = resolved_total = 0
+    resolver = None
+    (Path(args.work) / "unknowns").mkdir(exist_ok=True)
+    for stale in (Path(args.work) / "unknowns").glob("*.smt2"):
+        stale.unlink()
     listing = open(Path(args.work) / "mismatches.txt", "w")
     for pattern in range(report["patterns"]):
         loaded = report["states"][pattern]
         mismatches = []
+        resolved = []
         compared = masked = changed = 0
         for index, flop in enumerate(order):
             expected = reference[pattern][flop]
@@ -322,10 +467,24 @@ def check(args):
                 continue
             compared += 1
             changed += expected != loaded[index]
-            if layout[pattern].get(flop) != expected:
-                mismatches.append((flop, expected, layout[pattern].get(flop, "-")))
+            seen = layout[pattern].get(flop, "-")
+            if seen == expected:
+                continue
+            if seen in "xz":
+                resolver = resolver or UnknownResolver(report, args.liberty, args.work)
+                proven, why = resolver.prove(pattern, flop, expected)
+                if proven:
+                    resolved.append((flop, expected, seen, why))
+                    continue
+                seen = f"{seen} ({why})"
+            mismatches.append((flop, expected, seen))
         for flop, expected, seen in mismatches:
             listing.write(f"pattern {pattern} flop {flop}: reference {expected}, layout {seen}\n")
+        for flop, expected, seen, why in resolved:
+            listing.write(f"pattern {pattern} flop {flop}: reference {expected}, layout {seen}; resolved: {why}\n")
+            print(f"NOTE pattern {pattern} flop {flop}: layout {seen} where the reference has {expected}; "
+                  f"resolved by proof: {why}")
+        resolved_total += len(resolved)
         compared_total += compared
         masked_total += masked
         changed_total += changed
@@ -350,7 +509,8 @@ def check(args):
         print(f"FAIL scan capture: {failed} of {report['patterns']} patterns failed")
         return 1
     print(f"PASS scan capture: {report['patterns']} patterns, {compared_total} captured values compared, "
-          f"{changed_total} changed, {masked_total} unknown in the reference")
+          f"{changed_total} changed, {masked_total} unknown in the reference, "
+          f"{resolved_total} unknown in the layout alone and resolved by proof")
     return 0
 
 
@@ -372,6 +532,8 @@ def main():
     step.add_argument("--work", required=True)
     step.add_argument("--layout-log", required=True)
     step.add_argument("--reference-log", required=True)
+    step.add_argument("--liberty", nargs="*", default=[],
+                      help="Liberty files with the cell functions, for layout unknowns to resolve")
     args = parser.parse_args()
     try:
         return prepare(args) if args.step == "prepare" else check(args)
