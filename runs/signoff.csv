@@ -24,3 +24,28 @@ tunja_sc,setup_slack_ns,0.023257
 tunja_sc,synth_cells,87153
 tunja_sc,timed_endpoints,142386
 tunja_sc,wire_length_um,1.15788e+06
+tunja_sc_eco,bench_busy_end_ns,21173
+tunja_sc_eco,bench_busy_start_ns,14919
+tunja_sc_eco,bench_cold_cycles_per_line,1.802
+tunja_sc_eco,bench_cycles_per_line,1.966
+tunja_sc_eco,bench_first_axi_cycles,9
+tunja_sc_eco,bench_idle_end_ns,5626
+tunja_sc_eco,bench_idle_start_ns,2626
+tunja_sc_eco,bench_lines_moved,3181
+tunja_sc_eco,bench_read_beats_per_cycle,0.801
+tunja_sc_eco,bench_reads_outstanding,40
+tunja_sc_eco,bench_reads_outstanding_no_free,62
+tunja_sc_eco,bench_swap_entries,20
+tunja_sc_eco,bench_write_beats_per_cycle,0.378
+tunja_sc_eco,cell_area_um2,18416.5
+tunja_sc_eco,core_area_um2,78939.6
+tunja_sc_eco,die_area_um2,81385.8
+tunja_sc_eco,excepted_endpoints,6
+tunja_sc_eco,exceptions,4
+tunja_sc_eco,hold_slack_ns,0.00356
+tunja_sc_eco,period_ns,1
+tunja_sc_eco,power_mw,131.499
+tunja_sc_eco,setup_slack_ns,0.022519
+tunja_sc_eco,synth_cells,85839
+tunja_sc_eco,timed_endpoints,143316
+tunja_sc_eco,wire_length_um,1.18041e+06
