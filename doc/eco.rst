@@ -105,14 +105,15 @@ the clock leaves and scan-enable nets that take new sinks, the 16 scan hops that
 opened, the nets of the changed points and those of the hold pads, about 400), and the
 sound 1.0 wires that the router shifts to make way for them. The first estimate of this
 plan, about 1,100 bounded at 1,400, left the last group out; the sign-off's frozen item
-counted 1,595 on the ECO layout, so the router shifted some 350 released wires. The goal
-is about 1,600, bounded at 1,700.
+counted 1,595 on the ECO layout of round 8 (commit 62e8652), so the router shifted some
+350 released wires there. The goal is about 1,600, bounded at 1,700.
 
 What the stage did
 ------------------
 
-The figures below come from the sign-off's frozen item on the layout that ``make
-eco-layout`` builds, and the kinds of cells from a comparison of its final DEF with 1.0's.
+The figures below come from the sign-off's frozen item in the whole sign-off of the layout
+that ``make eco-layout`` builds (``runs/signoff_eco.rst``), and the kinds of cells from a
+comparison of its final DEF with 1.0's.
 The place stage listed 1,063 nets to route before repair.
 
 =================  ========  ==========
@@ -122,8 +123,12 @@ cells added        730-830   736
 cells removed      76        76
 cells moved        0         0
 cells resized      0         0
-nets routed again  ~1,600    1,595
+nets routed again  ~1,600    1,449
 =================  ========  ==========
+
+The final layout routed 1,449 nets again, about 150 under the estimate and 146 under
+round 8's layout, which had 79 more added cells (815). Which of the estimate's groups
+came out smaller was not broken down.
 
 The 736 added cells are 416 copied logic cells and inverters, 183 scan flops, 5 clock
 gates, 50 tap buffers, 4 clock buffers, 74 repair buffers (5 of them for hold) and 4 hold

@@ -85,7 +85,7 @@ Sign-off timing of the last two rounds
 figure (sign-off extraction)   round 8 (62e8652)      round 9 (e60f5c4)
 =============================  =====================  =====================
 setup at SS, func              +21.6 ps               +22.5 ps
-hold at SS, func / shift       +16.4 / +14.7 ps       +14.9 / +12.8 ps
+hold at SS, func / shift       +16.4 / +14.7 ps       +10.6 / +12.8 ps
 hold at FF, func / shift       +3.8 / -4.1 ps         +3.6 / +4.2 ps
 worst clock-tree pin (own)     84.5 ps                66.9 ps
 skew, insertion at SS (own)    51.8 ps, 325.7 ps      41.9 ps, 316.5 ps
@@ -94,7 +94,10 @@ cells added                    815                    736
 
 Round 8's func FF figure is from the run stopped after its slack item; round 9's items
 ran alone (``--only frozen,slack,electrical,goals,clocks``). Release 1.0 stands at +3.7 ps
-hold at FF in its whole sign-off.
+hold at FF in its whole sign-off. Round 9's hold at SS in func was first written here as
++14.9 ps; its run alone and the whole sign-off (``runs/signoff_eco.rst``) both read
++10.6 ps, a scan hop into ``u_regs.cmd_arg_lo[18]``. Round 8's SS figures were not read
+again: that run's folder is no longer kept.
 
 Scan capture of the final ECO layout
 ------------------------------------
