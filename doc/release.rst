@@ -32,11 +32,15 @@ insertion table from it.
 Sign-off
 ~~~~~~~~
 
-``signoff run signoff/tunja_sc_eco.toml --record`` on commit d2d81f0 ended
-``SIGNOFF PASS tunja_sc_eco: 30 passed`` (not applicable: antenna, levels, faults,
-record) in 1 h 49 min; ``runs/signoff_eco.rst`` records it and ``runs/signoff.csv`` holds
-its figures. A run at the release bars (``--release``) on commit e2345a6 followed it; its verdict is not recorded here yet. ``make eco-layout-checks`` ran every own check on the same layout
-and the sign-off's extraction and ended with exit status 0.
+Release 1.1 is signed off. ``signoff run signoff/tunja_sc_eco.toml --record`` on commit
+d2d81f0 ended ``SIGNOFF PASS tunja_sc_eco: 30 passed`` (not applicable: antenna, levels,
+faults, record) in 1 h 49 min, and ``runs/signoff.csv`` holds its figures. The run at the
+release bars, ``signoff run signoff/tunja_sc_eco.toml --release`` on commit e2345a6,
+ended ``SIGNOFF PASS tunja_sc_eco: 31 passed`` (not applicable: antenna, levels, faults)
+in 1 h 53 min, with nothing pending and the 27 recorded figures equal to the record, on
+the same layout, GDS and views (all 43 input hashes equal). ``runs/signoff_eco.rst``
+records both. Between them, ``make eco-layout-checks`` ran every own check on the same
+layout and the recorded run's extraction and ended with exit status 0.
 
 ==========================================  ====================================  =======================
 target                                      figure                                run

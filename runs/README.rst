@@ -223,3 +223,13 @@ in the settings: core 280.854 x 281.070 um, die 285.174 x 285.390 um.
      - 0 router markers, 0 DRC violations
      - 18,416.5 (736 cells added, 76 removed)
      - signoff_eco.rst
+   * - release 1.1 ECO layout of e60f5c4, run at the release bars on e2345a6 (SIGNOFF PASS)
+     - eco/rtl.patch of c764c16
+     - sign-off
+     - +22.5
+     - 0.00
+     - +3.6 (FF func)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 18,416.5 (736 cells added, 76 removed)
+     - signoff_eco.rst

@@ -81,3 +81,16 @@ power at TT (estimate)          131.5 mW        131.1 mW
 Hold at FF stays thin, as in release 1.0. Its worst ends are an input port into the
 liveness unit's port register (func) and a scan hop from the DRAM write register into the
 hot writer (shift); neither is a new path of the change.
+
+Run at the release bars
+-----------------------
+
+``signoff run signoff/tunja_sc_eco.toml --release`` followed on commit e2345a6, which adds
+only the record, with nothing in ``signoff/pending``. It read the same layout, GDS, views
+and netlists as the recorded run (the report's 43 input hashes are equal) and took
+1 h 53 min:
+
+    SIGNOFF PASS tunja_sc_eco: 31 passed; not applicable: antenna, levels, faults
+
+Its ``record`` item compared 27 figures with ``runs/signoff.csv`` and found every one
+within its bound; every other item passed as in the recorded run, with the same figures.

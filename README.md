@@ -85,15 +85,20 @@ The plan, with the size of the change that the sign-off of 1.1 holds as goals, i
 that shaped the change in `runs/eco_rounds.rst`, and the layout with the new cells marked
 in [runs/eco_layout.png](runs/eco_layout.png).
 
-Its configuration is `signoff/tunja_sc_eco.toml`. `signoff run signoff/tunja_sc_eco.toml
---record` on commit d2d81f0 (ECO layout built from the files of e60f5c4, unchanged since)
-ended `SIGNOFF PASS tunja_sc_eco: 30 passed` (not applicable: antenna, levels, faults,
-record); its figures are the `tunja_sc_eco` rows of `runs/signoff.csv` and the run is
-recorded in `runs/signoff_eco.rst`. A run at the release bars (`--release`) on commit e2345a6 followed it; its verdict is not recorded here yet.
-`make eco-layout-checks` then ran every own check on that layout and the sign-off's
-extraction of it and ended with exit status 0 (67 min). `signoff/pending` is empty.
+Release 1.1 is **signed off**. Its configuration is `signoff/tunja_sc_eco.toml`.
+`signoff run signoff/tunja_sc_eco.toml --record` on commit d2d81f0 (ECO layout built from
+the files of e60f5c4, unchanged since) ended `SIGNOFF PASS tunja_sc_eco: 30 passed` (not
+applicable: antenna, levels, faults, record); its figures are the `tunja_sc_eco` rows of
+`runs/signoff.csv`. The run at the release bars, `signoff run signoff/tunja_sc_eco.toml
+--release` on commit e2345a6, ended `SIGNOFF PASS tunja_sc_eco: 31 passed` (not
+applicable: antenna, levels, faults) in 1 h 53 min, with nothing pending and all 27
+recorded figures equal to the record; it read the same layout, GDS and views as the
+recorded run (all 43 input hashes equal). Both runs are recorded in
+`runs/signoff_eco.rst`. Between them, `make eco-layout-checks` ran every own check on
+that layout and the recorded run's extraction of it and ended with exit status 0
+(67 min). `signoff/pending` is empty.
 
-All figures below come from that run, or from the own checks on the same layout.
+All figures below come from those runs, or from the own checks on the same layout.
 
 | target | measured on the ECO layout | source | state |
 |---|---|---|---|
