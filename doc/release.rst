@@ -81,7 +81,12 @@ Known limits
 - ``make signoff`` from a clean checkout, which builds 1.0 and then the ECO and runs both
   sign-offs and the own checks one after the other, has not been run end to end for
   1.1; the sign-off of 1.1 ran in the working build, whose every stage matched its
-  committed inputs.
+  committed inputs. ``make eco-layout`` in a fresh clone of commit 263d157, given the
+  1.0 build of the release run of 1.0 (itself a fresh clone of f56de91, whose final
+  database the working build matches byte for byte), rebuilt the patched RTL, its
+  synthesized netlist, the change, the ECO's final DEF, layout netlist and database byte
+  for byte in 8 min; its GDS holds the same layout (KLayout's layout comparison) and
+  differs only in the library and cell time stamps.
 - The configuration of 1.1 includes the locked limits of the specification and has no
   limits file of its own, so its lock item has one entry where 1.0's has two.
 - Mutant survivors 9, 10 and 98 have no effect that the ports show.

@@ -96,7 +96,11 @@ recorded figures equal to the record; it read the same layout, GDS and views as 
 recorded run (all 43 input hashes equal). Both runs are recorded in
 `runs/signoff_eco.rst`. Between them, `make eco-layout-checks` ran every own check on
 that layout and the recorded run's extraction of it and ended with exit status 0
-(67 min). `signoff/pending` is empty.
+(67 min). `signoff/pending` is empty. `make eco-layout` in a fresh clone of commit
+263d157, on the 1.0 build of 1.0's release run, rebuilt the ECO's final DEF, netlist and
+database byte for byte (GDS equal but for its time stamps); `make signoff` from a clean
+checkout, which would build and sign off both releases one after the other, has not
+been run end to end for 1.1.
 
 All figures below come from those runs, or from the own checks on the same layout.
 
