@@ -243,16 +243,36 @@ check-views-faults:
 # share and hold-buffer area, the floorplan targets and idle power; then the scan shift
 # through every chain, the hand-off views, the record of the worst paths, and scan capture
 # timed and simulated. Release 1.1's layout, built on 1.0's, has its own sign-off, into
-# its own folder, and the same checks. The two sign-offs run one after the other, since
-# each takes about 36 GB of the machine's 48. Every check runs, and the target fails if
-# any of them failed.
+# its own folder, and the same checks. The two sign-offs run side by side, each on
+# SIGNOFF_JOBS cores and into its own folder, and then the two layouts' own checks, each
+# into its own results folder; every log goes to $(SIGNOFF_LOGS) and is printed when its
+# half ends. A run whose exit status is not written counts as failed. Every check runs,
+# and the target fails if any of them failed. With --record, each sign-off writes its
+# own rows of runs/signoff.csv as it ends.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+
+# $(call side_by_side,NAME,COMMAND): COMMAND in the background, its output and exit
+# status kept under NAME.
+side_by_side = ( if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then echo 0; else echo $$?; fi > $(SIGNOFF_LOGS)/$(1).status ) &
+# $(call side_by_side_result,NAMES): print each log, and fail unless each status is 0.
+side_by_side_result = for name in $(1); do \
+	  echo "==== $$name"; cat $(SIGNOFF_LOGS)/$$name.log || true; \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 || { echo "FAIL $$name: exit $$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null || echo unknown)"; status=1; }; \
+	done
+
 signoff: $(FLOW_OUT)/tunja_sc.gds $(VIEWS)/tunja_sc.lef $(VIEW_MODELS) check-signoff-faults check-scan-faults check-views-faults check-worst-paths-faults \
   eco-layout eco-view-models
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/tunja_sc.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/tunja_sc_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory layout-checks || status=1; \
-	$(MAKE) --no-print-directory eco-layout-checks || status=1; \
+	$(call side_by_side,signoff_tunja_sc,signoff run signoff/tunja_sc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tunja_sc $(SIGNOFF_ARGS)) \
+	$(call side_by_side,signoff_tunja_sc_eco,signoff run signoff/tunja_sc_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tunja_sc_eco $(SIGNOFF_ARGS)) \
+	wait; \
+	$(call side_by_side_result,signoff_tunja_sc signoff_tunja_sc_eco); \
+	$(call side_by_side,checks_tunja_sc,$(MAKE) --no-print-directory layout-checks) \
+	$(call side_by_side,checks_tunja_sc_eco,$(MAKE) --no-print-directory eco-layout-checks) \
+	wait; \
+	$(call side_by_side_result,checks_tunja_sc checks_tunja_sc_eco); \
 	exit $$status
 
 # OWN CHECKS OF A LAYOUT
