@@ -301,7 +301,9 @@ layout-checks:
 
 .PHONY: layout-checks
 
-# The project's own sign-off checks, each on a planted fault.
+# The project's own sign-off checks, each on a planted fault; then the guard that the
+# clock-tree and capture timing checks run first, that the parasitics belong to the DEF
+# (signoff/parasitics_match.py), on a good case and six bad ones from its generator.
 check-signoff-faults:
 	mkdir -p $(FLOW_OUT)
 	! python3 signoff/check_clock_tree.py --sdc $(SDC) --tables tests/cases/clock_skewed_func_SS.csv > $(FLOW_OUT)/fault_skew.log
@@ -317,6 +319,21 @@ check-signoff-faults:
 	grep -q '^FAIL hold_buffer_area' $(FLOW_OUT)/fault_hold.log
 	! python3 signoff/idle_power.py --reports tests/cases/power/idle_high.json tests/cases/power/busy.json > $(FLOW_OUT)/fault_idle.log
 	grep -q '^FAIL idle power' $(FLOW_OUT)/fault_idle.log
+	rm -rf $(FLOW_OUT)/parasitics_cases
+	python3 tests/cases/parasitics/make_cases.py $(FLOW_OUT)/parasitics_cases
+	python3 signoff/parasitics_match.py --def tests/cases/parasitics/layout.def --spef $(FLOW_OUT)/parasitics_cases/good/parasitics \
+	  --corners SS > $(FLOW_OUT)/fault_parasitics.log
+	for case in missing_net extra_net wrong_layout unlisted no_report not_spef; do \
+	  ! python3 signoff/parasitics_match.py --def tests/cases/parasitics/layout.def --spef $(FLOW_OUT)/parasitics_cases/$$case/parasitics \
+	    --corners SS >> $(FLOW_OUT)/fault_parasitics.log 2>&1 || { echo "FAIL parasitics case $$case passed"; exit 1; }; \
+	done
+	test $$(grep -c '^FAIL parasitics: the parasitics in' $(FLOW_OUT)/fault_parasitics.log) -eq 6
+	grep -q '^FAIL parasitics: .*missing_net/parasitics/SS.spef: 1 nets of the DEF are missing, such as n1$$' $(FLOW_OUT)/fault_parasitics.log
+	grep -q '^FAIL parasitics: .*extra_net/parasitics/SS.spef: 1 nets are not in the DEF, such as stale_net$$' $(FLOW_OUT)/fault_parasitics.log
+	grep -q '^FAIL parasitics: .*differs from the DEF that .*wrong_layout/report.json was run on' $(FLOW_OUT)/fault_parasitics.log
+	grep -q '^FAIL parasitics: .*unlisted/report.json does not list' $(FLOW_OUT)/fault_parasitics.log
+	grep -q '^FAIL parasitics: no sign-off report .*no_report/report.json' $(FLOW_OUT)/fault_parasitics.log
+	grep -q '^FAIL parasitics: .*not_spef/parasitics/SS.spef: not a SPEF file' $(FLOW_OUT)/fault_parasitics.log
 	echo "every planted fault caught"
 
 # WORST PATHS
@@ -590,7 +607,7 @@ ci:
 	$(MAKE) global_place equivalence place check-floorplan check-flow-faults early check-views-faults
 	$(MAKE) check-scan-faults scan-shift NETLIST=$(FLOW_OUT)/4_place.v
 	$(MAKE) check-capture-sim-faults scan-capture NETLIST=$(FLOW_OUT)/4_place.v
-	$(MAKE) check-bounds-faults check-worst-paths-faults check-atpg-faults
+	$(MAKE) check-bounds-faults check-worst-paths-faults check-atpg-faults check-signoff-faults
 	$(MAKE) eco-bench check-eco-netlist-faults
 
 .PHONY: bench mutants model ci

@@ -88,7 +88,13 @@ SRAM insertion. The clock tree check of ``make signoff`` measures every clock pi
 at SS, TT and FF on the sign-off parasitics, and ``make views`` takes the SRAM rows from those
 tables. For each SRAM clock pin, mode and corner the table gives the pin's insertion delay,
 the mean insertion of the flops on the same clock, and how much earlier the SRAM is clocked
-than that mean. Without those tables ``make views`` stops.
+than that mean. Without those tables ``make views`` stops. Before it times anything, the
+clock tree check (and the capture timing check) holds the parasitics to the layout: the
+sign-off report beside them must list the same DEF, by content hash, and each corner's SPEF
+must hold exactly the DEF's nets that join two pins or more (``signoff/parasitics_match.py``);
+otherwise it stops with a FAIL, since an extraction of another layout reads without error
+and gives wrong figures. ``make worst-paths`` run alone has no such guard; in ``make
+layout-checks`` it runs after the clock tree check, on the same parasitics.
 
 Views check. ``make views`` then checks the views, and fails on any of these:
 
@@ -488,7 +494,11 @@ Not checked
 - Flat timing in the chip. The block has not been timed inside a chip, and the Liberty
   models have not been compared with flat timing of the netlist and SPEF at a top. The
   views check times the written SDC files against the block's SDC, but holds the models
-  only to their ports, arcs and corner order.
+  only to their ports, arcs and corner order. Hold at FF inside the block is thin (+3.6 ps
+  in func and +4.2 ps in shift on the 1.1 layout, after the 8 ps uncertainty), and a
+  block's internal hold can read a few picoseconds worse in flat timing at a top, with
+  the top's clock and loads, than alone: time the block's netlist and SPEF flat at the top
+  before tape-out rather than relying on the models for those paths.
 - RC corners. The three SPEF files hold the same wires (Hand-off views).
 - DRC and antennas. The sign-off's DRC deck ran on 169 of the die's 841 windows, and 101,319
   markers in 15 rule classes that stock blocks break too were not judged (102,284 on the

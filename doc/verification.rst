@@ -414,7 +414,9 @@ Timing
 router's timer for each corner (SS, TT, FF) on the final DEF and the sign-off's
 parasitics of that corner. The sessions load the kit's LEF and Liberty as the clock tree
 check does, with the copies of the sequential libraries whose clock gate arc has no
-condition, and time the capture mode with propagated clocks and 5% OCV. The check fails
+condition, and time the capture mode with propagated clocks and 5% OCV. It first holds
+the parasitics to the DEF as the clock tree check does (integration notes, section
+Hand-off views), and fails if they belong to another layout. The check fails
 on any setup or hold violation, on a register that takes no clock, and on a session
 that stops or leaves out a section of its log. It also lists the worst paths into data
 pins other than the scan inputs, and the worst paths between the registers behind the

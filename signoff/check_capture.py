@@ -9,6 +9,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+import parasitics_match
 from check_clock_tree import CORNERS, MACROS, PLATFORM, libraries
 
 HERE = Path(__file__).resolve().parent
@@ -35,6 +36,7 @@ def check(name, passed, detail):
 
 def run_sessions(def_file, spef_dir, sdc, folder, corners, sessions, timer):
     """One timer session for each corner; each leaves a log of CAPTURE lines."""
+    parasitics_match.require(def_file, spef_dir, list(corners), "capture")
     folder.mkdir(parents=True, exist_ok=True)
     lefs = [PLATFORM / "lef" / "asap7_tech_1x_201209.lef"]
     lefs += [PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]

@@ -10,6 +10,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import parasitics_match
+
 # TARGETS
 MOST_SKEW_PS = 80.0
 MOST_INSERTION_PS = {"clk": 350.0, "clk_axi": 420.0}
@@ -50,6 +52,7 @@ def libraries(corner, folder):
 
 def measure(def_file, spef_dir, sdc, folder, sessions, timer):
     """One openroad session for each corner and mode; each writes a table of pins."""
+    parasitics_match.require(def_file, spef_dir, list(CORNERS), "clock_tree")
     folder.mkdir(parents=True, exist_ok=True)
     lefs = [PLATFORM / "lef" / "asap7_tech_1x_201209.lef"]
     lefs += [PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]

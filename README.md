@@ -149,14 +149,14 @@ placement, the equivalence check of the placed netlist against the RTL, the floo
 scan check, the flow's planted-fault checks, the early sign-off on the placed layout, the
 views check on planted faults, the scan shift and the scan capture of the placed netlist
 with their planted faults, the line-queue assertions on planted patches, the
-worst-path record on planted reports, and the stuck-at fault simulator on planted
-netlists; then, for release 1.1, the lock, design and bench items of its configuration on
+worst-path record on planted reports, the stuck-at fault simulator on planted
+netlists, and the own clock, cell, idle-power and parasitics checks on planted cases; then, for release 1.1, the lock, design and bench items of its configuration on
 the patched copies and the ECO netlist comparison on planted cases. CI installs g++ and
 z3 for the fault simulator and the ECO netlist comparison.
 Other targets: `make synth`, `make place`, `make final` (the layout and its pictures),
 `make gds`, `make views` (the hand-off views), `make views-commit` (rebuilds the committed
-abstract and timing models in `views/`), `make signoff` (the whole sign-off and the
-project's own checks of skew, insertion, clock transition, cell shares, floorplan, idle
+abstract and timing models in `views/`), `make signoff` (the whole sign-offs of both releases, side by side
+on `SIGNOFF_JOBS` cores each, then the project's own checks on both layouts of skew, insertion, clock transition, cell shares, floorplan, idle
 power, the scan shift, the scan capture timing and simulation, the views, the worst
 paths and stuck-at coverage; `SIGNOFF_ARGS=--record` records its figures,
 `SIGNOFF_ARGS=--release` judges a release), `make scan-shift`, `make scan-capture`,
