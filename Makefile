@@ -243,13 +243,12 @@ check-views-faults:
 # share and hold-buffer area, the floorplan targets and idle power; then the scan shift
 # through every chain, the hand-off views, the record of the worst paths, and scan capture
 # timed and simulated. Release 1.1's layout, built on 1.0's, has its own sign-off, into
-# its own folder, and the same checks. The two sign-offs run side by side, each on
-# SIGNOFF_JOBS cores and into its own folder, and then the two layouts' own checks, each
-# into its own results folder; every log goes to $(SIGNOFF_LOGS) and is printed when its
-# half ends. A run whose exit status is not written counts as failed. Every check runs,
-# and the target fails if any of them failed. With --record, each sign-off writes its
-# own rows of runs/signoff.csv as it ends.
-SIGNOFF_JOBS ?= 7
+# its own folder, and the same checks. The two whole sign-offs run one after the other:
+# the machine runs one whole sign-off at a time, since one takes about 36 GB at this
+# size. The own checks of the two layouts then run side by side, each into its own
+# results folder (about two cores each). Every log goes to $(SIGNOFF_LOGS) and is printed
+# when its step ends; a step that writes no exit status counts as failed. Every check
+# runs, and the target fails if any of them failed.
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 # $(call side_by_side,NAME,COMMAND): COMMAND in the background, its output and exit
@@ -265,10 +264,12 @@ signoff: $(FLOW_OUT)/tunja_sc.gds $(VIEWS)/tunja_sc.lef $(VIEW_MODELS) check-sig
   eco-layout eco-view-models
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(call side_by_side,signoff_tunja_sc,signoff run signoff/tunja_sc.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tunja_sc $(SIGNOFF_ARGS)) \
-	$(call side_by_side,signoff_tunja_sc_eco,signoff run signoff/tunja_sc_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tunja_sc_eco $(SIGNOFF_ARGS)) \
+	$(call side_by_side,signoff_tunja_sc,signoff run signoff/tunja_sc.toml --out $(BUILD)/signoff/tunja_sc $(SIGNOFF_ARGS)) \
 	wait; \
-	$(call side_by_side_result,signoff_tunja_sc signoff_tunja_sc_eco); \
+	$(call side_by_side_result,signoff_tunja_sc); \
+	$(call side_by_side,signoff_tunja_sc_eco,signoff run signoff/tunja_sc_eco.toml --out $(BUILD)/signoff/tunja_sc_eco $(SIGNOFF_ARGS)) \
+	wait; \
+	$(call side_by_side_result,signoff_tunja_sc_eco); \
 	$(call side_by_side,checks_tunja_sc,$(MAKE) --no-print-directory layout-checks) \
 	$(call side_by_side,checks_tunja_sc_eco,$(MAKE) --no-print-directory eco-layout-checks) \
 	wait; \

@@ -155,8 +155,8 @@ the patched copies and the ECO netlist comparison on planted cases. CI installs 
 z3 for the fault simulator and the ECO netlist comparison.
 Other targets: `make synth`, `make place`, `make final` (the layout and its pictures),
 `make gds`, `make views` (the hand-off views), `make views-commit` (rebuilds the committed
-abstract and timing models in `views/`), `make signoff` (the whole sign-offs of both releases, side by side
-on `SIGNOFF_JOBS` cores each, then the project's own checks on both layouts of skew, insertion, clock transition, cell shares, floorplan, idle
+abstract and timing models in `views/`), `make signoff` (the whole sign-offs of both releases, one after the
+other, each into its own folder, then the project's own checks on both layouts, side by side of skew, insertion, clock transition, cell shares, floorplan, idle
 power, the scan shift, the scan capture timing and simulation, the views, the worst
 paths and stuck-at coverage; `SIGNOFF_ARGS=--record` records its figures,
 `SIGNOFF_ARGS=--release` judges a release), `make scan-shift`, `make scan-capture`,
