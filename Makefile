@@ -603,14 +603,27 @@ model:
 	bash proto/run.sh
 
 # CONTINUOUS INTEGRATION
+# Three lanes side by side, each a make of its own with one job at a time: the testbench
+# with coverage and mutants, then release 1.1's lock, design and bench items; the flow
+# through placement with its checks, the early sign-off, and the scan shift and capture
+# of the placed netlist; and the project's checks on planted faults. Each lane's output
+# is printed together when it ends, and CI fails if any lane fails.
 ci:
-	signoff run signoff/tunja_sc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
-	$(MAKE) global_place equivalence place check-floorplan check-flow-faults early check-views-faults
-	$(MAKE) check-scan-faults scan-shift NETLIST=$(FLOW_OUT)/4_place.v
-	$(MAKE) check-capture-sim-faults scan-capture NETLIST=$(FLOW_OUT)/4_place.v
-	$(MAKE) check-bounds-faults check-worst-paths-faults check-atpg-faults check-signoff-faults
-	$(MAKE) eco-bench check-eco-netlist-faults
+	$(MAKE) -j3 --output-sync=recurse --no-print-directory ci-function ci-layout ci-faults
 
-.PHONY: bench mutants model ci
+ci-function:
+	signoff run signoff/tunja_sc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
+	$(MAKE) -j1 eco-bench
+
+ci-layout:
+	$(MAKE) -j1 global_place equivalence place check-floorplan check-flow-faults early
+	$(MAKE) -j1 check-scan-faults scan-shift NETLIST=$(FLOW_OUT)/4_place.v
+	$(MAKE) -j1 check-capture-sim-faults scan-capture NETLIST=$(FLOW_OUT)/4_place.v
+
+ci-faults:
+	$(MAKE) -j1 check-views-faults check-bounds-faults check-worst-paths-faults check-atpg-faults check-signoff-faults \
+	  check-eco-netlist-faults
+
+.PHONY: bench mutants model ci ci-function ci-layout ci-faults
 
 include eco/eco.mk

@@ -144,22 +144,24 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the testbench, coverage and mutants through the sign-off command, synthesis, floorplan and
-placement, the equivalence check of the placed netlist against the RTL, the floorplan and
-scan check, the flow's planted-fault checks, the early sign-off on the placed layout, the
-views check on planted faults, the scan shift and the scan capture of the placed netlist
-with their planted faults, the line-queue assertions on planted patches, the
-worst-path record on planted reports, the stuck-at fault simulator on planted
-netlists, and the own clock, cell, idle-power and parasitics checks on planted cases; then, for release 1.1, the lock, design and bench items of its configuration on
-the patched copies and the ECO netlist comparison on planted cases. CI installs g++ and
-z3 for the fault simulator and the ECO netlist comparison.
+It runs, in three lanes side by side (`ci-function`, `ci-layout`, `ci-faults`): the
+testbench, coverage and mutants through the sign-off command, then the lock, design and
+bench items of release 1.1's configuration on the patched copies; synthesis, floorplan
+and placement, the equivalence check of the placed netlist against the RTL, the
+floorplan and scan check, the flow's planted-fault checks, the early sign-off on the
+placed layout, and the scan shift and the scan capture of the placed netlist with their
+planted faults; and the views check, the line-queue assertions, the worst-path record,
+the stuck-at fault simulator, the own clock, cell, idle-power and parasitics checks and
+the ECO netlist comparison, each on planted cases. CI installs g++ and z3 for the fault
+simulator and the ECO netlist comparison.
 Other targets: `make synth`, `make place`, `make final` (the layout and its pictures),
 `make gds`, `make views` (the hand-off views), `make views-commit` (rebuilds the committed
-abstract and timing models in `views/`), `make signoff` (the whole sign-offs of both releases, one after the
-other, each into its own folder, then the project's own checks on both layouts, side by side of skew, insertion, clock transition, cell shares, floorplan, idle
-power, the scan shift, the scan capture timing and simulation, the views, the worst
-paths and stuck-at coverage; `SIGNOFF_ARGS=--record` records its figures,
-`SIGNOFF_ARGS=--release` judges a release), `make scan-shift`, `make scan-capture`,
+abstract and timing models in `views/`), `make signoff` (the whole sign-offs of both
+releases, one after the other, each into its own folder; then the project's own checks
+on both layouts, side by side: skew, insertion, clock transition, cell shares,
+floorplan, idle power, the scan shift, the scan capture timing and simulation, the
+views, the worst paths and stuck-at coverage; `SIGNOFF_ARGS=--record` records its
+figures, `SIGNOFF_ARGS=--release` judges a release), `make scan-shift`, `make scan-capture`,
 `make capture-timing`, `make worst-paths`, `make fault-coverage`, `make fault-patterns`,
 `make equivalence`, `make model` (protocol
 models, outside CI), `make bench`, `make mutants`. For release 1.1: `make eco-sources`
