@@ -244,8 +244,8 @@ check-views-faults:
 # through every chain, the hand-off views, the record of the worst paths, and scan capture
 # timed and simulated. Release 1.1's layout, built on 1.0's, has its own sign-off, into
 # its own folder, and the same checks. The two whole sign-offs run one after the other:
-# the machine runs one whole sign-off at a time, since one takes about 36 GB at this
-# size. The own checks of the two layouts then run side by side, each into its own
+# the machine runs one whole sign-off at a time, and the 1.0 sign-off alone took up to
+# 26 GB of its 47 (runs/make_signoff.rst). The own checks of the two layouts then run side by side, each into its own
 # results folder (about two cores each). Every log goes to $(SIGNOFF_LOGS) and is printed
 # when its step ends; a step that writes no exit status counts as failed. Every check
 # runs, and the target fails if any of them failed.
@@ -261,7 +261,7 @@ side_by_side_result = for name in $(1); do \
 	done
 
 signoff: $(FLOW_OUT)/tunja_sc.gds $(VIEWS)/tunja_sc.lef $(VIEW_MODELS) check-signoff-faults check-scan-faults check-views-faults check-worst-paths-faults \
-  eco-layout eco-view-models
+  eco-sources eco-layout eco-view-models
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(call side_by_side,signoff_tunja_sc,signoff run signoff/tunja_sc.toml --out $(BUILD)/signoff/tunja_sc $(SIGNOFF_ARGS)) \

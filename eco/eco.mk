@@ -123,13 +123,14 @@ eco-views-commit: eco-view-models
 
 # OWN CHECKS
 # The checks of make signoff on the ECO layout and the parasitics of its own sign-off.
+# The idle power runs the ECO configuration's bench, so the patched copies come first.
 # 1.0's floorplan stands, and the chains are followed in the routed DEF, since the
 # change has no placement stage of its own. Scan capture compares with the change's
 # synthesized netlist.
 ECO_CHECKS := LAYOUT=$(ECO_FLOW) PARASITICS=$(BUILD)/signoff/tunja_sc_eco/parasitics RESULTS=$(ECO_BUILD)/checks \
   $(ECO_VIEWS) PLACED_DEF=$(ECO_FLOW)/8_final.def REFERENCE_NETLIST=$(ECO_SYNTH)/tunja_sc.v SIGNOFF_CONFIG=$(ECO_CONFIG)
 
-eco-layout-checks:
+eco-layout-checks: eco-sources
 	$(MAKE) --no-print-directory $(ECO_CHECKS) layout-checks
 
 # FUNCTION
