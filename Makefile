@@ -244,9 +244,9 @@ check-views-faults:
 # through every chain, the hand-off views, the record of the worst paths, and scan capture
 # timed and simulated. Release 1.1's layout, built on 1.0's, has its own sign-off, into
 # its own folder, and the same checks. The two whole sign-offs run one after the other:
-# the machine runs one whole sign-off at a time, and the 1.0 sign-off alone took up to
-# 26 GB of its 47 (runs/make_signoff.rst). The own checks of the two layouts then run side by side, each into its own
-# results folder (about two cores each). Every log goes to $(SIGNOFF_LOGS) and is printed
+# the machine runs one whole sign-off at a time, and one sign-off alone took up to
+# 30 GB of its 47 (runs/make_signoff.rst). The own checks of the two layouts then run
+# side by side, each into its own results folder (about two cores each). Every log goes to $(SIGNOFF_LOGS) and is printed
 # when its step ends; a step that writes no exit status counts as failed. Every check
 # runs, and the target fails if any of them failed.
 SIGNOFF_LOGS := $(BUILD)/signoff_logs

@@ -233,3 +233,23 @@ in the settings: core 280.854 x 281.070 um, die 285.174 x 285.390 um.
      - 0 router markers, 0 DRC violations
      - 18,416.5 (736 cells added, 76 removed)
      - signoff_eco.rst
+   * - make signoff --release from a clean clone of d003e3e: 1.0 rebuilt and signed off (SIGNOFF PASS); 1.1 errored on the unbuilt patched bench
+     - 2d3c725; eco/rtl.patch of c764c16
+     - sign-off
+     - +23.3 (1.0)
+     - 0.00
+     - +3.7 (1.0, FF shift)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 18,305.0 (1.0)
+     - make_signoff.rst
+   * - 1.1 sign-off at the release bars again in that build, after the fix of d908f64 (SIGNOFF PASS tunja_sc_eco)
+     - eco/rtl.patch of c764c16
+     - sign-off
+     - +22.5
+     - 0.00
+     - +3.6 (FF func)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 18,416.5 (736 cells added, 76 removed)
+     - make_signoff.rst

@@ -98,9 +98,14 @@ recorded run (all 43 input hashes equal). Both runs are recorded in
 that layout and the recorded run's extraction of it and ended with exit status 0
 (67 min). `signoff/pending` is empty. `make eco-layout` in a fresh clone of commit
 263d157, on the 1.0 build of 1.0's release run, rebuilt the ECO's final DEF, netlist and
-database byte for byte (GDS equal but for its time stamps); `make signoff` from a clean
-checkout, which would build and sign off both releases one after the other, has not
-been run end to end for 1.1.
+database byte for byte (GDS equal but for its time stamps). `make signoff
+SIGNOFF_ARGS=--release` in a fresh clone of commit d003e3e rebuilt 1.0 (final DEF,
+netlist and database equal byte for byte to 1.0's release run) and the ECO (equal byte
+for byte to the layout judged above) in 20 minutes, and ended `SIGNOFF PASS tunja_sc: 30
+passed` for 1.0. Its 1.1 sign-off errored on the items that read the patched bench,
+which `make signoff` did not build; commit d908f64 mends that, and in the same build the
+1.1 sign-off then ended `SIGNOFF PASS tunja_sc_eco: 31 passed` at the release bars, with every recorded figure
+equal. The own checks of 1.0's layout passed in that build (`runs/make_signoff.rst`).
 
 All figures below come from those runs, or from the own checks on the same layout.
 
@@ -127,9 +132,11 @@ All figures below come from those runs, or from the own checks on the same layou
 | equivalence | ECO netlist proven against the patched RTL's netlist, and the RTL against the patched RTL | sign-off equiv, rtl; eco/eco_netlist.py | met |
 | gate-level simulation | 24 of 24 items pass | sign-off gatesim | met |
 
-Figures that involve the SRAMs are estimates, as in 1.0. Open items: `make signoff`
-from a clean checkout, which builds 1.0, the ECO and both sign-offs one after the other,
-has not been run end to end for 1.1 (each sign-off takes about two hours); stuck-at
+Figures that involve the SRAMs are estimates, as in 1.0. Open items: one
+uninterrupted `make signoff` of commit d908f64 or later has not been run (the run of
+d003e3e found the missing bench, and its 1.1 sign-off and own checks were finished in
+the same build; the two whole sign-offs run one after the other, as the machine runs one
+at a time); stuck-at
 coverage rests on the own one-capture fault simulator; three mutants have no
 port-visible effect (survivors 9, 10 and 98); hold at FF is thin (doc/release.rst).
 
