@@ -279,11 +279,13 @@ signoff: $(FLOW_OUT)/tunja_sc.gds $(VIEWS)/tunja_sc.lef $(VIEW_MODELS) check-sig
 # OWN CHECKS OF A LAYOUT
 # LAYOUT is the folder of a routed layout, PARASITICS the sign-off's extraction of it and
 # RESULTS the folder of the checks' work, so that another release's layout takes the same
-# checks. The floorplan check follows the chains in PLACED_DEF, and the idle power runs
-# the sign-off configuration SIGNOFF_CONFIG.
+# checks. The floorplan check reads FLOOR_SETTINGS and FLOOR_DEF and follows the chains in
+# PLACED_DEF, and the idle power runs the sign-off configuration SIGNOFF_CONFIG.
 LAYOUT ?= $(BUILD)/flow
 RESULTS ?= $(BUILD)
 PLACED_DEF ?= $(LAYOUT)/4_place.def
+FLOOR_SETTINGS ?= flow/settings.tcl
+FLOOR_DEF ?= $(FLOW_OUT)/1_floorplan.def
 SIGNOFF_CONFIG ?= signoff/tunja_sc.toml
 
 layout-checks:
@@ -291,7 +293,7 @@ layout-checks:
 	python3 signoff/check_clock_tree.py --timer "$(TIMER)" --def $(LAYOUT)/8_final.def --spef $(PARASITICS) \
 	  --sdc $(SDC) --work $(LAYOUT)/clock_tree --macro-table $(VIEWS)/macro_clock_insertion.csv || status=1; \
 	python3 signoff/check_cells.py --def $(LAYOUT)/8_final.def || status=1; \
-	python3 flow/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(PLACED_DEF) || status=1; \
+	python3 flow/check_floorplan.py --settings $(FLOOR_SETTINGS) --floorplan $(FLOOR_DEF) --placed $(PLACED_DEF) || status=1; \
 	python3 signoff/idle_power.py --config $(SIGNOFF_CONFIG) --layout $(LAYOUT) --out $(RESULTS)/power_windows || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(LAYOUT)/8_final.v || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -627,3 +629,4 @@ ci-faults:
 .PHONY: bench mutants model ci ci-function ci-layout ci-faults
 
 include eco/eco.mk
+include flow1100/grade.mk

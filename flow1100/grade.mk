@@ -1,0 +1,128 @@
+# RELEASE 1.2: THE 1,100 MHZ GRADE
+# A new synthesis and layout of release 1.1's function at clk 0.909 ns. The grade builds
+# from rtl1100/ (its RTL), flow1100/ (its constraints and stage scripts) and the tools'
+# commands of tools/tools.mk, into $(GRADE_BUILD). GRADE_RTL_DIR and GRADE_BUILD may name
+# another RTL folder and build folder, as the placed trial of 1.1's RTL does.
+GRADE_RTL_DIR ?= rtl1100
+GRADE_BUILD ?= $(BUILD)/g1100
+GRADE_SYNTH := $(GRADE_BUILD)/synth
+GRADE_FLOW := $(GRADE_BUILD)/flow
+GRADE_SDC := flow1100/tunja_sc.sdc
+GRADE_CONFIG := signoff/tunja_sc_1100.toml
+GRADE_RTL = $(GRADE_RTL_DIR)/sc_pkg.sv $(filter-out $(GRADE_RTL_DIR)/sc_pkg.sv,$(sort $(wildcard $(GRADE_RTL_DIR)/*.sv)))
+GRADE_FLOW_COMMON := flow1100/common.tcl flow1100/settings.tcl flow1100/checks.tcl $(GRADE_SDC)
+GRADE_ROUTE_COMMON := flow1100/corners.tcl flow1100/settings.tcl flow1100/checks.tcl $(GRADE_SDC)
+
+# Every stage of the grade runs with the grade's scripts, output folder and netlist.
+GRADE_ENV = FLOW_DIR=$(CURDIR)/flow1100 FLOW_OUT=$(abspath $(GRADE_FLOW)) FLOW_NETLIST=$(abspath $(GRADE_SYNTH))/tunja_sc.v
+
+.PHONY: grade-synth grade-floorplan grade-global-place grade-place grade-clock-tree grade-global-route \
+  grade-route grade-final grade-gds grade-trial
+
+# SYNTHESIS
+# The script of releases 1.0 and 1.1 on the grade's RTL and constraints.
+$(eval $(call stamp,$(GRADE_SYNTH)/inputs.sha256,$(GRADE_RTL) $(GRADE_SDC) tools/synth.tcl))
+
+grade-synth: $(GRADE_SYNTH)/tunja_sc.v
+
+$(GRADE_SYNTH)/tunja_sc.v: $(GRADE_SYNTH)/inputs.sha256
+	rm -rf $(GRADE_SYNTH)/stages $(GRADE_SYNTH)/hints
+	$(SYNTHESIZE) $(GRADE_SYNTH) $(GRADE_SDC) $(GRADE_RTL) > $(GRADE_SYNTH)/synth.log 2>&1 || { tail -30 $(GRADE_SYNTH)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area)' $(GRADE_SYNTH)/results.txt
+	cat $(GRADE_SYNTH)/thresholds.txt
+
+# LAYOUT
+# The stages of release 1.0, each from the grade's scripts, each redone when the content
+# of its inputs changes.
+$(eval $(call stamp,$(GRADE_FLOW)/1_floorplan.sha256,$(GRADE_SYNTH)/tunja_sc.v $(GRADE_FLOW_COMMON) flow1100/floorplan.tcl flow1100/macros.tcl flow1100/pins.tcl flow1100/pdn.tcl))
+$(eval $(call stamp,$(GRADE_FLOW)/2_scan_swap.sha256,$(GRADE_FLOW)/1_floorplan.odb $(GRADE_FLOW_COMMON) flow1100/scan_swap.tcl))
+$(eval $(call stamp,$(GRADE_FLOW)/3_global_place.sha256,$(GRADE_FLOW)/2_scan_swap.odb $(GRADE_FLOW_COMMON) flow1100/global_place.tcl flow1100/scan_stitch.tcl))
+$(eval $(call stamp,$(GRADE_FLOW)/4_place.sha256,$(GRADE_FLOW)/3_global_place.odb $(GRADE_FLOW_COMMON) flow1100/detail_place.tcl))
+$(eval $(call stamp,$(GRADE_FLOW)/5_clock_tree.sha256,$(GRADE_FLOW)/4_place.odb $(GRADE_ROUTE_COMMON) flow1100/clock_tree.tcl))
+$(eval $(call stamp,$(GRADE_FLOW)/6_global_route.sha256,$(GRADE_FLOW)/5_clock_tree.odb $(GRADE_ROUTE_COMMON) flow1100/global_route.tcl))
+$(eval $(call stamp,$(GRADE_FLOW)/7_route.sha256,$(GRADE_FLOW)/6_global_route.odb $(GRADE_ROUTE_COMMON) flow1100/detail_route.tcl))
+$(eval $(call stamp,$(GRADE_FLOW)/8_final.sha256,$(GRADE_FLOW)/7_route.odb $(GRADE_ROUTE_COMMON) flow1100/final.tcl))
+
+# $(call grade_stage,NAME): the stage NAME from flow1100/SCRIPT
+define grade_stage
+$(GRADE_FLOW)/$(1).odb: $(GRADE_FLOW)/$(1).sha256
+	$(GRADE_ENV) $$(call layout_stage,flow1100/$(2).tcl,$(GRADE_FLOW)/$(1).log)
+endef
+$(eval $(call grade_stage,1_floorplan,floorplan))
+$(eval $(call grade_stage,2_scan_swap,scan_swap))
+$(eval $(call grade_stage,3_global_place,global_place))
+$(eval $(call grade_stage,4_place,detail_place))
+$(eval $(call grade_stage,5_clock_tree,clock_tree))
+$(eval $(call grade_stage,6_global_route,global_route))
+$(eval $(call grade_stage,7_route,detail_route))
+$(eval $(call grade_stage,8_final,final))
+
+grade-floorplan: $(GRADE_FLOW)/2_scan_swap.odb
+grade-global-place: $(GRADE_FLOW)/3_global_place.odb
+grade-place: $(GRADE_FLOW)/4_place.odb
+grade-clock-tree: $(GRADE_FLOW)/5_clock_tree.odb
+grade-global-route: $(GRADE_FLOW)/6_global_route.odb
+grade-route: $(GRADE_FLOW)/7_route.odb
+grade-final: $(GRADE_FLOW)/8_final.odb
+
+grade-gds: $(GRADE_FLOW)/tunja_sc.gds
+
+$(GRADE_FLOW)/tunja_sc.gds: $(GRADE_FLOW)/8_final.odb flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py --def $(GRADE_FLOW)/8_final.def --out $@ > $(GRADE_FLOW)/gds.log 2>&1 || { tail -20 $(GRADE_FLOW)/gds.log; exit 1; }
+
+# PLACED TRIAL
+# Release 1.1's RTL at the grade's clock on 1.0's floorplan, placed with scan flops and
+# clock gates, then given the flow's clock tree without repair and timed at the slow
+# corner with OCV and uncertainty. The failing endpoints are grouped by class.
+TRIAL_BUILD := $(BUILD)/g1100/trial
+TRIAL_FLOW := $(TRIAL_BUILD)/flow
+
+grade-trial: eco-rtl
+	$(MAKE) --no-print-directory grade-place GRADE_RTL_DIR=$(ECO_BUILD)/rtl GRADE_BUILD=$(TRIAL_BUILD)
+	FLOW_DIR=$(CURDIR)/flow1100 FLOW_OUT=$(abspath $(TRIAL_FLOW)) TABLE_STAGE=4_place TABLE_REPORT=$(abspath $(TRIAL_FLOW))/table_4_place.rpt \
+	  $(call layout_stage,flow1100/timing_table.tcl,$(TRIAL_FLOW)/table_4_place.log)
+	python3 flow1100/timing_table.py --report $(TRIAL_FLOW)/table_4_place.rpt \
+	  --title "Failing setup endpoints of the placed trial at 909 ps (slow corner, tree without repair)" \
+	  --out $(TRIAL_FLOW)/trial_table.rst
+
+# HAND-OFF VIEWS
+# The view rules of release 1.0 on the grade's layout, with the grade's constraints. The
+# views' variables are exported, so each is given to the sub-make.
+GRADE_VIEWS := VIEWS_FROM=$(GRADE_FLOW) VIEWS=$(GRADE_FLOW)/views SDC=$(GRADE_SDC) FLOW_DIR=$(CURDIR)/flow1100
+GRADE_VIEW_MODELS := $(GRADE_FLOW)/views/tunja_sc.lef $(foreach corner,$(VIEW_CORNERS),$(GRADE_FLOW)/views/tunja_sc_$(corner).lib)
+
+.PHONY: grade-view-models grade-views-commit grade-layout-checks grade-bench grade-mutants grade-signoff-run
+
+grade-view-models: $(GRADE_FLOW)/8_final.odb
+	$(MAKE) --no-print-directory $(GRADE_VIEWS) $(GRADE_VIEW_MODELS)
+
+grade-views-commit: grade-view-models
+	mkdir -p views12
+	cp $(GRADE_VIEW_MODELS) views12/
+
+# OWN CHECKS
+# The checks of make signoff on the grade's layout, its constraints and the parasitics of
+# its own sign-off. Scan capture compares with the grade's synthesized netlist.
+GRADE_CHECKS := LAYOUT=$(GRADE_FLOW) PARASITICS=$(BUILD)/signoff/tunja_sc_1100/parasitics RESULTS=$(GRADE_BUILD)/checks \
+  $(GRADE_VIEWS) FLOOR_SETTINGS=flow1100/settings.tcl FLOOR_DEF=$(GRADE_FLOW)/1_floorplan.def \
+  REFERENCE_NETLIST=$(GRADE_SYNTH)/tunja_sc.v SIGNOFF_CONFIG=$(GRADE_CONFIG)
+
+grade-layout-checks: eco-sources
+	$(MAKE) --no-print-directory $(GRADE_CHECKS) layout-checks
+
+# FUNCTION
+# The frozen bench of release 1.1 with the grade's own file, on the grade's RTL; then
+# with coverage and mutants.
+grade-bench: eco-sources
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_BUILD)/function
+
+grade-mutants: eco-sources
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/mutants
+
+# EQUIVALENCE
+# The grade's synthesized netlist against its RTL, then the layout's netlist against the
+# synthesized one, register by register with scan_en held low.
+GRADE_PROOFS = $(realpath $(GRADE_BUILD))/equivalence
+
+grade-equivalence: $(GRADE_SYNTH)/tunja_sc.v $(GRADE_FLOW)/3_global_place.odb
+	$(call equivalence,$(GRADE_RTL),$(GRADE_SYNTH)/tunja_sc.v,$(GRADE_FLOW)/3_global_place.v,$(GRADE_PROOFS),$(GRADE_SYNTH)/hints)
