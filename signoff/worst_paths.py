@@ -9,6 +9,7 @@ import subprocess
 import sys
 from pathlib import Path
 
+import parasitics_match
 from check_clock_tree import MACROS, PLATFORM, libraries
 
 HERE = Path(__file__).resolve().parent
@@ -41,6 +42,7 @@ def run_sessions(def_file, spef_dir, sdc, folder, sessions, timer):
     for path in [def_file, sdc] + lefs:
         if not path.exists():
             raise SystemExit(f"FAIL worst_paths: no file {path}")
+    parasitics_match.require(def_file, spef_dir, list(CORNERS), "worst_paths")
     jobs = {}
     for table, (mode, corner, side) in TABLES.items():
         corner_folder = folder / corner
