@@ -25,8 +25,9 @@ report_clock_skew
 report_clock_min_period
 
 # TIMING REPAIR
-# Hold is repaired at both corners with a margin for the extracted wires of sign-off.
-set hold_margin 5
+# Hold is repaired at both corners with a margin for the extracted wires of sign-off. The
+# trial at 909 ps kept only 3.2 ps at FF after routing with 5 ps here, so the grade plans 12.
+set hold_margin 12
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

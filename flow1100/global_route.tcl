@@ -13,13 +13,13 @@ estimate_parasitics -global_routing
 report_corners
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
 
 # LAST HOLD MISSES
 # Hold repair leaves a few ends that it would mend only with setup slack taken elsewhere,
 # such as SRAM data inputs behind a late macro clock leaf. Each such end gets buffers of
 # its own ahead of its pin, one a round, while its own setup slack allows.
-set hold_target 10
+set hold_target 15
 set setup_reserve 60
 for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -global_routing

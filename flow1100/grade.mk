@@ -91,7 +91,7 @@ grade-trial: eco-rtl
 GRADE_VIEWS := VIEWS_FROM=$(GRADE_FLOW) VIEWS=$(GRADE_FLOW)/views SDC=$(GRADE_SDC) FLOW_DIR=$(CURDIR)/flow1100
 GRADE_VIEW_MODELS := $(GRADE_FLOW)/views/tunja_sc.lef $(foreach corner,$(VIEW_CORNERS),$(GRADE_FLOW)/views/tunja_sc_$(corner).lib)
 
-.PHONY: grade-view-models grade-views-commit grade-layout-checks grade-bench grade-mutants grade-signoff-run
+.PHONY: grade-view-models grade-views-commit grade-layout-checks grade-bench grade-mutants
 
 grade-view-models: $(GRADE_FLOW)/8_final.odb
 	$(MAKE) --no-print-directory $(GRADE_VIEWS) $(GRADE_VIEW_MODELS)
@@ -126,3 +126,28 @@ GRADE_PROOFS = $(realpath $(GRADE_BUILD))/equivalence
 
 grade-equivalence: $(GRADE_SYNTH)/tunja_sc.v $(GRADE_FLOW)/3_global_place.odb
 	$(call equivalence,$(GRADE_RTL),$(GRADE_SYNTH)/tunja_sc.v,$(GRADE_FLOW)/3_global_place.v,$(GRADE_PROOFS),$(GRADE_SYNTH)/hints)
+
+# SIGN-OFF
+# The grade's whole sign-off, then its own checks (make signoff).
+grade-signoff: $(GRADE_FLOW)/tunja_sc.gds grade-view-models $(SIGNOFF_FAULTS) eco-sources
+	$(call signoff_release,tunja_sc_1100,$(GRADE_CONFIG),grade-layout-checks)
+
+.PHONY: grade-signoff
+
+# PICTURES
+# Routed view, clock tree, congestion and placement by unit of the grade's layout, for
+# runs/1100/.
+GRADE_PICTURE_DIR := runs/1100
+GRADE_PICTURES := $(addprefix $(GRADE_PICTURE_DIR)/,layout.png clock_tree.png congestion.png placement.png)
+
+grade-pictures: $(GRADE_PICTURES)
+
+$(GRADE_PICTURES) &: $(GRADE_FLOW)/8_final.odb $(GRADE_FLOW)/6_global_route.odb flow1100/picture_common.tcl \
+  flow1100/picture.tcl flow1100/picture_congestion.tcl flow/picture_placement.py
+	mkdir -p $(GRADE_PICTURE_DIR)
+	$(GRADE_ENV) $(call layout_picture,flow1100/picture.tcl,$(GRADE_FLOW)/picture.log,$(GRADE_PICTURE_DIR))
+	$(GRADE_ENV) $(call layout_picture,flow1100/picture_congestion.tcl,$(GRADE_FLOW)/picture_congestion.log,$(GRADE_PICTURE_DIR))
+	$(PYTHON_EXE) flow/picture_placement.py --def $(GRADE_FLOW)/8_final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  --out $(GRADE_PICTURE_DIR)/placement.png > $(GRADE_FLOW)/picture_placement.log 2>&1 || { tail -20 $(GRADE_FLOW)/picture_placement.log; exit 1; }
+
+.PHONY: grade-pictures
