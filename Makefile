@@ -236,45 +236,42 @@ check-views-faults:
 .PHONY: views-commit
 
 # SIGN-OFF
-# The abstract and timing models are built first, since the sign-off holds the committed
-# ones equal to them. SIGNOFF_ARGS passes --record or --release to the sign-off.
-# The whole sign-off of the final layout, then the project's own checks of the targets
-# that it does not measure: skew, insertion and clock slew on its parasitics, the SLVT
-# share and hold-buffer area, the floorplan targets and idle power; then the scan shift
-# through every chain, the hand-off views, the record of the worst paths, and scan capture
-# timed and simulated. Release 1.1's layout, built on 1.0's, has its own sign-off, into
-# its own folder, and the same checks. The two whole sign-offs run one after the other:
-# the machine runs one whole sign-off at a time, and one sign-off alone took up to
-# 30 GB of its 47 (runs/make_signoff.rst). The own checks of the two layouts then run
-# side by side, each into its own results folder (about two cores each). Every log goes to $(SIGNOFF_LOGS) and is printed
-# when its step ends; a step that writes no exit status counts as failed. Every check
-# runs, and the target fails if any of them failed.
+# make signoff signs off the newest release, 1.2 (the 1,100 MHz grade, flow1100/grade.mk);
+# make signoff-1.0 and make signoff-1.1 rebuild and sign off the earlier ones. Each builds
+# its layout, abstract and timing models first, since the sign-off holds the committed
+# ones equal to them, then runs the whole sign-off into build/signoff/NAME and the
+# project's own checks of the targets that it does not measure: skew, insertion and clock
+# slew on its parasitics, the SLVT share and hold-buffer area, the floorplan targets and
+# idle power; then the scan shift through every chain, the hand-off views, the record of
+# the worst paths, and scan capture timed and simulated. SIGNOFF_ARGS passes --record or
+# --release to the sign-off. One whole sign-off takes about two hours and up to 30 GB of
+# the machine's 47 (runs/make_signoff.rst), so each release has a target of its own and
+# they are run one at a time. Both logs go to $(SIGNOFF_LOGS)/NAME and are printed; the
+# checks run even after a failed sign-off, and the target fails if either failed.
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
-# $(call side_by_side,NAME,COMMAND): COMMAND in the background, its output and exit
-# status kept under NAME.
-side_by_side = ( if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then echo 0; else echo $$?; fi > $(SIGNOFF_LOGS)/$(1).status ) &
-# $(call side_by_side_result,NAMES): print each log, and fail unless each status is 0.
-side_by_side_result = for name in $(1); do \
-	  echo "==== $$name"; cat $(SIGNOFF_LOGS)/$$name.log || true; \
-	  test "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 || { echo "FAIL $$name: exit $$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null || echo unknown)"; status=1; }; \
-	done
+# $(call signoff_release,NAME,CONFIG,CHECKS)
+define signoff_release
+rm -rf $(SIGNOFF_LOGS)/$(1) && mkdir -p $(SIGNOFF_LOGS)/$(1)
+status=0; \
+signoff run $(2) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1)/signoff.log 2>&1 || status=1; \
+cat $(SIGNOFF_LOGS)/$(1)/signoff.log; \
+$(MAKE) --no-print-directory $(3) > $(SIGNOFF_LOGS)/$(1)/checks.log 2>&1 || status=1; \
+cat $(SIGNOFF_LOGS)/$(1)/checks.log; \
+exit $$status
+endef
 
-signoff: $(FLOW_OUT)/tunja_sc.gds $(VIEWS)/tunja_sc.lef $(VIEW_MODELS) check-signoff-faults check-scan-faults check-views-faults check-worst-paths-faults \
-  eco-sources eco-layout eco-view-models
-	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	status=0; \
-	$(call side_by_side,signoff_tunja_sc,signoff run signoff/tunja_sc.toml --out $(BUILD)/signoff/tunja_sc $(SIGNOFF_ARGS)) \
-	wait; \
-	$(call side_by_side_result,signoff_tunja_sc); \
-	$(call side_by_side,signoff_tunja_sc_eco,signoff run signoff/tunja_sc_eco.toml --out $(BUILD)/signoff/tunja_sc_eco $(SIGNOFF_ARGS)) \
-	wait; \
-	$(call side_by_side_result,signoff_tunja_sc_eco); \
-	$(call side_by_side,checks_tunja_sc,$(MAKE) --no-print-directory layout-checks) \
-	$(call side_by_side,checks_tunja_sc_eco,$(MAKE) --no-print-directory eco-layout-checks) \
-	wait; \
-	$(call side_by_side_result,checks_tunja_sc checks_tunja_sc_eco); \
-	exit $$status
+SIGNOFF_FAULTS := check-signoff-faults check-scan-faults check-views-faults check-worst-paths-faults
+
+signoff: grade-signoff
+
+signoff-1.0: $(FLOW_OUT)/tunja_sc.gds $(VIEWS)/tunja_sc.lef $(VIEW_MODELS) $(SIGNOFF_FAULTS)
+	$(call signoff_release,tunja_sc,signoff/tunja_sc.toml,layout-checks)
+
+signoff-1.1: $(SIGNOFF_FAULTS) eco-sources eco-layout eco-view-models
+	$(call signoff_release,tunja_sc_eco,signoff/tunja_sc_eco.toml,eco-layout-checks)
+
+.PHONY: signoff-1.0 signoff-1.1
 
 # OWN CHECKS OF A LAYOUT
 # LAYOUT is the folder of a routed layout, PARASITICS the sign-off's extraction of it and
@@ -606,16 +603,16 @@ model:
 
 # CONTINUOUS INTEGRATION
 # Three lanes side by side, each a make of its own with one job at a time: the testbench
-# with coverage and mutants, then release 1.1's lock, design and bench items; the flow
-# through placement with its checks, the early sign-off, and the scan shift and capture
-# of the placed netlist; and the project's checks on planted faults. Each lane's output
+# with coverage and mutants, then the lock, design and bench items of releases 1.1 and
+# 1.2; the flow through placement with its checks, the early sign-off, and the scan shift
+# and capture of the placed netlist; and the project's checks on planted faults. Each lane's output
 # is printed together when it ends, and CI fails if any lane fails.
 ci:
 	$(MAKE) -j3 --output-sync=recurse --no-print-directory ci-function ci-layout ci-faults
 
 ci-function:
 	signoff run signoff/tunja_sc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
-	$(MAKE) -j1 eco-bench
+	$(MAKE) -j1 eco-bench grade-bench
 
 ci-layout:
 	$(MAKE) -j1 global_place equivalence place check-floorplan check-flow-faults early
