@@ -295,3 +295,85 @@ interface note.
        note now state the drop for any notice that finds its bank's buffer full with two
        rows ahead, and firmware mends it like any other.
      - test=notice_capture (a notice to a written row while two rows ahead are held)
+
+Release 1.2 review
+------------------
+
+The architecture of release 1.2, the grade of the block at 1.1 GHz with release 1.1's
+function, was reviewed in the same way by a reviewer who had no part in it. The reviewer
+read the requirements, the grade's architecture and locked limits, and the released
+specification, bench and RTL, and worked cases at the budgets, at limits and mode changes,
+and in operation. The fixes are in the specification and the interface note (sections
+Release 1.2), in the integration notes and in the grade's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-01
+     - The frozen bench models a 40-cycle DRAM read and a 32-cycle pointer round trip. The
+       chip holds both in ns, so at 0.909 ns they are 44 and 36 cycles, a swap entry lives
+       about 43 cycles, and 20 entries give about 2.15 cycles a line. The frozen bench
+       still prints 1.966, and the line-rate goal cannot fail.
+     - high
+     - The grade's workload runs at 44 and 36 cycles, from a bench file of the grade's own
+       beside the frozen ones. SWAP_ENTRIES is 22, within 8 to 24, to hold 2.0 cycles a
+       line there.
+     - ``test=workload,latency=1100`` (the grade's workload at 44 and 36 cycles); the same
+       run at SWAP_ENTRIES 20 must miss 2.0
+   * - G-02
+     - A translation block that meets 2,048 cycles at 1.0 GHz answers a CAS from before a
+       reset at 1.95 us. At 0.909 ns the quiet window ends at 1.86 us, the tag is in use
+       again, and the late answer is taken as the new swap's. DRAIN_INTERVAL's reset value
+       of 64 cycles covers 58 ns of notice latency instead of 64 ns.
+     - medium
+     - The interface note and the integration notes restate every bound stated in cycles
+       in ns at both clocks. Firmware of the grade sets DRAIN_INTERVAL to 71 (64.5 ns).
+     - document row: integration notes, section Release 1.2
+   * - G-03
+     - The ``clk`` copies of the configuration registers were to load on
+       ``clk_axi_phase``, which is high in the ``clk`` cycle after a ``clk_axi`` edge. A
+       copy then changed one cycle after its ``clk_axi`` register did in 1.1, and a
+       CTRL.ENABLE write reached the ranker a cycle late.
+     - medium
+     - The copies load on ``axi_edge``, in the ``clk`` cycle that ends on the ``clk_axi``
+       edge at which the write acts.
+     - the frozen bench runs, and an assertion in ``rtl1100/`` that each ``clk`` copy of a
+       configuration register equals its ``clk_axi`` register at every ``clk_axi`` edge
+   * - G-04
+     - In 1.1 a DATA_BASE or RMAP_BASE write during cleaning reaches every address sum from
+       the next cycle. With the base added once per victim, the rest of that victim's map
+       reads and line writes keep the old base, and the DRAM traffic differs from 1.1's.
+       The frozen bench writes the bases only before INIT and cannot see it.
+     - medium
+     - A configuration write takes effect at the same ``clk`` edge as in 1.1, a base
+       written mid-run included, and no base is held per victim. A sum that moved this
+       instant would need the specification to state the new outcome first.
+     - the grade's bench writes each base mid-run in ``test=workload,latency=1100`` and
+       compares the DRAM addresses with the model
+   * - G-05
+     - INIT's 2,048 cycles plus two a notice and the INIT drop rule hold the bank
+       read-modify-write to one cycle from an SRAM's output back to the same SRAM. Its
+       share falls from about 675 ps to about 584 ps, it cannot be registered, and its
+       slack had never been recorded.
+     - medium
+     - A class of its own in the trial table, moved by placement of the bank logic at its
+       SRAMs and by cell choice, not by a register.
+     - the trial table ``runs/trial_1100.rst`` and the grade's worst-path record
+   * - G-06
+     - The die goal had only a maximum (81,386 um2), so a smaller die passed it but would
+       not fill the chip's slot.
+     - low
+     - The grade's limits bound the die from both sides, and its abstract is compared with
+       release 1.0's.
+     - the ``die_area_um2`` goal (min 81,385, max 81,386) in the grade's limits, and the
+       rebuilt entry that holds the grade's abstract equal to ``views/tunja_sc.lef``
+
+The reviewer also read the ``cells`` limit as the planned size and proposed 90,000. This
+was not taken: the limits set ``cells`` at twice the planned size so that synthesis
+settings alone cannot trip the size check, and the die goal bounds the area.

@@ -11,6 +11,9 @@ sign-off of the final layout), and the release run of commit f56de91 passed the 
 bars on the same layout (record Release run). Every figure below names the run that gave
 it, by the title of its run record.
 
+Release 1.2 is a grade of the same block at 1.1 GHz that fits the same slot. What changes
+for the chip is in section Release 1.2.
+
 Hand-off views
 --------------
 
@@ -514,3 +517,97 @@ Not checked
   for crossings (Second sign-off).
 - Resets in each cycle of a transfer between ``clk`` and ``clk_axi`` were not simulated.
   Runs from random start states stand in (the verification notes, section Not covered).
+
+Release 1.2: the 1,100 MHz grade
+--------------------------------
+
+Release 1.2 is the block at 1.1 GHz for the expander's DDR5-8800 part. It is a new
+synthesis and layout with release 1.1's function (the specification, section Release 1.2),
+and it fits the same slot. The die (285.174 x 285.390 um), the core, the ports, the pin
+places, the pin order and the abstract are release 1.0's, so the chip can take either
+grade without a change to its floorplan or routing. Macro places and the inside of the
+floorplan may differ, which the abstract hides, since it obstructs M1 to M8 over the whole
+block. The sections above hold for the grade except where this section says otherwise.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+===========  =====  ===========  ================================================
+clock        mode   1.0 and 1.1  1.2
+===========  =====  ===========  ================================================
+``clk``      func   1.0 GHz      1.1 GHz (0.909 ns)
+``clk_axi``  func   500 MHz      550 MHz (1.818 ns), from the same divide-by-two
+``clk``      shift  100 MHz      100 MHz (10 ns)
+===========  =====  ===========  ================================================
+
+The chip must give paths to and from ``s_axil_*`` and ``irq`` the 1.818 ns of ``clk_axi``,
+launched or captured at a ``clk_axi`` edge, which ``clk_axi_phase`` marks as before. Their
+1.0 ns budget is longer than the 0.909 ns ``clk`` cycle, so they cannot be timed as
+single-cycle ``clk`` paths at all. The limits on skew (80 ps), insertion (350 ps, 420 ps on
+``clk_axi``) and clock-path transition (80 ps) are the same. The insertion and skew figures
+under Clocks belong to release 1.0's layout, and the grade's layout has its own, which its
+clock check and its ``macro_clock_insertion.csv`` give.
+
+Budgets and bounds of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are the same in ns as in the table under Pins and budgets: DRAM 400 ps,
+notices 500 ps, CAS 550 ps, AXI4-Lite and ``irq`` 1.0 ns, ``rst_n`` and ``clk_axi_phase``
+500 ps, and the scan ports 200 ps. The chip's logic and wires do not speed up with the
+block, so the block's inside share shrinks instead (329 ps at a CAS port).
+
+The interface states some bounds in ``clk`` cycles, and these are shorter in time at
+0.909 ns. The chip keeps its own latencies in ns, so it must meet these:
+
+=====================================================  ==========  ========  ========
+rule for the chip                                      cycles      1.0 GHz   1.1 GHz
+=====================================================  ==========  ========  ========
+every DRAM read answered                               2,048       2.05 us   1.86 us
+every CAS answered                                     2,048       2.05 us   1.86 us
+answers to requests from before a reset, within the    2,048       2.05 us   1.86 us
+quiet window after ``rst_n`` rises
+``rst_n`` low                                          at least 8  8.0 ns    7.27 ns
+notices apart                                          at least 2  2.0 ns    1.82 ns
+=====================================================  ==========  ========  ========
+
+A translation block that answers a CAS in 1.95 us meets the bound at 1.0 GHz but not in
+the grade. An answer to a request from before a reset can then come after the quiet window,
+when its tag may be in use again, and it is taken as the answer of a new swap. The
+interface note, section Release 1.2, gives every bound at both clocks.
+
+Firmware of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+DRAIN_INTERVAL resets to 64 cycles, which covered 64 ns of notice latency at 1.0 GHz but
+covers 58.2 ns at 0.909 ns. Firmware of the grade writes 71 (64.5 ns) to DRAIN_INTERVAL
+after every reset, before it sets CTRL.ENABLE. The rest of the firmware, the mending of a
+dropped notice included (section Firmware), is unchanged.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade hands off the same views as release 1.0, built from its own layout into
+``build/g1100/flow/views/`` by ``make grade-views``. ``views12/`` holds the committed
+abstract and timing models, which the grade's sign-off holds equal to rebuilt ones.
+
+==================================  ==========================  ================================
+file                                corner or mode              kept as
+==================================  ==========================  ================================
+``tunja_sc.lef``                    any                         committed in ``views12/``, equal
+                                                                to ``views/tunja_sc.lef`` of
+                                                                release 1.0
+``tunja_sc_slow.lib``               SS, 0.63 V, 100 C, func     committed in ``views12/``
+``tunja_sc_typical.lib``            TT, 0.70 V, 25 C, func      committed in ``views12/``
+``tunja_sc_fast.lib``               FF, 0.77 V, 0 C, func       committed in ``views12/``
+``tunja_sc_{slow,typical,fast}``    each corner                 built (SPEF)
+``tunja_sc_MODE_CORNER.sdc``        func and shift, at each     built
+                                    corner
+``tunja_sc.v``                      any                         built (scan-inserted netlist)
+``tunja_sc.gds``                    any                         built, SRAMs as outlines only
+``tunja_sc_scan.json``              shift and capture           built (16 chains on the same
+                                                                ports)
+``macro_clock_insertion.csv``       func and shift, SS, TT, FF  built
+==================================  ==========================  ================================
+
+For the IR drop the grade's sign-off adds SRAM power estimates scaled with the clock
+(4.4 mW per 2048x39, 2.2 mW per 256x64 and 3.3 mW per 64x256).

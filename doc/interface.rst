@@ -15,7 +15,8 @@ synchronous to it. Every AXI4-Lite port is sampled and driven on the rising edge
 ``clk_axi``. The outside sees the divider through ``clk_axi_phase``: it is high during
 the ``clk`` cycle that begins a ``clk_axi`` period, so a ``clk_axi`` rising edge
 coincides with every ``clk`` rising edge at which ``clk_axi_phase`` rises, and with no
-other. All other ports are sampled and driven on ``clk``.
+other. All other ports are sampled and driven on ``clk``. Release 1.2 runs ``clk`` at
+1.1 GHz (section Release 1.2).
 
 ``rst_n`` is a synchronous, active-low reset for both clocks. It must be held low for at
 least 8 ``clk`` cycles (see the specification, section Reset). From the second ``clk``
@@ -415,3 +416,156 @@ Reads of the new offsets (from release 1.1). NOTICE_ERROR_LOCATION and NOTICE_ER
 never return TABLE_DATA_LO or TABLE_DATA_HI. After a READ completes with no dropped notice
 since reset, INFO reads 0, with VALID 0, while TABLE_DATA_HI.VALID reads 1. 0x0C8 to
 0x0FC still answer SLVERR with data 0.
+
+Release 1.2
+-----------
+
+Release 1.2 is the block at 1.1 GHz with release 1.1's function (the specification,
+section Release 1.2). Every port, register, format and outcome of this note holds for it
+unchanged, and so does every count of cycles. ``clk`` runs at 1.1 GHz (0.909 ns) in mode
+func, ``clk_axi`` at 550 MHz (1.818 ns) from the same divide-by-two, and scan shift at
+100 MHz (10 ns).
+
+The port budgets stay the same in ns: DRAM 400 ps, notices 500 ps, CAS 550 ps, and
+AXI4-Lite and ``irq`` 1.0 ns, now of the 1.818 ns ``clk_axi`` period. The inside share of a
+CAS port falls to 329 ps (the specification derives each port's).
+
+SWAP_ENTRIES is 22, so up to 22 CAS requests are outstanding, with tags 0 to 21 on
+``cas_req_tag``.
+
+A configuration write acts at the same ``clk_axi`` edge as in release 1.1 and takes effect
+in the ``clk`` logic at the same ``clk`` edge. This holds for DATA_BASE and RMAP_BASE
+written while a victim is being cleaned: every DRAM address that the block forms from the
+``clk`` cycle that begins at that edge uses the new base, so the block issues the same
+addresses as release 1.1 for the same writes.
+
+Bounds in time
+~~~~~~~~~~~~~~
+
+The bounds of this note and of the specification are stated in ``clk`` cycles, so at
+0.909 ns each is shorter in time (design review, row G-02). The chip keeps its own
+latencies in ns, and a part that met a bound at 1.0 GHz can miss it at 1.1 GHz. For
+example, a translation block that answers a CAS in 1.95 us meets 2,048 cycles at 1.0 GHz
+(2.05 us) but not at 0.909 ns (1.86 us). Its answer to a request from before a reset can
+then come after the quiet window has ended, when the tag may be in use again, and is taken as
+the answer of a new swap.
+
+The table gives every bound in cycles with its time at both clocks. "Chip" marks a rule
+that the chip must keep, "block" one that the block keeps, and "software" a register
+value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 18 16 16
+
+   * - bound (section)
+     - kept by
+     - ``clk`` cycles
+     - at 1.000 ns
+     - at 0.909 ns
+   * - ``rst_n`` low (Clocks and reset)
+     - chip
+     - at least 8
+     - 8.0 ns
+     - 7.27 ns
+   * - request already at the pins that may still be taken once ``rst_n`` is sampled low
+       (Clocks and reset)
+     - block
+     - first 2 edges
+     - 2.0 ns
+     - 1.82 ns
+   * - read answered after its request (DRAM side)
+     - chip
+     - within 2,048
+     - 2.05 us
+     - 1.86 us
+   * - CAS answered after its request (Translation side)
+     - chip
+     - within 2,048
+     - 2.05 us
+     - 1.86 us
+   * - spacing of notices (Translation side)
+     - chip
+     - at least 2
+     - 2.0 ns
+     - 1.82 ns
+   * - quiet window after ``rst_n`` rises, with no DRAM or CAS request and every read and
+       CAS answer discarded, so answers to requests from before the reset must arrive in it
+       (Meeting points)
+     - block
+     - 2,048
+     - 2.05 us
+     - 1.86 us
+   * - victim bitmaps set to all ones, at the start of the quiet window (Meeting points)
+     - block
+     - 256
+     - 256 ns
+     - 233 ns
+   * - first AXI4-Lite transfer after ``rst_n`` rises (Meeting points)
+     - block
+     - at most 9
+     - 9.0 ns
+     - 8.18 ns
+   * - notice against every pending swap, the one-cycle compare (Meeting points)
+     - block
+     - 1 after the port register
+     - 1.0 ns
+     - 0.91 ns
+   * - notice to its victim's bitmap clear, the five-cycle bound (Meeting points)
+     - block
+     - at most 5 after the port register
+     - 5.0 ns
+     - 4.55 ns
+   * - flag event of a dropped notice, cause 0 and cause 1 (Dropped notices)
+     - block
+     - 2 and 3 after the port register
+     - 2.0 and 3.0 ns
+     - 1.82 and 2.73 ns
+   * - INIT (Commands)
+     - block
+     - 2,048 plus 2 a notice applied
+     - 2.05 us plus 2.0 ns a notice
+     - 1.86 us plus 1.82 ns a notice
+   * - bitmap sweep of a released slot (specification, Victim slots)
+     - block
+     - 256
+     - 256 ns
+     - 233 ns
+   * - open beat requested with no new line, the eight-cycle beat rule (specification,
+       Extractor)
+     - block
+     - after 8
+     - 8.0 ns
+     - 7.27 ns
+   * - read latency that the 64 outstanding reads cover at full rate (specification,
+       Throughput and sizes)
+     - block
+     - 64
+     - 64 ns
+     - 58.2 ns
+   * - ``clk_axi`` period, at whose edges every AXI4-Lite access acts (Clocks and reset)
+     - block
+     - 2
+     - 2.0 ns
+     - 1.82 ns
+   * - DRAIN_INTERVAL at its reset value (Registers)
+     - software
+     - 64
+     - 64 ns
+     - 58.2 ns
+   * - DRAIN_INTERVAL as the firmware of the grade sets it
+     - software
+     - 71
+     - 71 ns
+     - 64.5 ns
+   * - FLUSH_WAIT at its reset value (Registers)
+     - software
+     - 256
+     - 256 ns
+     - 233 ns
+
+DRAIN_INTERVAL is the wait before a victim's release that lets every notice naming the
+victim arrive (the specification, section Operation). Its reset value of 64 cycles covered
+64 ns in releases 1.0 and 1.1 but covers 58.2 ns in the grade, so the grade's firmware
+writes 71 (64.5 ns) to keep at least 64 ns. FLUSH_WAIT sets only how long a partly filled
+beat waits before it is written.

@@ -13,6 +13,9 @@ The block is flat, in ASAP7, at 1.0 GHz, with about 50,000 standard cells and 18
 macros. Ports, formats and registers are in the Tunja-SC interface note; this note gives
 the operation, the units, the memories, clocking and reset, and the sizes and margins.
 
+Release 1.2 is a grade of the same block at 1.1 GHz, with release 1.1's function, for the
+same slot of the chip (section Release 1.2).
+
 Operation
 ---------
 
@@ -546,3 +549,137 @@ sw_*                  packers, u_swap       a line ready for its CAS (handshake)
 res_*                 u_swap, packers       pulse: swap of a packer's destination
                                             resolved, pass or fail, with the line size
 ====================  ====================  ===========================================
+
+Release 1.2: the 1,100 MHz grade
+--------------------------------
+
+The expander's DDR5-8800 part moves one beat a cycle at a 4.4 GHz I/O clock, so its
+slices run at 1.1 GHz. Release 1.2 is that grade of the block: a new synthesis and layout
+of release 1.1's function at the faster clock, for the same slot of the chip. It is built
+from RTL and layout scripts of its own (``rtl1100/`` and ``flow1100/``) beside those of
+releases 1.0 and 1.1, which stay buildable as released, and it is signed off as
+``tunja_sc_1100``.
+
+Function
+~~~~~~~~
+
+The function is release 1.1's, as this specification and the interface note state it.
+A latency may change inside a bound that they state, but no stated bound changes: the
+one-cycle compare, the five-cycle bitmap bound, the eight-cycle beat rule and INIT's 2,048
+cycles plus two a notice stay in cycles, and so does every other count of cycles. Because
+the cycle is shorter, each of them is shorter in time. The interface note, section
+Release 1.2, gives every bound in ns at both clocks.
+
+Clocks
+~~~~~~
+
+======================  ===============  ===============================
+clock                   1.0 and 1.1      1.2
+======================  ===============  ===============================
+``clk``, mode func      1.000 ns         0.909 ns (1.1 GHz, rounded down)
+``clk_axi``, mode func  2.000 ns         1.818 ns
+``clk``, mode shift     10 ns            10 ns
+======================  ===============  ===============================
+
+``clk_axi`` still comes from the divide-by-2 at the clock root, so it stays synchronous to
+``clk``, and ``clk_axi_phase`` keeps its meaning. Paths between ``clk`` and ``clk_axi`` are
+single cycle at 0.909 ns. The targets of the block hold in the same absolute figures as for
+release 1.0: 30 ps setup and 8 ps hold uncertainty with 5% OCV, skew within 80 ps, insertion
+at most 350 ps (420 ps on ``clk_axi``), SLVT at most 28% of cells, idle power at most 15% of
+busy, hold buffers under 10% of cell area, signals on M1 to M7, IR drop within 3% and full
+scan in the same 16 chains. For the IR drop the SRAM power estimates scale with the clock,
+to 4.4 mW per 2048x39, 2.2 mW per 256x64 and 3.3 mW per 64x256.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the ``clk`` logic reads the configuration registers on ``clk_axi`` directly.
+The ten worst paths of release 1.0 start at the relocation bases (``cfg_rmap_base``) and end
+in the 32-bit address sums of the swap tracker, the cold packer's writer and the extractor.
+Their launch comes about 103 ps after their capture, because the ``clk_axi`` branch passes
+the divider flop, the clock mux and the register file's gate.
+
+In the grade, every configuration register that ``clk`` logic reads, the bases first, gets
+a copy on ``clk``. The copy loads the same write data in the ``clk`` cycle that ends on the
+``clk_axi`` edge at which the write acts, enabled by the clocks unit's ``axi_edge``. It
+therefore changes at the same instant as its ``clk_axi`` register, and its launch sits on
+the ``clk`` tree. ``clk_axi_phase`` must not be used as the enable, since it is high in the
+cycle after that edge and a copy would load one cycle late (a CTRL.ENABLE write would reach
+the ranker a cycle after it did in 1.1).
+
+The copies sit behind a root gate of their own, ``clk_config`` (``u_gate_config``), whose
+enable is ``axi_edge`` while the register gate would open (an AXI write or ``clk_axi``
+reset), so they tick exactly at the ``clk_axi`` edges at which ``clk_regs`` ticks. They are
+reset by the ``clk_axi`` reset, not by ``rst``, because the ``clk_axi`` registers keep their
+values until two ``clk_axi`` edges after the divider restarts. AXI reads still return the
+``clk_axi`` registers. The grade copies 150 bits: CTRL's enable and bucket, DATA_BASE,
+RMAP_BASE, COLD_AGE, DRAIN_INTERVAL, FLUSH_WAIT, the free-segment low mark and the two
+command argument words. An assertion in the register file requires each copy to equal its
+``clk_axi`` register in both ``clk`` cycles of every ``clk_axi`` period after reset.
+
+A configuration write thus takes effect at the same ``clk`` edge as in release 1.1. This
+includes DATA_BASE and RMAP_BASE written while a victim is being cleaned: every address sum
+formed from the ``clk`` cycle that begins at the write's edge uses the new base, and no base
+is held per victim, so the DRAM traffic equals release 1.1's. A base sum registered once per
+victim would move that instant and is not part of the grade.
+
+Port budgets
+~~~~~~~~~~~~
+
+The logic and wires outside the block do not speed up with it, so every port budget stays
+the same in ns and the inside share shrinks. The inside share is the period less the
+budget and the 30 ps setup uncertainty, counted from the mean clock arrival at the port
+registers.
+
+=====================  ===========  ======  =====================  =================
+ports                  clock        budget  inside share, 1.0/1.1  inside share, 1.2
+=====================  ===========  ======  =====================  =================
+``dram_*``             ``clk``      400 ps  570 ps                 479 ps
+``ntc_*``              ``clk``      500 ps  470 ps                 379 ps
+``cas_*``              ``clk``      550 ps  420 ps                 329 ps
+``s_axil_*``, ``irq``  ``clk_axi``  1.0 ns  970 ps                 788 ps
+=====================  ===========  ======  =====================  =================
+
+``rst_n`` and ``clk_axi_phase`` keep 500 ps, and the scan ports 200 ps.
+
+Throughput at the grade's latencies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip keeps its latencies in ns, as it keeps its port delays: the DRAM's access time does
+not shrink, and the translation block is taken as no faster in ns. The workload's 40-cycle
+DRAM read and 32-cycle pointer round trip of release 1.0 become 44 and 36 cycles at
+0.909 ns (40 ns held, and 32 ns rounded up to whole cycles).
+
+- With the CAS output and input registers a swap lives at least 38 cycles, so one line
+  every two cycles needs at least 19 entries. In the workload of release 1.0 an entry lived
+  about 39 to 40 cycles. At 36 cycles it lives about 43.
+- SWAP_ENTRIES is 22 in the grade, the smallest value within 8 to 24 that holds 2.0 cycles
+  a line at the grade's latencies. The workload at those latencies
+  (``test=workload,latency=1100``) gives 1.992 cycles a line at 22 entries, 2.065 at 21 and
+  fails there, and 1.947 and 1.913 at 23 and 24.
+- The two added entries add two location compares on the notice's cycle-1 registers,
+  inside the one-cycle compare. The 5-bit CAS tag holds the 22 entry indices.
+- The 64 outstanding reads cover a read latency of 64 cycles, above the 44 of the grade's
+  workload. The packers' line queues and the stream credit keep their sizes, and the
+  workload at the grade's latencies judges them with the tracker.
+
+Timing of the grade
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 met 1.000 ns by +22.5 ps at SS with OCV. The period loses 91 ps, so the same
+paths would miss by about 69 ps, and every path within about 70 ps of that worst must move.
+
+The bank read-modify-write runs from an SRAM's output back to the same SRAM in one cycle.
+INIT's cycle count and the INIT drop rule hold it there, so it cannot be registered. Its
+share falls from about 675 ps to about 584 ps (909 ps less 30 ps of uncertainty, about
+240 ps of SRAM read and 55 ps of SRAM setup). The SRAM figures rest on typical-only views
+and are estimates. The grade's trial table (``runs/trial_1100.rst``) keeps this path in a
+class of its own, moved by placement of the bank logic at its SRAMs and by cell choice, not
+by a register.
+
+Slot
+~~~~
+
+The die, the core, the ports, the pin places and the pin order are release 1.0's (section
+Floorplan), so the abstract is release 1.0's and the chip takes either grade in the same
+slot. Macro places and the inside of the floorplan belong to the grade's layout.
