@@ -151,3 +151,9 @@ $(GRADE_PICTURES) &: $(GRADE_FLOW)/8_final.odb $(GRADE_FLOW)/6_global_route.odb 
 	  --out $(GRADE_PICTURE_DIR)/placement.png > $(GRADE_FLOW)/picture_placement.log 2>&1 || { tail -20 $(GRADE_FLOW)/picture_placement.log; exit 1; }
 
 .PHONY: grade-pictures
+
+# The routed netlist against the synthesized one, register by register.
+grade-equivalence-layout: $(GRADE_SYNTH)/tunja_sc.v $(GRADE_FLOW)/8_final.odb
+	$(call equivalence_layout,$(GRADE_SYNTH)/tunja_sc.v,$(GRADE_FLOW)/8_final.v,$(GRADE_PROOFS)/routed)
+
+.PHONY: grade-equivalence grade-equivalence-layout
