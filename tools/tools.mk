@@ -67,6 +67,9 @@ define simulate
 poppy sim --top $(1) $(2) $(STDCELL_MODELS)
 endef
 
+# A parameter of the simulated top, set on the command line: $(call top_parameter,NAME,VALUE)
+top_parameter = -G $(1)=$(2)
+
 # Scan shift of a layout netlist from X, with zero-delay cells and no timing checks.
 # $(call scan_shift,TOP,ARGUMENT_FILE,TESTBENCH,LOG)
 define scan_shift
