@@ -604,7 +604,7 @@ model:
 # CONTINUOUS INTEGRATION
 # Three lanes side by side, each a make of its own with one job at a time: the testbench
 # with coverage and mutants, then the lock, design and bench items of releases 1.1 and
-# 1.2; the flow through placement with its checks, the early sign-off, and the scan shift
+# 1.2 and the grade's unit benches; the flow through placement with its checks, the early sign-off, and the scan shift
 # and capture of the placed netlist; and the project's checks on planted faults. Each lane's output
 # is printed together when it ends, and CI fails if any lane fails.
 ci:
@@ -612,7 +612,7 @@ ci:
 
 ci-function:
 	signoff run signoff/tunja_sc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
-	$(MAKE) -j1 eco-bench grade-bench
+	$(MAKE) -j1 eco-bench grade-bench grade-unit
 
 ci-layout:
 	$(MAKE) -j1 global_place equivalence place check-floorplan check-flow-faults early

@@ -102,8 +102,10 @@ grade-views-commit: grade-view-models
 
 # OWN CHECKS
 # The checks of make signoff on the grade's layout, its constraints and the parasitics of
-# its own sign-off. Scan capture compares with the grade's synthesized netlist.
-GRADE_CHECKS := LAYOUT=$(GRADE_FLOW) PARASITICS=$(BUILD)/signoff/tunja_sc_1100/parasitics RESULTS=$(GRADE_BUILD)/checks \
+# its own sign-off (GRADE_PARASITICS, which may name the extraction of another sign-off
+# run of the same layout). Scan capture compares with the grade's synthesized netlist.
+GRADE_PARASITICS ?= $(BUILD)/signoff/tunja_sc_1100/parasitics
+GRADE_CHECKS := LAYOUT=$(GRADE_FLOW) PARASITICS=$(GRADE_PARASITICS) RESULTS=$(GRADE_BUILD)/checks \
   $(GRADE_VIEWS) FLOOR_SETTINGS=flow1100/settings.tcl FLOOR_DEF=$(GRADE_FLOW)/1_floorplan.def \
   REFERENCE_NETLIST=$(GRADE_SYNTH)/tunja_sc.v SIGNOFF_CONFIG=$(GRADE_CONFIG)
 
@@ -157,3 +159,33 @@ grade-equivalence-layout: $(GRADE_SYNTH)/tunja_sc.v $(GRADE_FLOW)/8_final.odb
 	$(call equivalence_layout,$(GRADE_SYNTH)/tunja_sc.v,$(GRADE_FLOW)/8_final.v,$(GRADE_PROOFS)/routed)
 
 .PHONY: grade-equivalence grade-equivalence-layout
+
+# UNIT BENCHES
+# The benches of the units that the grade changes, on the grade's RTL: the clock root, the
+# register file in both orders of the clk and clk_axi edges, and the swap tracker at the
+# grade's size in each of its tests. A run passes only with its pass line in the log,
+# because the swap tracker's bench reports a failure with a clean exit.
+GRADE_UNIT = $(GRADE_BUILD)/unit
+GRADE_SWAP_ENTRIES := 22
+GRADE_CLOCK_RTL = $(addprefix $(GRADE_RTL_DIR)/,sc_pkg.sv sc_clocks.sv sc_clock_gate.sv sc_clock_buf.sv sc_clock_mux.sv)
+GRADE_SWAP_RUN = $(call top_parameter,ENTRIES,$(GRADE_SWAP_ENTRIES)) $(GRADE_RTL_DIR)/sc_pkg.sv $(GRADE_RTL_DIR)/sc_swap_tracker.sv tb/unit/swap_tracker/sc_swap_tracker_tb.sv
+
+# $(call grade_unit_run,NAME,TOP,FILES,PASS_LINE)
+define grade_unit_run
+$(call simulate,$(2),$(3)) > $(GRADE_UNIT)/$(1).log 2>&1 || { tail -20 $(GRADE_UNIT)/$(1).log; echo "FAIL $(1): the simulation ended with an error"; exit 1; }
+grep -qx '$(4)' $(GRADE_UNIT)/$(1).log || { tail -20 $(GRADE_UNIT)/$(1).log; echo "FAIL $(1): no pass line"; exit 1; }
+echo "PASS $(1)"
+endef
+
+grade-unit:
+	rm -rf $(GRADE_UNIT) && mkdir -p $(GRADE_UNIT)
+	$(call grade_unit_run,clocks,sc_clocks_1100_tb,$(GRADE_CLOCK_RTL) tb/unit/clocks/sc_clocks_1100_tb.sv,PASS sc_clocks_1100)
+	$(call grade_unit_run,regfile,sc_regfile_1100_tb,$(GRADE_CLOCK_RTL) $(GRADE_RTL_DIR)/sc_regfile.sv tb/unit/regfile/sc_regfile_1100_tb.sv,BENCH PASS)
+	$(call grade_unit_run,regfile_axi_late,sc_regfile_1100_tb,$(GRADE_CLOCK_RTL) $(GRADE_RTL_DIR)/sc_regfile.sv tb/unit/regfile/sc_regfile_1100_tb.sv +axi_late=1,BENCH PASS)
+	$(call grade_unit_run,swap_random,sc_swap_tracker_tb,$(GRADE_SWAP_RUN) +test=random,BENCH PASS)
+	$(call grade_unit_run,swap_notice,sc_swap_tracker_tb,$(GRADE_SWAP_RUN) +test=notice,BENCH PASS)
+	$(call grade_unit_run,swap_reset,sc_swap_tracker_tb,$(GRADE_SWAP_RUN) +test=reset,BENCH PASS)
+	$(call grade_unit_run,swap_throughput,sc_swap_tracker_tb,$(GRADE_SWAP_RUN) +test=throughput,BENCH PASS)
+	grep -q 'entries $(GRADE_SWAP_ENTRIES)$$' $(GRADE_UNIT)/swap_random.log || { echo "FAIL swap tracker: not run at $(GRADE_SWAP_ENTRIES) entries"; exit 1; }
+
+.PHONY: grade-unit
