@@ -96,8 +96,8 @@ clock tree check (and the capture timing check) holds the parasitics to the layo
 sign-off report beside them must list the same DEF, by content hash, and each corner's SPEF
 must hold exactly the DEF's nets that join two pins or more (``signoff/parasitics_match.py``);
 otherwise it stops with a FAIL, since an extraction of another layout reads without error
-and gives wrong figures. ``make worst-paths`` run alone has no such guard; in ``make
-layout-checks`` it runs after the clock tree check, on the same parasitics.
+and gives wrong figures. ``make worst-paths`` holds its parasitics to its layout in the same
+way.
 
 Views check. ``make views`` then checks the views, and fails on any of these:
 
