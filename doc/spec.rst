@@ -667,7 +667,14 @@ Timing of the grade
 ~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 met 1.000 ns by +22.5 ps at SS with OCV. The period loses 91 ps, so the same
-paths would miss by about 69 ps, and every path within about 70 ps of that worst must move.
+layout would miss by about 69 ps. A new synthesis and layout at 909 ps does better: the
+placed trial of 1.1's RTL (``runs/trial_1100.rst``) failed 300 endpoints by up to 141.8 ps
+before repair, and met setup by 28.4 ps and hold at FF by 3.2 ps once routed with the flow's
+own repair. The grade therefore changes the RTL only where the plan requires it (the
+configuration copies and the swap entries) and plans hold with more margin.
+
+Synthesis of the grade gives 87,971 cells (40,868 um2), against about 90,000 estimated for
+22 swap entries; 1.1's RTL gave 86,016 at the grade's clock.
 
 The bank read-modify-write runs from an SRAM's output back to the same SRAM in one cycle.
 INIT's cycle count and the INIT drop rule hold it there, so it cannot be registered. Its
