@@ -1,0 +1,57 @@
+Sign-off of the 1,100 MHz grade
+===============================
+
+``signoff run signoff/tunja_sc_1100.toml --out build/signoff/tunja_sc_1100 --record`` ran
+on commit c96a02e and ended, after 2 h 02 min, as below. Later commits up to this record
+change documents, make rules, unit benches and run records, and none of the grade's RTL,
+constraints, stage scripts, bench, configuration or committed views::
+
+    SIGNOFF PASS tunja_sc_1100: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+It wrote the 25 recorded figures of ``tunja_sc_1100`` into ``runs/signoff.csv``. The layout
+was the grade's first round (``runs/rounds_1100.rst``), which ``make grade-gds`` rebuilt byte
+for byte from a clean clone (``runs/clean_rebuild_1100.rst``). Lines of the log::
+
+    PASS  rebuilt      5 of 5 items passed, 6 s
+    PASS  bench        15 of 15 items passed, 374 s
+    PASS  equiv        6 of 6 items passed, 390 s
+    PASS  coverage     3 of 3 items passed, 417 s
+    PASS  mutants      2 of 2 items passed, 859 s
+            note: survivor 11 (all): rtl1100/sc_clock_gate.sv:9: u_clocks.u_gate_rank.enable stuck at 1 at pin ENA of u_clocks.u_gate_rank.u_cell
+            note: survivor 93 (control): rtl1100/sc_regfile.sv:515: 'write_rmap_base && w_strb[b]' inverted, in the logic of u_regs.cfg_rmap_base
+            note: survivor 98 (control): rtl1100/sc_dram_port.sv:240: '|wr_done_q' stuck at 1, in the logic of u_dram.wr_busy
+    PASS  gatesim      24 of 24 items passed, 1508 s
+    PASS  slack        36 of 36 items passed, 2710 s
+    PASS  ir           2 of 2 items passed, 6393 s
+    PASS  routing      6 of 6 items passed, 7305 s
+    PASS  goals        3 of 3 items passed, 0 s
+
+Figures from the run's report:
+
+==================================================  =========================================
+figure                                              value
+==================================================  =========================================
+bench cycles per line (44 and 36 cycles)            1.992 at 22 swap entries (goal at most 2.0)
+die area                                            81,385.8 um2 (goal 81,385 to 81,386)
+setup WNS, func at SS / TT / FF                     +25.9 / +150.8 / +192.0 ps
+setup WNS, shift at SS                              +8.36 ns
+hold WNS, func at SS / TT / FF                      +20.3 / +16.7 / +6.5 ps
+hold WNS, shift at SS / FF                          +21.3 / +6.5 ps
+port skew                                           22.1 ps
+IR drop (estimate: SRAM power)                      1.50% (10.5 mV)
+power on the workload at TT (estimate)              144.3 mW, of which SRAMs 106.1 mW
+cells: synthesized, placed                          87,953, 113,847
+mutants caught                                      29 of 30, 18 of 20 in control logic
+RTL coverage                                        99.7% of lines, 99.1% of branches
+DRC, router markers                                 0 violations beyond the stock classes, 0
+==================================================  =========================================
+
+The project's own checks (``make grade-layout-checks``) ran beside the sign-off on the
+extraction of ``signoff run signoff/tunja_sc_1100.toml --only parasitics`` of the same
+layout, whose three SPEF files equal the whole run's past their date line, and ended with
+exit status 0 in 73 min. Their figures are in the README's table of release 1.2.
+
+Survivor 93 is a mutant of the grade's own logic, the ``clk`` copy of RMAP_BASE; the RTL's
+assertion catches it, but the mutant check leaves assertions out, so it stands as an open
+item of the grade's bench. Survivors 11 and 98 are release 1.0's survivors 10 and 98 in
+unchanged units.
