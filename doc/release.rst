@@ -1,6 +1,108 @@
 Tunja-SC releases
 =================
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1,100 MHz grade of the block: release 1.1's function with ``clk`` at
+0.909 ns and ``clk_axi`` at 1.818 ns, for the expander's DDR5-8800 part, in the same slot
+of the chip (specification, section Release 1.2; interface note, section Release 1.2;
+integration notes, section Release 1.2). It is a new synthesis and layout, not an ECO. The
+review of the grade is in the design review, rows G-01 to G-06.
+
+What changed:
+
+- The configuration registers that ``clk`` logic reads (150 bits: CTRL's enable and
+  bucket, DATA_BASE, RMAP_BASE, COLD_AGE, DRAIN_INTERVAL, FLUSH_WAIT, the free-segment low
+  mark and the command arguments) have ``clk`` copies behind the root gate
+  ``u_gate_config``, which loads them on ``axi_edge``. Every copy changes at the same
+  ``clk`` edge as its ``clk_axi`` register did in 1.1, a base written while cleaning
+  included, and an assertion holds each copy equal to its register.
+- SWAP_ENTRIES is 22 (20 in 1.1), the smallest value that holds 2.0 cycles a line with the
+  chip's latencies held in ns (44-cycle DRAM read, 36-cycle translation round trip).
+- Every bound that the interface states in cycles stays in cycles and is restated in ns
+  at both clocks; firmware sets DRAIN_INTERVAL to 71 to keep 64 ns of notice latency.
+- The die, core, ports, pin places and pin order are release 1.0's, and the grade's
+  abstract equals ``views/tunja_sc.lef``. Macro places and the floorplan are 1.0's.
+
+The grade builds from ``rtl1100/`` and ``flow1100/`` (with ``flow1100/grade.mk``); its
+configuration is ``signoff/tunja_sc_1100.toml`` with the design description
+``design1100.json``. Its bench is release 1.1's frozen bench (``tb/`` with
+``eco/tb.patch``) run one level down from ``tb/tunja_sc_tb_1100.sv``, which runs the
+workload at the grade's latencies, moves both base registers mid-run and checks the
+extractor's eight-cycle beat rule in every run. Releases 1.0 and 1.1 build from ``rtl/``,
+``flow/`` and ``eco/`` as released (``make signoff-1.0``, ``make signoff-1.1``).
+
+Views of release 1.2 come from the grade's layout: ``views12/`` holds its abstract and its
+timing models at SS, TT and FF, which the grade's configuration holds equal to rebuilt
+ones; ``make grade-layout-checks`` builds the SPEF, the SDC of each mode and corner, the
+netlist, the GDS, the scan description and the SRAM insertion table into
+``build/g1100/flow/views/``.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/tunja_sc_1100.toml --record`` on commit c96a02e ended ``SIGNOFF PASS
+tunja_sc_1100: 29 passed`` (not applicable: frozen, antenna, levels, faults, record) in
+2 h 02 min, and ``runs/signoff.csv`` holds its figures (``runs/signoff_1100.rst``).
+``make grade-layout-checks`` ran every own check on the same layout, on an extraction equal
+to the run's, and ended with exit status 0 in 73 min. The release run has not been made.
+
+==========================================  ====================================  =======================
+target                                      figure                                run
+==========================================  ====================================  =======================
+line rate at 44 and 36 cycles (at most 2)   1.992 cycles a line, 22 entries       sign-off bench, goals
+die (81,385 to 81,386 um2)                  81,385.8 um2, abstract equal to 1.0   sign-off goals, rebuilt
+setup at SS, func / shift                   +25.9 ps / +8.36 ns                   sign-off slack
+hold at SS and FF, func                     +20.3 ps / +6.5 ps                    sign-off slack
+hold at SS and FF, shift                    +21.3 ps / +6.5 ps                    sign-off slack
+port skew at SS                             22.1 ps (limit 50)                    sign-off clocks
+skew, insertion at SS                       17.5 to 41.8 ps; 338.2 ps             own clock check
+                                            (clk_axi 364.4 ps)
+clock-path transition                       67.3 ps worst pin (SS), 49.2 ps at    own clock check
+                                            register pins (TT)
+IR drop (estimate)                          1.50% (10.5 mV)                       sign-off ir
+power at TT on the workload (estimate)      144.3 mW                              sign-off power
+idle standard-cell power                    11.5% of full load                    own idle power check
+SLVT share, hold-buffer area                7.0%, 5.9%                            own cell check
+scan chains                                 16 of 1,720 or 1,721 flops; shift     own floorplan and scan
+                                            passes; capture matches in 8          checks
+                                            patterns
+stuck-at coverage                           64.6% fault, 68.3% test coverage      own fault simulator
+mutants, coverage                           29 of 30, 18 of 20; 99.7% lines,      sign-off mutants,
+                                            99.1% branches                        coverage
+==========================================  ====================================  =======================
+
+Equivalence
+~~~~~~~~~~~
+
+The grade's synthesized netlist is proven against its RTL, and its placed and routed
+netlists against the synthesized one, register by register with ``scan_en`` held low
+(``make grade-equivalence``, ``make grade-equivalence-layout``), and the sign-off's equiv
+check passes. The grade's RTL against release 1.1's was not proven: the SWAP_ENTRIES
+change is not cycle-equal at the ports by design, and a run against 1.1's RTL ended with
+no answer after 25 min, the 150 configuration copies on another clock being the points it
+could not pair. That the copies keep every port cycle-equal rests on the frozen bench, the
+RTL assertion, the grade's unit benches and their failing planted copies.
+
+Known limits
+~~~~~~~~~~~~
+
+- The release run, one uninterrupted ``make signoff SIGNOFF_ARGS=--release`` of the grade
+  from a clean clone, has not been run.
+- Mutant survivor 93 (the RMAP_BASE write enable of the ``clk`` copy inverted) is in the
+  grade's own logic. The RTL assertion and the grade's unit bench catch it; the main bench,
+  which the mutant check runs without assertions, does not.
+- The copies' gate ``u_gate_config`` is clocked late by the tree builder (its flops about
+  50 ps after the registers they feed at SS), so the ten worst setup paths start there and
+  the worst hold paths end there. The clock tree was not replanned for a shorter insertion:
+  338.2 ps at SS against 313.1 ps in release 1.0, within the 350 ps limit.
+- The bench's list is full at twelve runs, the sign-off's bound, so the grade's own checks
+  ride in the grade's workload run (base moves) and in every run (beat rule); the frozen
+  workload at 40 and 32 cycles is not one of the grade's runs.
+- SWAP_ENTRIES 22 holds 2.0 cycles a line by 0.008; 23 would leave about 0.05.
+- Figures that involve the SRAMs rest on their typical-only views and are estimates.
+
 Release 1.1
 -----------
 

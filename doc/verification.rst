@@ -301,6 +301,66 @@ again for its own granules (18 beats of the stall run and one of the workload ru
 Extractor section of the specification said that such a beat is read once, and now states
 the eight-cycle rule. The bench does not check how often a beat is read.
 
+Release 1.2 bench
+-----------------
+
+The grade runs release 1.1's bench unchanged, one level down: ``tb/tunja_sc_tb_1100.sv``
+is the bench top, instantiates the frozen ``tunja_sc_tb`` as ``u_bench`` and watches its
+pins. The sign-off allows twelve runs and the frozen list has twelve, and the frozen
+dispatcher refuses an unknown test name, so the grade's own checks ride in the runs. Its
+list is the frozen one with ``+test=workload +latency=1100`` in place of ``+test=workload``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - how
+     - runs
+   * - line rate at the grade's latencies
+     - ``+latency=1100`` sets the DRAM read to 44 cycles and the translation round trip to
+       36 at time 0, and fails if either changes; the workload then prints
+       ``FIGURE cycles_per_line`` and fails above 2.0
+     - workload
+   * - base registers written mid-run
+     - DATA_BASE and RMAP_BASE are each moved at least twice while lines move, through the
+       frozen bench's AXI queue with the expander and software paused; the region is copied
+       to the new base first, as firmware would. From the edge at which the write acts,
+       every new read must carry the new base from the third cycle and none before; writes
+       may carry the old base up to the fourth
+     - workload
+   * - eight-cycle beat rule
+     - when the line after one that left a beat open crosses or fills its beat, its first
+       beat must be requested in the next cycle, unless the open beat was released by the
+       eight-cycle timer; data beats of a victim never go backwards
+     - every run
+
+Each check was seen to fail on a planted copy of the RTL: ``ends_beat`` stuck low (release
+1.0's survivor 9) fails the workload, both reset runs and the random run at the beat rule;
+a DATA_BASE or RMAP_BASE that reaches the sums a cycle late, or DATA_BASE a cycle early,
+fails the base check; 1.1's RTL at 20 entries gives 2.147 cycles a line and fails the
+workload. The workload at the grade's latencies gives 2.147, 2.065, 1.992, 1.947 and
+1.913 cycles a line at 20 to 24 entries, so 22 is the smallest size that holds 2.0. The
+base moves leave the figure unchanged in Verilator. The twelve runs take about 10 s
+together.
+
+The grade's changed units have unit benches of their own (``make grade-unit``):
+``tb/unit/clocks/sc_clocks_1100_tb.sv`` requires ``clk_config`` to rise exactly when
+``clk_regs`` does, in reset too, and to follow its enable and test enable;
+``tb/unit/regfile/sc_regfile_1100_tb.sv`` keeps the 1.0 bench's checks, adapted to 1.1's
+registers, and requires every configuration copy to change only at a ``clk_regs`` edge and
+then to hold the written value or its reset value. The swap tracker's bench runs its four
+tests at 22 entries. Each was seen to fail on planted copies (the gate on
+``clk_axi_phase``, without ``axi_edge``, without the ``clk_axi`` reset, copies reset by
+``rst``, copies loaded from the ``clk_axi`` registers, and others).
+
+The grade's sign-off mutant check catches 29 of 30 mutants and 18 of 20 in control logic,
+with 99.7% of lines and 99.1% of branches covered. Release 1.0's survivor 9 is now caught
+(mutant 9 of the grade, by the beat rule in the random run). Survivors 11 and 98 are 1.0's
+survivors 10 and 98. Survivor 93, the RMAP_BASE write enable of the ``clk`` copy inverted,
+is in the grade's own logic: the register file's assertion and the grade's regfile unit
+bench fail on it, but the mutant check runs the main bench without assertions, and the
+main bench does not yet see it at the ports.
+
 Decisions the specification leaves to the bench
 ------------------------------------------------
 

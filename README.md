@@ -5,13 +5,14 @@ memory expander. It keeps the utilization of the channel's 8,192 segments, ranks
 age-weighted utilization, reads a victim's reverse map and live lines from DRAM, sorts
 the lines into hot and cold append streams, packs them into 512-bit beats for new
 segments, and moves each line's pointer by compare-and-swap against the translation
-block. The block is flat ASAP7 at 1.0 GHz with 18 SRAM macros.
+block. The block is flat ASAP7 with 18 SRAM macros, at 1.0 GHz in releases 1.0 and 1.1 and
+at 1.1 GHz in release 1.2, the grade for the expander's DDR5-8800 part.
 
-![placement by unit, SRAMs named](runs/placement.png)
+![placement of release 1.2 by unit, SRAMs named](runs/1100/placement.png)
 
-The routed view, the clock tree and the global-route congestion are in
-[runs/layout.png](runs/layout.png), [runs/clock_tree.png](runs/clock_tree.png) and
-[runs/congestion.png](runs/congestion.png).
+The routed view, the clock tree and the global-route congestion of release 1.2 are in
+[runs/1100/](runs/1100/), and those of release 1.0 in [runs/layout.png](runs/layout.png),
+[runs/clock_tree.png](runs/clock_tree.png) and [runs/congestion.png](runs/congestion.png).
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review of the plan in
@@ -23,10 +24,68 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
+Each release builds from files of its own:
+
+| release | clock | RTL | layout scripts | bench | sign-off configuration | make |
+|---|---|---|---|---|---|---|
+| 1.0 | 1.0 GHz | `rtl/` | `flow/` | `tb/` | `signoff/tunja_sc.toml` | `make signoff-1.0` |
+| 1.1 | 1.0 GHz | `rtl/` with `eco/rtl.patch` | `flow/`, then the ECO stages of `eco/` on 1.0's database | `tb/` with `eco/tb.patch` | `signoff/tunja_sc_eco.toml` | `make signoff-1.1` |
+| 1.2 | 1.1 GHz | `rtl1100/` | `flow1100/` | 1.1's bench under `tb/tunja_sc_tb_1100.sv` | `signoff/tunja_sc_1100.toml` | `make signoff` |
+
+### Release 1.2
+
+Release 1.2 is the 1,100 MHz grade: release 1.1's function at `clk` 0.909 ns (`clk_axi`
+1.818 ns), a new synthesis and layout in the same slot, with the abstract of release 1.0
+(specification, interface note and integration notes, sections Release 1.2; review rows
+G-01 to G-06; doc/release.rst). The configuration registers that `clk` logic reads have
+`clk` copies that load on `axi_edge`, and the swap tracker has 22 entries to hold one line
+every two cycles with the chip's latencies held in ns. The placed trial of 1.1's RTL at
+909 ps is in `runs/trial_1100.rst`, the grade's round in `runs/rounds_1100.rst`.
+
+Release 1.2 is **signed off with its record**: `signoff run signoff/tunja_sc_1100.toml
+--record` on commit c96a02e ended `SIGNOFF PASS tunja_sc_1100: 29 passed` (not
+applicable: frozen, antenna, levels, faults, record), and its figures are the
+`tunja_sc_1100` rows of `runs/signoff.csv` (`runs/signoff_1100.rst`). `make
+grade-layout-checks` ran every own check on the same layout and an extraction equal to the
+run's, and ended with exit status 0. A fresh clone of 5a319ab rebuilt 1.0's and 1.1's
+final DEF, netlist and database byte for byte, and the grade's layout and views equal to
+the signed-off ones (`runs/clean_rebuild_1100.rst`). **Open:** the release run, one
+uninterrupted `make signoff SIGNOFF_ARGS=--release` of the grade from a clean clone, has not
+been run; mutant survivor 93 (the `clk` copy of RMAP_BASE) has no bench test yet.
+
+All figures below come from that run on commit c96a02e, or from the own checks on the same
+layout.
+
+| target (specification) | measured | source | state |
+|---|---|---|---|
+| one relocated line every two cycles at 44 and 36 cycles | 1.992 cycles per line, SWAP_ENTRIES 22 (2.147 at 20) | sign-off bench, goal | met |
+| same slot: die 81,385 to 81,386 um2, abstract equal to 1.0's | 81,385.8 um2; abstract equal | sign-off goals, rebuilt | met |
+| setup at SS with OCV and 30 ps, clk 909 ps | +25.9 ps (func), +8.36 ns (shift), TNS 0 | sign-off slack | met |
+| hold at SS and FF with 8 ps | +20.3 ps at SS, +6.5 ps at FF (func and shift) | sign-off slack | met |
+| port budgets in ns as at 1.0 GHz, port skew | met; port skew 22.1 ps | sign-off slack, clocks | met |
+| skew within 80 ps | 17.5 to 41.8 ps at every corner and mode | signoff/check_clock_tree.py | met |
+| insertion at most 350 ps (420 ps on clk_axi) | 338.2 ps (SS), clk_axi 364.4 ps | signoff/check_clock_tree.py | met |
+| clock-path transition 80 ps, register pins 60 ps at TT | worst 67.3 ps (SS); register pins 49.2 ps | signoff/check_clock_tree.py | met |
+| SLVT at most 28% of cells | 7.0% of 113,847 cells | signoff/check_cells.py | met |
+| hold buffers under 10% of cell area | 5.9% (13,408 buffers) | signoff/check_cells.py | met |
+| idle standard-cell power at most 15% of full load | 11.5% (4.39 mW idle, 38.23 mW busy, TT) | signoff/idle_power.py | met |
+| floorplan, pins and 16 balanced chains | pass; chains of 1,720 or 1,721 flops; scan shift passes | flow/check_floorplan.py, make scan-shift | met |
+| static IR drop within 3% per rail | 1.50% (10.5 mV) | sign-off ir (estimate: SRAM power) | met |
+| DRC, LVS, signals on M1 to M7 | 0 DRC violations beyond the stock classes; LVS passes; 0 router markers | sign-off drc, lvs, routing | met |
+| gate-level simulation | 24 of 24 items pass | sign-off gatesim | met |
+| scan capture | hold +6.5 ps at FF, setup met; 8 patterns match the reference | make capture-timing, make scan-capture | met |
+| hand-off views | every views check passes | make views on the grade's layout | met |
+| stuck-at coverage (own fault simulator, one capture) | 64.6% fault coverage, 68.3% test coverage of 973,356 faults | make fault-coverage | measured; no production ATPG |
+| mutants and coverage | 29 of 30 and 18 of 20 caught; 99.7% of lines, 99.1% of branches | sign-off mutants, coverage | met; survivor 93 open |
+| equivalence | synthesized, placed and routed netlists proven against the grade's RTL; the grade's RTL against 1.1's not proven | make grade-equivalence, sign-off equiv | see doc/release.rst |
+| about 90,000 standard cells | 87,953 after synthesis, 113,847 placed | sign-off size | near the estimate |
+
+Figures that involve the SRAMs rest on their typical-only views and are estimates.
+
 ### Release 1.0
 
-Release 1.0 is **signed off**: `make signoff` from a clean checkout of commit
-29796ff ended `SIGNOFF PASS tunja_sc: 29 passed` (not applicable: frozen, antenna,
+Release 1.0 is **signed off**: `make signoff` (then the target of release 1.0, now
+`make signoff-1.0`) from a clean checkout of commit 29796ff ended `SIGNOFF PASS tunja_sc: 29 passed` (not applicable: frozen, antenna,
 levels, faults, record), and every own check of the target passed. Its figures are in
 `runs/signoff.csv`, and the run is recorded in `runs/signoff_final.rst`. RTL freeze is at
 commit ee382a7; the only later RTL change adds four assertions on the packers' line-queue
@@ -133,11 +192,9 @@ All figures below come from those runs, or from the own checks on the same layou
 | gate-level simulation | 24 of 24 items pass | sign-off gatesim | met |
 
 Figures that involve the SRAMs are estimates, as in 1.0. Open items: one
-uninterrupted `make signoff` of commit d908f64 or later has not been run (the run of
-d003e3e found the missing bench, and its 1.1 sign-off and own checks were finished in
-the same build; the two whole sign-offs run one after the other, as the machine runs one
-at a time); stuck-at
-coverage rests on the own one-capture fault simulator; three mutants have no
+uninterrupted `make signoff-1.1` has not been run (the `make signoff` of d003e3e, which
+then signed off 1.0 and 1.1 in turn, found the missing bench, and its 1.1 sign-off and own
+checks were finished in the same build); stuck-at coverage rests on the own one-capture fault simulator; three mutants have no
 port-visible effect (survivors 9, 10 and 98); hold at FF is thin (doc/release.rst).
 
 ## Use
@@ -153,28 +210,38 @@ The test command, which CI runs, is:
 
 It runs, in three lanes side by side (`ci-function`, `ci-layout`, `ci-faults`): the
 testbench, coverage and mutants through the sign-off command, then the lock, design and
-bench items of release 1.1's configuration on the patched copies; synthesis, floorplan
-and placement, the equivalence check of the placed netlist against the RTL, the
-floorplan and scan check, the flow's planted-fault checks, the early sign-off on the
-placed layout, and the scan shift and the scan capture of the placed netlist with their
-planted faults; and the views check, the line-queue assertions, the worst-path record,
-the stuck-at fault simulator, the own clock, cell, idle-power and parasitics checks and
-the ECO netlist comparison, each on planted cases. CI installs g++ and z3 for the fault
-simulator and the ECO netlist comparison.
-Other targets: `make synth`, `make place`, `make final` (the layout and its pictures),
-`make gds`, `make views` (the hand-off views), `make views-commit` (rebuilds the committed
-abstract and timing models in `views/`), `make signoff` (the whole sign-offs of both
-releases, one after the other, each into its own folder; then the project's own checks
-on both layouts, side by side: skew, insertion, clock transition, cell shares,
-floorplan, idle power, the scan shift, the scan capture timing and simulation, the
-views, the worst paths and stuck-at coverage; `SIGNOFF_ARGS=--record` records its
-figures, `SIGNOFF_ARGS=--release` judges a release), `make scan-shift`, `make scan-capture`,
-`make capture-timing`, `make worst-paths`, `make fault-coverage`, `make fault-patterns`,
-`make equivalence`, `make model` (protocol
-models, outside CI), `make bench`, `make mutants`. For release 1.1: `make eco-sources`
-(the patched copies of `rtl/` and `tb/`), `make eco-synth`, `make eco-netlist` (the netlist
-change), `make eco-layout` (the ECO on 1.0's database), `make eco-view-models`,
-`make eco-picture`, `make eco-bench`, `make eco-mutants`, `make eco-equivalence`,
-`make check-eco-netlist`; `make signoff` signs off both layouts.
+bench items of release 1.1's and release 1.2's configurations and the unit benches of the
+grade's changed units; synthesis, floorplan and placement of release 1.0, the equivalence
+check of the placed netlist against the RTL, the floorplan and scan check, the flow's
+planted-fault checks, the early sign-off on the placed layout, and the scan shift and the
+scan capture of the placed netlist with their planted faults; and the views check, the
+line-queue assertions, the worst-path record, the stuck-at fault simulator, the own clock,
+cell, idle-power and parasitics checks and the ECO netlist comparison, each on planted
+cases. CI installs g++ and z3 for the fault simulator and the ECO netlist comparison. A
+clean clone of 874caf3 with an empty HOME passed it in 18 min 33 s.
+
+Sign-off targets: `make signoff` signs off release 1.2, `make signoff-1.0` and `make
+signoff-1.1` the earlier releases. Each rebuilds its layout and views, runs the whole
+sign-off into `build/signoff/NAME`, then the project's own checks of that layout: skew,
+insertion, clock transition, cell shares, floorplan, idle power, the scan shift, the scan
+capture timing and simulation, the views, the worst paths and stuck-at coverage.
+`SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_ARGS=--release` judges a release.
+A whole sign-off takes about two hours, so run one at a time.
+
+Other targets of release 1.0: `make synth`, `make place`, `make final` (the layout and its
+pictures), `make gds`, `make views` (the hand-off views), `make views-commit` (rebuilds the
+committed abstract and timing models in `views/`), `make layout-checks`, `make
+scan-shift`, `make scan-capture`, `make capture-timing`, `make worst-paths`, `make
+fault-coverage`, `make fault-patterns`, `make equivalence`, `make model` (protocol models,
+outside CI), `make bench`, `make mutants`. Of release 1.1: `make eco-sources` (the patched
+copies of `rtl/` and `tb/`), `make eco-synth`, `make eco-netlist` (the netlist change),
+`make eco-layout` (the ECO on 1.0's database), `make eco-view-models`, `make
+eco-picture`, `make eco-bench`, `make eco-mutants`, `make eco-equivalence`, `make
+check-eco-netlist`, `make eco-layout-checks`. Of release 1.2: `make grade-synth`, `make
+grade-place`, `make grade-final`, `make grade-gds`, `make grade-view-models`, `make
+grade-views-commit` (rebuilds `views12/`), `make grade-pictures`, `make grade-trial` (the
+placed trial of 1.1's RTL at 909 ps), `make grade-bench`, `make grade-mutants`, `make
+grade-unit`, `make grade-equivalence`, `make grade-equivalence-layout`, `make
+grade-layout-checks`.
 
 `build/` holds every generated file and is not committed.
