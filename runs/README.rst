@@ -253,3 +253,53 @@ in the settings: core 280.854 x 281.070 um, die 285.174 x 285.390 um.
      - 0 router markers, 0 DRC violations
      - 18,416.5 (736 cells added, 76 removed)
      - make_signoff.rst
+   * - 1.2 trial: 1.1's RTL at 909 ps, placed with the tree and no repair
+     - build/eco/rtl (1.1)
+     - detailed placement
+     - -141.8
+     - -5.81
+     - not read
+     - n/a
+     - n/a
+     - not recorded (86,016 cells)
+     - trial_1100.rst
+   * - 1.2 trial routed with the flow's repair (sign-off timer, func)
+     - build/eco/rtl (1.1)
+     - routing
+     - +28.4
+     - 0.00
+     - +3.2 (FF func)
+     - 0
+     - 0 router markers
+     - 18,435.6 (107,616 cells)
+     - trial_1100.rst
+   * - 1.2 round 1: configuration copies, 22 swap entries, hold margin 12 ps
+     - c5ee50d (rtl1100)
+     - routing
+     - +25.9
+     - 0.00
+     - +6.5 (FF)
+     - 0
+     - 0 router markers
+     - 19,011.8 (113,847 cells)
+     - rounds_1100.rst
+   * - 1.2 sign-off with --record (SIGNOFF PASS tunja_sc_1100, 29 passed), own checks passed
+     - c5ee50d (rtl1100)
+     - sign-off
+     - +25.9
+     - 0.00
+     - +6.5 (FF func and shift)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 19,011.8 (113,847 cells)
+     - signoff_1100.rst
+   * - rebuild of 1.0, 1.1 and 1.2 from a clean clone of 5a319ab
+     - all three
+     - final views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - equal byte for byte
+     - clean_rebuild_1100.rst
