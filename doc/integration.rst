@@ -587,8 +587,13 @@ Views of the grade
 ~~~~~~~~~~~~~~~~~~
 
 The grade hands off the same views as release 1.0, built from its own layout into
-``build/g1100/flow/views/`` by ``make grade-views``. ``views12/`` holds the committed
-abstract and timing models, which the grade's sign-off holds equal to rebuilt ones.
+``build/g1100/flow/views/``: the abstract and timing models by ``make grade-view-models``,
+and every view with its checks by ``make grade-layout-checks`` (and so by ``make signoff``),
+which runs the views rules on the grade's layout and constraints. ``views12/`` holds the
+committed abstract and timing models, which the grade's sign-off holds equal to rebuilt
+ones; ``make grade-views-commit`` copies them after a rebuild. The own checks passed every
+views check on the grade's layout, and the three SPEF files hold the same wires, since the
+platform has one set of RC rules.
 
 ==================================  ==========================  ================================
 file                                corner or mode              kept as
