@@ -30,8 +30,13 @@ module tunja_sc_tb_1100;
   // region in use
   localparam int unsigned DATA_SPAN = SEGMENTS * SEG_BEATS;
   localparam int unsigned MAP_SPAN  = SEGMENTS * MAP_BEATS;
-  localparam int unsigned DATA_BASE_OTHER = 32'h2000_0000;
-  localparam int unsigned RMAP_BASE_OTHER = 32'h0A00_0000;
+
+  // Every byte lane of the second bases differs from both bases of the other register. A
+  // base copy that takes a lane from the other register's write then moves that region's
+  // requests, which the stream checks below see. The released bases share their three low
+  // lanes, so they cannot show it.
+  localparam int unsigned DATA_BASE_OTHER = 32'h2345_6780;
+  localparam int unsigned RMAP_BASE_OTHER = 32'h0A9B_CDE0;
 
   // RUN SETTINGS
   string test_name = "workload";
@@ -123,14 +128,65 @@ module tunja_sc_tb_1100;
     return 0;
   endfunction
 
-  function automatic bit decode_map(int unsigned addr);
+  function automatic bit decode_map(int unsigned addr, output int seg, output int beat);
     longint offset;
+    seg = 0;
+    beat = 0;
     foreach (rmap_bases[i]) begin
       offset = longint'(addr) - longint'(rmap_bases[i]);
-      if (offset >= 0 && offset < longint'(MAP_SPAN))
+      if (offset >= 0 && offset < longint'(MAP_SPAN)) begin
+        seg = int'(offset >> 11);
+        beat = int'(offset & 2047);
         return 1;
+      end
     end
     return 0;
+  endfunction
+
+  // BASES AT THE READ PORT
+  // The extractor fetches one victim's map at a time, from beat 0 in order, and may go
+  // back to a beat that it discarded. Its data reads take the victims in the same order
+  // and may skip one without live lines. A read formed with a wrong base lands on another
+  // segment, or outside both regions, and breaks one of these orders.
+  int map_seg = -1;
+  int map_top = 0;
+  int map_order [$];   // victims whose map fetch began, data not yet read
+
+  function automatic void map_request(int seg, int beat);
+    if (beat == 0 && seg != map_seg) begin
+      map_order.push_back(seg);
+      map_seg = seg;
+      map_top = 0;
+      return;
+    end
+    if (map_seg < 0)
+      fail($sformatf("map beat %0d of segment %0d requested before any map fetch began at beat 0",
+                     beat, seg));
+    else if (seg != map_seg)
+      fail($sformatf("map beat %0d of segment %0d requested while the fetch of segment %0d stood at beat %0d",
+                     beat, seg, map_seg, map_top));
+    else if (beat > map_top + 1)
+      fail($sformatf("map beat %0d of segment %0d requested after beat %0d", beat, seg, map_top));
+    else if (beat > map_top)
+      map_top = beat;
+  endfunction
+
+  // Called when the data reads move to another segment.
+  function automatic void data_victim(int seg, int previous);
+    int position;
+    position = -1;
+    foreach (map_order[i])
+      if (map_order[i] == seg) begin
+        position = i;
+        break;
+      end
+    if (position < 0) begin
+      fail($sformatf("data read of segment %0d after segment %0d, but no map fetch of segment %0d began since",
+                     seg, previous, seg));
+      return;
+    end
+    repeat (position + 1)
+      void'(map_order.pop_front());
   endfunction
 
   // BEAT RULE AT THE READ PORT
@@ -230,6 +286,7 @@ module tunja_sc_tb_1100;
   function automatic void data_request(int seg, int beat, longint unsigned at);
     int next;
     if (seg != stream_seg) begin
+      data_victim(seg, stream_seg);
       if (beat_trace && stream_seg >= 0)
         $display("beat rule: victim %0d done, %0d line pairs judged so far", stream_seg,
                  beat_checks);
@@ -462,6 +519,9 @@ module tunja_sc_tb_1100;
       stream_beat = -1;
       pending_open = 0;
       last_known_valid = 0;
+      map_seg = -1;
+      map_top = 0;
+      map_order.delete();
     end
     rd_data_seen[slot_of(cycle)] = rd_valid && decode_data(dram_rd_req_addr, seg, beat);
     rd_ready_seen[slot_of(cycle)] = dram_rd_req_ready === 1'b1;
@@ -474,6 +534,11 @@ module tunja_sc_tb_1100;
         last_known_valid = 1;
         last_known_push = cycle;
       end
+    end else if (rd_fresh && rst_n && decode_map(dram_rd_req_addr, seg, beat)) begin
+      map_request(seg, beat);
+    end else if (rd_fresh && rst_n) begin
+      fail($sformatf("read of beat %h, in neither the data region at %h nor the map region at %h",
+                     dram_rd_req_addr, data_bases[0], rmap_bases[0]));
     end
     if (move_on)
       move_sample(rd_fresh, wr_fresh);
@@ -544,7 +609,7 @@ module tunja_sc_tb_1100;
     if (dram_rd_req_valid === 1'b1) begin
       if (decode_data(dram_rd_req_addr, seg, beat))
         last_read_of[0] = cycle;
-      else if (decode_map(dram_rd_req_addr))
+      else if (decode_map(dram_rd_req_addr, seg, beat))
         last_read_of[1] = cycle;
     end
   end
