@@ -101,7 +101,7 @@ reason = "a notice names its dead copy by location and slot, which the cleaner c
 
 # SLOT
 # The committed abstract and timing models of release 1.2, rebuilt from the grade's layout
-# by make grade-views. The abstract must also equal release 1.0's, so that the chip takes
+# by make grade-view-models. The abstract must also equal release 1.0's, so that the chip takes
 # either grade in the same slot.
 [[rebuilt]]
 committed = "views12/tunja_sc.lef"
