@@ -69,8 +69,9 @@ scan chains                                 16 of 1,720 or 1,721 flops; shift   
                                             passes; capture matches in 8          checks
                                             patterns
 stuck-at coverage                           64.6% fault, 68.3% test coverage      own fault simulator
-mutants, coverage                           29 of 30, 18 of 20; 99.7% lines,      sign-off mutants,
-                                            99.1% branches                        coverage
+mutants, coverage                           29 of 30, 18 of 20 (19 of 20 with     sign-off mutants,
+                                            the bench of 7458000); 99.7% lines,   coverage
+                                            99.1% branches
 ==========================================  ====================================  =======================
 
 Equivalence
@@ -90,9 +91,13 @@ Known limits
 
 - The release run, one uninterrupted ``make signoff SIGNOFF_ARGS=--release`` of the grade
   from a clean clone, has not been run.
-- Mutant survivor 93 (the RMAP_BASE write enable of the ``clk`` copy inverted) is in the
-  grade's own logic. The RTL assertion and the grade's unit bench catch it; the main bench,
-  which the mutant check runs without assertions, does not.
+- Mutant survivor 93 of the recorded run (the RMAP_BASE write enable of the ``clk`` copy
+  inverted) is in the grade's own logic. Every value that the bench wrote had zero in the
+  byte lane that the mutant flips, so the copy always took the right value. The bench of
+  commit 7458000 moves the bases to values whose every byte lane differs from the other
+  register's and checks the map and data read order in every run, and fails on it; the
+  mutant check then caught 29 of 30 and 19 of 20, with every bench figure unchanged. The
+  whole sign-off has not been run on that bench.
 - The copies' gate ``u_gate_config`` is clocked late by the tree builder (its flops about
   50 ps after the registers they feed at SS), so the ten worst setup paths start there and
   the worst hold paths end there. The clock tree was not replanned for a shorter insertion:

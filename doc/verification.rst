@@ -353,13 +353,20 @@ tests at 22 entries. Each was seen to fail on planted copies (the gate on
 ``clk_axi_phase``, without ``axi_edge``, without the ``clk_axi`` reset, copies reset by
 ``rst``, copies loaded from the ``clk_axi`` registers, and others).
 
-The grade's sign-off mutant check catches 29 of 30 mutants and 18 of 20 in control logic,
-with 99.7% of lines and 99.1% of branches covered. Release 1.0's survivor 9 is now caught
+The grade's recorded sign-off caught 29 of 30 mutants and 18 of 20 in control logic, with
+99.7% of lines and 99.1% of branches covered. Release 1.0's survivor 9 is now caught
 (mutant 9 of the grade, by the beat rule in the random run). Survivors 11 and 98 are 1.0's
 survivors 10 and 98. Survivor 93, the RMAP_BASE write enable of the ``clk`` copy inverted,
-is in the grade's own logic: the register file's assertion and the grade's regfile unit
-bench fail on it, but the mutant check runs the main bench without assertions, and the
-main bench does not yet see it at the ports.
+was in the grade's own logic. The mutated netlist flips byte lane 2 only, and every value
+that the bench wrote had zero there, so the copy always took the right value; the register
+file's assertion fails on it, but the mutant check leaves assertions out. The bench now
+moves the bases to 0x2345_6780 and 0x0A9B_CDE0, whose every byte lane differs from the
+other register's, and checks at the read port in every run that map reads follow one
+victim at a time from beat 0, that data reads move only to a victim whose map fetch began,
+and that every read lands in the data or the map region. On a copy of the RTL with that
+mutant the workload run fails (``map beat 119 of segment 2216 requested while the fetch of
+segment 8 stood at beat 118``), and the mutant check catches 29 of 30 and 19 of 20; the
+twelve runs pass on the grade's RTL with every figure unchanged.
 
 Decisions the specification leaves to the bench
 ------------------------------------------------

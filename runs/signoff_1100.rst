@@ -51,7 +51,9 @@ extraction of ``signoff run signoff/tunja_sc_1100.toml --only parasitics`` of th
 layout, whose three SPEF files equal the whole run's past their date line, and ended with
 exit status 0 in 73 min. Their figures are in the README's table of release 1.2.
 
-Survivor 93 is a mutant of the grade's own logic, the ``clk`` copy of RMAP_BASE; the RTL's
-assertion catches it, but the mutant check leaves assertions out, so it stands as an open
-item of the grade's bench. Survivors 11 and 98 are release 1.0's survivors 10 and 98 in
+Survivor 93 is a mutant of the grade's own logic, the ``clk`` copy of RMAP_BASE. After this
+run the grade's bench gained a test that fails on it (commit 7458000), and ``signoff run
+signoff/tunja_sc_1100.toml --only lock,design,bench,coverage,mutants`` then ended with 29 of
+30 and 19 of 20 mutants caught and every bench figure unchanged. The whole sign-off has not
+been run on that bench. Survivors 11 and 98 are release 1.0's survivors 10 and 98 in
 unchanged units.

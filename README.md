@@ -51,7 +51,10 @@ run's, and ended with exit status 0. A fresh clone of 5a319ab rebuilt 1.0's and 
 final DEF, netlist and database byte for byte, and the grade's layout and views equal to
 the signed-off ones (`runs/clean_rebuild_1100.rst`). **Open:** the release run, one
 uninterrupted `make signoff SIGNOFF_ARGS=--release` of the grade from a clean clone, has not
-been run; mutant survivor 93 (the `clk` copy of RMAP_BASE) has no bench test yet.
+been run. After the recorded run the grade's bench gained the test for mutant survivor 93
+(commit 7458000), and `signoff run signoff/tunja_sc_1100.toml --only
+lock,design,bench,coverage,mutants` then caught 29 of 30 and 19 of 20 mutants with every
+bench figure unchanged; the whole sign-off has not been run on that bench.
 
 All figures below come from that run on commit c96a02e, or from the own checks on the same
 layout.
@@ -76,7 +79,7 @@ layout.
 | scan capture | hold +6.5 ps at FF, setup met; 8 patterns match the reference | make capture-timing, make scan-capture | met |
 | hand-off views | every views check passes | make views on the grade's layout | met |
 | stuck-at coverage (own fault simulator, one capture) | 64.6% fault coverage, 68.3% test coverage of 973,356 faults | make fault-coverage | measured; no production ATPG |
-| mutants and coverage | 29 of 30 and 18 of 20 caught; 99.7% of lines, 99.1% of branches | sign-off mutants, coverage | met; survivor 93 open |
+| mutants and coverage | 29 of 30 and 18 of 20 caught; 99.7% of lines, 99.1% of branches (19 of 20 with the bench of 7458000) | sign-off mutants, coverage | met |
 | equivalence | synthesized, placed and routed netlists proven against the grade's RTL; the grade's RTL against 1.1's not proven | make grade-equivalence, sign-off equiv | see doc/release.rst |
 | about 90,000 standard cells | 87,953 after synthesis, 113,847 placed | sign-off size | near the estimate |
 
