@@ -185,14 +185,14 @@ Known limits
 - The scan capture check settles an X that only the layout netlist shows by a proof on
   the cell functions (the layout's utilization SRAM outputs free); one flop in one
   pattern needed it.
-- ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit d003e3e rebuilt 1.0
+- ``make signoff SIGNOFF_ARGS=--release`` (which then signed off 1.0 and 1.1 in turn; the
+  two are now ``make signoff-1.0`` and ``make signoff-1.1``) in a fresh clone of commit d003e3e rebuilt 1.0
   and the ECO byte for byte and ended ``SIGNOFF PASS tunja_sc: 30 passed``; its 1.1
   sign-off errored on the items that read the patched bench, which it did not build.
   Commit d908f64 mends that; in the same build the 1.1 sign-off then ended ``SIGNOFF PASS tunja_sc_eco: 31 passed``
-  at the release bars (``runs/make_signoff.rst``). One uninterrupted ``make signoff`` of
-  d908f64 or later has not been run. The two whole sign-offs run one after the other,
-  not side by side, since the machine runs one at a time (up to 30 GB of its 47 in use
-  during a sign-off). ``make eco-layout`` in a fresh clone of commit 263d157, given the
+  at the release bars (``runs/make_signoff.rst``). One uninterrupted ``make signoff-1.1`` has not
+  been run. The whole sign-offs run one at a time, not side by side (up to 30 GB of the
+  machine's 47 in use during one). ``make eco-layout`` in a fresh clone of commit 263d157, given the
   1.0 build of the release run of 1.0 (itself a fresh clone of f56de91, whose final
   database the working build matches byte for byte), rebuilt the patched RTL, its
   synthesized netlist, the change, the ECO's final DEF, layout netlist and database byte
