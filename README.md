@@ -221,7 +221,8 @@ scan capture of the placed netlist with their planted faults; and the views chec
 line-queue assertions, the worst-path record, the stuck-at fault simulator, the own clock,
 cell, idle-power and parasitics checks and the ECO netlist comparison, each on planted
 cases. CI installs g++ and z3 for the fault simulator and the ECO netlist comparison. A
-clean clone of 874caf3 with an empty HOME passed it in 18 min 33 s.
+clean clone of 6e4adfa with an empty HOME passed it in 21 min 32 s, beside a sign-off run
+of the grade's function items.
 
 Sign-off targets: `make signoff` signs off release 1.2, `make signoff-1.0` and `make
 signoff-1.1` the earlier releases. Each rebuilds its layout and views, runs the whole
