@@ -97,7 +97,9 @@ Known limits
   commit 7458000 moves the bases to values whose every byte lane differs from the other
   register's and checks the map and data read order in every run, and fails on it; the
   mutant check then caught 29 of 30 and 19 of 20, with every bench figure unchanged. The
-  whole sign-off has not been run on that bench.
+  whole sign-off has not been run on that bench; its function items (lock, design, bench,
+  coverage, mutants, gatesim and power, commit 70d04f1) passed, and the goals item of that
+  partial run stopped on the die figure, which only a layout run measures.
 - The copies' gate ``u_gate_config`` is clocked late by the tree builder (its flops about
   50 ps after the registers they feed at SS), so the ten worst setup paths start there and
   the worst hold paths end there. The clock tree was not replanned for a shorter insertion:

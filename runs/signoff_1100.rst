@@ -55,5 +55,8 @@ Survivor 93 is a mutant of the grade's own logic, the ``clk`` copy of RMAP_BASE.
 run the grade's bench gained a test that fails on it (commit 7458000), and ``signoff run
 signoff/tunja_sc_1100.toml --only lock,design,bench,coverage,mutants`` then ended with 29 of
 30 and 19 of 20 mutants caught and every bench figure unchanged. The whole sign-off has not
-been run on that bench. Survivors 11 and 98 are release 1.0's survivors 10 and 98 in
+been run on that bench. On commit 70d04f1, ``--only
+lock,design,bench,coverage,mutants,gatesim,power,goals`` passed every function item
+(gatesim 24 of 24, power 144.4 mW); its goals item stopped with an error on
+``die_area_um2``, which a run without the layout checks does not measure. Survivors 11 and 98 are release 1.0's survivors 10 and 98 in
 unchanged units.

@@ -54,7 +54,10 @@ uninterrupted `make signoff SIGNOFF_ARGS=--release` of the grade from a clean cl
 been run. After the recorded run the grade's bench gained the test for mutant survivor 93
 (commit 7458000), and `signoff run signoff/tunja_sc_1100.toml --only
 lock,design,bench,coverage,mutants` then caught 29 of 30 and 19 of 20 mutants with every
-bench figure unchanged; the whole sign-off has not been run on that bench.
+bench figure unchanged; the whole sign-off has not been run on that bench. The grade's function items on the bench of HEAD (`--only
+lock,design,bench,coverage,mutants,gatesim,power`, commit 70d04f1) all passed, gatesim 24
+of 24 and power 144.4 mW included; the goals item of that partial run stopped on the die
+figure, which only a layout run measures.
 
 All figures below come from that run on commit c96a02e, or from the own checks on the same
 layout.
