@@ -359,11 +359,11 @@ Firmware
 
 From release 1.1 firmware can mend the utilization entry of a dropped notice. A notice is
 dropped when the translation block sends one in the cycle right after another, or during
-INIT when a notice to a row that INIT has not yet written finds two other such rows waiting
-in its bank. Either way
-the segment's entry stays one line and the line's granules too high, and the ranker
-misjudges the segment until the entry is mended. The registers and the capture rule are in
-the interface note, section Dropped notices.
+INIT when it finds its bank's holding buffer full with two other rows ahead of INIT,
+whether INIT has written its own row or not. Either way the segment's entry stays one line
+and the line's granules too high, and the ranker misjudges the segment until the entry is
+mended. The registers and the capture rule are in the interface note, section Dropped
+notices.
 
 When IRQ_STATUS.NOTICE_ERROR is set, firmware mends the captured notice:
 

@@ -158,8 +158,10 @@ Registers
 ---------
 
 All registers are 32 bits at word-aligned offsets. Reads of unlisted offsets return 0
-with SLVERR, and writes to them are ignored with SLVERR. Configuration registers honour
-byte strobes. A write to CMD or FREE_PUSH with any strobe low is refused with SLVERR.
+with SLVERR, and writes to them are ignored with SLVERR. A read of the write-only CMD or
+FREE_PUSH returns 0 with SLVERR, and a write to a read-only register is refused with
+SLVERR and has no effect (a write to RELEASED_POP pops nothing). Configuration registers
+honour byte strobes. A write to CMD or FREE_PUSH with any strobe low is refused with SLVERR.
 
 ============  =====================  ======  ===============================================
 offset        name                   access  fields
@@ -184,8 +186,11 @@ offset        name                   access  fields
 0x040         TABLE_DATA_LO          RO      entry bits 31:0 of the last READ
 0x044         TABLE_DATA_HI          RO      [6:0] entry bits 38:32, [31] VALID
 0x050         FREE_PUSH              WO      [12:0] segment into the free-segment FIFO
+                                             (16 segments), refused with SLVERR while
+                                             the FIFO is full
 0x054         RELEASED_POP           RO      [31] VALID, [12:0] segment; a read pops
-0x060         CNT_NOTICES            RO      notices taken
+0x060         CNT_NOTICES            RO      notices taken at the port, cause 1 drops
+                                             included
 0x064         CNT_NOTICES_DROPPED    RO      notices dropped as too close, and count
                                              updates dropped during INIT
 0x068         CNT_LINES_MOVED        RO      CAS passes
@@ -202,6 +207,14 @@ offset        name                   access  fields
 ============  =====================  ======  ===============================================
 
 Reset values are in parentheses. Counters are 32 bits, wrap, and clear on reset.
+
+STATUS.VICTIMS counts the slots from nomination until the end of their bitmap sweep after
+release. SWEEP_BUSY is set while any bitmap sweep runs.
+
+IRQ_STATUS.FREE_LOW is set when a packer's take lowers FREE_LEVEL below FREE_LOW. It marks
+that event and not the level, so a W1C clears it while the level stays low, and the empty
+FIFO after reset does not set it. A W1C clears bits only when byte strobe 0 is set. For
+every bit of IRQ_STATUS, an event at the edge at which a W1C clears that bit leaves it set.
 
 Commands
 ~~~~~~~~
@@ -289,11 +302,11 @@ Meeting points
 --------------
 
 Notice and table update. Every change of an entry is a read-modify-write in its bank's
-pipeline, so a notice, a command, a victim or destination state change, the ranker's
-epoch clamp and the ranker's reads never lose each other's updates. Their order is free,
-except that a notice taken at the port before a command is queued is applied first. A
-burst of notices at the full rate to different segments of one bank holds other work on
-that bank off for as long as it lasts.
+pipeline, so a notice, a command, a victim or destination state change, the ranker's epoch
+clamp and the ranker's reads never lose each other's updates. Their order is free, except
+that a notice whose cycle 0 ends before the ``clk_axi`` edge at which a command is queued
+is applied first. A burst of notices at the full rate to different segments of one bank
+holds other work on that bank off for as long as it lasts.
 
 Notice and victim. A notice whose location names a victim clears that victim's bitmap
 bit of ``ntc_slot`` at most five cycles after the notice's port register, so the line is
@@ -320,12 +333,12 @@ Write arbiter. Writes of the hot packer, the cold packer and map corrections sha
 DRAM write port; their order is free, but each source's writes reach the port in its own
 order.
 
-First cycle after reset. A notice in the first cycle after ``rst_n`` rises is applied.
-Requests issued before the reset are not tracked: for 2,048 cycles the block issues no
-DRAM or CAS request and discards, and counts, every read and CAS response. Victim bitmaps
-are set to all ones during the first 256 of those cycles. The first AXI4-Lite transfer is
-accepted once the ``clk_axi`` domain has left reset, at the ninth ``clk`` edge after
-``rst_n`` rises at the latest.
+First cycle after reset. A notice at the pins in the first cycle in which ``rst_n`` is
+high is applied. Requests issued before the reset are not tracked: for 2,048 cycles the
+block issues no DRAM or CAS request and discards, and counts, every read and CAS response.
+Victim bitmaps are set to all ones during the first 256 of those cycles. The first
+AXI4-Lite transfer is accepted once the ``clk_axi`` domain has left reset, at the ninth
+``clk`` edge after ``rst_n`` rises at the latest.
 
 W1C clear and dropped notice (from release 1.1). Notice A is captured and VALID is 1.
 Notice B is dropped, and its event reaches IRQ_STATUS at edge E0. The outcome depends on
@@ -523,7 +536,7 @@ value.
      - 1.82 and 2.73 ns
    * - INIT (Commands)
      - block
-     - 2,048 plus 2 a notice applied
+     - 2,048 plus 2 for each notice that its busiest bank applies
      - 2.05 us plus 2.0 ns a notice
      - 1.86 us plus 1.82 ns a notice
    * - bitmap sweep of a released slot (specification, Victim slots)

@@ -37,8 +37,9 @@ when a notice killed the swap first, the entry in the destination's map is rewri
 with its live bit clear.
 
 A victim is released once its map is done, every line handed on has its swap resolved,
-and DRAIN_INTERVAL cycles have passed, so that every notice naming the victim has
-arrived. Its entry becomes FREE, the segment enters the released-victim FIFO
+and DRAIN_INTERVAL cycles have passed since the later of the two, so that every notice
+naming the victim has arrived. Releases take turns, so a release can also wait for the one
+before it. Its entry becomes 0 (FREE), the segment enters the released-victim FIFO
 (RELEASED_POP) and its bitmap is set back to all ones. A destination is closed when the
 next line would pass 65,536 granules or at 16,384 lines, and its entry is written CLOSED
 with the passed totals once its last swap has resolved.
@@ -102,16 +103,16 @@ every other source. A notice to the segment of a waiting notice merges into it, 
 burst on one segment leaves free bank cycles. Other sources start only on a bank whose
 holding buffer is empty and are served in turn, so outside INIT a notice never waits.
 
-INIT writes every row of the four banks in parallel, each bank with its own row counter.
-A notice to a row that INIT has already written is applied as soon as its bank's holding
+INIT writes every row of the four banks in parallel, each bank with its own row counter. A
+notice to a row that INIT has already written is applied as soon as its bank's holding
 buffer lets it start, and INIT pauses two cycles for it. A notice to a row ahead is held,
 merging by segment, until INIT has written that row. A notice that finds its bank's buffer
 full with two other rows ahead is dropped, whether its own row is ahead or already
 written: its count update is lost and counted in CNT_NOTICES_DROPPED, while its bitmap
-clear still takes place. INIT takes 2,048 cycles plus two for each notice applied.
-Release 1.0's text named only a third row ahead. The testbench of release 1.1 found that a
-notice to a written row is dropped in the same way, as the released RTL does, and the
-text now states it.
+clear still takes place. INIT takes 2,048 cycles plus two for each notice that its busiest
+bank applies. Release 1.0's text named only a third row ahead. The testbench of release
+1.1 found that a notice to a written row is dropped in the same way, as the released RTL
+does, and the text now states it.
 
 From release 1.1 the ADD command is one more read-modify-write of this kind. It adds the
 two fields of CMD_ARG_LO to the live granules and live lines, modulo their widths, and
@@ -227,7 +228,8 @@ reads are issued ahead against the staging queue's free space, counted with an e
 number of live entries per beat from the victim's live-line count. A map beat whose live
 entries do not fit is discarded, the fetch goes back to it, and later map beats already in
 flight are discarded too, so entries enter the chunk buffers exactly once and in order.
-The next victim's map is fetched as soon as the current one's fetch ends.
+The next victim's map is fetched as soon as the current one's fetch ends. Map reads issued
+past the end beat may still be outstanding at the release; their data is discarded.
 
 Entries drain in slot order, one a cycle at most. Each is checked against its victim's
 bitmap. The extractor holds one bitmap word and reads the next when the slot moves past
@@ -241,12 +243,13 @@ goes to both packers with the two masks.
 Packers
 -------
 
-A packer takes a destination from the free-segment FIFO and writes its entry OPEN. It
-appends its stream's granules contiguously and gives each line the next slot. The line
-after slot 16,383 starts at offset 0 of the next destination, and the partly filled last
-beat of the full one is written as it stands. Because a line has at most four granules, the
-first 16,383 lines end at or below granule 65,532, so a destination always fills its slots
-before its granules and its map needs no end entry. An assertion holds this.
+A packer takes a destination from the free-segment FIFO and writes its entry OPEN, as the
+OPEN command does. It appends its stream's granules contiguously and gives each line the
+next slot. The line after slot 16,383 starts at offset 0 of the next destination, and the
+partly filled last beat of the full one is written as it stands. Because a line has at
+most four granules, the first 16,383 lines end at or below granule 65,532, so a
+destination always fills its slots before its granules and its map needs no end entry. An
+assertion holds this.
 
 A full data beat goes to the write port when the port takes it, and into the stream's copy
 buffer (64 beats in two 64x256 macros) only when it does not, so a stream passes a beat
@@ -256,9 +259,10 @@ written with byte enables for the entries that are new, so a later write never r
 live bit that the expander has cleared.
 
 A line is handed to the swap tracker once the DRAM controller has accepted both the write
-that holds its last granule and the write that holds its map entry. When lines are waiting
-for that and no granule has arrived for FLUSH_WAIT cycles, the open data beat and the open
-map beat are written as they stand; the data beat is written again whole once it fills.
+that holds its last granule and the write that holds its map entry. When the oldest line
+not yet handed on has all its granules and waits for that, and no granule has arrived for
+FLUSH_WAIT cycles, the open data beat and the open map beat are written as they stand; the
+data beat is written again whole once it fills.
 
 Each packer keeps two destinations: the open one and the one that is closing. For each it
 counts passed lines and granules and pending swaps. Once the closing one has no pending
@@ -470,7 +474,7 @@ the next edge. The divider is held at its reset phase meanwhile, so ``clk_axi`` 
 ``clk_axi`` reset is held until two ``clk_axi`` edges after the divider restarts. The
 utilization table keeps its contents. The minimum ``rst_n`` length of 8 cycles covers the
 port register, the reset register and the clock gates' enable latches, with margin for the
-reset's own buffer tree.
+reset's own buffer tree. The epoch restarts at 0, and entries keep their close epochs.
 
 After reset the cleaner has lost its victims, destinations and pending swaps. Software
 resynchronizes through the indirect registers: every VICTIM entry is written back as
