@@ -61,10 +61,13 @@ eqcheck_run = status=0; (cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1
   echo "$(notdir $(1)):"; tail -2 $(1)/eqcheck.log; exit $$status
 
 # Four-state simulation of a unit test, with the kit's cell models read where they lie.
+# The bench and RTL carry no time unit, and poppy would give them 1ns/1ns: the grade's
+# half period of 0.4545 ns then rounds to zero and the clock spins at time 0, and
+# +period_ns=1 runs a 2 ns clock. --timescale sets 1ns/100fs where none is set.
 # $(call simulate,TOP,FILES)
 STDCELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
 define simulate
-poppy sim --top $(1) $(2) $(STDCELL_MODELS)
+poppy sim --timescale 1ns/100fs --top $(1) $(2) $(STDCELL_MODELS)
 endef
 
 # A parameter of the simulated top, set on the command line: $(call top_parameter,NAME,VALUE)
