@@ -236,17 +236,15 @@ check-views-faults:
 .PHONY: views-commit
 
 # SIGN-OFF
-# make signoff signs off the newest release, 1.2 (the 1,100 MHz grade, flow1100/grade.mk);
-# make signoff-1.0 and make signoff-1.1 rebuild and sign off the earlier ones. Each builds
-# its layout, abstract and timing models first, since the sign-off holds the committed
-# ones equal to them, then runs the whole sign-off into build/signoff/NAME and the
+# make signoff signs off release 1.2, the 1,100 MHz grade (flow1100/grade.mk), the only
+# release offered. It builds the layout, abstract and timing models first, since the
+# sign-off holds the committed ones equal to them, then runs the whole sign-off into build/signoff/NAME and the
 # project's own checks of the targets that it does not measure: skew, insertion and clock
 # slew on its parasitics, the SLVT share and hold-buffer area, the floorplan targets and
 # idle power; then the scan shift through every chain, the hand-off views, the record of
 # the worst paths, and scan capture timed and simulated. SIGNOFF_ARGS passes --record or
 # --release to the sign-off. One whole sign-off takes about two hours and up to 30 GB of
-# the machine's 47 (runs/make_signoff.rst), so each release has a target of its own and
-# they are run one at a time. Both logs go to $(SIGNOFF_LOGS)/NAME and are printed; the
+# the machine's 47 (runs/make_signoff.rst). Both logs go to $(SIGNOFF_LOGS)/NAME and are printed; the
 # checks run even after a failed sign-off, and the target fails if either failed.
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
@@ -261,17 +259,7 @@ cat $(SIGNOFF_LOGS)/$(1)/checks.log; \
 exit $$status
 endef
 
-SIGNOFF_FAULTS := check-signoff-faults check-scan-faults check-views-faults check-worst-paths-faults
-
 signoff: grade-signoff
-
-signoff-1.0: $(FLOW_OUT)/tunja_sc.gds $(VIEWS)/tunja_sc.lef $(VIEW_MODELS) $(SIGNOFF_FAULTS)
-	$(call signoff_release,tunja_sc,signoff/tunja_sc.toml,layout-checks)
-
-signoff-1.1: $(SIGNOFF_FAULTS) eco-sources eco-layout eco-view-models
-	$(call signoff_release,tunja_sc_eco,signoff/tunja_sc_eco.toml,eco-layout-checks)
-
-.PHONY: signoff-1.0 signoff-1.1
 
 # OWN CHECKS OF A LAYOUT
 # LAYOUT is the folder of a routed layout, PARASITICS the sign-off's extraction of it and
@@ -602,26 +590,26 @@ model:
 	bash proto/run.sh
 
 # CONTINUOUS INTEGRATION
-# Three lanes side by side, each a make of its own with one job at a time: the testbench
-# with coverage and mutants, then the lock, design and bench items of releases 1.1 and
-# 1.2 and the grade's unit benches; the flow through placement with its checks, the early sign-off, and the scan shift
-# and capture of the placed netlist; and the project's checks on planted faults. Each lane's output
-# is printed together when it ends, and CI fails if any lane fails.
+# Three lanes side by side, each a make of its own with one job at a time: the grade's
+# testbench with coverage and mutants, then its unit benches; the grade's flow through
+# placement with its checks, the early sign-off, and the scan shift and capture of the
+# placed netlist; and the project's checks on planted faults. Each lane's output is
+# printed together when it ends, and CI fails if any lane fails.
 ci:
 	$(MAKE) -j3 --output-sync=recurse --no-print-directory ci-function ci-layout ci-faults
 
-ci-function:
-	signoff run signoff/tunja_sc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
-	$(MAKE) -j1 eco-bench grade-bench grade-unit
+ci-function: eco-tb
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
+	$(MAKE) -j1 grade-unit
 
 ci-layout:
-	$(MAKE) -j1 global_place equivalence place check-floorplan check-flow-faults early
-	$(MAKE) -j1 check-scan-faults scan-shift NETLIST=$(FLOW_OUT)/4_place.v
-	$(MAKE) -j1 check-capture-sim-faults scan-capture NETLIST=$(FLOW_OUT)/4_place.v
+	$(MAKE) -j1 grade-global-place grade-equivalence grade-place grade-check-floorplan grade-check-flow-faults grade-early
+	$(MAKE) -j1 check-scan-faults scan-shift NETLIST=$(GRADE_FLOW)/4_place.v RESULTS=$(GRADE_BUILD)/ci
+	$(MAKE) -j1 check-capture-sim-faults scan-capture NETLIST=$(GRADE_FLOW)/4_place.v REFERENCE_NETLIST=$(GRADE_SYNTH)/tunja_sc.v \
+	  RESULTS=$(GRADE_BUILD)/ci
 
 ci-faults:
-	$(MAKE) -j1 check-views-faults check-bounds-faults check-worst-paths-faults check-atpg-faults check-signoff-faults \
-	  check-eco-netlist-faults
+	$(MAKE) -j1 check-views-faults grade-check-bounds-faults check-worst-paths-faults check-atpg-faults check-signoff-faults
 
 .PHONY: bench mutants model ci ci-function ci-layout ci-faults
 

@@ -109,16 +109,16 @@ GRADE_CHECKS := LAYOUT=$(GRADE_FLOW) PARASITICS=$(GRADE_PARASITICS) RESULTS=$(GR
   $(GRADE_VIEWS) FLOOR_SETTINGS=flow1100/settings.tcl FLOOR_DEF=$(GRADE_FLOW)/1_floorplan.def \
   REFERENCE_NETLIST=$(GRADE_SYNTH)/tunja_sc.v SIGNOFF_CONFIG=$(GRADE_CONFIG)
 
-grade-layout-checks: eco-sources
+grade-layout-checks: eco-tb
 	$(MAKE) --no-print-directory $(GRADE_CHECKS) layout-checks
 
 # FUNCTION
 # The frozen bench of release 1.1 with the grade's own file, on the grade's RTL; then
 # with coverage and mutants.
-grade-bench: eco-sources
+grade-bench: eco-tb
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_BUILD)/function
 
-grade-mutants: eco-sources
+grade-mutants: eco-tb
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/mutants
 
 # EQUIVALENCE
@@ -130,11 +130,56 @@ grade-equivalence: $(GRADE_SYNTH)/tunja_sc.v $(GRADE_FLOW)/3_global_place.odb
 	$(call equivalence,$(GRADE_RTL),$(GRADE_SYNTH)/tunja_sc.v,$(GRADE_FLOW)/3_global_place.v,$(GRADE_PROOFS),$(GRADE_SYNTH)/hints)
 
 # SIGN-OFF
-# The grade's whole sign-off, then its own checks (make signoff).
-grade-signoff: $(GRADE_FLOW)/tunja_sc.gds grade-view-models $(SIGNOFF_FAULTS) eco-sources
+# The own checks on planted faults, the scan check on chains broken in a copy of the
+# grade's netlist; then the grade's whole sign-off and its own checks (make signoff).
+grade-signoff-faults: $(GRADE_FLOW)/8_final.odb
+	$(MAKE) --no-print-directory check-signoff-faults check-views-faults check-worst-paths-faults
+	$(MAKE) --no-print-directory check-scan-faults NETLIST=$(GRADE_FLOW)/8_final.v RESULTS=$(GRADE_BUILD)/checks
+
+grade-signoff: $(GRADE_FLOW)/tunja_sc.gds grade-view-models grade-signoff-faults eco-tb
 	$(call signoff_release,tunja_sc_1100,$(GRADE_CONFIG),grade-layout-checks)
 
-.PHONY: grade-signoff
+.PHONY: grade-signoff grade-signoff-faults
+
+# CHECKS OF THE PLACED GRADE (CI)
+# The placed design and the flow's settings against the floorplan and scan targets, and a
+# settings file off target that must fail; the flow's own checks, each on a planted
+# fault; the sign-off's constraints and taps of the legalized design.
+grade-check-floorplan: $(GRADE_FLOW)/4_place.odb
+	python3 flow/check_floorplan.py --settings flow1100/settings.tcl --floorplan $(GRADE_FLOW)/1_floorplan.def \
+	  --placed $(GRADE_FLOW)/4_place.def
+	! python3 flow/check_floorplan.py --settings tests/cases/settings_off_target.tcl --floorplan $(GRADE_FLOW)/1_floorplan.def \
+	  --placed $(GRADE_FLOW)/4_place.def > $(GRADE_FLOW)/check_bad.log
+	grep -q FAIL $(GRADE_FLOW)/check_bad.log
+
+grade-check-flow-faults: $(GRADE_FLOW)/4_place.odb
+	$(GRADE_ENV) $(call layout_stage,tests/cases/flow_faults.tcl,$(GRADE_FLOW)/flow_faults.log)
+	grep caught $(GRADE_FLOW)/flow_faults.log
+
+grade-early: $(GRADE_FLOW)/4_place.odb
+	signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/4_place.def --out $(GRADE_BUILD)/signoff_early
+
+# Each patch lets one pointer of the packer's line queue pass the queue's 40 entries, in a
+# copy of the grade's RTL, and the grade's workload run must then stop on that pointer's
+# bound check first. The run is cut at the first check that fires.
+GRADE_BOUNDS_OUT := $(GRADE_BUILD)/bounds
+GRADE_BENCH_FILES = $(shell python3 -c 'import json; print(*json.load(open("design1100.json"))["bench"]["files"])')
+GRADE_BOUNDS_RUN := +test=workload +latency=1100 +period_ns=0.909
+
+grade-check-bounds-faults: eco-tb
+	rm -rf $(GRADE_BOUNDS_OUT) && mkdir -p $(GRADE_BOUNDS_OUT)
+	$(call simulate,tunja_sc_tb_1100,$(MACRO_MODELS) $(GRADE_RTL) $(GRADE_BENCH_FILES) $(GRADE_BOUNDS_RUN)) > $(GRADE_BOUNDS_OUT)/unpatched.log 2>&1
+	grep -qx 'BENCH PASS' $(GRADE_BOUNDS_OUT)/unpatched.log
+	! grep -q 'past entry' $(GRADE_BOUNDS_OUT)/unpatched.log
+	for fault in $(BOUNDS_FAULTS); do \
+	  pointer=$$(basename $$fault .patch); work=$(GRADE_BOUNDS_OUT)/$$pointer; \
+	  mkdir -p $$work && cp -r $(GRADE_RTL_DIR) $$work/rtl && patch -s -p2 -d $$work/rtl < $$fault || exit 1; \
+	  { $(call simulate,tunja_sc_tb_1100,$(MACRO_MODELS) $(patsubst $(GRADE_RTL_DIR)/%,$$work/rtl/%,$(GRADE_RTL)) $(GRADE_BENCH_FILES) $(GRADE_BOUNDS_RUN)) 2>&1 || true; } | { grep -m1 'past entry' || true; } > $$work/first.log; \
+	  grep -q "pointer $$pointer at" $$work/first.log || { echo "$$pointer: its bound check was not the first to fire"; exit 1; }; \
+	  echo "$$pointer: $$(cat $$work/first.log)"; \
+	done
+
+.PHONY: grade-check-floorplan grade-check-flow-faults grade-early grade-check-bounds-faults
 
 # PICTURES
 # Routed view, clock tree, congestion and placement by unit of the grade's layout, for
