@@ -47,6 +47,7 @@ module sc_regfile
   input  logic                      tbl_rd_valid,
   input  logic [ENTRY_W-1:0]        tbl_rd_data,
   output logic                      epoch_advance,
+  input  logic                      epoch_ready,
 
   input  logic                      free_req_hot,
   input  logic                      free_req_cold,
@@ -131,7 +132,6 @@ module sc_regfile
   logic                 aw_free_push;
   logic                 w_full_strobe;
   logic                 w_op_queued;
-  logic                 w_op_epoch;
   logic                 w_op_read;
   logic                 ar_counter;
   logic                 ar_hist;
@@ -192,7 +192,6 @@ module sc_regfile
   logic [31:0]          rd_data;
   logic [2:0]           w_op;
   logic                 go_irq_clear;
-  logic                 go_epoch;
   logic                 go_cmd;
   logic                 go_free;
   logic                 go_error;
@@ -209,6 +208,7 @@ module sc_regfile
   logic [ENTRY_W-1:0]   cmd_q_data [CMD_DEPTH];
   logic [CMD_DEPTH-1:0] cmd_kept;
   logic                 cmd_pop;
+  logic                 head_epoch;
   logic                 init_queued;
   logic                 init_busy_q;
   logic [ENTRY_W-1:0]   table_data;
@@ -288,7 +288,7 @@ module sc_regfile
 
   function automatic logic op_is_queued(input logic [2:0] op);
     return op == OP_INIT || op == OP_OPEN || op == OP_CLOSE || op == OP_READ || op == OP_WRITE
-        || op == OP_ADD;
+        || op == OP_EPOCH || op == OP_ADD;
   endfunction
 
   // AXI PORTS
@@ -373,7 +373,6 @@ module sc_regfile
       w_strb <= s_axil_wstrb;
       w_full_strobe <= s_axil_wstrb == 4'hF;
       w_op_queued <= op_is_queued(s_axil_wdata[2:0]);
-      w_op_epoch <= s_axil_wdata[2:0] == OP_EPOCH;
       w_op_read <= s_axil_wdata[2:0] == OP_READ;
     end
   end
@@ -544,23 +543,15 @@ module sc_regfile
 
   assign w_op = w_data[2:0];
   assign go_irq_clear = aw_irq_status;
-  assign go_epoch = aw_cmd && w_full_strobe && w_op_epoch;
   assign go_cmd = aw_cmd && w_full_strobe && w_op_queued && !cmd_full[CMD_DEPTH-1];
   assign go_free = aw_free_push && w_full_strobe && free_count != 5'(FREE_DEPTH);
-  assign go_error = (aw_cmd && !go_epoch && !go_cmd) || (aw_free_push && !go_free);
+  assign go_error = (aw_cmd && !go_cmd) || (aw_free_push && !go_free);
 
   always_ff @(posedge clk) begin
     if (rst)
       wr_error <= 1'b0;
     else if (wr_go)
       wr_error <= go_error;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      epoch_advance <= 1'b0;
-    else
-      epoch_advance <= wr_go && go_epoch;
   end
 
   // READ MUX
@@ -669,8 +660,10 @@ module sc_regfile
   end
 
   // COMMAND QUEUE
-  // Entry 0 is the head, so the command port comes straight from registers.
-  assign cmd_pop = cmd_full[0] && cmd_ready;
+  // Entry 0 is the head, so the command port comes straight from registers. An EPOCH at
+  // the head goes to the ranker instead of the table unit, once the ranker can take it.
+  assign head_epoch = cmd_q_op[0] == OP_EPOCH;
+  assign cmd_pop = cmd_full[0] && (head_epoch ? epoch_ready : cmd_ready);
 
   always_comb begin
     for (int i = 0; i < CMD_DEPTH; i++) begin
@@ -719,7 +712,8 @@ module sc_regfile
     end
   end
 
-  assign cmd_valid = cmd_full[0] && !rst;
+  assign cmd_valid = cmd_full[0] && !head_epoch && !rst;
+  assign epoch_advance = cmd_full[0] && head_epoch && epoch_ready && !rst;
   assign cmd_op    = cmd_q_op[0];
   assign cmd_add   = cmd_q_add[0];
   assign cmd_seg   = cmd_q_seg[0];

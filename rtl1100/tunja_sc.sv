@@ -111,6 +111,7 @@ module tunja_sc #(
   logic                init_busy;
   logic                table_closed;
   logic                epoch_advance;
+  logic                epoch_ready;
 
   // RANKER
   logic                rank_valid;
@@ -349,6 +350,7 @@ module tunja_sc #(
     .tbl_rd_valid   (tbl_rd_valid),
     .tbl_rd_data    (tbl_rd_data),
     .epoch_advance  (epoch_advance),
+    .epoch_ready    (epoch_ready),
     .free_req_hot   (free_req_hot),
     .free_req_cold  (free_req_cold),
     .free_gnt_hot   (free_gnt_hot),
@@ -461,6 +463,7 @@ module tunja_sc #(
     .cfg_enable         (cfg_enable),
     .cfg_max_bucket     (cfg_max_bucket),
     .epoch_advance      (epoch_advance),
+    .epoch_ready        (epoch_ready),
     .table_closed       (table_closed),
     .slot_swept         (slot_swept),
     .slot_free          (slot_free),

@@ -173,6 +173,7 @@ module sc_regfile_1100_tb;
   logic         tbl_rd_valid = 1'b0;
   logic [38:0]  tbl_rd_data = '0;
   logic         epoch_advance;
+  logic         epoch_ready = 1'b1;
   logic         free_req_hot = 1'b0;
   logic         free_req_cold = 1'b0;
   logic         free_gnt_hot;
@@ -245,6 +246,7 @@ module sc_regfile_1100_tb;
     .tbl_rd_valid   (tbl_rd_valid),
     .tbl_rd_data    (tbl_rd_data),
     .epoch_advance  (epoch_advance),
+    .epoch_ready    (epoch_ready),
     .free_req_hot   (free_req_hot),
     .free_req_cold  (free_req_cold),
     .free_gnt_hot   (free_gnt_hot),
@@ -604,7 +606,9 @@ module sc_regfile_1100_tb;
           fail($sformatf("unexpected command %0d", cmd_op));
         end else begin
           want = expected_cmds.pop_front();
-          if (got != want)
+          if (want.op == OP_EPOCH)
+            fail($sformatf("command %0d overtook a queued EPOCH", cmd_op));
+          else if (got != want)
             fail($sformatf("command %0d add %b seg %0d data %010h, expected %0d add %b seg %0d data %010h",
                            got.op, got.add, got.seg, got.data, want.op, want.add, want.seg, want.data));
         end
@@ -624,8 +628,17 @@ module sc_regfile_1100_tb;
       end
       if (init_left > 0)
         init_left--;
-      if (epoch_advance)
+      if (epoch_advance) begin
         epoch_pulses++;
+        if (!epoch_ready)
+          fail("EPOCH sent while the ranker holds one");
+        if (cmd_valid)
+          fail("EPOCH and a table command sent in one cycle");
+        if (expected_cmds.size() == 0 || expected_cmds[0].op != OP_EPOCH)
+          fail("EPOCH sent out of order or never queued");
+        else
+          void'(expected_cmds.pop_front());
+      end
       if (epoch_advance && last_epoch_advance)
         fail("epoch_advance longer than one cycle");
     end
@@ -634,6 +647,22 @@ module sc_regfile_1100_tb;
     tbl_rd_data <= #SKEW answered ? last_answer : 39'($urandom);
     init_busy <= #SKEW init_left > 0;
     cmd_ready <= #SKEW !cmd_hold && $urandom_range(99) < cmd_ready_percent;
+  end
+
+  // RANKER MODEL
+  // The ranker holds one EPOCH until its pass starts, here a random number of cycles or
+  // for as long as epoch_hold is set, and takes the next only then.
+  logic epoch_hold = 1'b0;
+  int   pass_left = 0;
+
+  always @(posedge clk) begin
+    if (rst)
+      pass_left = 0;
+    else if (epoch_advance)
+      pass_left = $urandom_range(1, 40);
+    else if (pass_left > 0)
+      pass_left--;
+    epoch_ready <= #SKEW pass_left == 0 && !epoch_hold;
   end
 
   // PACKER MODELS
@@ -761,7 +790,7 @@ module sc_regfile_1100_tb;
     argument = {shadow[CMD_ARG_HI][6:0], shadow[CMD_ARG_LO]};
     if (expected == OKAY && op == OP_ADD)
       expected_cmds.push_back('{op: OP_WRITE, add: 1'b1, seg: seg, data: argument});
-    else if (expected == OKAY && op != OP_EPOCH)
+    else if (expected == OKAY)
       expected_cmds.push_back('{op: op, add: 1'b0, seg: seg, data: argument});
     write_expect(CMD, {3'($urandom), seg, 13'($urandom), op}, 4'hF, expected);
   endtask
@@ -948,16 +977,40 @@ module sc_regfile_1100_tb;
     command(OP_READ, 13'd12, OKAY);
     read_expect(STATUS, status_word(0, 1, 0, 0), OKAY);
     command(OP_CLOSE, 13'd13, SLVERR);
-    command(OP_EPOCH, 13'd0, OKAY);
+    command(OP_EPOCH, 13'd0, SLVERR);
     cycles(8);
-    if (epoch_pulses != 1)
-      fail($sformatf("EPOCH with a full queue gave %0d pulses", epoch_pulses));
+    if (epoch_pulses != 0)
+      fail($sformatf("EPOCH refused by a full queue gave %0d pulses", epoch_pulses));
     read_expect(STATUS, status_word(0, 1, 0, 0), OKAY);
     cmd_hold = 1'b0;
     wait_commands_drained(200);
     read_expect(STATUS, status_word(0, 0, 0, 0), OKAY);
     read_expect(TABLE_DATA_LO, answer_of(13'd12) & 32'hFFFF_FFFF, OKAY);
     read_expect(TABLE_DATA_HI, {1'b1, 24'd0, 7'(answer_of(13'd12) >> 32)}, OKAY);
+
+    // EPOCH waits in the queue behind a CLOSE and ahead of a READ, and while the ranker
+    // still holds the previous one. The table and ranker models check the order.
+    pulses_before = epoch_pulses;
+    cmd_hold = 1'b1;
+    command(OP_EPOCH, 13'd0, OKAY);
+    cycles(8);
+    epoch_hold = 1'b1;
+    command(OP_CLOSE, 13'd20, OKAY);
+    command(OP_EPOCH, 13'd0, OKAY);
+    command(OP_EPOCH, 13'd0, OKAY);
+    command(OP_READ, 13'd21, OKAY);
+    command(OP_EPOCH, 13'd0, SLVERR);
+    read_expect(STATUS, status_word(0, 1, 0, 0), OKAY);
+    cmd_hold = 1'b0;
+    cycles(40);
+    if (epoch_pulses - pulses_before != 1 || expected_cmds.size() != 3)
+      fail($sformatf("held ranker: %0d EPOCH pulses and %0d commands left", epoch_pulses - pulses_before,
+                     expected_cmds.size()));
+    epoch_hold = 1'b0;
+    wait_commands_drained(400);
+    if (epoch_pulses - pulses_before != 3)
+      fail($sformatf("three EPOCH commands gave %0d pulses", epoch_pulses - pulses_before));
+    read_expect(TABLE_DATA_LO, answer_of(13'd21) & 32'hFFFF_FFFF, OKAY);
 
     // READ clears VALID when queued and sets it when answered.
     cmd_hold = 1'b1;
@@ -996,13 +1049,14 @@ module sc_regfile_1100_tb;
     for (int k = 0; k < 30; k++) begin
       logic [2:0] op;
       op = 3'($urandom_range(1, 7));
-      epochs_written += int'(op == OP_EPOCH);
       if ($urandom_range(3) == 0)
         config_write(CMD_ARG_LO, $urandom, 4'($urandom));
       if ($urandom_range(3) == 0)
         config_write(CMD_ARG_HI, $urandom, 4'hF);
-      if (op == OP_EPOCH || expected_cmds.size() < 2)
+      if (expected_cmds.size() < 2) begin
+        epochs_written += int'(op == OP_EPOCH);
         command(op, 13'($urandom), OKAY);
+      end
     end
     cmd_ready_percent = 50;
     wait_commands_drained(2000);
