@@ -199,6 +199,15 @@ module sc_regfile
   logic [31:0]          read_word;
   logic [31:0]          notice_word;
   logic [31:0]          rd_notice;
+  logic                 rd_is_notice;
+
+  // RESULTS FOR THE AXI SIDE
+  logic                 b_acted;
+  logic                 b_error;
+  logic                 r_acted;
+  logic                 r_error;
+  logic [31:0]          r_data;
+  logic [3:0]           irq_flags;
 
   // COMMAND QUEUE
   logic [CMD_DEPTH-1:0] cmd_full;
@@ -342,9 +351,9 @@ module sc_regfile
       end else if (wr_pending && !wr_config && !wr_core) begin
         bvalid <= 1'b1;
         bresp <= SLVERR;
-      end else if (wr_pending && wr_acted) begin
+      end else if (wr_pending && b_acted) begin
         bvalid <= 1'b1;
-        bresp <= wr_error ? SLVERR : OKAY;
+        bresp <= b_error ? SLVERR : OKAY;
       end
 
       if (bvalid && s_axil_bready) begin
@@ -388,10 +397,10 @@ module sc_regfile
       if (ar_take)
         ar_empty <= 1'b0;
 
-      if (rd_pending && rd_acted) begin
+      if (rd_pending && r_acted) begin
         rvalid <= 1'b1;
-        rresp <= rd_error ? SLVERR : OKAY;
-        rdata <= ar_notice ? rd_notice : rd_data;
+        rresp <= r_error ? SLVERR : OKAY;
+        rdata <= r_data;
       end
 
       if (rvalid && s_axil_rready) begin
@@ -417,7 +426,7 @@ module sc_regfile
     if (rst_axi)
       irq_q <= 1'b0;
     else
-      irq_q <= (irq_status & irq_enable) != 4'd0;
+      irq_q <= (irq_flags & irq_enable) != 4'd0;
   end
 
   // CONFIGURATION REGISTERS
@@ -644,9 +653,11 @@ module sc_regfile
     if (rst) begin
       rd_data <= '0;
       rd_error <= 1'b0;
+      rd_is_notice <= 1'b0;
     end else if (rd_go) begin
       rd_data <= read_word;
       rd_error <= ar_error;
+      rd_is_notice <= ar_notice;
     end
   end
 
@@ -657,6 +668,24 @@ module sc_regfile
   always_ff @(posedge clk) begin
     if (axi_edge)
       rd_notice <= notice_word;
+  end
+
+  // RESULTS FOR THE AXI SIDE
+  // The clk_axi registers take the core side's results from copies loaded at the clk edge
+  // in the middle of a clk_axi period, as rst_axi is, so that no value they take changes at
+  // the edge that takes it. Taken straight from registers loaded at the clk_axi edge, a
+  // zero-delay simulation would answer a clk_axi period earlier than the layout does. An
+  // access is therefore answered at the clk_axi edge after the one at which it acts, and
+  // irq follows IRQ_STATUS one clk_axi edge later.
+  always_ff @(posedge clk) begin
+    if (!axi_edge) begin
+      b_acted <= wr_acted;
+      b_error <= wr_error;
+      r_acted <= rd_acted;
+      r_error <= rd_error;
+      r_data <= rd_is_notice ? rd_notice : rd_data;
+      irq_flags <= irq_status;
+    end
   end
 
   // COMMAND QUEUE

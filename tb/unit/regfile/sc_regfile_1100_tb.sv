@@ -350,6 +350,82 @@ module sc_regfile_1100_tb;
     last_rdata = s_axil_rdata;
   end
 
+  // RESPONSE TIMING
+  // A write acts at the clk_axi edge after the one at which its address and data have both
+  // been taken, and a read at the edge after the one that took its address. BVALID and
+  // RVALID rise at the clk_axi edge after the acting edge, except that a write refused for
+  // its offset has BVALID at the acting edge. irq follows IRQ_STATUS and IRQ_ENABLE one
+  // clk_axi edge later. Both orders of the clk and clk_axi edges must give these counts,
+  // as the layout gives them.
+  int          axi_edge_count = 0;
+  int          write_both_edge = -1;
+  int          read_address_edge = -1;
+  logic        aw_seen = 1'b0;
+  logic        w_seen = 1'b0;
+  logic [11:0] aw_seen_address;
+  logic        bvalid_after = 1'b0;
+  logic        rvalid_after = 1'b0;
+  logic        irq_expected;
+  logic        irq_checked = 1'b0;
+  int          responses_timed = 0;
+
+  function automatic logic answered_late(input logic [11:0] address);
+    return shadow.exists(address) || address == CMD || address == FREE_PUSH || address == IRQ_STATUS;
+  endfunction
+
+  always @(posedge clk_axi) begin
+    int expected;
+    axi_edge_count++;
+    if (rst || rst_axi) begin
+      write_both_edge = -1;
+      read_address_edge = -1;
+      aw_seen = 1'b0;
+      w_seen = 1'b0;
+    end else begin
+      if (s_axil_awvalid && s_axil_awready) begin
+        aw_seen = 1'b1;
+        aw_seen_address = s_axil_awaddr;
+      end
+      if (s_axil_wvalid && s_axil_wready)
+        w_seen = 1'b1;
+      if (aw_seen && w_seen && write_both_edge < 0)
+        write_both_edge = axi_edge_count;
+      if (s_axil_arvalid && s_axil_arready)
+        read_address_edge = axi_edge_count;
+    end
+    #SKEW;
+    if (!rst && !rst_axi) begin
+      if (s_axil_bvalid && !bvalid_after) begin
+        expected = answered_late(aw_seen_address) ? 1 : 0;
+        if (write_both_edge < 0)
+          fail("BVALID without a write taken");
+        else if (axi_edge_count - (write_both_edge + 1) != expected)
+          fail($sformatf("BVALID of a write to %03h rose %0d clk_axi edges after the write acted, expected %0d",
+                         aw_seen_address, axi_edge_count - (write_both_edge + 1), expected));
+        responses_timed++;
+        write_both_edge = -1;
+        aw_seen = 1'b0;
+        w_seen = 1'b0;
+      end
+      if (s_axil_rvalid && !rvalid_after) begin
+        if (read_address_edge < 0)
+          fail("RVALID without a read taken");
+        else if (axi_edge_count - (read_address_edge + 1) != 1)
+          fail($sformatf("RVALID rose %0d clk_axi edges after the read acted, expected 1",
+                         axi_edge_count - (read_address_edge + 1)));
+        responses_timed++;
+        read_address_edge = -1;
+      end
+      if (irq_checked && irq !== irq_expected)
+        fail($sformatf("irq %b, expected %b from IRQ_STATUS and IRQ_ENABLE one clk_axi edge before", irq,
+                       irq_expected));
+    end
+    bvalid_after = s_axil_bvalid;
+    rvalid_after = s_axil_rvalid;
+    irq_expected = (dut.irq_status & dut.irq_enable) != 4'd0;
+    irq_checked = !rst && !rst_axi;
+  end
+
   // AXI DRIVER
   int ready_percent = 100;
   int write_order = -1;
@@ -1405,6 +1481,9 @@ module sc_regfile_1100_tb;
       fail("the configuration copies never changed");
     $display("FIGURE regfile_cycles %0d", cycle);
     $display("FIGURE copy_changes %0d", copy_changes);
+    $display("FIGURE responses_timed %0d", responses_timed);
+    if (responses_timed == 0)
+      fail("no response was timed");
     if (errors != 0) begin
       $display("BENCH FAIL %0d errors", errors);
       $error("sc_regfile_1100 failed");
