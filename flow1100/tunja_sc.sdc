@@ -89,15 +89,6 @@ port_budget $core_clock out 550 {cas_*}
 port_budget $axi_clock in 1000 {s_axil_*}
 port_budget $axi_clock out 1000 {s_axil_* irq}
 
-# Reset entry lowers the AXI4-Lite handshakes and irq at once, because clk_axi stops while
-# the divider is held. The reset registers only ever lower these outputs: they rise from
-# clk_axi registers, which the stretched clk_axi reset holds low until rst_axi has fallen.
-# The testbench's reset runs check that the handshakes rise only at clk_axi edges.
-if {$sdc_mode eq "func"} {
-  set_false_path -from [get_cells {u_clocks.rst$_* u_clocks.rst_axi$_*}] \
-    -to [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid irq}]
-}
-
 # The reset and the divider phase stay near the AXI bridge: 500 ps outside, as at 1.0 GHz.
 port_budget $core_clock in 500 {rst_n}
 port_budget $core_clock out 500 {clk_axi_phase}

@@ -77,8 +77,10 @@ module sc_clocks (
 
   // CLK_AXI RESET STRETCH
   // rst_axi changes only at clk edges that are no clk_axi edges, so clk_axi registers
-  // never sample it as it changes, in simulation or in silicon. It is held over the first
-  // two clk_axi edges after the divider restarts.
+  // never sample it as it changes, in simulation or in silicon. It rises only after rst,
+  // so the first clk_axi edge that samples rst_n low is an ordinary edge of the clk_axi
+  // domain, at which the AXI port closes. It is held over the first two clk_axi edges
+  // after the divider restarts.
   always_comb begin
     axi_edges_next = axi_edges;
     if (rst)
@@ -93,7 +95,7 @@ module sc_clocks (
 
   always_ff @(posedge clk) begin
     if (!axi_edge)
-      rst_axi <= !rst_n || axi_edges_next != 2'd2;
+      rst_axi <= axi_edges_next != 2'd2;
   end
 
   // QUIET WINDOW

@@ -8,6 +8,7 @@ module sc_regfile
   input  logic                      clk_config,
   input  logic                      rst_axi,
   input  logic                      rst,
+  input  logic                      rst_n,
   input  logic                      axi_edge,
 
   input  logic [11:0]               s_axil_awaddr,
@@ -115,7 +116,6 @@ module sc_regfile
   localparam int REL_DEPTH  = 8;
   localparam int COUNTERS   = 8;
 
-  logic                 in_reset;
   logic                 axi_open;
 
   // AXI SIDE
@@ -270,8 +270,6 @@ module sc_regfile
   logic                 capture_take;
   logic [RECORD_W-1:0]  capture;
 
-  assign in_reset = rst || rst_axi;
-
   for (genvar i = 0; i < BUCKETS; i++) begin : g_hist
     assign hist_count[i] = hist[i*HIST_W +: HIST_W];
   end
@@ -301,19 +299,17 @@ module sc_regfile
   endfunction
 
   // AXI PORTS
-  // Handshake outputs are forced low while either reset is asserted, because clk_axi
-  // stops in reset and its registers keep their values until it restarts. The readies
-  // come up only with axi_open, a clk_axi register, so the release of the reset leaves
-  // the block on a clk_axi edge and never in the middle of a clk_axi period.
-  assign s_axil_awready = aw_empty && axi_open && !in_reset;
-  assign s_axil_wready  = w_empty && axi_open && !in_reset;
-  assign s_axil_bvalid  = bvalid && !in_reset;
+  // The handshake outputs and irq are held low by axi_open, a clk_axi register, so they
+  // change only at clk_axi edges, at reset entry and release as well.
+  assign s_axil_awready = aw_empty && axi_open;
+  assign s_axil_wready  = w_empty && axi_open;
+  assign s_axil_bvalid  = bvalid && axi_open;
   assign s_axil_bresp   = bresp;
-  assign s_axil_arready = ar_empty && axi_open && !in_reset;
-  assign s_axil_rvalid  = rvalid && !in_reset;
+  assign s_axil_arready = ar_empty && axi_open;
+  assign s_axil_rvalid  = rvalid && axi_open;
   assign s_axil_rresp   = rresp;
   assign s_axil_rdata   = rdata;
-  assign irq            = irq_q && !in_reset;
+  assign irq            = irq_q && axi_open;
 
   assign aw_in_word = word_of(s_axil_awaddr);
   assign ar_in_word = word_of(s_axil_araddr);
@@ -326,8 +322,12 @@ module sc_regfile
   assign wr_config  = aw_config;
   assign wr_core    = aw_irq_status || aw_cmd || aw_free_push;
 
+  // The port closes at the first clk_axi edge that samples rst_n low. When that edge is
+  // also the first clk edge to sample it, rst rises only there and the divider stops
+  // after it, so axi_open takes rst_n from the port. The port opens at the first clk_axi
+  // edge after rst_axi has fallen.
   always_ff @(posedge clk_axi) begin
-    axi_open <= !rst_axi;
+    axi_open <= rst_n && !rst_axi;
   end
 
   // WRITE CHANNELS

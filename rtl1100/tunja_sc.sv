@@ -314,6 +314,7 @@ module tunja_sc #(
     .clk_config     (clk_config),
     .rst_axi        (rst_axi),
     .rst            (rst),
+    .rst_n          (rst_n),
     .axi_edge       (axi_edge),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),

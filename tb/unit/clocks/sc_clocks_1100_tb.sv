@@ -118,22 +118,34 @@ module sc_clocks_1100_tb;
 
   // Holds rst_n low for length cycles, releases it and checks the restart in the
   // middle of each following cycle.
+  // Out of running, rst_axi rises at the first edge after rst that is no clk_axi edge, so
+  // the first clk_axi edge that samples rst_n low is one of the running clk_axi domain.
   // clk_config stays still while the divider is stopped, and rises at the two clk_axi
   // edges of the stretch whatever en_regs is.
   task automatic reset_and_check(input int length);
     int axi_at_release;
     int config_at_release;
     int config_stopped;
+    int rises_at_second;
+    logic running;
     @(negedge clk);
+    running = rst_n && !rst && !rst_axi;
     rst_n = 1'b0;
     @(negedge clk);
     if (!rst || !quiet)
       fail("rst or quiet not asserted one edge after rst_n falls");
+    if (running && rst_axi)
+      fail("rst_axi asserted at the edge that first samples rst_n low");
+    rises_at_second = axi_rises;
+    @(negedge clk);
+    if (running && rst_axi != (axi_rises == rises_at_second))
+      fail($sformatf("rst_axi is %b after the second edge, which %s a clk_axi edge", rst_axi,
+                     axi_rises == rises_at_second ? "is not" : "is"));
     @(negedge clk);
     if (!rst_axi)
-      fail("rst_axi not asserted two edges after rst_n falls");
+      fail("rst_axi not asserted three edges after rst_n falls");
     config_stopped = config_rises;
-    repeat (length - 2) @(negedge clk);
+    repeat (length - 3) @(negedge clk);
     if (!clk_axi)
       fail("divider not held high in reset");
     if (config_rises != config_stopped)

@@ -38,7 +38,8 @@ module sc_regfile_1100_tb;
   // step as clk's, as in the layout. With +axi_late=1 they come 10 ps later, so clk_axi
   // registers see clk registers already updated, as the divider flop gives in the RTL
   // simulation of the top. The reset follows the clock root: the divider stops high in
-  // reset and rst_axi is held over two clk_axi edges after it restarts.
+  // reset, rst_axi rises after rst and is held over two clk_axi edges after the divider
+  // restarts.
   logic       clk = 1'b0;
   logic       clk_axi = 1'b1;
   logic       clk_regs;
@@ -70,7 +71,7 @@ module sc_regfile_1100_tb;
     axi_edges <= edges_next;
     rst <= !rst_n;
     if (!axi_edge)
-      rst_axi <= !rst_n || edges_next != 2'd2;
+      rst_axi <= edges_next != 2'd2;
   end
 
   initial begin
@@ -210,6 +211,7 @@ module sc_regfile_1100_tb;
     .clk_config     (clk_config),
     .rst_axi        (rst_axi),
     .rst            (rst),
+    .rst_n          (rst_n),
     .axi_edge       (axi_edge),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
@@ -312,23 +314,35 @@ module sc_regfile_1100_tb;
 
   always @(posedge clk) begin
     if (rst || rst_axi) begin
-      if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
-        fail("AXI handshake output high in reset");
       if (cmd_valid || free_gnt_hot || free_gnt_cold || rel_ready && rst)
         fail("core handshake output high in reset");
     end
   end
 
-  // Handshake outputs rise only with a clk_axi edge, reset release included.
-  logic [4:0] last_handshake = '0;
+  // From the second clk edge that samples rst_n low until the clk_axi domain leaves reset,
+  // the AXI4-Lite ready and valid outputs and irq are low.
+  int rst_n_low_edges = 0;
+
+  always @(posedge clk) begin
+    rst_n_low_edges = rst_n ? 0 : rst_n_low_edges + 1;
+    #SKEW;
+    if ((rst_n_low_edges >= 2 || rst_n_low_edges == 0 && (rst || rst_axi))
+        && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid || irq))
+      fail("AXI handshake output or irq high in reset");
+  end
+
+  // Handshake outputs and irq change only with a clk_axi edge, at reset entry and release
+  // too, in both divider phases.
+  logic [5:0] last_handshake = '0;
   logic       last_clk_axi = 1'b1;
 
   always @(posedge clk) begin
-    logic [4:0] handshake;
+    logic [5:0] handshake;
     #SKEW;
-    handshake = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid};
-    if ((handshake & ~last_handshake) != '0 && !(clk_axi && !last_clk_axi))
-      fail($sformatf("AXI handshake output rose between clk_axi edges (%b)", handshake & ~last_handshake));
+    handshake = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq};
+    if (handshake != last_handshake && !(clk_axi && !last_clk_axi))
+      fail($sformatf("AXI handshake output or irq changed between clk_axi edges (%b to %b)", last_handshake,
+                     handshake));
     last_handshake = handshake;
     last_clk_axi = clk_axi;
   end
