@@ -38,7 +38,7 @@ module sc_ranker
   localparam logic [SEG_W-1:0] LAST_SEG = SEG_W'(2**SEG_W - 1);
 
   state_t              state;
-  logic                epoch_pending;   // an EPOCH command not yet applied
+  logic [2:0]          epochs_pending;  // EPOCH commands not yet applied
   logic                start_pending;
   logic                release_pending;  // a released slot's sweep ended while enabled
   logic [1:0]          in_flight;
@@ -65,21 +65,21 @@ module sc_ranker
   // PASS TRIGGERS
   // Each trigger is judged when its event comes. A pass that follows a trigger while
   // cleaning is disabled scans and publishes its histogram without nominating.
-  assign go = epoch_pending || start_pending || release_pending;
+  assign go = epochs_pending != 3'd0 || start_pending || release_pending;
   assign restart = go || (took_victim && slot_free);
-  assign consume_epoch = state == START && epoch_pending;
+  assign consume_epoch = state == START && epochs_pending != 3'd0;
 
-  // The ranker holds one EPOCH at a time. The next stays in the command queue until this
-  // one has started its pass, so every EPOCH that was answered OKAY gets a pass of its own.
-  assign epoch_ready = !epoch_pending;
+  // An eighth waiting EPOCH stays in the command queue until a pass has taken one, so every
+  // EPOCH that was answered OKAY gets a pass of its own.
+  assign epoch_ready = epochs_pending != 3'd7;
 
   always_ff @(posedge clk) begin
     if (rst)
-      epoch_pending <= 1'b0;
-    else if (epoch_advance)
-      epoch_pending <= 1'b1;
-    else if (consume_epoch)
-      epoch_pending <= 1'b0;
+      epochs_pending <= 3'd0;
+    else if (epoch_advance && !consume_epoch)
+      epochs_pending <= epochs_pending + 3'd1;
+    else if (!epoch_advance && consume_epoch)
+      epochs_pending <= epochs_pending - 3'd1;
   end
 
   // A CLOSE that comes while nothing can be nominated starts no pass.
@@ -101,7 +101,7 @@ module sc_ranker
       release_pending <= 1'b0;
   end
 
-  assign busy = state != IDLE || epoch_pending || start_pending || release_pending;
+  assign busy = state != IDLE || epochs_pending != 3'd0 || start_pending || release_pending;
 
   // PASS SEQUENCE
   always_ff @(posedge clk) begin

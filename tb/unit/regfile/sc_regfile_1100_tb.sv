@@ -740,8 +740,8 @@ module sc_regfile_1100_tb;
   end
 
   // RANKER MODEL
-  // The ranker holds one EPOCH until its pass starts, here a random number of cycles or
-  // for as long as epoch_hold is set, and takes the next only then.
+  // After each EPOCH the ranker refuses the next for a random number of cycles, as it does
+  // while it holds as many as it can count, or for as long as epoch_hold is set.
   logic epoch_hold = 1'b0;
   int   pass_left = 0;
 
