@@ -322,37 +322,25 @@ divider restarts. The utilization table keeps its contents through a reset, and 
 resynchronizes it as the specification describes.
 
 From the second ``clk`` edge that samples ``rst_n`` low until the ``clk_axi`` domain leaves
-reset, the AXI4-Lite ready and valid outputs are low and no new DRAM or CAS request is
-issued. A request already at the pins in those first two edges may still be taken, and its
-response is discarded. After ``rst_n`` rises (the interface note, section Meeting points):
+reset, the AXI4-Lite ready and valid outputs and ``irq`` are low and no new DRAM or CAS
+request is issued. The AXI4-Lite outputs and ``irq`` come from ``clk_axi`` registers alone
+and change only at ``clk_axi`` edges, so they fall at the first ``clk_axi`` edge that
+samples ``rst_n`` low, the first or the second of those edges by the divider phase. A
+request already at the pins in those first two edges may still be taken. A DRAM or CAS
+response to it is discarded, and an AXI4-Lite transfer taken then gets no response, so the
+chip resets its AXI4-Lite bridge with the block, or has no transfer to the block pending
+when it drives ``rst_n`` low. After ``rst_n`` rises (the interface note, section Meeting points):
 
-- a notice in the first cycle is applied;
+- a notice at the pins in the first cycle in which ``rst_n`` is high is applied;
 - for 2,048 cycles the block sends no DRAM or CAS request, and it discards and counts
   each read and CAS response;
 - the first AXI4-Lite transfer is accepted at the ninth ``clk`` edge at the latest. The
   testbench's reset runs, in both divider phases, saw it at the ninth edge (the
   verification notes, section Results).
 
-The block's SDC has a false path in mode ``func`` from the two reset registers
-(``u_clocks.rst*`` and ``u_clocks.rst_axi*``) to ``s_axil_awready``, ``s_axil_wready``,
-``s_axil_bvalid``, ``s_axil_arready``, ``s_axil_rvalid`` and ``irq``. Reset entry lowers these
-outputs at once from ``clk`` registers, because ``clk_axi`` stops while the divider is held.
-The reset registers only ever lower them. The outputs rise from ``clk_axi`` registers, which
-the stretched ``clk_axi`` reset holds low until it has ended, and the testbench's reset runs
-check that the handshakes rise only at ``clk_axi`` edges.
-
-The hand-off SDC files keep this exception. The Liberty models cannot, because the router's
-timing model takes no exception that ends at a pin (the Tools notes, section Notes), so their
-clock-to-output arcs of these six ports are pessimistic. For flat timing of the chip with
-the block's netlist, the chip's SDC needs this line, where ``u_sc`` stands for the block's
-instance name:
-
-.. code-block:: tcl
-
-   set_false_path -from [get_cells {u_sc/u_clocks.rst$_DFF_P_ u_sc/u_clocks.rst_axi$_DFFE_PP_}] -through [get_pins {u_sc/s_axil_awready u_sc/s_axil_wready u_sc/s_axil_bvalid u_sc/s_axil_arready u_sc/s_axil_rvalid u_sc/irq}]
-
-The register names are the layout netlist's, as the written mode SDC files give them, and
-must follow them if a later layout renames the registers.
+The AXI4-Lite ports and ``irq`` are timed as ``clk_axi`` paths against their 1.0 ns budget
+with no exception, so neither the hand-off SDC and Liberty files nor the chip's SDC carry
+one for them.
 
 Firmware
 --------
@@ -493,7 +481,6 @@ Not checked
   of the RVT models, with no cell timing. Their function is assumed equal to the RVT
   cells'.
 - SRAM timing and power rest on typical-only views (SRAM models).
-- The reset false path is missing from the Liberty models (Reset).
 - Flat timing in the chip. The block has not been timed inside a chip, and the Liberty
   models have not been compared with flat timing of the netlist and SPEF at a top. The
   views check times the written SDC files against the block's SDC, but holds the models

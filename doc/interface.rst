@@ -21,9 +21,12 @@ other. All other ports are sampled and driven on ``clk``. Release 1.2 runs ``clk
 ``rst_n`` is a synchronous, active-low reset for both clocks. It must be held low for at
 least 8 ``clk`` cycles (see the specification, section Reset). From the second ``clk``
 edge that samples it low until the ``clk_axi`` domain leaves reset, the AXI4-Lite ready
-and valid outputs are low and no new DRAM or CAS request is issued. A request already at
-the pins in those first two edges may still be taken; its response falls in the quiet
-window after reset and is discarded.
+and valid outputs and ``irq`` are low, and no new DRAM or CAS request is issued. The
+AXI4-Lite outputs and ``irq`` change only at ``clk_axi`` edges. They fall at the first
+``clk_axi`` edge that samples ``rst_n`` low, which is the first or the second of those
+``clk`` edges, depending on the divider phase. A request already at the pins in those
+first two edges may still be taken. A DRAM or CAS response to it falls in the quiet window
+after reset and is discarded, and an AXI4-Lite transfer taken then gets no response.
 
 Formats
 -------
@@ -220,7 +223,7 @@ Commands
 ~~~~~~~~
 
 A write to CMD queues the command with the current CMD_ARG value. The queue holds four
-commands. A write while it is full is refused with SLVERR, nothing is queued, and
+commands besides a running INIT. A write while it is full is refused with SLVERR, nothing is queued, and
 STATUS.CMD_FULL shows the condition. Commands run in order.
 
 ====  =======  ===============================================================
@@ -231,12 +234,14 @@ OP    name     effect on the entry of SEGMENT
 3     CLOSE    granules += ARG[16:0], lines += ARG[31:17], epoch = EPOCH, state CLOSED
 4     READ     TABLE_DATA gets the entry; TABLE_DATA_HI.VALID set
 5     WRITE    entry = ARG[38:0]
-6     EPOCH    the epoch advances by one at the start of the ranker's next pass
+6     EPOCH    the epoch advances by one at the start of a ranker pass of its own
 7     ADD      granules += ARG[16:0], lines += ARG[31:17], epoch and state kept (from
                release 1.1)
 ====  =======  ===============================================================
 
-Queuing a READ clears TABLE_DATA_HI.VALID. IRQ_STATUS.CMD_DONE is set when an INIT or a
+The ranker holds up to seven EPOCH commands. An eighth waits at the head of the queue, and
+the commands behind it wait with it, until a pass has started. A CLOSE queued before an
+EPOCH takes the epoch before the advance. Queuing a READ clears TABLE_DATA_HI.VALID. IRQ_STATUS.CMD_DONE is set when an INIT or a
 READ completes.
 
 ADD takes its argument from CMD_ARG_LO alone. Both counts wrap modulo their widths, so a
@@ -297,6 +302,13 @@ Accesses act at ``clk_axi`` edges. A write acts at the first edge after the one 
 both its address and its data have been taken. A read acts at the first edge after the one
 at which its address was taken, and returns the registers as they stood just before that
 edge, so an update at that edge is seen by later reads only.
+
+BVALID rises at the ``clk_axi`` edge after the one at which the write acts, and RVALID,
+with RDATA and RRESP, at the edge after the one at which the read acts. A write refused
+for its offset (unlisted, read-only or not word-aligned) is the exception, and its BVALID
+rises at the edge at which it acts. ``irq`` rises at the edge after the one at which an
+enabled bit of IRQ_STATUS is set or a set bit is enabled, and falls at the edge after the
+one at which no enabled bit is left set.
 
 Meeting points
 --------------
