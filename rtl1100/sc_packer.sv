@@ -168,7 +168,7 @@ module sc_packer import sc_pkg::*; #(
   logic                tb_load_open;
   logic                tb_load_slot;
 
-  assign need_dest = started_q & ~dest_valid_q[place_gen_q[0]];
+  assign need_dest = started_q & ~ln_switch & ~dest_valid_q[place_gen_q[0]];
   assign tb_take   = tb_valid & tb_ready;
 
   always_comb begin
@@ -203,6 +203,7 @@ module sc_packer import sc_pkg::*; #(
   logic                head_dest_ok;
   logic                head_complete;
   logic                prev_finished;
+  logic                last_finished;
   logic                head_load;
   logic [5:0]          next_index;
   logic [1:0]          next_size_m1;
@@ -219,6 +220,7 @@ module sc_packer import sc_pkg::*; #(
   assign hand          = head_valid_q & data_durable & map_durable & head_dest_ok & (~sw_valid | sw_ready);
   assign prev_finished = head_valid_q & head_switch_q & ~data_behind(data_done, head_start_q)
                          & ~map_behind(map_done, head_slot_q[MAP_POS_W-1:0]);
+  assign last_finished = hand & (head_slot_q == 14'h3FFF) & (end_pos_q[1:0] == 2'd0);
 
   assign head_load    = (~head_valid_q | hand) & (queue_count_q > 6'(head_valid_q));
   assign next_index   = head_valid_q ? queue_next(head_q) : head_q;
@@ -324,8 +326,13 @@ module sc_packer import sc_pkg::*; #(
       if (tb_take & ~tb_op)
         dest_opened_q[tb_slot_q] <= 1'b1;
 
-      // The head register may still hold the switch line when the CLOSE is taken, so
-      // the CLOSE's clear comes after the finish flag's set.
+      // A destination whose last slot ends on a beat boundary is finished when that
+      // line is handed on. Otherwise its last beat is written again whole once the next
+      // line's granules arrive, so it waits for the switch line. The head register may
+      // still hold the switch line when the CLOSE is taken, so the CLOSE's clear comes
+      // after the finish flag's set.
+      if (last_finished)
+        dest_finished_q[head_gen_q[0]] <= 1'b1;
       if (prev_finished & dest_valid_q[~head_gen_q[0]] & (dest_gen_q[~head_gen_q[0]] == head_gen_q - 2'd1))
         dest_finished_q[~head_gen_q[0]] <= 1'b1;
 
@@ -496,8 +503,11 @@ module sc_packer import sc_pkg::*; #(
   a_granules_fit: assert property (@(posedge clk) disable iff (rst)
     $past(reset_seen) |-> !hand || (17'(head_granule_q) + 17'(head_size_m1_q) < 17'(SEG_GRANULES)));
 
+  // A destination that ends on a beat boundary may close before the switch line comes,
+  // and no grant may then be on its way to that register.
   a_switch_dest_known: assert property (@(posedge clk) disable iff (rst)
-    $past(reset_seen) |-> !(intake && ln_switch) || (dest_valid_q[place_gen_q[0]] && dest_gen_q[place_gen_q[0]] == place_gen_q));
+    $past(reset_seen) |-> !(intake && ln_switch)
+    || (dest_valid_q[place_gen_q[0]] ? dest_gen_q[place_gen_q[0]] == place_gen_q : !free_req));
 
   // QUEUE POINTERS
   // The line queue's depth is not a power of two, and an entry past its end reads as
