@@ -1052,7 +1052,7 @@ module sc_liveness
     if (rst)
       slot_swept <= 1'b0;
     else
-      slot_swept <= rel_state == REL_SWEEP && sweep_last;
+      slot_swept <= sweep_run && sweep_last;
   end
 
   // SWEEP
