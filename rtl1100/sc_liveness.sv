@@ -1083,13 +1083,14 @@ module sc_liveness
 
   assign vict_busy = rst || slot_used != '0 || sweep_run || rank_w_nominate || n2_hit != '0 || n3_hit != '0;
 
-  // A nomination in flight counts as taking a slot until its write decides.
+  // Free slots after this cycle's nomination. A request that takes no slot leaves
+  // them as they are, and one raised after the last slot fills finds none.
   always_ff @(posedge clk_core) begin
     if (rst) begin
       slot_free <= 1'b0;
       victims_active <= '0;
     end else begin
-      slot_free <= count8(slot_avail) > 4'(rank_w_nominate) + 4'(rank_valid && rank_ready && rank_kind == RANK_NOMINATE);
+      slot_free <= count8(slot_avail) > 4'(nominate_take);
       victims_active <= count8(slot_used);
     end
   end
