@@ -76,7 +76,7 @@ module sc_extractor import sc_pkg::*; (
   logic [VSLOT_W-1:0]  vq_slot_q [VQ_DEPTH];
   logic [SEG_W-1:0]    vq_seg_q [VQ_DEPTH];
   logic                vq_cold_q [VQ_DEPTH];
-  logic [3:0]          vq_expect_q [VQ_DEPTH];
+  logic [6:0]          vq_expect_q [VQ_DEPTH];   // eighths of an entry
   logic [2:0]          vq_tail_q;
   logic [2:0]          vq_head_q;
   logic                vict_ready_q;
@@ -84,18 +84,18 @@ module sc_extractor import sc_pkg::*; (
   logic                victim_drained;
   logic [2:0]          vq_tail_next;
   logic [2:0]          vq_head_next;
-  logic [4:0]          lines_per_map_beat;
-  logic [4:0]          expect_raw;
-  logic [3:0]          expect_new;
+  logic [7:0]          expect_raw;
+  logic [6:0]          expect_new;
 
   assign vict_take    = vict_valid & vict_ready_q;
   assign vq_tail_next = vq_tail_q + 3'(vict_take);
   assign vq_head_next = vq_head_q + 3'(victim_drained);
 
-  // Expected live entries a map beat: live lines over 2,048 beats, rounded up, plus one.
-  assign lines_per_map_beat = {1'b0, vict_lines[14:11]} + 5'(|vict_lines[10:0]);
-  assign expect_raw         = lines_per_map_beat + 5'd1;
-  assign expect_new         = (expect_raw > 5'd8) ? 4'd8 : expect_raw[3:0];
+  // Expected live entries a map beat, in eighths: live lines over 256, rounded up, plus
+  // one. Counting in eighths lets a victim with few live lines keep every read in flight
+  // that the port allows.
+  assign expect_raw = {1'b0, vict_lines[14:8]} + 8'(|vict_lines[7:0]) + 8'd1;
+  assign expect_new = (expect_raw > 8'd64) ? 7'd64 : expect_raw[6:0];
 
   // The fields are reset because the registered reservation test reads the entry at
   // the fetch index before a victim has been written there.
@@ -136,10 +136,10 @@ module sc_extractor import sc_pkg::*; (
   logic [10:0]         fetch_beat_q;
   logic                gen_q;
   logic [6:0]          map_ahead_q;   // map reads in flight, plus two
-  logic [3:0]          fetch_expect_q;
+  logic [6:0]          fetch_expect_q;   // eighths of an entry
   logic                map_ok_q;
   logic                fetch_any;
-  logic [9:0]          fetch_reserve;
+  logic [13:0]         fetch_reserve;    // eighths of an entry
   logic                map_req_valid;
   logic                map_take;
   logic [6:0]          stage_free;
@@ -150,14 +150,14 @@ module sc_extractor import sc_pkg::*; (
   // The reservation test looks one read ahead, because it is registered and a read may
   // be issued in the cycle that uses it. The expected count follows the fetch index a
   // cycle late, which the test tolerates for the same reason.
-  assign fetch_reserve = 10'(map_ahead_q) * 10'(fetch_expect_q);
+  assign fetch_reserve = 14'(map_ahead_q) * 14'(fetch_expect_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       map_ok_q       <= 1'b0;
-      fetch_expect_q <= 4'd8;
+      fetch_expect_q <= 7'd64;
     end else begin
-      map_ok_q       <= fetch_reserve <= 10'(stage_free);
+      map_ok_q       <= fetch_reserve <= {4'd0, stage_free, 3'd0};
       fetch_expect_q <= vq_expect_q[fetch_idx_q[1:0]];
     end
   end
