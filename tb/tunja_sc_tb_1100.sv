@@ -20,6 +20,27 @@ module tunja_sc_tb_1100;
   wire [31:0]  s_axil_wdata      = u_bench.s_axil_wdata;
   wire         s_axil_wvalid     = u_bench.s_axil_wvalid;
   wire         s_axil_wready     = u_bench.s_axil_wready;
+  wire [3:0]   s_axil_wstrb      = u_bench.s_axil_wstrb;
+  wire         s_axil_bvalid     = u_bench.s_axil_bvalid;
+  wire         s_axil_bready     = u_bench.s_axil_bready;
+  wire [1:0]   s_axil_bresp      = u_bench.s_axil_bresp;
+  wire [11:0]  s_axil_araddr     = u_bench.s_axil_araddr;
+  wire         s_axil_arvalid    = u_bench.s_axil_arvalid;
+  wire         s_axil_arready    = u_bench.s_axil_arready;
+  wire         s_axil_rvalid     = u_bench.s_axil_rvalid;
+  wire         s_axil_rready     = u_bench.s_axil_rready;
+  wire [1:0]   s_axil_rresp      = u_bench.s_axil_rresp;
+  wire [31:0]  s_axil_rdata      = u_bench.s_axil_rdata;
+  wire         irq               = u_bench.irq;
+
+  // Edges of clk_axi from the edge at which an access acts to its response, and from an
+  // IRQ_STATUS change to irq, where the clk logic hands the value to the clk_axi side
+  // (reads, writes to IRQ_STATUS, CMD and FREE_PUSH, and irq). The clk side loads them at
+  // the clk edge in the middle of the clk_axi period, as it loads rst_axi, so the clk_axi
+  // side takes them at the next clk_axi edge.
+  localparam int READ_RESPONSE_EDGES  = 1;
+  localparam int WRITE_RESPONSE_EDGES = 1;
+  localparam int IRQ_EDGES            = 1;
 
   // The chip keeps the DRAM access time (40 ns) and the translation round trip (32 ns),
   // so at the grade's 0.909 ns they take 44 and 36 cycles.
@@ -669,6 +690,191 @@ module tunja_sc_tb_1100;
                late_judged[1]);
       if (!kind_judged(0) || !kind_judged(1))
         fail("the base moves met too few reads in cycles e+2 and e+3 to judge the effect instant");
+    end
+  end
+
+  // AXI4-LITE PORT TIMING
+  // Sampled a quarter period after the falling edge, after the master's own changes. A
+  // sample in a cycle with clk_axi_phase high follows a clk_axi edge. Nothing is judged
+  // before the first reset has ended, because the divider starts in any phase.
+  typedef struct packed {
+    logic        awready;
+    logic        wready;
+    logic        bvalid;
+    logic [1:0]  bresp;
+    logic        arready;
+    logic        rvalid;
+    logic [1:0]  rresp;
+    logic [31:0] rdata;
+    logic        irq;
+  } axi_outputs_t;
+
+  axi_outputs_t    axi_seen;
+  bit              axi_seen_valid = 0;
+  longint unsigned axi_edges = 0;
+  bit              aw_before = 0;     // handshakes as the next clk_axi edge samples them
+  bit              w_before = 0;
+  bit              ar_before = 0;
+  logic [11:0]     awaddr_before = '0;
+  logic [11:0]     araddr_before = '0;
+  longint signed   aw_edge = -1;
+  longint signed   w_edge = -1;
+  logic [11:0]     write_addr = '0;
+  longint signed   ar_edge = -1;
+  logic [11:0]     read_addr = '0;
+  bit              bvalid_after = 0;
+  bit              rvalid_after = 0;
+  bit              irq_after = 0;
+  longint signed   w1c_edges [$];     // acting edges of IRQ_STATUS writes
+  longint signed   enable_edge = -1000;
+  logic [3:0]      wstrb_taken = '0;
+  bit              write_known = 0;
+  int              read_counts [int];
+  int              write_counts [int];
+  int              irq_counts [int];
+
+  function automatic string changed_outputs(axi_outputs_t was, axi_outputs_t now);
+    string names;
+    names = "";
+    if (was.awready !== now.awready) names = {names, " awready"};
+    if (was.wready !== now.wready)   names = {names, " wready"};
+    if (was.bvalid !== now.bvalid)   names = {names, " bvalid"};
+    if (was.bresp !== now.bresp)     names = {names, " bresp"};
+    if (was.arready !== now.arready) names = {names, " arready"};
+    if (was.rvalid !== now.rvalid)   names = {names, " rvalid"};
+    if (was.rresp !== now.rresp)     names = {names, " rresp"};
+    if (was.rdata !== now.rdata)     names = {names, " rdata"};
+    if (was.irq !== now.irq)         names = {names, " irq"};
+    return names;
+  endfunction
+
+  // Each count is shown once, when first seen, so a run tells what the RTL gives.
+  function automatic void note_count(string what, ref int counts [int], input longint signed edges);
+    if (!counts.exists(int'(edges)))
+      $display("%s: %0d clk_axi edges after the acting edge, first at cycle %0d", what, edges,
+               cycle);
+    counts[int'(edges)] = 1;
+  endfunction
+
+  function automatic bit core_write(logic [11:0] addr);
+    return addr == R_IRQ_STATUS || addr == R_CMD || addr == R_FREE_PUSH;
+  endfunction
+
+  function automatic void axi_tracking_clear();
+    aw_edge = -1;
+    w_edge = -1;
+    ar_edge = -1;
+    write_known = 0;
+    w1c_edges.delete();
+    enable_edge = -1000;
+  endfunction
+
+  // The handshakes and irq change only at clk_axi edges, at reset entry in either divider
+  // phase as well.
+  always @(negedge clk) begin
+    axi_outputs_t now;
+    #(u_bench.period_ns / 4.0);
+    now = '{awready: s_axil_awready, wready: s_axil_wready, bvalid: s_axil_bvalid,
+            bresp: s_axil_bresp, arready: s_axil_arready, rvalid: s_axil_rvalid,
+            rresp: s_axil_rresp, rdata: s_axil_rdata, irq: irq};
+    if (axi_seen_valid && now !== axi_seen && clk_axi_phase !== 1'b1)
+      fail($sformatf("AXI4-Lite output changed at a clk edge that is no clk_axi edge (rst_n %b):%s",
+                     rst_n, changed_outputs(axi_seen, now)));
+    axi_seen = now;
+    axi_seen_valid = u_bench.resets_done > 0;
+  end
+
+  // Responses and irq a fixed number of clk_axi edges after the acting edge
+  always @(negedge clk) begin
+    longint signed acting;
+    longint signed edge_now;
+    bit irq_fell;
+    #(u_bench.period_ns / 4.0);
+    if (!rst_n || u_bench.resets_done == 0) begin
+      axi_tracking_clear();
+      bvalid_after = 0;
+      rvalid_after = 0;
+      irq_after = 0;
+    end else if (clk_axi_phase === 1'b1) begin
+      axi_edges++;
+      edge_now = longint'(axi_edges);
+
+      // Handshakes at this edge
+      if (aw_before) begin
+        aw_edge = edge_now;
+        write_addr = awaddr_before;
+      end
+      if (w_before)
+        w_edge = edge_now;
+      if (ar_before) begin
+        ar_edge = edge_now;
+        read_addr = araddr_before;
+      end
+
+      if (aw_edge >= 0 && w_edge >= 0 && !write_known) begin
+        write_known = 1;
+        acting = (aw_edge > w_edge ? aw_edge : w_edge) + 1;
+        if (write_addr == R_IRQ_STATUS && wstrb_taken[0])
+          w1c_edges.push_back(acting);
+        if (write_addr == R_IRQ_ENABLE)
+          enable_edge = acting;
+      end
+
+      // Write response
+      if (s_axil_bvalid === 1'b1 && !bvalid_after && aw_edge >= 0 && w_edge >= 0) begin
+        acting = (aw_edge > w_edge ? aw_edge : w_edge) + 1;
+        if (core_write(write_addr)) begin
+          note_count("BVALID of a write to IRQ_STATUS, CMD or FREE_PUSH", write_counts, edge_now - acting);
+          if (edge_now - acting != WRITE_RESPONSE_EDGES)
+            fail($sformatf("BVALID of the write to %h rose %0d clk_axi edges after the edge at which the write acted, expected %0d",
+                           write_addr, edge_now - acting, WRITE_RESPONSE_EDGES));
+        end
+      end
+      if (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1) begin
+        aw_edge = -1;
+        w_edge = -1;
+        write_known = 0;
+      end
+
+      // Read response
+      if (s_axil_rvalid === 1'b1 && !rvalid_after && ar_edge >= 0) begin
+        acting = ar_edge + 1;
+        note_count("RVALID of a read", read_counts, edge_now - acting);
+        if (edge_now - acting != READ_RESPONSE_EDGES)
+          fail($sformatf("RVALID of the read of %h rose %0d clk_axi edges after the edge at which the read acted, expected %0d",
+                         read_addr, edge_now - acting, READ_RESPONSE_EDGES));
+      end
+      if (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1)
+        ar_edge = -1;
+
+      // IRQ_STATUS only clears by W1C, so a fall of irq follows one by IRQ_EDGES edges
+      // unless IRQ_ENABLE was written just before.
+      irq_fell = irq_after && irq !== 1'b1;
+      while (w1c_edges.size() > 0 && w1c_edges[0] < edge_now - 8)
+        void'(w1c_edges.pop_front());
+      if (irq_fell && edge_now > enable_edge + 3) begin
+        acting = -1;
+        foreach (w1c_edges[i])
+          if (w1c_edges[i] <= edge_now)
+            acting = w1c_edges[i];
+        if (acting >= 0)
+          note_count("fall of irq after a W1C", irq_counts, edge_now - acting);
+        if (acting < 0 || edge_now - acting != IRQ_EDGES)
+          fail($sformatf("irq fell %0d clk_axi edges after a W1C of IRQ_STATUS acted, expected %0d",
+                         acting < 0 ? -1 : edge_now - acting, IRQ_EDGES));
+      end
+
+      bvalid_after = s_axil_bvalid === 1'b1;
+      rvalid_after = s_axil_rvalid === 1'b1;
+      irq_after = irq === 1'b1;
+    end else begin
+      aw_before = u_bench.s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1;
+      w_before = u_bench.s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1;
+      ar_before = s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1;
+      awaddr_before = s_axil_awaddr;
+      araddr_before = s_axil_araddr;
+      if (w_before)
+        wstrb_taken = s_axil_wstrb;
     end
   end
 
