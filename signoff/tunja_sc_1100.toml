@@ -80,6 +80,16 @@ output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# DIRECTED CASES
+# Scenarios that need their own stimulus run on a second bench with its own instance of the
+# block, because the frozen bench dispatches its own tests and the main bench has its
+# twelve runs.
+[[extra_bench]]
+top = "tunja_sc_tb_1100_cases"
+files = ["build/eco/tb/tunja_sc_tb_pkg.sv", "tb/tunja_sc_tb_1100_cases.sv"]
+plusargs = ["+test=full_destination", "+test=close_in_sweep", "+test=eight_victims",
+            "+test=map_rate +latency=44", "+test=map_rate +latency=64", "+test=epoch_queue"]
+
 # POWER
 # Full load is the busy window of the workload at the grade's latencies. The idle ratio script runs the same check on
 # the idle window by setting these two names.
