@@ -565,9 +565,9 @@ value.
    * - read latency that the 64 outstanding reads cover at full rate (specification,
        Throughput and sizes)
      - block
-     - 64
-     - 64 ns
-     - 58.2 ns
+     - 60
+     - 60 ns
+     - 54.5 ns
    * - ``clk_axi`` period, at whose edges every AXI4-Lite access acts (Clocks and reset)
      - block
      - 2

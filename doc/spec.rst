@@ -203,8 +203,8 @@ the entry becomes VICTIM and a free slot is filled, until no slot is free.
 
 The ranker starts a pass after an EPOCH command, after a CLOSE of any entry while
 cleaning is enabled and a slot is free, after a nomination pass that filled a slot while
-another slot is still free, and when a released slot's bitmap sweep ends while cleaning
-is enabled. Each trigger's condition is judged when its event happens. Otherwise the
+another slot is still free, and when a slot's bitmap sweep ends, after reset or after the
+slot's release, while cleaning is enabled. Each trigger's condition is judged when its event happens. Otherwise the
 ranker stays stopped, and its clock with it. A pass buckets each entry
 by its epoch after the clamp. A notice that moves a segment to another bucket between the
 scan and the nomination half can leave it out of that pass; the next pass takes it.
@@ -225,7 +225,8 @@ The extractor takes victims in nomination order. It reads the victim's 2,048 map
 order and stops after the end entry. The live entries of each beat are checked in
 parallel and enter a staging queue together, then the chunk buffers one a cycle. Map
 reads are issued ahead against the staging queue's free space, counted with an expected
-number of live entries per beat from the victim's live-line count. A map beat whose live
+number of live entries per beat, in eighths of an entry, from the victim's live-line
+count. A map beat whose live
 entries do not fit is discarded, the fetch goes back to it, and later map beats already in
 flight are discarded too, so entries enter the chunk buffers exactly once and in order.
 The next victim's map is fetched as soon as the current one's fetch ends. Map reads issued
@@ -292,7 +293,8 @@ Throughput and sizes
   response at the pins. With the CAS output and input registers a swap lives 34 cycles,
   so one line every two cycles needs at least 17 entries. SWAP_ENTRIES is 20.
 - One beat a cycle each way matches the channel's peak at 1.0 GHz. Reads are limited
-  to 64 outstanding, enough for a read latency of 64 cycles at full rate.
+  to 64 outstanding. The block's own registers take four cycles of that loop, so the 64
+  reads keep the read port busy every cycle up to a read latency of 60 cycles at the pins.
 - A copy buffer holds 64 beats (256 granules). The stream credit of 240 granules leaves
   room for the open beat and the beats in the packer's pipeline, so the buffer never
   overflows when the write port stalls or the free-segment FIFO is empty.
@@ -521,12 +523,16 @@ drop_*                u_live, u_regs        from release 1.1, pulse with a dropp
                                             two cycles later
 tbl_rd_*              u_live, u_regs        pulse with the entry of a READ
 table_closed          u_live, u_rank        pulse when any CLOSE writes an entry
-epoch_advance         u_regs, u_rank        pulse for an EPOCH command
+epoch_advance         u_regs, u_rank        pulse for an EPOCH command at the head of
+                                            the command queue
+epoch_ready           u_rank, u_regs        the ranker can take another EPOCH (it holds
+                                            fewer than seven)
 rank_*                u_rank, u_live        SCAN or NOMINATE of one segment (handshake);
                                             one response a request, in order, with the
                                             entry as written and whether it was taken
 slot_free             u_live, u_rank        a swept victim slot is free
-slot_swept            u_live, u_rank        pulse when a released slot's sweep ends
+slot_swept            u_live, u_rank        pulse when a slot's sweep ends, after reset
+                                            or after a release
 vict_*                u_live, u_extr        a nominated victim: slot, segment, cold flag,
                                             live lines; handshake, in nomination order
 map_done_*            u_extr, u_live        pulse: every entry of the slot's map drained
@@ -663,8 +669,10 @@ DRAM read and 32-cycle pointer round trip of release 1.0 become 44 and 36 cycles
   fails there, and 1.947 and 1.913 at 23 and 24.
 - The two added entries add two location compares on the notice's cycle-1 registers,
   inside the one-cycle compare. The 5-bit CAS tag holds the 22 entry indices.
-- The 64 outstanding reads cover a read latency of 64 cycles, above the 44 of the grade's
-  workload. The packers' line queues and the stream credit keep their sizes, and the
+- The 64 outstanding reads cover a read latency of 60 cycles at the pins, above the 44 of
+  the grade's workload. The map read admission counts the expected live entries a beat in
+  eighths of an entry, so a victim with up to 2,048 live lines keeps the read port busy
+  every cycle up to that latency. The packers' line queues and the stream credit keep their sizes, and the
   workload at the grade's latencies judges them with the tracker.
 
 Timing of the grade
