@@ -600,7 +600,7 @@ ci:
 
 ci-function: eco-tb
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
-	$(MAKE) -j1 grade-unit
+	$(MAKE) -j1 grade-unit grade-cases
 
 ci-layout:
 	$(MAKE) -j1 grade-global-place grade-equivalence grade-place grade-check-floorplan grade-check-flow-faults grade-early

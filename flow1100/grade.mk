@@ -121,6 +121,35 @@ grade-bench: eco-tb
 grade-mutants: eco-tb
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/mutants
 
+# DIRECTED CASES
+# Every run of the cases bench that the grade's sign-off lists, on the grade's RTL. The
+# sign-off runs that bench only for coverage and mutants, so this target is what fails on
+# a case. A run passes only when its log ends in the pass line with no failure or error in
+# it, because a run cut short can still exit with status 0.
+GRADE_CASES = $(GRADE_BUILD)/cases
+GRADE_CASES_TOP := tunja_sc_tb_1100_cases
+GRADE_CASES_ENTRY = import tomllib; bench = next(b for b in tomllib.load(open("$(GRADE_CONFIG)", "rb"))["extra_bench"] if b["top"] == "$(GRADE_CASES_TOP)")
+GRADE_CASES_FILES = $(shell python3 -c '$(GRADE_CASES_ENTRY); print(*bench["files"])')
+
+grade-cases: eco-tb
+	rm -rf $(GRADE_CASES) && mkdir -p $(GRADE_CASES)
+	python3 -c '$(GRADE_CASES_ENTRY); print(*bench["plusargs"], sep="\n")' > $(GRADE_CASES)/runs.txt
+	test -s $(GRADE_CASES)/runs.txt || { echo "FAIL grade-cases: no runs of $(GRADE_CASES_TOP) in $(GRADE_CONFIG)"; exit 1; }
+	failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed 's/+test=//; s/ +[a-z_]*=/_/g'); log=$(GRADE_CASES)/$$name.log; \
+	  $(call simulate,$(GRADE_CASES_TOP),$(MACRO_MODELS) $(GRADE_RTL) $(GRADE_CASES_FILES) $$plusargs) < /dev/null > $$log 2>&1 \
+	    || echo "simulation exit status $$?" >> $$log; \
+	  if [ -f $$log ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -qiE 'BENCH FAIL|^%?(error|fatal)' $$log; then \
+	    echo "PASS $$name"; \
+	  else \
+	    echo "FAIL $$name: $$(grep -m1 -iE 'BENCH FAIL|^%?(error|fatal)|exit status' $$log || tail -n 1 $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(GRADE_CASES)/runs.txt; \
+	[ $$failed -eq 0 ] || { echo "FAIL grade-cases: $$failed run(s) failed"; exit 1; }
+
+.PHONY: grade-cases
+
 # EQUIVALENCE
 # The grade's synthesized netlist against its RTL, then the layout's netlist against the
 # synthesized one, register by register with scan_en held low.

@@ -248,7 +248,7 @@ check-eco-netlist`, `make eco-layout-checks`. Of release 1.2: `make grade-synth`
 grade-place`, `make grade-final`, `make grade-gds`, `make grade-view-models`, `make
 grade-views-commit` (rebuilds `views12/`), `make grade-pictures`, `make grade-trial` (the
 placed trial of 1.1's RTL at 909 ps), `make grade-bench`, `make grade-mutants`, `make
-grade-unit`, `make grade-equivalence`, `make grade-equivalence-layout`, `make
-grade-layout-checks`.
+grade-unit`, `make grade-cases` (every run of the directed cases bench), `make
+grade-equivalence`, `make grade-equivalence-layout`, `make grade-layout-checks`.
 
 `build/` holds every generated file and is not committed.
