@@ -453,16 +453,22 @@ module tunja_sc_tb_1100_cases;
 
   // Lines of one granule, or of two, placed one after another from offset 0. A slot that
   // is not live keeps its line's place. With end set, the entry after the last is the end.
+  // The line of wide_slot, if any, is two granules long.
   task automatic fill_segment(input int seg, input int lines, input int size, input bit end_entry,
-                              input int live_every, input int live_at);
+                              input int live_every, input int live_at, input int wide_slot = -1);
     int unsigned line;
+    int offset;
+    int line_size;
     bit live;
+    offset = 0;
     for (int slot = 0; slot < lines; slot++) begin
       line = 32'h0100_0000 + seg * SEG_SLOTS + slot;
+      line_size = slot == wide_slot ? 2 : size;
       live = live_every == 0 || slot % live_every == live_at;
-      put_entry(seg, slot, make_entry(line, slot * size, size, live, 0));
+      put_entry(seg, slot, make_entry(line, offset, line_size, live, 0));
       if (live)
-        pointer[line] = make_loc(seg, slot * size, size);
+        pointer[line] = make_loc(seg, offset, line_size);
+      offset += line_size;
     end
     if (end_entry && lines < SEG_SLOTS)
       put_entry(seg, lines, make_entry(0, 0, 1, 0, 1));
@@ -480,12 +486,15 @@ module tunja_sc_tb_1100_cases;
 
   // DESTINATION FILLED TO 16,384 LINES
   // Once the last swap into a full destination has resolved, its entry is CLOSED with the
-  // passed totals, whether or not its stream gets another line.
-  task automatic test_full_destination();
+  // passed totals, whether or not its stream gets another line. With a two-granule line at
+  // wide_slot the destination's last line ends inside a beat.
+  task automatic test_full_destination(input int wide_slot);
     localparam int VICTIM = 10;
     logic [38:0] entry;
     int destination;
+    int granules;
     longint unsigned start;
+    granules = SEG_SLOTS + int'(wide_slot >= 0);
     dram_latency = 20;
     xlat_latency = 6;
     setup();
@@ -494,10 +503,10 @@ module tunja_sc_tb_1100_cases;
     for (int seg = 100; seg < 104; seg++)
       reg_write(R_FREE_PUSH, seg);
     reg_write(R_CTRL, 32'h81);
-    fill_segment(VICTIM, SEG_SLOTS, 1, 0, 0, 0);
+    fill_segment(VICTIM, SEG_SLOTS, 1, 0, 0, 0, wide_slot);
     command(OP_OPEN, VICTIM);
     rd_logging = 1;
-    close_segment(VICTIM, SEG_SLOTS, SEG_SLOTS);
+    close_segment(VICTIM, SEG_SLOTS, granules);
 
     // Keep the destination out of the next nominations once it closes
     start = cycle;
@@ -527,10 +536,10 @@ module tunja_sc_tb_1100_cases;
     expect_reg(R_CNT_MOVED, SEG_SLOTS, "CNT_LINES_MOVED");
     table_read(destination, entry);
     if (entry[38:37] != 2'(ST_CLOSED) || entry[31:17] != 15'(SEG_SLOTS) ||
-        entry[16:0] != 17'(SEG_SLOTS))
-      fail($sformatf("destination %0d, full with %0d passed lines, reads state %0d with %0d lines and %0d granules 5,000 cycles after its last swap; expected CLOSED (2) with %0d and %0d",
-                     destination, SEG_SLOTS, entry[38:37], entry[31:17], entry[16:0], SEG_SLOTS,
-                     SEG_SLOTS));
+        entry[16:0] != 17'(granules))
+      fail($sformatf("destination %0d, full with %0d passed lines of %0d granules, reads state %0d with %0d lines and %0d granules 5,000 cycles after its last swap; expected CLOSED (2) with %0d and %0d",
+                     destination, SEG_SLOTS, granules, entry[38:37], entry[31:17], entry[16:0],
+                     SEG_SLOTS, granules));
     expect_reg(R_CNT_CLOSED, 1, "CNT_DEST_CLOSED");
   endtask
 
@@ -806,12 +815,13 @@ module tunja_sc_tb_1100_cases;
       end
     join_none
     case (test)
-      "full_destination": test_full_destination();
-      "close_in_sweep":   test_close_in_sweep();
-      "eight_victims":    test_eight_victims();
-      "map_rate":         test_map_rate();
-      "epoch_queue":      test_epoch_queue();
-      default:            fail($sformatf("unknown test %s", test));
+      "full_destination":          test_full_destination(-1);
+      "full_destination_mid_beat": test_full_destination(8191);
+      "close_in_sweep":            test_close_in_sweep();
+      "eight_victims":             test_eight_victims();
+      "map_rate":                  test_map_rate();
+      "epoch_queue":               test_epoch_queue();
+      default:                     fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end
