@@ -88,7 +88,7 @@ load_ff = 4
 top = "tunja_sc_tb_1100_cases"
 files = ["build/eco/tb/tunja_sc_tb_pkg.sv", "tb/tunja_sc_tb_1100_cases.sv"]
 plusargs = ["+test=full_destination", "+test=full_destination_mid_beat", "+test=close_in_sweep",
-            "+test=eight_victims", "+test=map_rate +latency=44", "+test=map_rate +latency=64",
+            "+test=eight_victims", "+test=map_rate +latency=44", "+test=map_rate +latency=60",
             "+test=epoch_queue"]
 
 # POWER

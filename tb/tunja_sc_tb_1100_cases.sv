@@ -646,7 +646,7 @@ module tunja_sc_tb_1100_cases;
 
   // MAP READ RATE
   // A victim with few live lines has its map read at one beat a cycle at the read latency
-  // of the grade's workload.
+  // given (44, that of the grade's workload, by default).
   task automatic test_map_rate();
     localparam int VICTIM = 20;
     int map_seg;
