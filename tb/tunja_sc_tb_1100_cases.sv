@@ -707,7 +707,8 @@ module tunja_sc_tb_1100_cases;
 
   // EPOCH THROUGH THE COMMAND QUEUE
   // An EPOCH is queued like every other command: a full queue refuses it, it runs after the
-  // commands queued before it, and every EPOCH answered OKAY advances the epoch once.
+  // commands queued before it, and every EPOCH answered OKAY advances the epoch exactly
+  // once, at the start of a pass of its own.
   task automatic test_epoch_queue();
     localparam int SEGMENT = 200;
     logic [31:0] status;
@@ -716,12 +717,17 @@ module tunja_sc_tb_1100_cases;
     int taken;
     int epochs;
     int start_epoch;
+    int burst_epoch;
+    int burst_taken;
+    int advances;
     int want;
     int seen_epoch;
     int ops [6] = '{OP_CLOSE, OP_EPOCH, OP_READ, OP_READ, OP_READ, OP_EPOCH};
+    int resps [6];
     longint unsigned acted_at;
     longint unsigned start;
     longint unsigned moved;
+    longint unsigned last_advance;
     setup();
     reg_read(R_STATUS, status);
     start_epoch = int'(status[12:8]);
@@ -734,6 +740,7 @@ module tunja_sc_tb_1100_cases;
     epochs = 0;
     foreach (ops[i]) begin
       axi_write(R_CMD, cmd_word(ops[i], SEGMENT), resp, acted_at);
+      resps[i] = resp;
       if (resp != RESP_OK && resp != RESP_SLVERR)
         fail($sformatf("command %0d answered %0d", ops[i], resp));
       if (resp == RESP_OK) begin
@@ -748,6 +755,10 @@ module tunja_sc_tb_1100_cases;
     if (taken > 4)
       fail($sformatf("%0d of six commands written during INIT were answered OKAY, but the queue holds four",
                      taken));
+    for (int i = 4; i < 6; i++)
+      if (status[0] && resps[i] != RESP_SLVERR)
+        fail($sformatf("command %0d, written to the full queue while INIT ran, answered %0d, expected SLVERR (%0d)",
+                       ops[i], resps[i], RESP_SLVERR));
     if (int'(status[12:8]) != start_epoch)
       fail($sformatf("STATUS.EPOCH advanced from %0d to %0d while INIT ran ahead of the queued EPOCH",
                      start_epoch, status[12:8]));
@@ -759,33 +770,66 @@ module tunja_sc_tb_1100_cases;
       fail($sformatf("segment %0d, closed by the CLOSE queued before the EPOCH, reads state %0d close epoch %0d, expected CLOSED (2) and %0d",
                      SEGMENT, entry[38:37], entry[36:32], start_epoch));
 
+    // The EPOCHs taken during INIT advance first
+    want = (start_epoch + epochs) % 32;
+    start = cycle;
+    do begin
+      repeat (512) @(negedge clk);
+      reg_read(R_STATUS, status);
+    end while (int'(status[12:8]) != want && cycle < start + 20000);
+    if (int'(status[12:8]) != want) begin
+      fail($sformatf("STATUS.EPOCH reads %0d after %0d EPOCH commands answered OKAY during INIT from epoch %0d, expected %0d",
+                     status[12:8], epochs, start_epoch, want));
+      return;
+    end
+    burst_epoch = want;
+
     // Twelve EPOCH writes back to back
+    // They start once that pass has ended. The first then starts a pass, the ranker holds
+    // seven and the queue four, so none may be refused.
+    repeat (12000) @(negedge clk);
+    reg_read(R_STATUS, status);
+    if (int'(status[12:8]) != burst_epoch)
+      fail($sformatf("STATUS.EPOCH moved from %0d to %0d with no EPOCH waiting", burst_epoch,
+                     status[12:8]));
+    burst_taken = 0;
     for (int i = 0; i < 12; i++) begin
       axi_write(R_CMD, cmd_word(OP_EPOCH, 0), resp, acted_at);
-      if (resp != RESP_OK && resp != RESP_SLVERR)
-        fail($sformatf("EPOCH answered %0d", resp));
-      epochs += int'(resp == RESP_OK);
+      if (resp != RESP_OK)
+        fail($sformatf("EPOCH %0d of twelve back to back answered %0d, expected OKAY with the ranker idle",
+                       i + 1, resp));
+      burst_taken += int'(resp == RESP_OK);
     end
-
-    $display("%0d EPOCH commands answered OKAY in all", epochs);
+    $display("%0d of twelve back-to-back EPOCH commands answered OKAY", burst_taken);
 
     // A pass with cleaning off takes about 8,200 cycles, so 20,000 without an advance ends
-    // the wait.
-    want = (start_epoch + epochs) % 32;
-    seen_epoch = -1;
+    // the wait. Advances closer than 4,096 cycles cannot have a pass each.
+    want = (burst_epoch + burst_taken) % 32;
+    seen_epoch = burst_epoch;
+    advances = 0;
+    last_advance = 0;
     start = cycle;
     moved = cycle;
     while (cycle < moved + 20000 && cycle < start + 180000) begin
       repeat (512) @(negedge clk);
       reg_read(R_STATUS, status);
       if (int'(status[12:8]) != seen_epoch) begin
+        if (int'(status[12:8]) != (seen_epoch + 1) % 32)
+          fail($sformatf("STATUS.EPOCH went from %0d to %0d between two reads, expected one advance a pass",
+                         seen_epoch, status[12:8]));
+        else if (advances > 0 && cycle - last_advance < 4096)
+          fail($sformatf("STATUS.EPOCH advanced to %0d %0d cycles after the previous advance, too soon for a pass of its own",
+                         status[12:8], cycle - last_advance));
+        advances += (int'(status[12:8]) - seen_epoch + 32) % 32;
         seen_epoch = int'(status[12:8]);
+        last_advance = cycle;
         moved = cycle;
       end
     end
+    $display("STATUS.EPOCH advanced %0d times from %0d to %0d", advances, burst_epoch, status[12:8]);
     if (int'(status[12:8]) != want)
       fail($sformatf("STATUS.EPOCH reads %0d after %0d EPOCH commands answered OKAY from epoch %0d, expected %0d",
-                     status[12:8], epochs, start_epoch, want));
+                     status[12:8], burst_taken, burst_epoch, want));
   endtask
 
   // RUN
