@@ -160,12 +160,13 @@ grade-equivalence: $(GRADE_SYNTH)/tunja_sc.v $(GRADE_FLOW)/3_global_place.odb
 
 # SIGN-OFF
 # The own checks on planted faults, the scan check on chains broken in a copy of the
-# grade's netlist; then the grade's whole sign-off and its own checks (make signoff).
+# grade's netlist and the directed cases; then the grade's whole sign-off and its own
+# checks (make signoff).
 grade-signoff-faults: $(GRADE_FLOW)/8_final.odb
 	$(MAKE) --no-print-directory check-signoff-faults check-views-faults check-worst-paths-faults
 	$(MAKE) --no-print-directory check-scan-faults NETLIST=$(GRADE_FLOW)/8_final.v RESULTS=$(GRADE_BUILD)/checks
 
-grade-signoff: $(GRADE_FLOW)/tunja_sc.gds grade-view-models grade-signoff-faults eco-tb
+grade-signoff: $(GRADE_FLOW)/tunja_sc.gds grade-view-models grade-signoff-faults grade-cases eco-tb
 	$(call signoff_release,tunja_sc_1100,$(GRADE_CONFIG),grade-layout-checks)
 
 .PHONY: grade-signoff grade-signoff-faults
