@@ -189,8 +189,6 @@ module sc_packer import sc_pkg::*; #(
   logic [15:0]         head_granule_q;
   logic [13:0]         head_slot_q;
   logic [1:0]          head_size_m1_q;
-  logic                head_switch_q;
-  logic [DATA_POS_W-1:0] head_start_q;
   logic [15:0]         end_granule_q;    // wraps only where the next line switches
   logic [13:0]         end_slot_q;       // wraps only where the next line switches
   logic [1:0]          end_gen_q;
@@ -202,7 +200,6 @@ module sc_packer import sc_pkg::*; #(
   logic                map_durable;
   logic                head_dest_ok;
   logic                head_complete;
-  logic                prev_finished;
   logic                last_finished;
   logic                head_load;
   logic [5:0]          next_index;
@@ -218,9 +215,7 @@ module sc_packer import sc_pkg::*; #(
   assign head_complete = ~data_behind(fill_pos, end_pos_q);
   assign head_dest_ok  = dest_valid_q[head_gen_q[0]] & (dest_gen_q[head_gen_q[0]] == head_gen_q);
   assign hand          = head_valid_q & data_durable & map_durable & head_dest_ok & (~sw_valid | sw_ready);
-  assign prev_finished = head_valid_q & head_switch_q & ~data_behind(data_done, head_start_q)
-                         & ~map_behind(map_done, head_slot_q[MAP_POS_W-1:0]);
-  assign last_finished = hand & (head_slot_q == 14'h3FFF) & (end_pos_q[1:0] == 2'd0);
+  assign last_finished = hand & (head_slot_q == 14'h3FFF);
 
   assign head_load    = (~head_valid_q | hand) & (queue_count_q > 6'(head_valid_q));
   assign next_index   = head_valid_q ? queue_next(head_q) : head_q;
@@ -239,8 +234,6 @@ module sc_packer import sc_pkg::*; #(
       head_granule_q   <= '0;
       head_slot_q      <= '0;
       head_size_m1_q   <= '0;
-      head_switch_q    <= 1'b0;
-      head_start_q     <= '0;
       end_granule_q    <= '0;
       end_slot_q       <= '0;
       end_gen_q        <= '0;
@@ -252,8 +245,6 @@ module sc_packer import sc_pkg::*; #(
         head_granule_q   <= next_granule;
         head_slot_q      <= end_slot_q;
         head_size_m1_q   <= next_size_m1;
-        head_switch_q    <= next_switch;
-        head_start_q     <= next_start;
         end_granule_q    <= next_granule + 16'(next_size);
         end_slot_q       <= end_slot_q + 14'd1;
         end_gen_q        <= next_gen;
@@ -326,15 +317,10 @@ module sc_packer import sc_pkg::*; #(
       if (tb_take & ~tb_op)
         dest_opened_q[tb_slot_q] <= 1'b1;
 
-      // A destination whose last slot ends on a beat boundary is finished when that
-      // line is handed on. Otherwise its last beat is written again whole once the next
-      // line's granules arrive, so it waits for the switch line. The head register may
-      // still hold the switch line when the CLOSE is taken, so the CLOSE's clear comes
-      // after the finish flag's set.
+      // A destination is finished when the line of its last slot is handed on. Its last
+      // data beat closes with that line's last granule, so nothing more is written to it.
       if (last_finished)
         dest_finished_q[head_gen_q[0]] <= 1'b1;
-      if (prev_finished & dest_valid_q[~head_gen_q[0]] & (dest_gen_q[~head_gen_q[0]] == head_gen_q - 2'd1))
-        dest_finished_q[~head_gen_q[0]] <= 1'b1;
 
       if (tb_take & tb_op) begin
         dest_valid_q[tb_slot_q]    <= 1'b0;
@@ -383,7 +369,7 @@ module sc_packer import sc_pkg::*; #(
     .beat_mask      (beat_mask),
     .place_valid    (intake),
     .place_size_m1  (ln_old_loc[2:1]),
-    .place_switch   (ln_switch),
+    .place_last     (place_slot_q[13:0] == 14'h3FFF),
     .flush_want     (head_valid_q & head_complete & ~data_durable),
     .flush_free     (flush_free),
     .flush_due      (flush_due),
@@ -503,8 +489,8 @@ module sc_packer import sc_pkg::*; #(
   a_granules_fit: assert property (@(posedge clk) disable iff (rst)
     $past(reset_seen) |-> !hand || (17'(head_granule_q) + 17'(head_size_m1_q) < 17'(SEG_GRANULES)));
 
-  // A destination that ends on a beat boundary may close before the switch line comes,
-  // and no grant may then be on its way to that register.
+  // A full destination may close before the switch line comes, and no grant may then be
+  // on its way to that register.
   a_switch_dest_known: assert property (@(posedge clk) disable iff (rst)
     $past(reset_seen) |-> !(intake && ln_switch)
     || (dest_valid_q[place_gen_q[0]] ? dest_gen_q[place_gen_q[0]] == place_gen_q : !free_req));

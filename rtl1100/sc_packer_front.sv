@@ -14,7 +14,7 @@ module sc_packer_front import sc_pkg::*; #(
   // LINES AS PLACED
   input  logic               place_valid,
   input  logic [1:0]         place_size_m1,
-  input  logic               place_switch,
+  input  logic               place_last,     // the last line of its generation
 
   // FLUSH
   input  logic               flush_want,     // head line complete, its data not yet written
@@ -68,7 +68,7 @@ module sc_packer_front import sc_pkg::*; #(
   logic          gen_q;
   logic [7:0]    current_q;        // granules placed in this generation, not yet arrived
   logic [7:0]    next_q;           // granules placed in the next generation
-  logic          switch_q;         // the next generation's first line is placed
+  logic          last_q;           // this generation's last line is placed
   logic [1:0]    ready_q;          // complete beats waiting for emission
   logic [1:0]    emit_half_q;
   logic [3:0]    half_gstrb_q [3];
@@ -93,8 +93,9 @@ module sc_packer_front import sc_pkg::*; #(
   assign take  = beat_valid & (|beat_mask);
   assign count = 3'(beat_mask[0]) + 3'(beat_mask[1]) + 3'(beat_mask[2]) + 3'(beat_mask[3]);
 
-  // A switch point lies inside this beat once the old generation's granules run out.
-  assign has_switch = take & switch_q & (current_q < 8'(count));
+  // Once the generation's last line is placed, the beat holding its last granule is the
+  // switch point, so the partly filled last beat closes without waiting for the next line.
+  assign has_switch = take & last_q & (current_q <= 8'(count));
 
   assign first_part   = has_switch ? current_q[2:0] : count;
   assign first_end    = fill_q + POS_W'(first_part);
@@ -103,8 +104,8 @@ module sc_packer_front import sc_pkg::*; #(
   assign fill_next    = take ? second_start + POS_W'(second_part) : fill_q;
   assign beats_done   = 2'(fill_next[POS_W-1:2] - fill_q[POS_W-1:2]);
 
-  assign add_current = (place_valid & ~switch_q & ~place_switch) ? 3'(place_size_m1) + 3'd1 : 3'd0;
-  assign add_next    = (place_valid & (switch_q | place_switch)) ? 3'(place_size_m1) + 3'd1 : 3'd0;
+  assign add_current = (place_valid & ~last_q) ? 3'(place_size_m1) + 3'd1 : 3'd0;
+  assign add_next    = (place_valid & last_q) ? 3'(place_size_m1) + 3'd1 : 3'd0;
 
   // COMPLETED BEATS
   // The lower completed beat is the one holding fill_q, the upper one follows it.
@@ -211,7 +212,7 @@ module sc_packer_front import sc_pkg::*; #(
   // One complete beat may wait while no generation change is pending: this cycle's
   // granules then reach at most the beat after the current one, never the waiting beat.
   assign out_valid    = emit | flush_go;
-  assign out_can_wait = (ready_q == 2'd1) & ~switch_q;
+  assign out_can_wait = (ready_q == 2'd1) & ~last_q;
   assign emit_taken   = emit & out_ready;
   assign out_gstrb   = emit ? emit_gstrb : prefix_mask(fill_q[1:0]);
   assign out_closing = emit & emit_closing;
@@ -225,7 +226,7 @@ module sc_packer_front import sc_pkg::*; #(
       gen_q          <= 1'b0;
       current_q      <= '0;
       next_q         <= '0;
-      switch_q       <= 1'b0;
+      last_q         <= 1'b0;
       ready_q        <= '0;
       emit_half_q    <= '0;
       dirty_q        <= 1'b0;
@@ -245,11 +246,11 @@ module sc_packer_front import sc_pkg::*; #(
         gen_q     <= ~gen_q;
         current_q <= next_q + 8'(add_next) - 8'(second_part);
         next_q    <= '0;
-        switch_q  <= 1'b0;
+        last_q    <= 1'b0;
       end else begin
         current_q <= current_q + 8'(add_current) - (take ? 8'(count) : 8'd0);
         next_q    <= next_q + 8'(add_next);
-        switch_q  <= switch_q | (place_valid & place_switch);
+        last_q    <= last_q | (place_valid & place_last);
       end
 
       for (int b = 0; b < 2; b++) begin
@@ -313,6 +314,6 @@ module sc_packer_front import sc_pkg::*; #(
     $past(reset_seen) |-> !(take && !has_switch) || (8'(count) <= current_q));
 
   a_one_switch: assert property (@(posedge clk) disable iff (rst)
-    $past(reset_seen) |-> !(place_valid && place_switch && switch_q));
+    $past(reset_seen) |-> !(place_valid && place_last && last_q));
 
 endmodule
