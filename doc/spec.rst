@@ -665,8 +665,9 @@ DRAM read and 32-cycle pointer round trip of release 1.0 become 44 and 36 cycles
   about 39 to 40 cycles. At 36 cycles it lives about 43.
 - SWAP_ENTRIES is 22 in the grade, the smallest value within 8 to 24 that holds 2.0 cycles
   a line at the grade's latencies. The workload at those latencies
-  (``test=workload,latency=1100``) gives 1.992 cycles a line at 22 entries, 2.065 at 21 and
-  fails there, and 1.947 and 1.913 at 23 and 24.
+  (``test=workload,latency=1100``) gives 1.968 cycles a line at 22 entries in the
+  sign-off's bench. In the four-state simulator it gives 1.969 at 22, 2.039 at 21, which
+  fails, and 1.918 and 1.879 at 23 and 24.
 - The two added entries add two location compares on the notice's cycle-1 registers,
   inside the one-cycle compare. The 5-bit CAS tag holds the 22 entry indices.
 - The 64 outstanding reads cover a read latency of 60 cycles at the pins, above the 44 of

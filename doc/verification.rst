@@ -333,15 +333,86 @@ list is the frozen one with ``+test=workload +latency=1100`` in place of ``+test
        beat must be requested in the next cycle, unless the open beat was released by the
        eight-cycle timer; data beats of a victim never go backwards
      - every run
+   * - AXI4-Lite outputs at ``clk_axi`` edges
+     - every AXI4-Lite output and ``irq``, sampled a quarter period after each falling
+       edge, may change only in a cycle that follows a ``clk_axi`` edge, from the end of
+       the first reset on; reset entry in both divider phases included
+     - every run
+   * - response edges
+     - BVALID of a write to IRQ_STATUS, CMD or FREE_PUSH and RVALID of every read rise one
+       ``clk_axi`` edge after the edge at which the access acts, and ``irq`` falls one edge
+       after a W1C of IRQ_STATUS acts (the interface note, section Registers)
+     - every run
 
 Each check was seen to fail on a planted copy of the RTL: ``ends_beat`` stuck low (release
 1.0's survivor 9) fails the workload, both reset runs and the random run at the beat rule;
 a DATA_BASE or RMAP_BASE that reaches the sums a cycle late, or DATA_BASE a cycle early,
 fails the base check; 1.1's RTL at 20 entries gives 2.147 cycles a line and fails the
-workload. The workload at the grade's latencies gives 2.147, 2.065, 1.992, 1.947 and
-1.913 cycles a line at 20 to 24 entries, so 22 is the smallest size that holds 2.0. The
-base moves leave the figure unchanged in Verilator. The twelve runs take about 10 s
-together.
+workload. On the grade's RTL the workload at the grade's latencies gives 2.118, 2.039,
+1.969, 1.918 and 1.879 cycles a line at 20 to 24 entries in the four-state simulator
+(``make grade-swap-sweep``; 1.968 at 22 in Verilator), so 22 is the smallest size that holds 2.0. The base moves
+leave the figure unchanged in Verilator. On the RTL of commit ce9fdf5, before the mends
+below, the reset run of phase 1 failed the port-edge check (``arready`` fell at the first
+``clk`` edge that sampled ``rst_n`` low, which was no ``clk_axi`` edge), and every run
+failed the response-edge check (``RVALID of the read of 00c rose 0 clk_axi edges after
+the edge at which the read acted, expected 1``). The twelve runs take about 6 s together
+in Verilator.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+Five rules need a stimulus of their own that the frozen dispatcher cannot give: a full
+destination closes, a CLOSE in the sweep after reset starts a pass, all eight slots fill,
+the map is read at full rate, and EPOCH keeps its place in the command queue. Their seven
+runs stand in a second bench top, ``tb/tunja_sc_tb_1100_cases.sv``, with its own ``dut``, DRAM
+and translation models and AXI4-Lite master, and the frozen package's constants. The
+sign-off takes it as an extra bench (``[[extra_bench]]`` in
+``signoff/tunja_sc_1100.toml``), which counts for coverage and mutants but is not run by
+its bench item nor at a release, so ``make grade-cases`` runs every listed run in the
+four-state simulator and fails on any run that does not end in ``BENCH PASS``. CI and
+``make signoff`` run it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - requires
+     - on the RTL before the mend
+   * - ``full_destination``
+     - a destination filled with 16,384 one-granule lines reads CLOSED with 16,384 lines
+       and granules 5,000 cycles after its last swap, and CNT_DEST_CLOSED reads 1, with
+       no further line
+     - entry OPEN with counts 0, CNT_DEST_CLOSED 0
+   * - ``full_destination_mid_beat``
+     - the same with one two-granule line, so the last line ends inside a beat (16,385
+       granules)
+     - entry OPEN with counts 0 (also on the first mend, which closed only a last line
+       ending on a beat boundary)
+   * - ``close_in_sweep``
+     - a CLOSE acting inside the bitmap sweep after reset, with cleaning enabled, leads to
+       the segment's nomination and cleaning with no further command
+     - no map read within 60,000 cycles
+   * - ``eight_victims``
+     - eleven CLOSED segments of bucket 0 with the victims held in their slots fill all
+       eight slots (STATUS.VICTIMS 8, eight entries VICTIM)
+     - at most 6
+   * - ``map_rate +latency=44`` and ``+latency=60``
+     - a victim with 32 live lines of 16,384 has its map read at one beat a cycle (at
+       least 0.97) at read latencies of 44 and 60 cycles
+     - 0.64 and 0.49 beats a cycle
+   * - ``epoch_queue``
+     - during INIT the queue takes four commands and refuses a READ and an EPOCH, a CLOSE
+       queued before an EPOCH takes the old epoch, twelve back-to-back EPOCH writes to an
+       idle ranker are all answered OKAY, and each advances the epoch by exactly one in a
+       pass of its own
+     - writes to the full queue answered OKAY, the epoch advanced during INIT, 10 where 14
+       was due
+
+Each run's failure on the earlier RTL was seen on a copy of the RTL of commit ce9fdf5 or,
+for ``full_destination_mid_beat``, of the first mend; ``eight_victims`` was also seen to
+fail through ``make grade-cases`` with only that mend undone. The seven runs take about
+5 s together. ``map_rate`` passes at 61 cycles too (0.98 beats a cycle), so it does not
+pin the limit at exactly 60.
 
 The grade's changed units have unit benches of their own (``make grade-unit``):
 ``tb/unit/clocks/sc_clocks_1100_tb.sv`` requires ``clk_config`` to rise exactly when

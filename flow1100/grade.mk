@@ -264,3 +264,21 @@ grade-unit:
 	grep -q 'entries $(GRADE_SWAP_ENTRIES)$$' $(GRADE_UNIT)/swap_random.log || { echo "FAIL swap tracker: not run at $(GRADE_SWAP_ENTRIES) entries"; exit 1; }
 
 .PHONY: grade-unit
+
+# SWAP TRACKER SIZE
+# The grade's workload at each SWAP_ENTRIES from 20 to 24, on copies of the grade's RTL
+# with the parameter's default edited, since the bench may not set it. Each prints its
+# line rate; the run fails above 2.0 cycles a line.
+GRADE_SWEEP = $(GRADE_BUILD)/swap_sweep
+
+grade-swap-sweep: eco-tb
+	rm -rf $(GRADE_SWEEP) && mkdir -p $(GRADE_SWEEP)
+	for entries in 20 21 22 23 24; do \
+	  work=$(GRADE_SWEEP)/$$entries; cp -r $(GRADE_RTL_DIR) $$work; \
+	  sed -i "s/parameter int SWAP_ENTRIES = [0-9]*/parameter int SWAP_ENTRIES = $$entries/" $$work/tunja_sc.sv; \
+	  grep -q "parameter int SWAP_ENTRIES = $$entries$$" $$work/tunja_sc.sv || exit 1; \
+	  { $(call simulate,tunja_sc_tb_1100,$(MACRO_MODELS) $(patsubst $(GRADE_RTL_DIR)/%,$$work/%,$(GRADE_RTL)) $(GRADE_BENCH_FILES) $(GRADE_BOUNDS_RUN)) > $$work.log 2>&1 || true; }; \
+	  echo "SWAP_ENTRIES $$entries: $$(grep -h 'FIGURE cycles_per_line' $$work.log | tail -1) $$(tail -1 $$work.log)"; \
+	done
+
+.PHONY: grade-swap-sweep

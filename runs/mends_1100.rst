@@ -1,0 +1,93 @@
+Mends of the 1,100 MHz grade
+============================
+
+Seven defects of the grade's RTL and constraints were mended in one new synthesis and
+layout (commits 880d57c to 24a3f46). Releases 1.0 and 1.1 share the causes and are no
+longer offered. Each defect has a test in the grade's own bench files that failed on the
+RTL of commit ce9fdf5 and passes on the mended RTL; the directed cases run with ``make
+grade-cases``, the monitors in every run of the grade's bench.
+
+=====  ==============================================  ==============================================  ======================================
+case   cause                                           mend                                            test, and its failure before the mend
+=====  ==============================================  ==============================================  ======================================
+1      A full destination finished only when the       The last beat closes with the last granule of   ``full_destination`` and
+       next destination's first line reached the       slot 16,383, written once as it stands, and     ``full_destination_mid_beat``: entry
+       head of the line queue, so with no further      handing on that line finishes the destination   OPEN with counts 0 and
+       line it stayed OPEN with counts 0.              (``sc_packer.sv``, ``sc_packer_front.sv``).     CNT_DEST_CLOSED 0 after 5,000 cycles
+2      ``slot_swept`` pulsed only at the end of a      It pulses at the end of every sweep             ``close_in_sweep``: no map read within
+       release's sweep, so a CLOSE taken while every   (``sc_liveness.sv``).                           60,000 cycles
+       slot was in the sweep after reset started no
+       pass.
+3      ``slot_free`` counted every NOMINATE request    It counts only a nomination that takes a slot   ``eight_victims``: STATUS.VICTIMS at
+       as taking a slot, so with two slots free the    (``sc_liveness.sv``).                           most 6
+       nomination half ended.
+4      The map admission expected at least two live    Expected entries are counted in eighths of an   ``map_rate`` at 44 and 60 cycles:
+       entries a beat for 1 to 2,048 live lines,       entry, ceil(live lines / 256) + 1, against      0.64 and 0.49 beats a cycle
+       which held about 32 reads in flight.            eight times the free entries
+                                                       (``sc_extractor.sv``).
+5      EPOCH went past the command queue to a          EPOCH is a queued command; the ranker holds up  ``epoch_queue``: writes to the full
+       saturating 3-bit count in the ranker.           to seven and back-pressures the eighth          queue answered OKAY, epoch 10 where 14
+                                                       (``sc_regfile.sv``, ``sc_ranker.sv``).          was due
+6      At reset entry the handshakes and ``irq`` fell  ``axi_open``, a ``clk_axi`` register, gates     port-edge monitor, reset run of phase
+       through ``!in_reset`` at a ``clk`` edge that    the outputs, and ``rst_axi`` rises at the       1: ``arready`` fell at a ``clk`` edge
+       need not be a ``clk_axi`` edge, behind a false  first non-``clk_axi`` edge after ``rst``. The   that is no ``clk_axi`` edge
+       path.                                           false path is removed from
+                                                       ``flow1100/tunja_sc.sdc``.
+7      Values handed from ``clk`` to ``clk_axi``       Copies loaded at the ``clk`` edge in the        response-edge monitor, every run:
+       logic were loaded at the ``clk_axi`` edge       middle of the ``clk_axi`` period feed the       RVALID 0 edges after the acting edge,
+       itself, so RTL simulation took them an edge     ``clk_axi`` side (``sc_regfile.sv``).           1 due
+       earlier than the netlist.
+=====  ==============================================  ==============================================  ======================================
+
+Case 1 was first mended for a last line that ends on a beat boundary only; the
+``full_destination_mid_beat`` run, one two-granule line among 16,384, failed on that mend
+and led to the second one. The first form of case 5 held one EPOCH at a time, which let
+six of twelve back-to-back writes through and held every command behind a second EPOCH
+for a pass (about 8,200 cycles); the ranker's count of seven came back with
+back-pressure.
+
+Figures on the RTL
+------------------
+
+The map read rate at the read pins, map beats a cycle, for one victim of 16,384 one-granule
+entries with the given number of live lines, from a scratch bench with a fixed read
+latency. Data reads of the live lines share the port, so rates under 1 with 32 or more
+live lines are data traffic.
+
+=======  ==========  =======  =======  =======  =======  =======
+latency  RTL         0 live   1        32       256      2,048
+=======  ==========  =======  =======  =======  =======  =======
+44       before      1.000    0.631    0.631    0.630    0.501
+44       mended      1.000    1.000    0.985    0.891    0.504
+60       before      0.957    0.482    0.481    0.481    0.461
+60       mended      1.000    1.000    0.985    0.892    0.503
+64       mended      0.943    0.941    0.928    0.841    0.474
+=======  ==========  =======  =======  =======  =======  =======
+
+Full rate holds up to 60 cycles and is lost from 61 (0.985 with no live line): the block's
+own registers take four cycles of the 64 reads' loop. The specification and the interface
+state 60.
+
+The grade's workload (``test=workload,latency=1100``) gives 1.968 cycles a line in
+Verilator, against 1.992 before the mends. In the four-state simulator it gives 2.118,
+2.039, 1.969, 1.918 and 1.879 at SWAP_ENTRIES 20 to 24 (``make grade-swap-sweep``), so
+22 stays the smallest size that holds 2.0.
+
+Four-state simulation
+---------------------
+
+Moving CI's line-queue bound check to the grade showed that the four-state simulator ran
+every grade run at a zero half period: the bench and RTL carry no time unit, the simulator
+gave them 1 ns precision, and 0.4545 ns rounded to 0, so the clock spun at time 0 and the
+run stopped with X on every control output. Runs at 1.0 ns had a 2 ns clock. The simulator
+now gets a time unit of 1 ns with 100 fs precision for files that carry none (tools/), and
+the grade's workload runs there with no unknown control output.
+
+Synthesis
+---------
+
+The mended RTL synthesizes to 78,115 cells and 27,558 registers (40,078.6 um2), against
+87,971 cells and 27,526 registers before. Most of the drop comes with the constraints: the
+same RTL with the earlier SDC gave 90,651 cells. The false path that the new SDC no longer
+has reached no path of the mended RTL, so the difference lies in how synthesis takes the
+constraints; it was not traced further.
