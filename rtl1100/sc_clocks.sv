@@ -33,8 +33,10 @@ module sc_clocks (
   import sc_pkg::QUIET_CYCLES;
 
   logic        divider;
+  logic        divider_next;
   logic        divider_clk;
   logic [1:0]  axi_edges;
+  logic        rst_held;
   logic [1:0]  axi_edges_next;
   logic [10:0] quiet_count;
   logic        quiet_last;
@@ -45,18 +47,19 @@ module sc_clocks (
   end
 
   // DIVIDER
-  // The divider stops high in reset, so clk_axi rises first two cycles after rst falls
-  // and no clk_axi edge is pending while the reset is applied.
+  // The divider keeps running in reset, so the clk_axi registers take rst_axi at their own
+  // edges even from a power-up state, and their outputs fall at clk_axi edges. It is set
+  // high in the last cycle of the reset, when rst_n has risen at the port, so clk_axi
+  // rises first two cycles after rst falls.
+  assign divider_next = (rst && rst_n) || !divider;
+
   always_ff @(posedge clk) begin
-    if (rst)
-      divider <= 1'b1;
-    else
-      divider <= !divider;
+    divider <= divider_next;
   end
 
   // axi_edge is the complement of the divider's next state.
   always_ff @(posedge clk) begin
-    axi_edge <= !rst && divider;
+    axi_edge <= !divider_next;
   end
 
   always_ff @(posedge clk) begin
@@ -93,8 +96,14 @@ module sc_clocks (
     axi_edges <= axi_edges_next;
   end
 
+  // From the second cycle of a reset on, rst_axi is already high, so rst_held only gives it a
+  // known value in a power-up reset, whose divider phase is unknown.
   always_ff @(posedge clk) begin
-    if (!axi_edge)
+    rst_held <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!axi_edge || rst_held)
       rst_axi <= axi_edges_next != 2'd2;
   end
 

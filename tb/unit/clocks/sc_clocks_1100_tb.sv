@@ -120,17 +120,34 @@ module sc_clocks_1100_tb;
   // middle of each following cycle.
   // Out of running, rst_axi rises at the first edge after rst that is no clk_axi edge, so
   // the first clk_axi edge that samples rst_n low is one of the running clk_axi domain.
-  // clk_config stays still while the divider is stopped, and rises at the two clk_axi
-  // edges of the stretch whatever en_regs is.
-  task automatic reset_and_check(input int length);
+  // The divider keeps running in reset, and clk_config rises with every clk_axi edge while
+  // rst_axi is high, and at the two clk_axi edges of the stretch whatever en_regs is.
+  // From a power-up state the divider is unknown, and it keeps running in reset, so only
+  // the release sets its phase: the power-up reset is checked from its release on.
+  task automatic reset_and_check(input int length, input bit power_up = 1'b0);
     int axi_at_release;
     int config_at_release;
-    int config_stopped;
+    int config_in_reset;
+    int axi_in_reset;
     int rises_at_second;
     logic running;
     @(negedge clk);
     running = rst_n && !rst && !rst_axi;
     rst_n = 1'b0;
+    if (power_up) begin
+      repeat (length) @(negedge clk);
+      if (!rst || !quiet)
+        fail("rst or quiet not asserted in the power-up reset");
+      rst_n = 1'b1;
+      repeat (2) @(negedge clk);
+      if ($isunknown({rst_axi, axi_edge, clk_axi}))
+        fail("clock root still unknown two cycles after the power-up reset");
+      checking = 1'b1;
+      repeat (4) @(negedge clk);
+      if (rst || rst_axi)
+        fail("rst or rst_axi still asserted six cycles after the power-up reset");
+      return;
+    end
     @(negedge clk);
     if (!rst || !quiet)
       fail("rst or quiet not asserted one edge after rst_n falls");
@@ -144,17 +161,26 @@ module sc_clocks_1100_tb;
     @(negedge clk);
     if (!rst_axi)
       fail("rst_axi not asserted three edges after rst_n falls");
-    config_stopped = config_rises;
+    config_in_reset = config_rises;
+    axi_in_reset = axi_rises;
     repeat (length - 3) @(negedge clk);
-    if (!clk_axi)
-      fail("divider not held high in reset");
-    if (config_rises != config_stopped)
-      fail($sformatf("clk_config rose %0d times while the divider was stopped", config_rises - config_stopped));
+    if (axi_rises - axi_in_reset < (length - 4) / 2)
+      fail($sformatf("clk_axi rose %0d times in %0d cycles of reset", axi_rises - axi_in_reset, length - 3));
+    if (config_rises - config_in_reset != axi_rises - axi_in_reset)
+      fail($sformatf("clk_config rose %0d times with %0d clk_axi edges in reset", config_rises - config_in_reset,
+                     axi_rises - axi_in_reset));
     rst_n = 1'b1;
     axi_at_release = axi_rises;
     config_at_release = config_rises;
     for (int k = 0; k <= 5; k++) begin
       @(negedge clk);
+
+      // The last edge of the reset sets the divider high, which is a clk_axi edge if it
+      // was low.
+      if (k == 0 && axi_rises == axi_at_release + 1) begin
+        axi_at_release++;
+        config_at_release++;
+      end
       if (rst)
         fail("rst still asserted after release");
       if (rst_axi != (k < 5))
@@ -172,8 +198,7 @@ module sc_clocks_1100_tb;
 
     // FIRST RESET
     cycles(3);
-    checking = 1'b1;
-    reset_and_check(8);
+    reset_and_check(8, 1'b1);
 
     // QUIET WINDOW
     length = 5;

@@ -37,9 +37,9 @@ module sc_regfile_1100_tb;
   // clk_axi is clk divided by two. In the default mode its edges come in the same time
   // step as clk's, as in the layout. With +axi_late=1 they come 10 ps later, so clk_axi
   // registers see clk registers already updated, as the divider flop gives in the RTL
-  // simulation of the top. The reset follows the clock root: the divider stops high in
-  // reset, rst_axi rises after rst and is held over two clk_axi edges after the divider
-  // restarts.
+  // simulation of the top. The reset follows the clock root: the divider keeps running in
+  // reset and is set high in its last cycle, rst_axi rises after rst and is held over two
+  // clk_axi edges after rst falls.
   logic       clk = 1'b0;
   logic       clk_axi = 1'b1;
   logic       clk_regs;
@@ -55,7 +55,7 @@ module sc_regfile_1100_tb;
   logic       divider_next;
   logic [1:0] edges_next;
 
-  assign divider_next = rst ? 1'b1 : !divider;
+  assign divider_next = (rst && rst_n) || !divider;
 
   always_comb begin
     edges_next = axi_edges;
@@ -67,7 +67,7 @@ module sc_regfile_1100_tb;
 
   always_ff @(posedge clk) begin
     divider <= divider_next;
-    axi_edge <= !rst && divider;
+    axi_edge <= !divider_next;
     axi_edges <= edges_next;
     rst <= !rst_n;
     if (!axi_edge)
