@@ -70,6 +70,14 @@ define simulate
 poppy sim --timescale 1ns/100fs --top $(1) $(2) $(STDCELL_MODELS)
 endef
 
+# The same with every register starting at 0, for the released bench, which checks the
+# outputs from four cycles into the power-up reset: from X the clk_axi divider's phase, and
+# with it the clk_axi registers, stays unknown until that reset is released.
+# $(call simulate_from_zero,TOP,FILES)
+define simulate_from_zero
+poppy sim --timescale 1ns/100fs --x-initial 0 --top $(1) $(2) $(STDCELL_MODELS)
+endef
+
 # A parameter of the simulated top, set on the command line: $(call top_parameter,NAME,VALUE)
 top_parameter = -G $(1)=$(2)
 
