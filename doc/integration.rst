@@ -314,11 +314,12 @@ Reset
 -----
 
 ``rst_n`` is a synchronous, active-low reset on ``clk`` for both clocks. It must be held
-low for at least 8 ``clk`` cycles (the specification, section Reset), which covers the port
-register, the reset register and the clock gates' enable latches. The port register resets
-all ``clk`` registers on the next edge and holds the divider at its reset phase, so
-``clk_axi`` stops. The ``clk_axi`` reset is held until two ``clk_axi`` edges after the
-divider restarts. The utilization table keeps its contents through a reset, and software
+low for at least 8 ``clk`` cycles (the specification, section Reset), which covers the
+port register, the reset register and the clock gates' enable latches. The port register
+resets all ``clk`` registers on the next edge. The divider keeps running in reset, so
+``clk_axi_phase`` keeps toggling, and takes its reset phase in the last cycle of the
+reset. The ``clk_axi`` reset is held until two ``clk_axi`` edges after the port register
+falls. The utilization table keeps its contents through a reset, and software
 resynchronizes it as the specification describes.
 
 From the second ``clk`` edge that samples ``rst_n`` low until the ``clk_axi`` domain leaves

@@ -472,11 +472,15 @@ Reset
 -----
 
 ``rst_n`` is registered at the port, and that register resets every ``clk`` register on
-the next edge. The divider is held at its reset phase meanwhile, so ``clk_axi`` stops. The
-``clk_axi`` reset is held until two ``clk_axi`` edges after the divider restarts. The
-utilization table keeps its contents. The minimum ``rst_n`` length of 8 cycles covers the
-port register, the reset register and the clock gates' enable latches, with margin for the
-reset's own buffer tree. The epoch restarts at 0, and entries keep their close epochs.
+the next edge. The divider keeps running, so the ``clk_axi`` registers take the
+``clk_axi`` reset at their own edges, and it is set high in the last cycle of the reset,
+when ``rst_n`` has risen at the port, so ``clk_axi`` rises first two cycles after the
+reset register falls. The ``clk_axi`` reset rises at the first ``clk`` edge after the
+reset register that is no ``clk_axi`` edge, and is held over the first two ``clk_axi``
+edges after the reset register falls. The utilization table keeps its contents. The
+minimum ``rst_n`` length of 8 cycles covers the port register, the reset register and the
+clock gates' enable latches, with margin for the reset's own buffer tree. The epoch
+restarts at 0, and entries keep their close epochs.
 
 After reset the cleaner has lost its victims, destinations and pending swaps. Software
 resynchronizes through the indirect registers: every VICTIM entry is written back as
@@ -620,8 +624,8 @@ the ranker a cycle after it did in 1.1).
 The copies sit behind a root gate of their own, ``clk_config`` (``u_gate_config``), whose
 enable is ``axi_edge`` while the register gate would open (an AXI write or ``clk_axi``
 reset), so they tick exactly at the ``clk_axi`` edges at which ``clk_regs`` ticks. They are
-reset by the ``clk_axi`` reset, not by ``rst``, because the ``clk_axi`` registers keep their
-values until two ``clk_axi`` edges after the divider restarts. AXI reads still return the
+reset by the ``clk_axi`` reset, not by ``rst``, because the ``clk_axi`` registers are reset
+only at ``clk_axi`` edges, up to two ``clk_axi`` edges after ``rst`` falls. AXI reads still return the
 ``clk_axi`` registers. The grade copies 150 bits: CTRL's enable and bucket, DATA_BASE,
 RMAP_BASE, COLD_AGE, DRAIN_INTERVAL, FLUSH_WAIT, the free-segment low mark and the two
 command argument words. An assertion in the register file requires each copy to equal its
