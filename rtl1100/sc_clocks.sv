@@ -37,6 +37,7 @@ module sc_clocks (
   logic        divider_clk;
   logic [1:0]  axi_edges;
   logic        rst_held;
+  logic        rst_released;
   logic [1:0]  axi_edges_next;
   logic [10:0] quiet_count;
   logic        quiet_last;
@@ -49,9 +50,16 @@ module sc_clocks (
   // DIVIDER
   // The divider keeps running in reset, so the clk_axi registers take rst_axi at their own
   // edges even from a power-up state, and their outputs fall at clk_axi edges. It is set
-  // high in the last cycle of the reset, when rst_n has risen at the port, so clk_axi
-  // rises first two cycles after rst falls.
-  assign divider_next = (rst && rst_n) || !divider;
+  // high at the second edge after rst falls, so from there on clk_axi runs as if it had
+  // been held high through the reset: the first clk_axi edge comes one or two cycles after
+  // rst falls and the second four cycles after. The set only ever keeps the divider high,
+  // so axi_edge still predicts every rise.
+  always_ff @(posedge clk) begin
+    rst_held <= rst;
+    rst_released <= rst_held;
+  end
+
+  assign divider_next = (rst_released && !rst_held) || !divider;
 
   always_ff @(posedge clk) begin
     divider <= divider_next;
@@ -98,10 +106,6 @@ module sc_clocks (
 
   // From the second cycle of a reset on, rst_axi is already high, so rst_held only gives it a
   // known value in a power-up reset, whose divider phase is unknown.
-  always_ff @(posedge clk) begin
-    rst_held <= rst;
-  end
-
   always_ff @(posedge clk) begin
     if (!axi_edge || rst_held)
       rst_axi <= axi_edges_next != 2'd2;

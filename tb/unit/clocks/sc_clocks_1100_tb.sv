@@ -123,7 +123,8 @@ module sc_clocks_1100_tb;
   // The divider keeps running in reset, and clk_config rises with every clk_axi edge while
   // rst_axi is high, and at the two clk_axi edges of the stretch whatever en_regs is.
   // From a power-up state the divider is unknown, and it keeps running in reset, so only
-  // the release sets its phase: the power-up reset is checked from its release on.
+  // the set at the second edge after rst falls gives it a phase: the power-up reset is
+  // checked from there on, and its stretch, which counts the edges that are known, is not.
   task automatic reset_and_check(input int length, input bit power_up = 1'b0);
     int axi_at_release;
     int config_at_release;
@@ -139,13 +140,13 @@ module sc_clocks_1100_tb;
       if (!rst || !quiet)
         fail("rst or quiet not asserted in the power-up reset");
       rst_n = 1'b1;
-      repeat (2) @(negedge clk);
-      if ($isunknown({rst_axi, axi_edge, clk_axi}))
-        fail("clock root still unknown two cycles after the power-up reset");
-      checking = 1'b1;
       repeat (4) @(negedge clk);
-      if (rst || rst_axi)
-        fail("rst or rst_axi still asserted six cycles after the power-up reset");
+      if ($isunknown({rst_axi, axi_edge, clk_axi}))
+        fail("clock root still unknown four cycles after the power-up reset");
+      checking = 1'b1;
+      repeat (2) @(negedge clk);
+      if (rst)
+        fail("rst still asserted six cycles after the power-up reset");
       return;
     end
     @(negedge clk);
@@ -175,12 +176,15 @@ module sc_clocks_1100_tb;
     for (int k = 0; k <= 5; k++) begin
       @(negedge clk);
 
-      // The last edge of the reset sets the divider high, which is a clk_axi edge if it
-      // was low.
+      // The divider runs until the second edge after rst falls, which sets it high, so
+      // the release edge can be a clk_axi edge of the reset, and the first edge after it
+      // can come a cycle early.
       if (k == 0 && axi_rises == axi_at_release + 1) begin
         axi_at_release++;
         config_at_release++;
       end
+      if (k == 1 && axi_rises == axi_at_release + 1 && config_rises == config_at_release + 1)
+        continue;
       if (rst)
         fail("rst still asserted after release");
       if (rst_axi != (k < 5))

@@ -38,8 +38,8 @@ module sc_regfile_1100_tb;
   // step as clk's, as in the layout. With +axi_late=1 they come 10 ps later, so clk_axi
   // registers see clk registers already updated, as the divider flop gives in the RTL
   // simulation of the top. The reset follows the clock root: the divider keeps running in
-  // reset and is set high in its last cycle, rst_axi rises after rst and is held over two
-  // clk_axi edges after rst falls.
+  // reset and is set high at the second edge after rst falls, rst_axi rises after rst and
+  // is held over two clk_axi edges after rst falls.
   logic       clk = 1'b0;
   logic       clk_axi = 1'b1;
   logic       clk_regs;
@@ -53,9 +53,11 @@ module sc_regfile_1100_tb;
   int         axi_late = 0;
 
   logic       divider_next;
+  logic       rst_held = 1'b1;
+  logic       rst_released = 1'b1;
   logic [1:0] edges_next;
 
-  assign divider_next = (rst && rst_n) || !divider;
+  assign divider_next = (rst_released && !rst_held) || !divider;
 
   always_comb begin
     edges_next = axi_edges;
@@ -68,9 +70,11 @@ module sc_regfile_1100_tb;
   always_ff @(posedge clk) begin
     divider <= divider_next;
     axi_edge <= !divider_next;
+    rst_held <= rst;
+    rst_released <= rst_held;
     axi_edges <= edges_next;
     rst <= !rst_n;
-    if (!axi_edge)
+    if (!axi_edge || rst_held)
       rst_axi <= edges_next != 2'd2;
   end
 
@@ -1476,6 +1480,11 @@ module sc_regfile_1100_tb;
       void'($urandom(seed));
     shadow_reset();
     reset_block(8);
+
+    // From the unknown power-up state the clocks unit's stretch counts only the clk_axi
+    // edges that are known, so the comparison starts once its rst_axi has fallen.
+    while (unit_rst_axi !== 1'b0)
+      @(posedge clk);
     clocks_compared = 1'b1;
     test_reset_values();
     test_config_strobes();
