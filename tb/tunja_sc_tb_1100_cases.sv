@@ -146,6 +146,54 @@ module tunja_sc_tb_1100_cases;
     end
   end
 
+  // OUTPUT CHECKS
+  // The edges are counted at the rising edge, where rst_n is settled, and the outputs are
+  // judged at the falling edge.
+  int released_edges = 0;
+  int low_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && released_edges < 2)
+      released_edges++;
+    low_edges = rst_n ? 0 : low_edges + 1;
+  end
+
+  // The divider's phase is unknown in a power-up reset from X, and the release edge sets it,
+  // so clk_axi_phase is judged from the edge after the release edge.
+  always @(negedge clk) begin
+    if (released_edges >= 1) begin
+      if ($isunknown({dram_rd_req_valid, dram_wr_req_valid, cas_req_valid, s_axil_awready,
+                      s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq,
+                      scan_out}))
+        fail("control output unknown after the power-up reset was released");
+      if (released_edges >= 2 && $isunknown(clk_axi_phase))
+        fail("clk_axi_phase unknown after the power-up reset was released");
+      if (dram_rd_req_valid === 1'b1 && $isunknown(dram_rd_req_addr))
+        fail("DRAM read address unknown");
+      if (dram_wr_req_valid === 1'b1) begin
+        if ($isunknown({dram_wr_req_addr, dram_wr_req_strb}))
+          fail("DRAM write address or strobes unknown");
+        for (int b = 0; b < 64; b++)
+          if (dram_wr_req_strb[b] === 1'b1 && $isunknown(dram_wr_req_data[8*b +: 8]))
+            fail("DRAM write data unknown in an enabled byte");
+      end
+      if (cas_req_valid === 1'b1 &&
+          $isunknown({cas_req_tag, cas_req_line, cas_req_expected, cas_req_new, cas_req_slot}))
+        fail("CAS request field unknown");
+      if (s_axil_bvalid === 1'b1 && $isunknown(s_axil_bresp))
+        fail("AXI write response unknown");
+      if (s_axil_rvalid === 1'b1 && $isunknown({s_axil_rdata, s_axil_rresp}))
+        fail("AXI read data unknown");
+    end
+
+    // Reset from running
+    if (released_edges >= 1 && !rst_n && low_edges >= 2 &&
+        (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
+         s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0 || irq !== 1'b0))
+      fail($sformatf("AXI ready or valid output or irq not low %0d edges into a reset from running",
+                     low_edges));
+  end
+
   // FORMATS
   function automatic logic [31:0] make_loc(int seg, int offset, int size);
     return {seg[12:0], offset[15:0], 2'(size - 1), 1'b0};
