@@ -414,6 +414,34 @@ fail through ``make grade-cases`` with only that mend undone. The seven runs tak
 5 s together. ``map_rate`` passes at 61 cycles too (0.98 beats a cycle), so it does not
 pin the limit at exactly 60.
 
+Every run of the directed cases also checks the outputs, and ``make grade-cases`` is the
+grade's four-state check:
+
+- No control output is unknown from the ``clk`` cycle that begins at the release of the
+  power-up reset (the first edge that samples ``rst_n`` high), and no data output is
+  unknown while its valid is high, as in the frozen bench.
+- ``clk_axi_phase`` is checked from the edge after the release. The release edge sets the
+  divider, whose phase is unknown in a power-up reset from X.
+- In a reset from running, the AXI4-Lite ready and valid outputs and ``irq`` are low from
+  the second ``clk`` edge that samples ``rst_n`` low.
+
+The frozen bench checks from four cycles into the first reset, so it fails in the
+four-state simulator on the grade's RTL (``control output unknown after reset`` at cycle 4
+of ``table``), because the divider runs in reset and the ``clk_axi`` domain stays unknown
+until the release. The new checks were seen to fail on three copies of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - first failure
+   * - ``axi_open`` held in reset
+     - every run, cycle 18, control output unknown
+   * - divider not set in the last cycle of reset
+     - every run, cycle 18, control output unknown (``clk_axi_phase`` from cycle 19)
+   * - ``axi_open`` not taking ``rst_n``
+     - ``close_in_sweep``, cycle 2137, AXI ready or valid output 2 edges into the reset
+
 The grade's changed units have unit benches of their own (``make grade-unit``):
 ``tb/unit/clocks/sc_clocks_1100_tb.sv`` requires ``clk_config`` to rise exactly when
 ``clk_regs`` does, in reset too, and to follow its enable and test enable;
