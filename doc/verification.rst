@@ -65,9 +65,9 @@ Checks
 
 While a run goes:
 
-- No control output is unknown from four cycles into the first reset on (the four-state
-  simulator shows it), and no data output is unknown while its valid is high, counting only the
-  enabled bytes of a write.
+- No control output is unknown from four cycles into the first reset on, and no data
+  output is unknown while its valid is high, counting only the enabled bytes of a write.
+  On the grade's RTL this holds from two-state starts only (see Directed cases).
 - A valid holds its fields until taken (DRAM read, DRAM write, CAS). Tags of outstanding
   CAS requests are distinct. At most 64 reads are outstanding.
 - No DRAM or CAS request from the fourth cycle of a reset to 2,040 cycles after it. AXI
@@ -417,18 +417,20 @@ pin the limit at exactly 60.
 Every run of the directed cases also checks the outputs, and ``make grade-cases`` is the
 grade's four-state check:
 
-- No control output is unknown from the ``clk`` cycle that begins at the release of the
-  power-up reset (the first edge that samples ``rst_n`` high), and no data output is
-  unknown while its valid is high, as in the frozen bench.
-- ``clk_axi_phase`` is checked from the edge after the release. The release edge sets the
-  divider, whose phase is unknown in a power-up reset from X.
+- No control output is unknown from the third ``clk`` edge that samples ``rst_n`` high
+  after the power-up reset, and no data output is unknown while its valid is high, as in
+  the frozen bench. The divider's phase is unknown in a power-up reset from X until the
+  second edge after the reset register falls sets it.
+- ``clk_axi_phase``, a register of the divider's strobe, is checked from the edge after.
 - In a reset from running, the AXI4-Lite ready and valid outputs and ``irq`` are low from
   the second ``clk`` edge that samples ``rst_n`` low.
 
 The frozen bench checks from four cycles into the first reset, so it fails in the
-four-state simulator on the grade's RTL (``control output unknown after reset`` at cycle 4
-of ``table``), because the divider runs in reset and the ``clk_axi`` domain stays unknown
-until the release. The new checks were seen to fail on three copies of the RTL:
+four-state simulator from X on the grade's RTL (``control output unknown after reset`` at
+cycle 4 of ``table``), because the divider runs in reset and the ``clk_axi`` domain stays
+unknown until the divider is set; the line-queue check runs it with every register
+starting at 0. The new checks were seen to fail on three copies of the RTL of an earlier
+form of the clock root, which set the divider in the last cycle of the reset:
 
 .. list-table::
    :header-rows: 1

@@ -192,8 +192,7 @@ module sc_clocks (
   );
 
   // Unlike the other gates, this one does not open on rst. The clk copies of the
-  // configuration registers must tick only at the clk_axi edges at which clk_regs ticks,
-  // and clk_axi stops in reset.
+  // configuration registers must tick only at the clk_axi edges at which clk_regs ticks.
   sc_clock_gate u_gate_config (
     .clk         (clk),
     .enable      (axi_edge && (en_regs || rst_axi)),

@@ -322,10 +322,9 @@ module sc_regfile
   assign wr_config  = aw_config;
   assign wr_core    = aw_irq_status || aw_cmd || aw_free_push;
 
-  // The port closes at the first clk_axi edge that samples rst_n low. When that edge is
-  // also the first clk edge to sample it, rst rises only there and the divider stops
-  // after it, so axi_open takes rst_n from the port. The port opens at the first clk_axi
-  // edge after rst_axi has fallen.
+  // The port closes at the first clk_axi edge that samples rst_n low, which can be the
+  // first clk edge to sample it, before rst rises, so axi_open takes rst_n from the port.
+  // The port opens at the first clk_axi edge after rst_axi has fallen.
   always_ff @(posedge clk_axi) begin
     axi_open <= rst_n && !rst_axi;
   end

@@ -153,20 +153,21 @@ module tunja_sc_tb_1100_cases;
   int low_edges = 0;
 
   always @(posedge clk) begin
-    if (rst_n && released_edges < 2)
+    if (rst_n && released_edges < 4)
       released_edges++;
     low_edges = rst_n ? 0 : low_edges + 1;
   end
 
-  // The divider's phase is unknown in a power-up reset from X, and the release edge sets it,
-  // so clk_axi_phase is judged from the edge after the release edge.
+  // The divider's phase is unknown in a power-up reset from X until the second edge after
+  // the release edge sets it, so the outputs are judged from there on, and clk_axi_phase,
+  // a register of the divider's strobe, from the edge after.
   always @(negedge clk) begin
-    if (released_edges >= 1) begin
+    if (released_edges >= 3) begin
       if ($isunknown({dram_rd_req_valid, dram_wr_req_valid, cas_req_valid, s_axil_awready,
                       s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq,
                       scan_out}))
         fail("control output unknown after the power-up reset was released");
-      if (released_edges >= 2 && $isunknown(clk_axi_phase))
+      if (released_edges >= 4 && $isunknown(clk_axi_phase))
         fail("clk_axi_phase unknown after the power-up reset was released");
       if (dram_rd_req_valid === 1'b1 && $isunknown(dram_rd_req_addr))
         fail("DRAM read address unknown");
