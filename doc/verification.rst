@@ -430,7 +430,8 @@ four-state simulator from X on the grade's RTL (``control output unknown after r
 cycle 4 of ``table``), because the divider runs in reset and the ``clk_axi`` domain stays
 unknown until the divider is set; the line-queue check runs it with every register
 starting at 0. The new checks were seen to fail on three copies of the RTL of an earlier
-form of the clock root, which set the divider in the last cycle of the reset:
+form of the clock root, which set the divider in the last cycle of the reset, and the
+first copy fails on the current one too (every run, cycle 20):
 
 .. list-table::
    :header-rows: 1
