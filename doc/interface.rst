@@ -26,7 +26,8 @@ AXI4-Lite outputs and ``irq`` change only at ``clk_axi`` edges. They fall at the
 ``clk_axi`` edge that samples ``rst_n`` low, which is the first or the second of those
 ``clk`` edges, depending on the divider phase. A request already at the pins in those
 first two edges may still be taken. A DRAM or CAS response to it falls in the quiet window
-after reset and is discarded, and an AXI4-Lite transfer taken then gets no response.
+after reset and is discarded, and an AXI4-Lite transfer taken then gets no response. The
+divider keeps running in reset, and ``clk_axi_phase`` keeps marking its edges.
 
 Formats
 -------
