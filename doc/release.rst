@@ -1,6 +1,12 @@
 Tunja-SC releases
 =================
 
+Release 1.2 is the only release offered. Releases 1.0 and 1.1 are withdrawn: their RTL
+shares the seven defects that release 1.2 mends (``runs/mends_1100.rst``), and no new
+layout of them was made. Their files stay in the tree, and they build and sign off at
+commit ce9fdf5 (``make signoff-1.0``, ``make signoff-1.1``); neither ``make signoff`` nor
+CI runs them now. Their notes below describe them as released.
+
 Release 1.2
 -----------
 
@@ -25,13 +31,40 @@ What changed:
 - The die, core, ports, pin places and pin order are release 1.0's, and the grade's
   abstract equals ``views/tunja_sc.lef``. Macro places and the floorplan are 1.0's.
 
+Mended in the grade's RTL and constraints, in one new synthesis and layout
+(``runs/mends_1100.rst``; each has a test in the grade's bench files that failed before):
+
+- A destination filled to 16,384 lines is written CLOSED with its totals once its last
+  swap has resolved, whatever its last line's size; before, it waited for the stream's
+  next line.
+- A CLOSE taken while every slot is in the bitmap sweep after reset starts a pass when the
+  sweep ends.
+- All eight victim slots fill; before, a nomination half ended with two slots free.
+- A victim's map is read at one beat a cycle up to a read latency of 60 cycles, the figure
+  that the 64 outstanding reads cover with the block's own registers in the loop (the
+  documents gave 64); before, about 32 reads were in flight for any victim with live
+  lines.
+- EPOCH goes through the command queue: a write to a full queue is refused, commands run
+  in order, and every EPOCH answered OKAY advances the epoch once, at a pass of its own.
+- The AXI4-Lite outputs and ``irq`` come from ``clk_axi`` registers alone and change only
+  at ``clk_axi`` edges, at reset entry in both divider phases, and are timed as
+  ``clk_axi`` paths: the SDC has no false path now, and the chip's SDC needs none. The
+  divider keeps running in reset, so the port also closes in a power-up reset from any
+  state. A transfer that the port takes at the first ``clk_axi`` edge that samples
+  ``rst_n`` low gets no response.
+- Values that ``clk`` logic hands to ``clk_axi`` logic change only in the ``clk`` cycle that
+  ends on a ``clk_axi`` edge, so RTL and netlist simulation answer an access at the same
+  edge: BVALID and RVALID rise one ``clk_axi`` edge after the access acts, and ``irq``
+  follows IRQ_STATUS one edge later.
+
 The grade builds from ``rtl1100/`` and ``flow1100/`` (with ``flow1100/grade.mk``); its
 configuration is ``signoff/tunja_sc_1100.toml`` with the design description
 ``design1100.json``. Its bench is release 1.1's frozen bench (``tb/`` with
 ``eco/tb.patch``) run one level down from ``tb/tunja_sc_tb_1100.sv``, which runs the
 workload at the grade's latencies, moves both base registers mid-run and checks the
-extractor's eight-cycle beat rule in every run. Releases 1.0 and 1.1 build from ``rtl/``,
-``flow/`` and ``eco/`` as released (``make signoff-1.0``, ``make signoff-1.1``).
+extractor's eight-cycle beat rule, the AXI4-Lite output edges and the response edges in
+every run; the directed cases of ``tb/tunja_sc_tb_1100_cases.sv`` run with ``make
+grade-cases``.
 
 Views of release 1.2 come from the grade's layout: ``views12/`` holds its abstract and its
 timing models at SS, TT and FF, which the grade's configuration holds equal to rebuilt

@@ -12,7 +12,24 @@ set_routing_layers -signal $signal_layers -clock M4-M7
 # no tree of their own.
 set_wire_rc -clock -layer M5
 unset_dont_use {ICGx*_ASAP7_75t_L ICGx*_ASAP7_75t_SL}
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# UNIT CLOCK GATES
+# Each unit gate drives the root of its unit's tree, and the RTL's x1 RVT cell was the
+# slowest stage on the latest branches; an x3 SLVT cell of the same function takes its
+# place before the tree is built.
+set unit_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && [string match {u_clocks.u_gate_*} [$inst getName]]} {
+    $inst swapMaster $unit_gate
+    incr swapped
+  }
+}
+puts "unit clock gates sized up: $swapped"
+detailed_placement
+
+# The x4 buffers were the slowest stages at the leaves and in the trunks of the latest
+# branches, so the tree takes x6 and larger.
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -max_slew 75 -max_skew 40
 set_dont_use {ICG*}
 

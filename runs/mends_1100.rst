@@ -29,9 +29,10 @@ case   cause                                           mend                     
        saturating 3-bit count in the ranker.           to seven and back-pressures the eighth          queue answered OKAY, epoch 10 where 14
                                                        (``sc_regfile.sv``, ``sc_ranker.sv``).          was due
 6      At reset entry the handshakes and ``irq`` fell  ``axi_open``, a ``clk_axi`` register, gates     port-edge monitor, reset run of phase
-       through ``!in_reset`` at a ``clk`` edge that    the outputs, and ``rst_axi`` rises at the       1: ``arready`` fell at a ``clk`` edge
-       need not be a ``clk_axi`` edge, behind a false  first non-``clk_axi`` edge after ``rst``. The   that is no ``clk_axi`` edge
-       path.                                           false path is removed from
+       through ``!in_reset`` at a ``clk`` edge that    the outputs, ``rst_axi`` rises at the first     1: ``arready`` fell at a ``clk`` edge
+       need not be a ``clk_axi`` edge, behind a false  non-``clk_axi`` edge after ``rst``, and the     that is no ``clk_axi`` edge
+       path.                                           divider runs in reset (``sc_clocks.sv``). The
+                                                       false path is removed from
                                                        ``flow1100/tunja_sc.sdc``.
 7      Values handed from ``clk`` to ``clk_axi``       Copies loaded at the ``clk`` edge in the        response-edge monitor, every run:
        logic were loaded at the ``clk_axi`` edge       middle of the ``clk_axi`` period feed the       RVALID 0 edges after the acting edge,
@@ -41,7 +42,19 @@ case   cause                                           mend                     
 
 Case 1 was first mended for a last line that ends on a beat boundary only; the
 ``full_destination_mid_beat`` run, one two-granule line among 16,384, failed on that mend
-and led to the second one. The first form of case 5 held one EPOCH at a time, which let
+and led to the second one. Case 6 took three forms. Gating the outputs with ``axi_open`` alone, with the divider held
+high in reset as before, gave the ``clk_axi`` registers no edge in a power-up reset: from an
+all-ones start the sign-off's gate-level runs failed every run at cycle 4 (``AXI ready or
+valid output high in reset``). Letting the divider run in reset mends that. Setting it high
+in the last reset cycle from ``rst_n`` at the port missed setup by 160 ps at global route,
+since the divider is clocked at the root of the tree, about 370 ps before the port registers
+that the input budget counts from; it is now set at the second edge after ``rst`` falls, from
+two reset registers, which keeps the restart and the first AXI4-Lite transfer at the ninth
+edge. From X in four-state simulation the divider's phase is unknown until that set, so the
+released bench, which checks the outputs from four cycles into the power-up reset, runs
+there with registers starting at 0, and the directed cases check every control output
+from the third edge after the power-up reset (``doc/verification.rst``). The first form of
+case 5 held one EPOCH at a time, which let
 six of twelve back-to-back writes through and held every command behind a second EPOCH
 for a pass (about 8,200 cycles); the ranker's count of seven came back with
 back-pressure.
