@@ -690,7 +690,7 @@ before repair, and met setup by 28.4 ps and hold at FF by 3.2 ps once routed wit
 own repair. The grade therefore changes the RTL only where the plan requires it (the
 configuration copies and the swap entries) and plans hold with more margin.
 
-Synthesis of the grade gives 87,971 cells (40,868 um2), against about 90,000 estimated for
+Synthesis of the grade gives 78,334 cells (40,105 um2), against about 90,000 estimated for
 22 swap entries; 1.1's RTL gave 86,016 at the grade's clock.
 
 The bank read-modify-write runs from an SRAM's output back to the same SRAM in one cycle.

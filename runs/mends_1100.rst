@@ -99,7 +99,7 @@ the grade's workload runs there with no unknown control output.
 Synthesis
 ---------
 
-The mended RTL synthesizes to 78,115 cells and 27,558 registers (40,078.6 um2), against
+The mended RTL synthesizes to 78,334 cells and 27,560 registers (40,104.8 um2), against
 87,971 cells and 27,526 registers before. Most of the drop comes with the constraints: the
 same RTL with the earlier SDC gave 90,651 cells. The false path that the new SDC no longer
 has reached no path of the mended RTL, so the difference lies in how synthesis takes the
