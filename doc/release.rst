@@ -75,36 +75,35 @@ netlist, the GDS, the scan description and the SRAM insertion table into
 Sign-off
 ~~~~~~~~
 
-``signoff run signoff/tunja_sc_1100.toml --record`` on commit c96a02e ended ``SIGNOFF PASS
-tunja_sc_1100: 29 passed`` (not applicable: frozen, antenna, levels, faults, record) in
-2 h 02 min, and ``runs/signoff.csv`` holds its figures (``runs/signoff_1100.rst``).
-``make grade-layout-checks`` ran every own check on the same layout, on an extraction equal
-to the run's, and ended with exit status 0 in 73 min. The release run has not been made.
+``make signoff SIGNOFF_ARGS=--record`` on commit 838f6ff ended its sign-off with ``SIGNOFF
+PASS tunja_sc_1100: 29 passed`` (not applicable: frozen, antenna, levels, faults, record) in
+1 h 12 min, and ``runs/signoff.csv`` holds its figures (``runs/signoff_1100.rst``). Every own
+check passed on the same layout, on an extraction equal to the run's. The release run has
+not been made.
 
 ==========================================  ====================================  =======================
 target                                      figure                                run
 ==========================================  ====================================  =======================
-line rate at 44 and 36 cycles (at most 2)   1.992 cycles a line, 22 entries       sign-off bench, goals
+line rate at 44 and 36 cycles (at most 2)   1.968 cycles a line, 22 entries       sign-off bench, goals
 die (81,385 to 81,386 um2)                  81,385.8 um2, abstract equal to 1.0   sign-off goals, rebuilt
-setup at SS, func / shift                   +25.9 ps / +8.36 ns                   sign-off slack
-hold at SS and FF, func                     +20.3 ps / +6.5 ps                    sign-off slack
-hold at SS and FF, shift                    +21.3 ps / +6.5 ps                    sign-off slack
-port skew at SS                             22.1 ps (limit 50)                    sign-off clocks
-skew, insertion at SS                       17.5 to 41.8 ps; 338.2 ps             own clock check
-                                            (clk_axi 364.4 ps)
-clock-path transition                       67.3 ps worst pin (SS), 49.2 ps at    own clock check
+setup at SS, func / shift                   +43.7 ps / +8.50 ns                   sign-off slack
+hold at SS and FF, func                     +14.0 ps / +8.6 ps                    sign-off slack
+hold at SS and FF, shift                    +26.6 ps / +1.7 ps                    sign-off slack
+port skew at SS                             38.5 ps (limit 50)                    sign-off clocks
+skew, insertion at SS                       17.1 to 62.6 ps; 339.7 ps             own clock check
+                                            (clk_axi 357.6 ps)
+clock-path transition                       73.6 ps worst pin (SS), 46.8 ps at    own clock check
                                             register pins (TT)
 IR drop (estimate)                          1.50% (10.5 mV)                       sign-off ir
-power at TT on the workload (estimate)      144.3 mW                              sign-off power
-idle standard-cell power                    11.5% of full load                    own idle power check
-SLVT share, hold-buffer area                7.0%, 5.9%                            own cell check
-scan chains                                 16 of 1,720 or 1,721 flops; shift     own floorplan and scan
+power at TT on the workload (estimate)      136.4 mW                              sign-off power
+idle standard-cell power                    13.8% of full load                    own idle power check
+SLVT share, hold-buffer area                12.4%, 5.8%                           own cell check
+scan chains                                 16 of 1,722 or 1,723 flops; shift     own floorplan and scan
                                             passes; capture matches in 8          checks
                                             patterns
-stuck-at coverage                           64.6% fault, 68.3% test coverage      own fault simulator
-mutants, coverage                           29 of 30, 18 of 20 (19 of 20 with     sign-off mutants,
-                                            the bench of 7458000); 99.7% lines,   coverage
-                                            99.1% branches
+stuck-at coverage                           60.9% fault, 64.8% test coverage      own fault simulator
+mutants, coverage                           29 of 30, 19 of 20; 99.7% lines,      sign-off mutants,
+                                            99.1% branches                        coverage
 ==========================================  ====================================  =======================
 
 Equivalence
@@ -113,34 +112,34 @@ Equivalence
 The grade's synthesized netlist is proven against its RTL, and its placed and routed
 netlists against the synthesized one, register by register with ``scan_en`` held low
 (``make grade-equivalence``, ``make grade-equivalence-layout``), and the sign-off's equiv
-check passes. The grade's RTL against release 1.1's was not proven: the SWAP_ENTRIES
-change is not cycle-equal at the ports by design, and a run against 1.1's RTL ended with
-no answer after 25 min, the 150 configuration copies on another clock being the points it
-could not pair. That the copies keep every port cycle-equal rests on the frozen bench, the
-RTL assertion, the grade's unit benches and their failing planted copies.
+and rtl checks pass. The grade's RTL is not proven against release 1.1's: the mends and
+the swap tracker's size change its behaviour at the ports by design.
 
 Known limits
 ~~~~~~~~~~~~
 
 - The release run, one uninterrupted ``make signoff SIGNOFF_ARGS=--release`` of the grade
   from a clean clone, has not been run.
-- Mutant survivor 93 of the recorded run (the RMAP_BASE write enable of the ``clk`` copy
-  inverted) is in the grade's own logic. Every value that the bench wrote had zero in the
-  byte lane that the mutant flips, so the copy always took the right value. The bench of
-  commit 7458000 moves the bases to values whose every byte lane differs from the other
-  register's and checks the map and data read order in every run, and fails on it; the
-  mutant check then caught 29 of 30 and 19 of 20, with every bench figure unchanged. The
-  whole sign-off has not been run on that bench; its function items (lock, design, bench,
-  coverage, mutants, gatesim and power, commit 70d04f1) passed, and the goals item of that
-  partial run stopped on the die figure, which only a layout run measures.
-- The copies' gate ``u_gate_config`` is clocked late by the tree builder (its flops about
-  50 ps after the registers they feed at SS), so the ten worst setup paths start there and
-  the worst hold paths end there. The clock tree was not replanned for a shorter insertion:
-  338.2 ps at SS against 313.1 ps in release 1.0, within the 350 ps limit.
+- Hold in mode shift at FF is +1.7 ps after the 8 ps hold uncertainty, on a scan hop in
+  the register file.
+- In four-state simulation from X, the ``clk_axi`` domain is unknown until the second edge
+  after the power-up reset, because the divider runs in reset and its phase is set there.
+  The released bench checks the outputs from four cycles into that reset, so it runs in
+  the four-state simulator with its registers starting at 0; the directed cases run from
+  X and require every control output known from the third edge after the power-up reset.
+- A transfer that the AXI4-Lite port takes at the first ``clk_axi`` edge that samples
+  ``rst_n`` low gets no response, so the chip resets its bridge with the block or has no
+  transfer pending when it drives ``rst_n`` low (integration notes, section Reset).
 - The bench's list is full at twelve runs, the sign-off's bound, so the grade's own checks
-  ride in the grade's workload run (base moves) and in every run (beat rule); the frozen
-  workload at 40 and 32 cycles is not one of the grade's runs.
-- SWAP_ENTRIES 22 holds 2.0 cycles a line by 0.008; 23 would leave about 0.05.
+  ride in the grade's workload run (base moves) and in every run (beat rule, AXI4-Lite
+  output edges, response edges), and the directed cases stand in a second bench that the
+  sign-off runs for coverage and mutants only; ``make grade-cases`` runs it in CI and in
+  ``make signoff``. The frozen workload at 40 and 32 cycles is not one of the grade's runs.
+- The sign-off's rtl check leaves one compare point (the extractor's map admission) to
+  simulation; the project's proof of the synthesized netlist covers it.
+- Mutant survivors 11 and 99, a unit clock gate held open and the write port's busy flag
+  stuck, have no effect that the ports show.
+- SWAP_ENTRIES 22 holds 2.0 cycles a line by 0.032.
 - Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 Release 1.1

@@ -293,6 +293,26 @@ in the settings: core 280.854 x 281.070 um, die 285.174 x 285.390 um.
      - 0 router markers, 0 DRC violations
      - 19,011.8 (113,847 cells)
      - signoff_1100.rst
+   * - 1.2 round 2, mended RTL, first layout: sign-off with --record (SIGNOFF PASS, 29 passed); own insertion check 355.5 ps, over 350
+     - 29cf394 (rtl1100)
+     - sign-off
+     - +28.9
+     - 0.00
+     - +3.3 (SS func), +0.3 (SS shift), +4.5 (FF func)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 18,249.1 (103,876 cells)
+     - rounds_1100.rst
+   * - 1.2 round 2, resized clock tree: sign-off with --record, own checks passed
+     - 838f6ff (rtl1100)
+     - sign-off
+     - +43.7
+     - 0.00
+     - +14.0 (SS func), +1.7 (FF shift), +8.6 (FF func)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 18,395.9 (103,339 cells)
+     - signoff_1100.rst
    * - rebuild of 1.0, 1.1 and 1.2 from a clean clone of 5a319ab
      - all three
      - final views

@@ -93,3 +93,86 @@ reads 338.2 ps at SS (clk_axi 364.4 ps) against 313.1 ps in release 1.0, within 
 350 ps limit, with skew of 17.5 to 41.8 ps. Idle power is 11.5% of full load and the SLVT
 share 7.0%. With every target met by the first round, no violation was left for an ECO
 stage, and none was run.
+
+Round 2: the mended RTL, and the clock tree resized
+---------------------------------------------------
+
+The seven mends of ``runs/mends_1100.rst`` changed the RTL and the SDC, so the grade was
+synthesized and laid out again with the same floorplan, pins and settings. Synthesis gave
+78,334 cells against 87,971. The first layout of the mended RTL (commit 29cf394) passed the
+whole sign-off with ``--record`` (``SIGNOFF PASS tunja_sc_1100: 29 passed`` in 1 h 10 min),
+and every own check but one passed on the extraction of an ``--only parasitics`` run of the
+same layout:
+
+::
+
+    FAIL insertion/func/SS/clk: 355.5 ps, limit 350
+    FAIL insertion/shift/SS/clk: 355.5 ps, limit 350
+
+The latest branch ran from the root through three buffers to the cold packer's unit gate
+(the RTL's ``ICGx1_ASAP7_75t_R``, 27 to 34 ps), five trunk buffers, an inferred clock gate
+and a leaf ``BUFx4`` that took 43.5 ps; a trunk ``BUFx4`` took 36.7 ps. Two changes went into
+the clock tree stage, each at one of those stages: the ten unit gates are sized up to
+``ICGx3_ASAP7_75t_SL`` (the same function) before the tree is built, and the tree is built
+from x6 and larger buffers. Buffers alone gave 349.9 ps, which left 0.1 ps; both together
+gave 339.7 ps. The layout with both (commit 838f6ff) is the signed-off one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - round 1
+     - round 2, first layout (29cf394)
+     - round 2, resized tree (838f6ff)
+     - source
+   * - synthesized cells
+     - 87,971
+     - 78,334
+     - 78,334
+     - synthesis
+   * - setup and hold WNS at global route (estimate)
+     - +19.5, +13.8 ps
+     - +17.9, +13.5 ps
+     - +43.8, +13.0 ps
+     - flow, both corners
+   * - insertion at SS, clk and clk_axi
+     - 338.2, 364.4 ps
+     - 355.5, 366.7 ps
+     - 339.7, 357.6 ps
+     - signoff/check_clock_tree.py
+   * - skew at SS, func
+     - 41.8 ps
+     - 51.1 ps
+     - 38.8 ps
+     - signoff/check_clock_tree.py
+   * - cells after routing, SLVT share
+     - 113,847, 7.0%
+     - 103,876, 8.7%
+     - 103,339, 12.4%
+     - signoff/check_cells.py
+   * - hold buffers (share of cell area)
+     - 13,408 (5.9%)
+     - 13,153 (5.9%)
+     - 13,046 (5.8%)
+     - signoff/check_cells.py
+   * - routed setup WNS, func SS (sign-off)
+     - +25.9 ps
+     - +28.9 ps
+     - +43.7 ps
+     - sign-off timer
+   * - routed hold WNS, func SS and FF, shift FF (sign-off)
+     - +20.3, +6.5, +6.5 ps
+     - +3.3, +4.5, +3.5 ps
+     - +14.0, +8.6, +1.7 ps
+     - sign-off timer
+   * - port skew
+     - 22.1 ps
+     - 35.0 ps
+     - 38.5 ps
+     - sign-off clocks
+
+Both layouts of round 2 passed the whole sign-off with ``--record``; the second's record
+replaced the first's in ``runs/signoff.csv``. The own checks of the second all passed
+(``runs/signoff_1100.rst``). Hold in mode shift at FF is the thinnest figure, +1.7 ps on a
+scan hop in the register file, after the 8 ps hold uncertainty. No violation was left for
+an ECO stage, and none was run.

@@ -24,31 +24,31 @@ tunja_sc,setup_slack_ns,0.023257
 tunja_sc,synth_cells,87153
 tunja_sc,timed_endpoints,142386
 tunja_sc,wire_length_um,1.15788e+06
-tunja_sc_1100,bench_busy_end_ns,19319
-tunja_sc_1100,bench_busy_start_ns,13561.4
+tunja_sc_1100,bench_busy_end_ns,19286.3
+tunja_sc_1100,bench_busy_start_ns,13595.9
 tunja_sc_1100,bench_cold_cycles_per_line,1.653
-tunja_sc_1100,bench_cycles_per_line,1.992
+tunja_sc_1100,bench_cycles_per_line,1.968
 tunja_sc_1100,bench_first_axi_cycles,9
-tunja_sc_1100,bench_idle_end_ns,5114.03
-tunja_sc_1100,bench_idle_start_ns,2387.03
-tunja_sc_1100,bench_lines_moved,3180
-tunja_sc_1100,bench_read_beats_per_cycle,0.788
+tunja_sc_1100,bench_idle_end_ns,5148.58
+tunja_sc_1100,bench_idle_start_ns,2421.58
+tunja_sc_1100,bench_lines_moved,3181
+tunja_sc_1100,bench_read_beats_per_cycle,0.82
 tunja_sc_1100,bench_reads_outstanding,44
-tunja_sc_1100,bench_reads_outstanding_no_free,62
+tunja_sc_1100,bench_reads_outstanding_no_free,64
 tunja_sc_1100,bench_swap_entries,22
-tunja_sc_1100,bench_write_beats_per_cycle,0.374
-tunja_sc_1100,cell_area_um2,19011.8
+tunja_sc_1100,bench_write_beats_per_cycle,0.378
+tunja_sc_1100,cell_area_um2,18395.9
 tunja_sc_1100,core_area_um2,78939.6
 tunja_sc_1100,die_area_um2,81385.8
-tunja_sc_1100,excepted_endpoints,6
-tunja_sc_1100,exceptions,4
-tunja_sc_1100,hold_slack_ns,0.006488
+tunja_sc_1100,excepted_endpoints,0
+tunja_sc_1100,exceptions,3
+tunja_sc_1100,hold_slack_ns,0.001748
 tunja_sc_1100,period_ns,0.909
-tunja_sc_1100,power_mw,144.347
-tunja_sc_1100,setup_slack_ns,0.02586
-tunja_sc_1100,synth_cells,87953
-tunja_sc_1100,timed_endpoints,145279
-tunja_sc_1100,wire_length_um,1.15486e+06
+tunja_sc_1100,power_mw,136.373
+tunja_sc_1100,setup_slack_ns,0.043676
+tunja_sc_1100,synth_cells,78316
+tunja_sc_1100,timed_endpoints,146806
+tunja_sc_1100,wire_length_um,1.10626e+06
 tunja_sc_eco,bench_busy_end_ns,21173
 tunja_sc_eco,bench_busy_start_ns,14919
 tunja_sc_eco,bench_cold_cycles_per_line,1.802

@@ -1,6 +1,76 @@
 Sign-off of the 1,100 MHz grade
 ===============================
 
+``make signoff SIGNOFF_ARGS=--record`` ran on commit 838f6ff, the grade's layout of the
+mended RTL with the resized clock tree (``runs/rounds_1100.rst``, round 2). It rebuilt the
+layout and views, passed the own checks' planted faults and the seven directed cases, and
+ran ``signoff run signoff/tunja_sc_1100.toml --out build/signoff/tunja_sc_1100 --record``,
+which ended after 1 h 12 min as below. Later commits change documents and run records
+only::
+
+    SIGNOFF PASS tunja_sc_1100: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+It wrote the 25 recorded figures of ``tunja_sc_1100`` into ``runs/signoff.csv``. Lines of the
+log::
+
+    PASS  rebuilt      5 of 5 items passed, 4 s
+    PASS  bench        15 of 15 items passed, 223 s
+    PASS  equiv        6 of 6 items passed, 243 s
+    PASS  crossings    2 of 2 items passed, 260 s
+    PASS  gatesim      24 of 24 items passed, 1259 s
+    PASS  mutants      2 of 2 items passed, 1496 s
+            note: survivor 11 (all): rtl1100/sc_clock_gate.sv:9: u_clocks.u_gate_rank.enable stuck at 1 at pin ENA of u_clocks.u_gate_rank.u_cell
+            note: survivor 99 (control): rtl1100/sc_dram_port.sv:240: '|wr_done_q' stuck at 1, in the logic of u_dram.wr_busy
+    PASS  rtl          7 of 7 items passed, 1946 s
+            note: not a full proof: 1 of 85477 compare points rest on 20000 random cycles (u_extr.map_ok_q)
+    PASS  slack        36 of 36 items passed, 2060 s
+    PASS  exceptions   3 of 3 items passed, 3740 s
+    PASS  ir           2 of 2 items passed, 3748 s
+    PASS  routing      6 of 6 items passed, 4286 s
+    PASS  goals        3 of 3 items passed, 0 s
+
+Figures from the run's report:
+
+==================================================  =========================================
+figure                                              value
+==================================================  =========================================
+bench cycles per line (44 and 36 cycles)            1.968 at 22 swap entries (goal at most 2.0)
+die area                                            81,385.8 um2 (goal 81,385 to 81,386)
+setup WNS, func at SS / TT / FF                     +43.7 / +151.3 / +195.2 ps
+setup WNS, shift at SS                              +8.50 ns
+hold WNS, func at SS / TT / FF                      +14.0 / +18.7 / +8.6 ps
+hold WNS, shift at SS / TT / FF                     +26.6 / +16.1 / +1.7 ps
+port skew                                           38.5 ps
+IR drop (estimate: SRAM power)                      1.50% (10.5 mV)
+power on the workload at TT (estimate)              136.4 mW, of which SRAMs 106.1 mW
+cells: synthesized, placed                          78,316, 103,339
+mutants caught                                      29 of 30, 19 of 20 in control logic
+RTL coverage                                        99.7% of lines, 99.1% of branches
+DRC, router markers                                 0 violations beyond the stock classes, 0
+==================================================  =========================================
+
+The rtl item's one compare point by simulation (the extractor's map admission, behind a
+7 by 7 multiplier) is proven by the project's own proof of the synthesized netlist against
+the RTL (``make grade-equivalence``), which ended EQUIVALENT, as did the placed and routed
+netlists against the synthesized one.
+
+The project's own checks (the rules of ``make grade-layout-checks``) ran beside the sign-off
+on the extraction of ``signoff run signoff/tunja_sc_1100.toml --only parasitics`` of the
+same layout, whose three SPEF files equal the whole run's past their date line, and every
+one passed in 49 min: skew 17.1 to 62.6 ps, insertion 339.7 ps at SS (clk_axi 357.6 ps),
+clock-path transition 73.6 ps, register clock pins 46.8 ps at TT, SLVT 12.4%, hold buffers
+5.8%, floorplan, pins and 16 chains of 1,722 or 1,723 flops, idle power 13.8% of full load,
+scan shift, every views check, the worst paths (``runs/worst_paths_1100.rst``), capture
+timing (hold +1.7 ps at FF) and simulation (8 patterns), and stuck-at coverage of 60.9%
+(64.8% test coverage) with 8 of its patterns matching the simulation.
+
+The first layout of the mended RTL (commit 29cf394) had passed the whole sign-off with
+``--record`` in the same way (29 passed), with the own clock check over the insertion
+limit; its figures were replaced by this run's (``runs/rounds_1100.rst``).
+
+Earlier record, before the mends
+--------------------------------
+
 ``signoff run signoff/tunja_sc_1100.toml --out build/signoff/tunja_sc_1100 --record`` ran
 on commit c96a02e and ended, after 2 h 02 min, as below. Later commits up to this record
 change documents, make rules, unit benches and run records, and none of the grade's RTL,

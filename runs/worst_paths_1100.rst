@@ -1,25 +1,19 @@
 Worst paths of the grade's final layout
 =======================================
 
-We timed the grade's final layout (``build/g1100/flow``, built by the flow of commit
-5a319ab and rebuilt byte for byte from a clean clone, ``runs/clean_rebuild_1100.rst``) on
-the parasitics that ``signoff run signoff/tunja_sc_1100.toml --only parasitics`` extracted
-from it, with ``make grade-layout-checks``, which runs ``make worst-paths`` with the
-grade's constraints (clk at 909 ps). Before it times anything, the script holds the
+We timed the grade's final layout of commit 838f6ff (``build/g1100/flow``) on the parasitics
+that ``signoff run signoff/tunja_sc_1100.toml --only parasitics`` extracted from the same
+layout, with the checks of ``make grade-layout-checks``, which run ``make worst-paths`` with
+the grade's constraints (clk at 909 ps). Before it times anything, the script holds the
 parasitics to the layout: the sign-off report beside them lists the same DEF by content
 hash, and each SPEF holds exactly the DEF's nets on two pins or more. The tables below are
-the excerpt that the script writes; slacks are from the router's timer, whose worst setup
-slack (+21.2 ps) is 4.7 ps under the sign-off's (+25.9 ps) on the same path, and whose
-hold slacks equal the sign-off's.
+the excerpt that ``signoff/worst_paths.py`` writes, unedited; a slack marked ``est.`` is the
+router's timer's where the sign-off's reports do not list the endpoint.
 
-Every setup path of the ten worst starts at a configuration copy (``u_regs.cfg_rmap_base``)
-and ends in a 32-bit address sum of a packer's writer or the swap tracker, as in 1.0, but
-now both ends are on ``clk``. The copies' gate, ``u_gate_config``, sits at the end of a
-chain of tree buffers that the tree builder added to balance it, so the copies are clocked
-50 to 65 ps after the registers that capture their sums at SS, and about 30 ps after the
-registers whose scan hops end at them, which gives the worst hold paths at FF. The bank
-read-modify-write from SRAM to SRAM is not among the ten worst (+39.4 ps by the
-sign-off's timer).
+The four worst setup paths are the bank read-modify-write, from a utilization SRAM's read
+data back to its own write, the class that the grade keeps without a register; the next
+start at a configuration copy. The worst hold paths are scan hops at FF, +8.6 ps in mode
+func and +1.7 ps in mode shift, after the 8 ps hold uncertainty.
 
 .. list-table:: Setup, functional mode, SS
    :header-rows: 1
@@ -34,95 +28,95 @@ sign-off's timer).
      - slack (ps)
      - what would move it
    * - 1
-     - ``u_regs.cfg_rmap_base[1]$_DFFE_PP_``
-     - ``u_pack_hot.u_writer.wr_addr[30]$_DFFE_PP_``
-     - flop to flop
-     - 27
-     - 348.4
-     - 294.1
-     - 21.2
-     - capture 38 ps ahead of launch: delay the capture branch
+     - ``u_live.u_util1.u_macro``
+     - ``u_live.u_util1.u_macro``
+     - SRAM to SRAM
+     - 19
+     - 350.7
+     - 306.5
+     - 43.6 (est.)
+     - read into the same macro's write in one cycle through 19 cells: faster merge logic
    * - 2
-     - ``u_regs.cfg_rmap_base[1]$_DFFE_PP_``
-     - ``u_swap.fix_addr_q[26]$_DFFE_PP_``
-     - flop to flop
-     - 29
-     - 348.4
-     - 293.8
-     - 27.7
-     - capture 32 ps ahead of launch: delay the capture branch
+     - ``u_live.u_util0.u_macro``
+     - ``u_live.u_util0.u_macro``
+     - SRAM to SRAM
+     - 18
+     - 351.2
+     - 307.2
+     - 53.3 (est.)
+     - read into the same macro's write in one cycle through 18 cells: faster merge logic
    * - 3
-     - ``u_regs.cfg_rmap_base[0]$_DFFE_PP_``
-     - ``u_pack_cold.u_writer.wr_addr[26]$_DFFE_PP_``
-     - flop to flop
-     - 25
-     - 348.5
-     - 285.4
-     - 27.8
-     - capture 49 ps ahead of launch: delay the capture branch
-   * - 4
-     - ``u_regs.cfg_rmap_base[1]$_DFFE_PP_``
-     - ``u_swap.fix_addr_q[27]$_DFFE_PP_``
-     - flop to flop
-     - 29
-     - 348.4
-     - 293.8
-     - 28.9
-     - capture 32 ps ahead of launch: delay the capture branch
-   * - 5
-     - ``u_regs.cfg_rmap_base[1]$_DFFE_PP_``
-     - ``u_pack_hot.u_writer.wr_addr[28]$_DFFE_PP_``
-     - flop to flop
-     - 27
-     - 348.4
-     - 293.4
-     - 32.7
-     - capture 39 ps ahead of launch: delay the capture branch
-   * - 6
-     - ``u_regs.cfg_rmap_base[1]$_DFFE_PP_``
-     - ``u_pack_hot.u_writer.wr_addr[24]$_DFFE_PP_``
-     - flop to flop
-     - 25
-     - 348.4
-     - 293.6
-     - 36.3
-     - capture 39 ps ahead of launch: delay the capture branch
-   * - 7
-     - ``u_regs.cfg_rmap_base[1]$_DFFE_PP_``
-     - ``u_pack_hot.u_writer.wr_addr[26]$_DFFE_PP_``
-     - flop to flop
-     - 26
-     - 348.4
-     - 294.0
-     - 36.3
-     - capture 38 ps ahead of launch: delay the capture branch
-   * - 8
      - ``u_live.u_util3.u_macro``
      - ``u_live.u_util3.u_macro``
      - SRAM to SRAM
      - 17
-     - 357.8
-     - 307.9
-     - 39.0 (est.)
+     - 347.9
+     - 304.1
+     - 58.1 (est.)
      - read into the same macro's write in one cycle through 17 cells: faster merge logic
-   * - 9
-     - ``u_live.u_util2.u_macro``
-     - ``u_live.u_util2.u_macro``
+   * - 4
+     - ``u_live.u_util1.u_macro``
+     - ``u_live.u_util1.u_macro``
      - SRAM to SRAM
-     - 20
-     - 357.5
-     - 307.5
-     - 39.1 (est.)
-     - read into the same macro's write in one cycle through 20 cells: faster merge logic
-   * - 10
+     - 21
+     - 350.7
+     - 306.5
+     - 58.8 (est.)
+     - read into the same macro's write in one cycle through 21 cells: faster merge logic
+   * - 5
      - ``u_regs.cfg_rmap_base[1]$_DFFE_PP_``
-     - ``u_swap.fix_addr_q[31]$_DFFE_PP_``
+     - ``u_pack_cold.u_writer.wr_addr[30]$_DFFE_PP_``
      - flop to flop
-     - 28
-     - 348.4
-     - 293.3
-     - 42.3
-     - capture 32 ps ahead of launch: delay the capture branch
+     - 21
+     - 341.2
+     - 290.7
+     - 59.0
+     - capture 41 ps ahead of launch: delay the capture branch
+   * - 6
+     - ``u_regs.cfg_rmap_base[1]$_DFFE_PP_``
+     - ``u_pack_cold.u_writer.wr_addr[31]$_DFFE_PP_``
+     - flop to flop
+     - 21
+     - 341.2
+     - 290.7
+     - 59.2
+     - capture 41 ps ahead of launch: delay the capture branch
+   * - 7
+     - ``u_live.u_util1.u_macro``
+     - ``u_live.u_util1.u_macro``
+     - SRAM to SRAM
+     - 18
+     - 350.7
+     - 306.5
+     - 60.2 (est.)
+     - read into the same macro's write in one cycle through 18 cells: faster merge logic
+   * - 8
+     - ``u_live.u_util1.u_macro``
+     - ``u_live.u_util1.u_macro``
+     - SRAM to SRAM
+     - 19
+     - 350.7
+     - 306.5
+     - 61.4 (est.)
+     - read into the same macro's write in one cycle through 19 cells: faster merge logic
+   * - 9
+     - ``u_regs.cfg_rmap_base[1]$_DFFE_PP_``
+     - ``u_pack_cold.u_writer.wr_addr[29]$_DFFE_PP_``
+     - flop to flop
+     - 21
+     - 341.2
+     - 290.7
+     - 61.5
+     - capture 41 ps ahead of launch: delay the capture branch
+   * - 10
+     - ``cas_rsp_tag[2]``
+     - ``u_swap.rsp_tag_q[2]$_DFF_P_``
+     - input port
+     - 6
+     - 341.9
+     - 297.7
+     - 62.0
+     - port budget and 6 cells: a port register nearer the pin
 
 .. list-table:: Setup, scan shift, SS
    :header-rows: 1
@@ -137,95 +131,95 @@ sign-off's timer).
      - slack (ps)
      - what would move it
    * - 1
-     - ``u_clocks.rst$_DFF_P_``
-     - ``s_axil_bvalid``
-     - output port
-     - 11
-     - 360.2
-     - 277.1
-     - 8319.6
-     - met by 8.3 ns; not limiting
+     - ``s_axil_awvalid``
+     - ``u_regs.aw_word[7]$_DFFE_PP_``
+     - input port
+     - 10
+     - 341.8
+     - 272.0
+     - 8494.7
+     - met by 8.5 ns; not limiting
    * - 2
-     - ``u_clocks.rst$_DFF_P_``
-     - ``irq``
-     - output port
-     - 11
-     - 360.2
-     - 277.1
-     - 8323.9
-     - met by 8.3 ns; not limiting
-   * - 3
-     - ``s_axil_awaddr[1]``
+     - ``s_axil_awaddr[0]``
      - ``u_regs.aw_config$_DFFE_PP_``
      - input port
-     - 8
-     - 346.7
-     - 274.5
-     - 8437.9
-     - met by 8.4 ns; not limiting
+     - 9
+     - 341.8
+     - 257.8
+     - 8518.7
+     - met by 8.5 ns; not limiting
+   * - 3
+     - ``s_axil_awaddr[0]``
+     - ``u_regs.aw_free_push$_DFFE_PP_``
+     - input port
+     - 7
+     - 341.8
+     - 258.0
+     - 8521.8
+     - met by 8.5 ns; not limiting
    * - 4
-     - ``u_clocks.rst$_DFF_P_``
-     - ``s_axil_wready``
-     - output port
-     - 8
-     - 360.2
-     - 277.1
-     - 8442.4
-     - met by 8.4 ns; not limiting
-   * - 5
-     - ``s_axil_araddr[0]``
-     - ``u_regs.ar_error$_DFFE_PP_``
-     - input port
-     - 8
-     - 346.7
-     - 280.6
-     - 8443.2
-     - met by 8.4 ns; not limiting
-   * - 6
-     - ``u_clocks.rst$_DFF_P_``
-     - ``s_axil_rvalid``
-     - output port
-     - 8
-     - 360.2
-     - 277.1
-     - 8456.2
-     - met by 8.5 ns; not limiting
-   * - 7
-     - ``s_axil_araddr[0]``
-     - ``u_regs.ar_notice$_DFFE_PP_``
-     - input port
-     - 8
-     - 346.7
-     - 280.8
-     - 8476.0
-     - met by 8.5 ns; not limiting
-   * - 8
-     - ``s_axil_awaddr[1]``
+     - ``s_axil_awaddr[0]``
      - ``u_regs.aw_cmd$_DFFE_PP_``
      - input port
-     - 8
-     - 346.7
-     - 274.5
-     - 8480.3
+     - 7
+     - 341.8
+     - 257.9
+     - 8522.3
      - met by 8.5 ns; not limiting
-   * - 9
-     - ``u_clocks.rst$_DFF_P_``
-     - ``s_axil_arready``
-     - output port
-     - 8
-     - 360.2
-     - 277.1
-     - 8482.8
+   * - 5
+     - ``s_axil_awvalid``
+     - ``u_regs.aw_word[8]$_DFFE_PP_``
+     - input port
+     - 9
+     - 341.8
+     - 272.1
+     - 8535.7
      - met by 8.5 ns; not limiting
-   * - 10
-     - ``s_axil_awaddr[1]``
+   * - 6
+     - ``s_axil_awaddr[6]``
      - ``u_regs.aw_irq_status$_DFFE_PP_``
      - input port
      - 7
-     - 346.7
-     - 274.5
-     - 8498.5
+     - 341.8
+     - 258.0
+     - 8537.6
      - met by 8.5 ns; not limiting
+   * - 7
+     - ``s_axil_araddr[1]``
+     - ``u_regs.ar_error$_DFFE_PP_``
+     - input port
+     - 8
+     - 341.8
+     - 258.1
+     - 8550.8
+     - met by 8.6 ns; not limiting
+   * - 8
+     - ``s_axil_araddr[1]``
+     - ``u_regs.ar_counter$_DFFE_PP_``
+     - input port
+     - 8
+     - 341.8
+     - 257.9
+     - 8555.3
+     - met by 8.6 ns; not limiting
+   * - 9
+     - ``s_axil_awaddr[0]``
+     - ``u_regs.aw_word[0]$_DFFE_PP_``
+     - input port
+     - 6
+     - 341.8
+     - 256.7
+     - 8561.4
+     - met by 8.6 ns; not limiting
+   * - 10
+     - ``s_axil_araddr[1]``
+     - ``u_regs.ar_hist$_DFFE_PP_``
+     - input port
+     - 6
+     - 341.8
+     - 257.3
+     - 8561.8
+     - met by 8.6 ns; not limiting
 
 .. list-table:: Hold, FF
    :header-rows: 1
@@ -241,102 +235,102 @@ sign-off's timer).
      - modes
      - what would move it
    * - 1
-     - ``u_pack_cold.queue_line[10][13]$_DFFE_PP_``
-     - ``u_regs.cfg_rmap_base[26]$_DFFE_PP_``
+     - ``u_regs.ar_index[1]$_DFFE_PP_``
+     - ``u_regs.cmd_q_seg[2][9]$_DFFE_PP_``
      - scan
-     - 0
-     - 184.1
-     - 218.0
-     - 6.5
-     - func, shift
-     - direct scan hop, capture 25 ps after launch: a hold buffer on SI or a closer clock leaf
+     - 3
+     - 173.1
+     - 225.7
+     - 1.7
+     - shift
+     - scan hop through 3 cells, capture 46 ps after launch: a hold buffer on SI or a closer clock leaf
    * - 2
-     - ``u_pack_cold.u_map.gen_q[1]$_DFFE_PP_``
-     - ``u_pack_hot.end_pos_q[5]$_DFFE_PP_``
+     - ``u_regs.ar_notice$_DFFE_PP_``
+     - ``u_live.slot_lines[1][3]$_DFFE_PP_``
      - scan
-     - 0
-     - 191.8
-     - 220.1
-     - 7.2
-     - func, shift
-     - direct scan hop, capture 20 ps after launch: a hold buffer on SI or a closer clock leaf
+     - 3
+     - 163.6
+     - 229.7
+     - 6.6
+     - shift
+     - scan hop through 3 cells, capture 54 ps after launch: a hold buffer on SI or a closer clock leaf
    * - 3
-     - ``u_live.w_op[2][7]$_DFF_P_``
-     - ``u_live.u_util2.u_macro``
-     - flop to SRAM
-     - 1
-     - 189.9
-     - 225.5
-     - 7.9 (est.)
-     - func, shift
-     - hold at the macro with skew 16 ps: a hold buffer beside the pin
+     - ``u_regs.ar_released$_DFFE_PP_``
+     - ``u_live.slot_lines[2][0]$_DFFE_PP_``
+     - scan
+     - 2
+     - 165.7
+     - 230.8
+     - 7.2
+     - shift
+     - scan hop through 2 cells, capture 54 ps after launch: a hold buffer on SI or a closer clock leaf
    * - 4
-     - ``u_pack_cold.dest_seg_q[4]$_DFFE_PP_``
-     - ``u_regs.cmd_arg_lo[19]$_DFFE_PP_``
+     - ``u_extr.map_done_slot_q[2]$_DFF_P_``
+     - ``u_live.slot_count[4][9]$_DFFE_PP_``
      - scan
      - 0
-     - 186.6
-     - 217.2
-     - 8.3
+     - 195.6
+     - 224.5
+     - 8.6
      - func, shift
-     - direct scan hop, capture 22 ps after launch: a hold buffer on SI or a closer clock leaf
+     - direct scan hop, capture 19 ps after launch: a hold buffer on SI or a closer clock leaf
    * - 5
-     - ``u_pack_cold.u_writer.wr_addr[4]$_DFFE_PP_``
-     - ``u_regs.cfg_rmap_base[0]$_DFFE_PP_``
+     - ``u_pack_cold.dest_opened_q[1]$_DFFE_PP_``
+     - ``u_regs.cmd_arg_lo[17]$_DFFE_PP_``
      - scan
-     - 0
-     - 184.2
-     - 216.6
+     - 1
+     - 185.3
+     - 217.8
      - 8.9
      - func, shift
-     - direct scan hop, capture 24 ps after launch: a hold buffer on SI or a closer clock leaf
+     - scan hop through 1 cell, capture 26 ps after launch: a hold buffer on SI or a closer clock leaf
    * - 6
-     - ``u_pack_cold.u_writer.wr_addr[14]$_DFFE_PP_``
-     - ``u_regs.cfg_data_base[14]$_DFFE_PP_``
+     - ``u_regs.axi_cmd_arg_lo[15]$_DFFE_PP_``
+     - ``u_regs.counter[2][15]$_DFF_P_``
+     - scan
+     - 2
+     - 172.7
+     - 221.5
+     - 8.9
+     - shift
+     - scan hop through 2 cells, capture 42 ps after launch: a hold buffer on SI or a closer clock leaf
+   * - 7
+     - ``u_regs.w_data[27]$_DFFE_PP_``
+     - ``u_regs.cmd_q_seg[0][11]$_DFFE_PP_``
+     - flop to flop
+     - 2
+     - 173.4
+     - 225.7
+     - 9.2
+     - shift
+     - 2 cells, capture 46 ps after launch: a hold buffer at the endpoint
+   * - 8
+     - ``u_pack_cold.sw_line[11]$_DFFE_PP_``
+     - ``u_pack_hot.queue_line[35][21]$_DFFE_PP_``
      - scan
      - 0
-     - 184.2
-     - 216.7
+     - 185.6
+     - 221.9
+     - 9.4
+     - func, shift
+     - direct scan hop, capture 30 ps after launch: a hold buffer on SI or a closer clock leaf
+   * - 9
+     - ``u_pack_cold.u_front.window[8][96]$_DFFE_PP_``
+     - ``u_pack_cold.u_front.window[9][109]$_DFFE_PP_``
+     - scan
+     - 0
+     - 191.2
+     - 224.8
      - 9.9
      - func, shift
-     - direct scan hop, capture 24 ps after launch: a hold buffer on SI or a closer clock leaf
-   * - 7
-     - ``u_pack_cold.queue_line[10][15]$_DFFE_PP_``
-     - ``u_regs.cfg_data_base[26]$_DFFE_PP_``
-     - scan
-     - 0
-     - 184.2
-     - 218.0
-     - 10.1
-     - func, shift
-     - direct scan hop, capture 25 ps after launch: a hold buffer on SI or a closer clock leaf
-   * - 8
-     - ``u_pack_cold.u_map.lane_q[1][33]$_DFFE_PP_``
-     - ``u_pack_cold.u_front.window[4][61]$_DFFE_PP_``
-     - scan
-     - 0
-     - 191.3
-     - 228.3
-     - 10.2
-     - func, shift
-     - direct scan hop, capture 15 ps after launch: a hold buffer on SI or a closer clock leaf
-   * - 9
-     - ``u_live.w_row[0][8]$_DFF_P_``
-     - ``u_live.u_util0.u_macro``
-     - flop to SRAM
-     - 2
-     - 185.0
-     - 220.6
-     - 10.3 (est.)
-     - func, shift
-     - hold at the macro with skew 14 ps: a hold buffer beside the pin
+     - direct scan hop, capture 19 ps after launch: a hold buffer on SI or a closer clock leaf
    * - 10
-     - ``u_pack_hot.u_front.window[4][50]$_DFFE_PP_``
-     - ``u_pack_hot.u_front.window[5][44]$_DFFE_PP_``
+     - ``u_pack_cold.queue_old[13][10]$_DFFE_PP_``
+     - ``u_pack_cold.queue_old[30][5]$_DFFE_PP_``
      - scan
      - 0
-     - 184.9
-     - 220.8
-     - 10.4
+     - 189.7
+     - 220.4
+     - 10.0
      - func, shift
-     - direct scan hop, capture 15 ps after launch: a hold buffer on SI or a closer clock leaf
+     - direct scan hop, capture 13 ps after launch: a hold buffer on SI or a closer clock leaf

@@ -48,13 +48,57 @@ and are timed with no exception (the divider now runs in reset), and the values 
 `clk_axi` edge, so RTL and netlist answer in the same cycle. Each has a test in the grade's
 bench files that failed before it.
 
-RECORD_PARAGRAPH
+Release 1.2 is **signed off with its record**: `make signoff SIGNOFF_ARGS=--record` on
+commit 838f6ff ran `signoff run signoff/tunja_sc_1100.toml --record`, which ended `SIGNOFF
+PASS tunja_sc_1100: 29 passed` (not applicable: frozen, antenna, levels, faults, record) in
+1 h 12 min, and its figures are the `tunja_sc_1100` rows of `runs/signoff.csv`
+(`runs/signoff_1100.rst`). Every own check of `make grade-layout-checks` passed on the same
+layout, on the extraction of an `--only parasitics` run whose SPEF files equal the whole
+run's past their date line. The synthesized, placed and routed netlists are proven equal to
+the grade's RTL (`make grade-equivalence grade-equivalence-layout`). `signoff/pending` is
+empty. **Open:** the release run, one uninterrupted `make signoff SIGNOFF_ARGS=--release`
+of the grade from a clean clone, has not been run on this layout.
 
-FIGURE_TABLE
+All figures below come from that run on commit 838f6ff, or from the own checks on the same
+layout.
+
+| target (specification) | measured | source | state |
+|---|---|---|---|
+| one relocated line every two cycles at 44 and 36 cycles | 1.968 cycles per line, SWAP_ENTRIES 22 (2.039 at 21, `make grade-swap-sweep`) | sign-off bench, goal | met |
+| map read at one beat a cycle up to the stated read latency | 1.00 beats a cycle at 44 and 60 cycles (directed cases) | make grade-cases | met |
+| same slot: die 81,385 to 81,386 um2, abstract equal to 1.0's | 81,385.8 um2; abstract equal | sign-off goals, rebuilt | met |
+| setup at SS with OCV and 30 ps, clk 909 ps | +43.7 ps (func), +8.50 ns (shift), TNS 0 | sign-off slack | met |
+| hold at SS and FF with 8 ps | +14.0 ps at SS, +8.6 ps at FF (func); +26.6 and +1.7 ps (shift) | sign-off slack | met, thin in shift at FF |
+| port budgets in ns as at 1.0 GHz, no timing exception on the AXI4-Lite ports | met with no false path; port skew 38.5 ps (limit 50) | sign-off slack, clocks | met |
+| skew within 80 ps | 17.1 to 62.6 ps at every corner and mode | signoff/check_clock_tree.py | met |
+| insertion at most 350 ps (420 ps on clk_axi) | 339.7 ps (SS), clk_axi 357.6 ps | signoff/check_clock_tree.py | met |
+| clock-path transition 80 ps, register pins 60 ps at TT | worst 73.6 ps (SS); register pins 46.8 ps | signoff/check_clock_tree.py | met |
+| SLVT at most 28% of cells | 12.4% of 103,339 cells | signoff/check_cells.py | met |
+| hold buffers under 10% of cell area | 5.8% (13,046 buffers) | signoff/check_cells.py | met |
+| idle standard-cell power at most 15% of full load | 13.8% (4.19 mW idle, 30.27 mW busy, TT) | signoff/idle_power.py | met |
+| floorplan, pins and 16 balanced chains | pass; chains of 1,722 or 1,723 flops; scan shift passes | flow/check_floorplan.py, make scan-shift | met |
+| static IR drop within 3% per rail | 1.50% (10.5 mV) | sign-off ir (estimate: SRAM power) | met |
+| DRC, LVS, signals on M1 to M7 | 0 DRC violations beyond the stock classes; LVS passes; 0 router markers | sign-off drc, lvs, routing | met |
+| gate-level simulation, from random and all-ones starts | 24 of 24 items pass | sign-off gatesim | met |
+| four-state simulation, no control output unknown after reset | directed cases pass from X; the released bench from registers at 0 | make grade-cases, make grade-check-bounds-faults | met, see open items |
+| scan capture | hold +1.7 ps at FF, setup met; 8 patterns match the reference | make capture-timing, make scan-capture | met |
+| hand-off views | every views check passes | make views on the grade's layout | met |
+| stuck-at coverage (own fault simulator, one capture) | 60.9% fault coverage, 64.8% test coverage of 882,464 faults | make fault-coverage | measured; no production ATPG |
+| mutants and coverage | 29 of 30 and 19 of 20 caught; 99.7% of lines, 99.1% of branches | sign-off mutants, coverage | met |
+| equivalence | synthesized, placed and routed netlists proven against the grade's RTL | make grade-equivalence, grade-equivalence-layout, sign-off equiv | met |
+| about 90,000 standard cells | 78,316 after synthesis, 103,339 placed | sign-off size | under the estimate |
 
 Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
-OPEN_ITEMS
+Open items: the release run has not been run; hold in mode shift at FF is +1.7 ps (a
+scan hop in the register file); in four-state simulation from X the `clk_axi` domain is
+unknown until the second edge after the power-up reset, because the divider runs in reset,
+so the released bench, which checks the outputs from four cycles into that reset, runs in
+the four-state simulator with its registers starting at 0; a transfer that the AXI4-Lite
+port takes at the first `clk_axi` edge that samples `rst_n` low gets no response; mutant
+survivors 11 and 99 (a unit clock gate held open, the write port's busy flag) have no
+port-visible effect; the stuck-at figure rests on the own one-capture fault simulator
+(doc/release.rst).
 
 ### Releases 1.0 and 1.1 (withdrawn)
 
@@ -88,7 +132,8 @@ early sign-off on the placed layout, and the scan shift and the scan capture of 
 netlist with their planted faults; and the views check, the line-queue assertions on the
 grade's RTL, the worst-path record, the stuck-at fault simulator and the own clock, cell,
 idle-power and parasitics checks, each on planted cases. CI installs g++ and z3 for the
-fault simulator. CI_TIME
+fault simulator. A clean clone of bc60c46 with an empty HOME passed it in 13 min 25 s, beside a whole
+sign-off run; later commits are documents and run records.
 
 `make signoff` signs off release 1.2: it rebuilds the layout and views, runs the planted
 faults of the own checks and the directed cases, then the whole sign-off into
