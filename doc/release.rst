@@ -78,7 +78,7 @@ Sign-off
 ``make signoff SIGNOFF_ARGS=--record`` on commit 838f6ff ended its sign-off with ``SIGNOFF
 PASS tunja_sc_1100: 29 passed`` (not applicable: frozen, antenna, levels, faults, record) in
 1 h 12 min, and ``runs/signoff.csv`` holds its figures (``runs/signoff_1100.rst``). Every own
-check passed on the same layout, on an extraction equal to the run's. The release run has
+check then passed on the run's extraction, and the target ended with exit status 0. The release run has
 not been made.
 
 ==========================================  ====================================  =======================

@@ -62,7 +62,10 @@ clock-path transition 73.6 ps, register clock pins 46.8 ps at TT, SLVT 12.4%, ho
 5.8%, floorplan, pins and 16 chains of 1,722 or 1,723 flops, idle power 13.8% of full load,
 scan shift, every views check, the worst paths (``runs/worst_paths_1100.rst``), capture
 timing (hold +1.7 ps at FF) and simulation (8 patterns), and stuck-at coverage of 60.9%
-(64.8% test coverage) with 8 of its patterns matching the simulation.
+(64.8% test coverage) with 8 of its patterns matching the simulation. After the sign-off,
+``make signoff`` ran the same own checks on the whole run's extraction, and every one
+passed again with the same figures; the target ended with exit status 0 after 1 h 53 min
+in all.
 
 The first layout of the mended RTL (commit 29cf394) had passed the whole sign-off with
 ``--record`` in the same way (29 passed), with the own clock check over the insertion
