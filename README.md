@@ -56,7 +56,7 @@ PASS tunja_sc_1100: 29 passed` (not applicable: frozen, antenna, levels, faults,
 layout, run with its rules beside the sign-off on the extraction of an `--only parasitics`
 run whose SPEF files equal the whole run's past their date line, and again by `make
 signoff` itself on the run's own extraction, which ended with exit status 0 in 1 h 53 min.
-the grade's RTL (`make grade-equivalence grade-equivalence-layout`). `signoff/pending` is
+The synthesized, placed and routed netlists are proven equal to the grade's RTL (`make grade-equivalence grade-equivalence-layout`). `signoff/pending` is
 empty. **Open:** the release run, one uninterrupted `make signoff SIGNOFF_ARGS=--release`
 of the grade from a clean clone, has not been run on this layout.
 
