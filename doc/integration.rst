@@ -317,20 +317,23 @@ Reset
 low for at least 8 ``clk`` cycles (the specification, section Reset), which covers the
 port register, the reset register and the clock gates' enable latches. The port register
 resets all ``clk`` registers on the next edge. The divider keeps running in reset, so
-``clk_axi_phase`` keeps toggling, and takes its reset phase in the last cycle of the
-reset. The ``clk_axi`` reset is held until two ``clk_axi`` edges after the port register
-falls. The utilization table keeps its contents through a reset, and software
-resynchronizes it as the specification describes.
+``clk_axi_phase`` keeps toggling. It is set high at the second ``clk`` edge after the port
+register falls, so ``clk_axi`` rises first one or two cycles after that register falls and
+again four cycles after it. The ``clk_axi`` reset is held until two ``clk_axi`` edges
+after the port register falls. The utilization table keeps its contents through a reset,
+and software resynchronizes it as the specification describes.
 
-From the second ``clk`` edge that samples ``rst_n`` low until the ``clk_axi`` domain leaves
-reset, the AXI4-Lite ready and valid outputs and ``irq`` are low and no new DRAM or CAS
-request is issued. The AXI4-Lite outputs and ``irq`` come from ``clk_axi`` registers alone
-and change only at ``clk_axi`` edges, so they fall at the first ``clk_axi`` edge that
-samples ``rst_n`` low, the first or the second of those edges by the divider phase. A
+From the second ``clk`` edge that samples ``rst_n`` low (the third in a reset from
+power-up) until the ``clk_axi`` domain leaves reset, the AXI4-Lite ready and valid outputs
+and ``irq`` are low and no new DRAM or CAS request is issued. The AXI4-Lite outputs and
+``irq`` come from ``clk_axi`` registers alone and change only at ``clk_axi`` edges, so
+they fall at the first ``clk_axi`` edge that samples ``rst_n`` low, the first or the
+second of those edges by the divider phase, or the third in a reset from power-up. A
 request already at the pins in those first two edges may still be taken. A DRAM or CAS
 response to it is discarded, and an AXI4-Lite transfer taken then gets no response, so the
 chip resets its AXI4-Lite bridge with the block, or has no transfer to the block pending
-when it drives ``rst_n`` low. After ``rst_n`` rises (the interface note, section Meeting points):
+when it drives ``rst_n`` low. After ``rst_n`` rises (the interface note, section Meeting
+points):
 
 - a notice at the pins in the first cycle in which ``rst_n`` is high is applied;
 - for 2,048 cycles the block sends no DRAM or CAS request, and it discards and counts

@@ -20,14 +20,16 @@ other. All other ports are sampled and driven on ``clk``. Release 1.2 runs ``clk
 
 ``rst_n`` is a synchronous, active-low reset for both clocks. It must be held low for at
 least 8 ``clk`` cycles (see the specification, section Reset). From the second ``clk``
-edge that samples it low until the ``clk_axi`` domain leaves reset, the AXI4-Lite ready
-and valid outputs and ``irq`` are low, and no new DRAM or CAS request is issued. The
-AXI4-Lite outputs and ``irq`` change only at ``clk_axi`` edges. They fall at the first
-``clk_axi`` edge that samples ``rst_n`` low, which is the first or the second of those
-``clk`` edges, depending on the divider phase. A request already at the pins in those
-first two edges may still be taken. A DRAM or CAS response to it falls in the quiet window
-after reset and is discarded, and an AXI4-Lite transfer taken then gets no response. The
-divider keeps running in reset, and ``clk_axi_phase`` keeps marking its edges.
+edge that samples it low (the third in a reset from power-up) until the ``clk_axi`` domain
+leaves reset, the AXI4-Lite ready and valid outputs and ``irq`` are low, and no new DRAM
+or CAS request is issued. The AXI4-Lite outputs and ``irq`` change only at ``clk_axi``
+edges. They fall at the first ``clk_axi`` edge that samples ``rst_n`` low, which is the
+first or the second of those ``clk`` edges, depending on the divider phase, or the third
+in a reset from power-up. A request already at the pins in those first two edges may still
+be taken. A DRAM or CAS response to it falls in the quiet window after reset and is
+discarded, and an AXI4-Lite transfer taken then gets no response. The divider keeps
+running in reset, and ``clk_axi_phase`` keeps marking its edges. After a reset, one
+``clk_axi`` period can last three ``clk`` cycles.
 
 Formats
 -------

@@ -472,15 +472,15 @@ Reset
 -----
 
 ``rst_n`` is registered at the port, and that register resets every ``clk`` register on
-the next edge. The divider keeps running, so the ``clk_axi`` registers take the
-``clk_axi`` reset at their own edges, and it is set high in the last cycle of the reset,
-when ``rst_n`` has risen at the port, so ``clk_axi`` rises first two cycles after the
-reset register falls. The ``clk_axi`` reset rises at the first ``clk`` edge after the
-reset register that is no ``clk_axi`` edge, and is held over the first two ``clk_axi``
-edges after the reset register falls. The utilization table keeps its contents. The
-minimum ``rst_n`` length of 8 cycles covers the port register, the reset register and the
-clock gates' enable latches, with margin for the reset's own buffer tree. The epoch
-restarts at 0, and entries keep their close epochs.
+the next edge. The divider keeps running and is set high at the second ``clk`` edge after
+the reset register falls, so ``clk_axi`` rises first one or two cycles after that register
+falls and again four cycles after it. The ``clk_axi`` registers take the ``clk_axi`` reset
+at their own edges. The ``clk_axi`` reset rises at the first ``clk`` edge after the reset
+register that is no ``clk_axi`` edge, and is held over the first two ``clk_axi`` edges
+after the reset register falls. The utilization table keeps its contents. The minimum
+``rst_n`` length of 8 cycles covers the port register, the reset register and the clock
+gates' enable latches, with margin for the reset's own buffer tree. The epoch restarts at
+0, and entries keep their close epochs.
 
 After reset the cleaner has lost its victims, destinations and pending swaps. Software
 resynchronizes through the indirect registers: every VICTIM entry is written back as
