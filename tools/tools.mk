@@ -78,6 +78,12 @@ define simulate_from_zero
 poppy sim --timescale 1ns/100fs --x-initial 0 --top $(1) $(2) $(STDCELL_MODELS)
 endef
 
+# The same with the registers of every instance of MODULE starting at values drawn from
+# SEED, for a power-up from an arbitrary state: $(call simulate_from_random,TOP,FILES,MODULE,SEED)
+define simulate_from_random
+poppy sim --timescale 1ns/100fs --two-state=random:$(4) --two-state-module $(3) --top $(1) $(2) $(STDCELL_MODELS)
+endef
+
 # A parameter of the simulated top, set on the command line: $(call top_parameter,NAME,VALUE)
 top_parameter = -G $(1)=$(2)
 
