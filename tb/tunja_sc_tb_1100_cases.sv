@@ -8,9 +8,10 @@ module tunja_sc_tb_1100_cases;
          tunja_sc_tb_pkg::R_FLUSH_WAIT, tunja_sc_tb_pkg::R_CMD, tunja_sc_tb_pkg::R_ARG_LO,
          tunja_sc_tb_pkg::R_ARG_HI, tunja_sc_tb_pkg::R_TABLE_LO, tunja_sc_tb_pkg::R_TABLE_HI,
          tunja_sc_tb_pkg::R_FREE_PUSH, tunja_sc_tb_pkg::R_RELEASED_POP,
-         tunja_sc_tb_pkg::R_CNT_MOVED, tunja_sc_tb_pkg::R_CNT_CLOSED;
+         tunja_sc_tb_pkg::R_CNT_MOVED, tunja_sc_tb_pkg::R_CNT_CLOSED, tunja_sc_tb_pkg::R_ID,
+         tunja_sc_tb_pkg::R_IRQ_STATUS, tunja_sc_tb_pkg::R_IRQ_ENABLE;
   import tunja_sc_tb_pkg::OP_INIT, tunja_sc_tb_pkg::OP_OPEN, tunja_sc_tb_pkg::OP_CLOSE,
-         tunja_sc_tb_pkg::OP_READ, tunja_sc_tb_pkg::OP_EPOCH;
+         tunja_sc_tb_pkg::OP_READ, tunja_sc_tb_pkg::OP_EPOCH, tunja_sc_tb_pkg::OP_WRITE;
   import tunja_sc_tb_pkg::ST_CLOSED, tunja_sc_tb_pkg::ST_VICTIM;
   import tunja_sc_tb_pkg::RESP_OK, tunja_sc_tb_pkg::RESP_SLVERR;
   import tunja_sc_tb_pkg::SEG_SLOTS, tunja_sc_tb_pkg::MAP_BEATS;
@@ -52,6 +53,9 @@ module tunja_sc_tb_1100_cases;
   logic         cas_rsp_valid = 1'b0;
   logic [4:0]   cas_rsp_tag = '0;
   logic         cas_rsp_pass = 1'b0;
+  logic         ntc_valid = 1'b0;
+  logic [31:0]  ntc_location = '0;
+  logic [13:0]  ntc_slot = '0;
 
   // AXI4-LITE
   logic [11:0]  s_axil_awaddr = '0;
@@ -98,10 +102,10 @@ module tunja_sc_tb_1100_cases;
     .cas_rsp_valid     (cas_rsp_valid),
     .cas_rsp_tag       (cas_rsp_tag),
     .cas_rsp_pass      (cas_rsp_pass),
-    .ntc_valid         (1'b0),
+    .ntc_valid         (ntc_valid),
     .ntc_line          (31'h0),
-    .ntc_location      (32'h0),
-    .ntc_slot          (14'h0),
+    .ntc_location      (ntc_location),
+    .ntc_slot          (ntc_slot),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
@@ -881,6 +885,776 @@ module tunja_sc_tb_1100_cases;
                      status[12:8], burst_taken, burst_epoch, want));
   endtask
 
+  // CLK_AXI EDGES AND PORT HANDSHAKES
+  // The cases below judge the port against the divided clock itself. Handshakes are logged
+  // at each clk_axi edge with the values that the edge samples, and numbered by that edge.
+  int              axi_rises = 0;
+  int              low_axi_edges = 0;
+  int              aw_hs = 0;
+  int              w_hs = 0;
+  int              ar_hs = 0;
+  int              b_hs = 0;
+  int              r_hs = 0;
+  int              aw_hs_edge = 0;
+  int              w_hs_edge = 0;
+  int              ar_hs_edge = 0;
+  int              b_hs_edge = 0;
+  int              r_hs_edge = 0;
+  longint unsigned aw_hs_cycle = 0;
+  int              b_hs_resp = 0;
+  int              r_hs_resp = 0;
+  logic [31:0]     r_hs_data = '0;
+  longint unsigned axi_rise_cycle [$];
+
+  always @(posedge dut.clk_axi) begin
+    axi_rises++;
+    axi_rise_cycle.push_back(cycle);
+    low_axi_edges = rst_n ? 0 : low_axi_edges + 1;
+    if (s_axil_awvalid && s_axil_awready === 1'b1) begin
+      aw_hs++;
+      aw_hs_edge = axi_rises;
+      aw_hs_cycle = cycle;
+    end
+    if (s_axil_wvalid && s_axil_wready === 1'b1) begin
+      w_hs++;
+      w_hs_edge = axi_rises;
+    end
+    if (s_axil_arvalid && s_axil_arready === 1'b1) begin
+      ar_hs++;
+      ar_hs_edge = axi_rises;
+    end
+    if (s_axil_bready && s_axil_bvalid === 1'b1) begin
+      b_hs++;
+      b_hs_edge = axi_rises;
+      b_hs_resp = int'(s_axil_bresp);
+    end
+    if (s_axil_rready && s_axil_rvalid === 1'b1) begin
+      r_hs++;
+      r_hs_edge = axi_rises;
+      r_hs_resp = int'(s_axil_rresp);
+      r_hs_data = s_axil_rdata;
+    end
+  end
+
+  // PORT EDGE MONITOR
+  // With edge_checks set: the AXI4-Lite outputs and irq change only at clk_axi edges,
+  // clk_axi_phase marks exactly the clk cycles that begin a clk_axi period, in reset too,
+  // and the readies, valids and irq are low from the first clk_axi edge that samples rst_n
+  // low. The rising edges of BVALID, RVALID and irq are numbered by clk_axi edge.
+  bit          edge_checks = 0;
+  logic [41:0] port_prev = '0;
+  int          rises_prev = 0;
+  int          b_rise_edge = 0;
+  int          r_rise_edge = 0;
+  int          irq_rise_edge = 0;
+  int          irq_fall_edge = 0;
+  int          status_set_edge = 0;
+  logic [3:0]  irq_status_prev = '0;
+
+  function automatic logic [41:0] port_outputs();
+    return {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready,
+            s_axil_rvalid, s_axil_rresp, s_axil_rdata, irq};
+  endfunction
+
+  always @(negedge clk) begin
+    if (edge_checks && released_edges >= 4) begin
+      if (port_outputs() !== port_prev && axi_rises == rises_prev)
+        fail($sformatf("AXI4-Lite output or irq changed at a clk edge that is no clk_axi edge (%h to %h)",
+                       port_prev, port_outputs()));
+      if (axi_rises - rises_prev > 1)
+        fail("two clk_axi edges in one clk cycle");
+      if ((axi_rises != rises_prev) != (clk_axi_phase === 1'b1))
+        fail($sformatf("clk_axi_phase %b in a clk cycle %s a clk_axi period", clk_axi_phase,
+                       axi_rises != rises_prev ? "that begins" : "that does not begin"));
+      if (!rst_n && low_axi_edges >= 1 &&
+          {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq} !== 6'b0)
+        fail($sformatf("AXI ready or valid output or irq not low after the clk_axi edge that sampled rst_n low (%0d clk edges into the reset)",
+                       low_edges));
+    end
+    if (s_axil_bvalid === 1'b1 && port_prev[39] !== 1'b1)
+      b_rise_edge = axi_rises;
+    if (s_axil_rvalid === 1'b1 && port_prev[35] !== 1'b1)
+      r_rise_edge = axi_rises;
+    if (irq === 1'b1 && port_prev[0] !== 1'b1)
+      irq_rise_edge = axi_rises;
+    if (irq === 1'b0 && port_prev[0] === 1'b1)
+      irq_fall_edge = axi_rises;
+    if ((dut.u_regs.irq_status & ~irq_status_prev) != 4'd0)
+      status_set_edge = axi_rises;
+    irq_status_prev = dut.u_regs.irq_status;
+    port_prev = port_outputs();
+    rises_prev = axi_rises;
+  end
+
+  // EPOCH TRACE
+  // With +trace_epoch, every change of the command queue's head, the EPOCH strobe, INIT_BUSY
+  // and the ranker's epoch state is printed with its clk cycle.
+  bit trace_epoch = 0;
+  logic [15:0] epoch_trace_prev = '0;
+
+  always @(negedge clk) begin
+    logic [15:0] now;
+    now = {dut.u_regs.cmd_full, dut.u_regs.cmd_q_op[0], dut.epoch_advance, dut.epoch_ready,
+           dut.init_busy, dut.u_rank.epochs_pending, dut.cur_epoch[2:0]};
+    if (trace_epoch && now !== epoch_trace_prev)
+      $display("trace cycle %0d: queue %b head op %0d epoch_advance %b epoch_ready %b init_busy %b pending %0d epoch %0d ranker state %0d",
+               cycle, dut.u_regs.cmd_full, dut.u_regs.cmd_q_op[0], dut.epoch_advance, dut.epoch_ready,
+               dut.init_busy, dut.u_rank.epochs_pending, dut.cur_epoch, dut.u_rank.state);
+    epoch_trace_prev = now;
+  end
+
+  // Handshakes at clk_axi edges that sampled rst_n low, with the clk edge of the reset
+  int taken_in_reset [int];
+
+  always @(posedge dut.clk_axi) begin
+    if (!rst_n && ((s_axil_awvalid && s_axil_awready === 1'b1) || (s_axil_arvalid && s_axil_arready === 1'b1)))
+      taken_in_reset[low_edges]++;
+  end
+
+  // CYCLE-LEVEL MASTER
+  // Requests are raised at a falling edge, and each valid falls at the falling edge after
+  // its handshake. With drop_in_reset, the valids also fall once two clk edges have sampled
+  // rst_n low, as a master in reset does.
+  bit cycle_master = 0;
+  bit drop_in_reset = 0;
+  int aw_base = 0;
+  int w_base = 0;
+  int ar_base = 0;
+
+  bit raised_aw = 0;
+  bit raised_w = 0;
+  bit raised_ar = 0;
+
+  always @(negedge clk) begin
+    bit in_reset;
+    in_reset = drop_in_reset && !rst_n && low_edges >= 2;
+    if (cycle_master) begin
+      if (raised_aw && (aw_hs != aw_base || in_reset)) begin
+        raised_aw = 0;
+        s_axil_awvalid = 1'b0;
+      end
+      if (raised_w && (w_hs != w_base || in_reset)) begin
+        raised_w = 0;
+        s_axil_wvalid = 1'b0;
+      end
+      if (raised_ar && (ar_hs != ar_base || in_reset)) begin
+        raised_ar = 0;
+        s_axil_arvalid = 1'b0;
+      end
+    end
+  end
+
+  // The valids of the tasks above are left alone while these raise none.
+  task automatic raise_aw(input logic [11:0] addr);
+    aw_base = aw_hs;
+    raised_aw = 1;
+    s_axil_awaddr = addr;
+    s_axil_awvalid = 1'b1;
+  endtask
+
+  task automatic raise_w(input logic [31:0] data, input logic [3:0] strb = 4'hF);
+    w_base = w_hs;
+    raised_w = 1;
+    s_axil_wdata = data;
+    s_axil_wstrb = strb;
+    s_axil_wvalid = 1'b1;
+  endtask
+
+  task automatic raise_ar(input logic [11:0] addr);
+    ar_base = ar_hs;
+    raised_ar = 1;
+    s_axil_araddr = addr;
+    s_axil_arvalid = 1'b1;
+  endtask
+
+  task automatic wait_b(input int count, input string what);
+    for (int n = 0; n < 400 && b_hs < count; n++)
+      @(negedge clk);
+    if (b_hs < count)
+      fail($sformatf("%s: no write response", what));
+  endtask
+
+  task automatic wait_r(input int count, input string what);
+    for (int n = 0; n < 400 && r_hs < count; n++)
+      @(negedge clk);
+    if (r_hs < count)
+      fail($sformatf("%s: no read response", what));
+  endtask
+
+  // RESETS AGAINST THE PORT
+  // A FREE_PUSH write and a STATUS read are raised at the start of a clk_axi period, or one
+  // cycle into it, and a reset of `length` cycles begins `delay` cycles later; with `gap`
+  // set, a second reset of `second` cycles follows `gap` cycles after the first ends. After
+  // the last release a new FREE_PUSH and STATUS read are raised at once. A transfer taken
+  // before the reset may be answered before it or not at all, the new one must be taken by
+  // the ninth clk edge after rst_n rises, and only the new push may be in the FIFO.
+  task automatic reset_trial(input int length, input int delay, input int shift, input int gap,
+                             input int second);
+    int b_at_release;
+    int r_at_release;
+    logic [31:0] status;
+    string what;
+    what = $sformatf("reset of %0d cycles %0d cycles after a transfer, shift %0d, gap %0d, second %0d",
+                     length, delay, shift, gap, second);
+    drop_in_reset = 1;
+    wait_phase(1'b1);
+    repeat (shift) @(negedge clk);
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    if (delay >= 0) begin
+      raise_aw(R_FREE_PUSH);
+      raise_w(32'd500);
+      raise_ar(R_STATUS);
+      repeat (delay) @(negedge clk);
+      @(posedge clk);
+      reset_cycles = length;
+    end else begin
+      // The reset first, and the transfer -delay falling edges into it
+      @(posedge clk);
+      reset_cycles = length;
+      repeat (-delay) @(negedge clk);
+      #0.01;
+      raise_aw(R_FREE_PUSH);
+      raise_w(32'd500);
+      raise_ar(R_STATUS);
+    end
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    if (gap > 0) begin
+      repeat (gap - 1) @(negedge clk);
+      @(posedge clk);
+      reset_cycles = second;
+      wait (rst_n === 1'b0);
+      wait (rst_n === 1'b1);
+    end
+
+    // The first transfer after the release
+    b_at_release = b_hs;
+    r_at_release = r_hs;
+    raise_aw(R_FREE_PUSH);
+    raise_w(32'd600);
+    raise_ar(R_STATUS);
+    for (int n = 0; n < 40 && aw_hs == aw_base; n++)
+      @(negedge clk);
+    if (aw_hs == aw_base)
+      fail($sformatf("%s: first write after the release not taken", what));
+    else if (aw_hs_cycle > reset_rise + 9)
+      fail($sformatf("%s: first write after the release taken at clk edge %0d after rst_n rose, expected by the ninth",
+                     what, aw_hs_cycle - reset_rise));
+    wait_b(b_at_release + 1, what);
+    wait_r(r_at_release + 1, what);
+    repeat (8) @(negedge clk);
+    if (b_hs != b_at_release + 1 || b_hs_resp != RESP_OK)
+      fail($sformatf("%s: %0d write responses after the release, the last %0d, expected one OKAY",
+                     what, b_hs - b_at_release, b_hs_resp));
+    if (r_hs != r_at_release + 1 || r_hs_resp != RESP_OK || r_hs_data[20:16] != 5'd0)
+      fail($sformatf("%s: %0d read responses after the release, the last %0d with FREE_LEVEL %0d, expected one OKAY with 0",
+                     what, r_hs - r_at_release, r_hs_resp, r_hs_data[20:16]));
+    drop_in_reset = 0;
+    reg_read(R_STATUS, status);
+    if (status[20:16] != 5'd1)
+      fail($sformatf("%s: FREE_LEVEL %0d after the first push that followed the reset, expected 1",
+                     what, status[20:16]));
+  endtask
+
+  task automatic test_reset_port();
+    wait_reset_done();
+    edge_checks = 1;
+    cycle_master = 1;
+    for (int shift = 0; shift < 2; shift++)
+      for (int length = 8; length <= 20; length++)
+        for (int delay = -2; delay <= 7; delay++)
+          reset_trial(length, delay, shift, 0, 0);
+    for (int shift = 0; shift < 2; shift++)
+      for (int gap = 1; gap <= 12; gap++)
+        for (int delay = 0; delay <= 3; delay++)
+          reset_trial(8, delay, shift, gap, 8 + gap % 2);
+    foreach (taken_in_reset[edge_number])
+      $display("reset_port: %0d transfers taken at clk edge %0d of a reset", taken_in_reset[edge_number], edge_number);
+    $display("reset_port: %0d clk_axi edges checked", axi_rises);
+  endtask
+
+  // POWER-UP OUTPUTS
+  // The AXI4-Lite readies and valids and irq must be low from the third clk edge that
+  // samples rst_n low in a reset from power-up. From X the divider has no known phase until
+  // the reset has ended, so this run passes only from drawn register values.
+  task automatic test_power_up();
+    int bad;
+    bad = 0;
+    for (int n = 0; n < 12; n++) begin
+      @(negedge clk);
+      if (low_edges >= 3 &&
+          {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq} !== 6'b0) begin
+        if (bad == 0)
+          fail($sformatf("AXI4-Lite ready or valid output or irq %b, not low, %0d clk edges into the power-up reset",
+                         {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq},
+                         low_edges));
+        bad++;
+      end
+    end
+    $display("power_up: outputs not low in %0d of the checked cycles of the reset", bad);
+    wait_reset_done();
+  endtask
+
+  // RESPONSE EDGES
+  // BVALID rises two clk_axi edges after the later of the AW and W handshakes, one for a
+  // write refused for its offset; RVALID two edges after the AR handshake.
+  task automatic timed_write(input logic [11:0] addr, input logic [31:0] data, input int w_late,
+                             input int want_edges, input int want_resp, input string what);
+    int count;
+    int last;
+    wait_phase(1'b1);
+    s_axil_bready = 1'b1;
+    count = b_hs;
+    raise_aw(addr);
+    repeat (2 * w_late) @(negedge clk);
+    raise_w(data);
+    wait_b(count + 1, what);
+    last = aw_hs_edge > w_hs_edge ? aw_hs_edge : w_hs_edge;
+    if (b_rise_edge - last != want_edges || b_hs_resp != want_resp)
+      fail($sformatf("%s: BVALID rose %0d clk_axi edges after the last of AW and W was taken, response %0d; expected %0d and %0d",
+                     what, b_rise_edge - last, b_hs_resp, want_edges, want_resp));
+  endtask
+
+  task automatic timed_read(input logic [11:0] addr, input int want_resp, input logic [31:0] want,
+                            input string what);
+    int count;
+    wait_phase(1'b1);
+    s_axil_rready = 1'b1;
+    count = r_hs;
+    raise_ar(addr);
+    wait_r(count + 1, what);
+    if (r_rise_edge - ar_hs_edge != 2 || r_hs_resp != want_resp || r_hs_data !== want)
+      fail($sformatf("%s: RVALID rose %0d clk_axi edges after AR was taken with %0d and %h; expected 2, %0d and %h",
+                     what, r_rise_edge - ar_hs_edge, r_hs_resp, r_hs_data, want_resp, want));
+  endtask
+
+  // A write and a read of one register, the read's request raised `offset` clk_axi periods
+  // after the write's (negative: before). The read returns the new value only if it acts at
+  // a later edge than the write.
+  task automatic ordered_pair(input logic [11:0] waddr, input logic [31:0] wdata,
+                              input logic [11:0] raddr, input logic [31:0] mask,
+                              input logic [31:0] old_value, input logic [31:0] new_value,
+                              input int offset, input string what);
+    int bcount;
+    int rcount;
+    int w_act;
+    int r_act;
+    logic [31:0] want;
+    wait_phase(1'b1);
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    bcount = b_hs;
+    rcount = r_hs;
+    if (offset < 0) begin
+      raise_ar(raddr);
+      repeat (-2 * offset) @(negedge clk);
+      raise_aw(waddr);
+      raise_w(wdata);
+    end else begin
+      raise_aw(waddr);
+      raise_w(wdata);
+      repeat (2 * offset) @(negedge clk);
+      raise_ar(raddr);
+    end
+    wait_b(bcount + 1, what);
+    wait_r(rcount + 1, what);
+    w_act = (aw_hs_edge > w_hs_edge ? aw_hs_edge : w_hs_edge) + 1;
+    r_act = ar_hs_edge + 1;
+    want = r_act > w_act ? new_value : old_value;
+    if ((r_hs_data & mask) !== want)
+      fail($sformatf("%s, read %0d periods after the write (acting at edge %0d of the write's): read %h, expected %h",
+                     what, offset, r_act - w_act, r_hs_data & mask, want));
+  endtask
+
+  task automatic test_axi_edges();
+    logic [31:0] data;
+    logic [31:0] status;
+    int count;
+    int act;
+    wait_reset_done();
+    edge_checks = 1;
+    cycle_master = 1;
+
+    // Response edges
+    timed_write(R_CTRL, 32'h80, 0, 2, RESP_OK, "CTRL write");
+    timed_write(R_DATA_BASE, 32'h0, 3, 2, RESP_OK, "DATA_BASE write, W three periods after AW");
+    timed_write(R_FREE_PUSH, 32'd7, 0, 2, RESP_OK, "FREE_PUSH write");
+    timed_write(R_FREE_PUSH, 32'd8, 2, 2, RESP_OK, "FREE_PUSH write, W two periods after AW");
+    timed_write(R_IRQ_STATUS, 32'h0, 0, 2, RESP_OK, "IRQ_STATUS write");
+    timed_write(R_CMD, cmd_word(0, 0), 0, 2, RESP_SLVERR, "CMD write of OP 0");
+    timed_write(12'h100, 32'h0, 0, 1, RESP_SLVERR, "write to an unlisted offset");
+    timed_write(R_ID, 32'h0, 0, 1, RESP_SLVERR, "write to ID");
+    timed_write(12'h006, 32'h0, 0, 1, RESP_SLVERR, "write to an unaligned offset");
+    timed_read(R_ID, RESP_OK, 32'h5C5C_0001, "read of ID");
+    timed_read(12'h100, RESP_SLVERR, 32'h0, "read of an unlisted offset");
+    timed_read(R_CMD, RESP_SLVERR, 32'h0, "read of CMD");
+    timed_read(R_CTRL, RESP_OK, 32'h80, "read of CTRL");
+
+    // Read and write of one register
+    for (int offset = -2; offset <= 2; offset++) begin
+      reg_write(R_CTRL, 32'h80);
+      ordered_pair(R_CTRL, 32'h90, R_CTRL, 32'hFF, 32'h80, 32'h90, offset, "CTRL");
+      reg_write(R_COLD_AGE, 32'd3);
+      ordered_pair(R_COLD_AGE, 32'd9, R_COLD_AGE, 32'h1F, 32'd3, 32'd9, offset, "COLD_AGE");
+    end
+    for (int offset = -2; offset <= 2; offset++) begin
+      reg_read(R_STATUS, status);
+      ordered_pair(R_FREE_PUSH, 32'd20 + offset, R_STATUS, 32'h001F_0000, {11'h0, 5'(status[20:16]), 16'h0},
+                   {11'h0, 5'(status[20:16] + 1), 16'h0}, offset, "FREE_PUSH against STATUS.FREE_LEVEL");
+    end
+    for (int offset = -2; offset <= 2; offset++) begin
+      command(OP_READ, 5);
+      repeat (40) @(negedge clk);
+      ordered_pair(R_IRQ_STATUS, 32'h8, R_IRQ_STATUS, 32'h8, 32'h8, 32'h0, offset, "W1C of CMD_DONE against IRQ_STATUS");
+    end
+
+    // irq one edge after IRQ_STATUS or IRQ_ENABLE
+    reg_write(R_IRQ_STATUS, 32'hF);
+    command(OP_READ, 5);
+    repeat (40) @(negedge clk);
+    count = b_hs;
+    timed_write(R_IRQ_ENABLE, 32'h8, 0, 2, RESP_OK, "IRQ_ENABLE write");
+    act = (aw_hs_edge > w_hs_edge ? aw_hs_edge : w_hs_edge) + 1;
+    if (irq !== 1'b1 || irq_rise_edge != act + 1)
+      fail($sformatf("irq %b, rose at edge %0d of the IRQ_ENABLE write's acting edge, expected 1 at +1",
+                     irq, irq_rise_edge - act));
+    timed_write(R_IRQ_STATUS, 32'h8, 0, 2, RESP_OK, "W1C of CMD_DONE");
+    act = (aw_hs_edge > w_hs_edge ? aw_hs_edge : w_hs_edge) + 1;
+    if (irq !== 1'b0 || irq_fall_edge != act + 1)
+      fail($sformatf("irq %b, fell at edge %0d of the W1C's acting edge, expected 0 at +1",
+                     irq, irq_fall_edge - act));
+    command(OP_READ, 6);
+    repeat (40) @(negedge clk);
+    if (irq !== 1'b1 || irq_rise_edge != status_set_edge + 1)
+      fail($sformatf("irq %b, rose at edge %0d of the edge that set CMD_DONE, expected 1 at +1",
+                     irq, irq_rise_edge - status_set_edge));
+    reg_write(R_IRQ_ENABLE, 32'h0);
+    reg_write(R_IRQ_STATUS, 32'hF);
+
+    // BREADY and RREADY held low
+    reg_read(R_STATUS, status);
+    wait_phase(1'b1);
+    s_axil_bready = 1'b0;
+    count = b_hs;
+    raise_aw(R_FREE_PUSH);
+    raise_w(32'd40);
+    repeat (6) @(negedge clk);
+    for (int n = 0; n < 100; n++) begin
+      @(negedge clk);
+      if (s_axil_bvalid !== 1'b1 || s_axil_bresp !== 2'(RESP_OK) || s_axil_awready !== 1'b0 ||
+          s_axil_wready !== 1'b0) begin
+        fail($sformatf("BREADY low: BVALID %b BRESP %0d AWREADY %b WREADY %b after %0d cycles",
+                       s_axil_bvalid, s_axil_bresp, s_axil_awready, s_axil_wready, n));
+        break;
+      end
+    end
+    wait_phase(1'b1);
+    s_axil_bready = 1'b1;
+    wait_b(count + 1, "write held by BREADY");
+    expect_reg(R_STATUS, {status[31:21], 5'(status[20:16] + 1), status[15:0]}, "STATUS after one push held by BREADY");
+
+    reg_read(R_STATUS, status);
+    wait_phase(1'b1);
+    s_axil_rready = 1'b0;
+    count = r_hs;
+    raise_ar(R_STATUS);
+    repeat (6) @(negedge clk);
+    data = s_axil_rdata;
+    fork
+      begin
+        reg_write(R_FREE_PUSH, 32'd41);
+        reg_write(R_FREE_PUSH, 32'd42);
+      end
+      for (int n = 0; n < 100; n++) begin
+        @(negedge clk);
+        if (s_axil_rvalid !== 1'b1 || s_axil_rdata !== status || s_axil_arready !== 1'b0) begin
+          fail($sformatf("RREADY low: RVALID %b RDATA %h (expected %h) ARREADY %b after %0d cycles",
+                         s_axil_rvalid, s_axil_rdata, status, s_axil_arready, n));
+          break;
+        end
+      end
+    join
+    wait_phase(1'b1);
+    s_axil_rready = 1'b1;
+    wait_r(count + 1, "read held by RREADY");
+    if (r_hs_data !== status)
+      fail($sformatf("read held by RREADY returned %h, expected %h", r_hs_data, status));
+    expect_reg(R_STATUS, {status[31:21], 5'(status[20:16] + 2), status[15:0]}, "STATUS after two pushes");
+    $display("axi_edges: %0d clk_axi edges checked", axi_rises);
+  endtask
+
+  // W1C AGAINST A DROP EVENT
+  // Notice A and notice B one cycle apart: B is dropped and its flag event falls in its
+  // cycle 2, reaching IRQ_STATUS at the clk_axi edge that ends that cycle or at the next
+  // edge. A W1C of bit 2 acts at a fixed edge, and B is moved around it. With the flag clear
+  // before, it reads set afterwards exactly when B's edge is the W1C's edge or later.
+  task automatic test_w1c_event();
+    longint unsigned base;
+    longint unsigned port_b;
+    longint unsigned event_edge;
+    longint unsigned act_edge;
+    logic [31:0] data;
+    bit want;
+    int count;
+    wait_reset_done();
+    edge_checks = 1;
+    cycle_master = 1;
+    for (int k = -8; k <= 5; k++) begin
+      reg_write(R_IRQ_STATUS, 32'hF);
+      s_axil_bready = 1'b1;
+      count = b_hs;
+      wait_phase(1'b1);
+      base = cycle;            // a clk_axi edge
+      act_edge = base + 12;    // AW and W raised four periods on, taken at base + 10
+      port_b = act_edge + longint'(k) - 3;
+      event_edge = (port_b + 3 - base) % 2 == 0 ? port_b + 3 : port_b + 4;
+      fork
+        begin
+          repeat (8) @(negedge clk);
+          raise_aw(R_IRQ_STATUS);
+          raise_w(32'h4);
+        end
+        begin
+          while (cycle < port_b - 2)
+            @(negedge clk);
+          ntc_location = make_loc(900, 0, 1);
+          ntc_slot = 14'd0;
+          ntc_valid = 1'b1;
+          @(negedge clk);
+          ntc_location = make_loc(904, 0, 1);
+          @(negedge clk);
+          ntc_valid = 1'b0;
+        end
+      join
+      wait_b(count + 1, "W1C of NOTICE_ERROR");
+      if (aw_hs_cycle != act_edge - 2)
+        fail($sformatf("W1C taken at cycle %0d, planned %0d", aw_hs_cycle, act_edge - 2));
+      repeat (8) @(negedge clk);
+      reg_read(R_IRQ_STATUS, data);
+      want = event_edge >= act_edge;
+      $display("drop event %0d cycles from the W1C's acting edge: NOTICE_ERROR %b", longint'(event_edge) - longint'(act_edge), data[2]);
+      if (data[2] !== want)
+        fail($sformatf("drop event at edge %0d of the W1C's: NOTICE_ERROR reads %b, expected %b",
+                       longint'(event_edge) - longint'(act_edge), data[2], want));
+    end
+  endtask
+
+  // EPOCH BEHIND A RUNNING INIT
+  // An EPOCH queued while INIT runs waits behind it like every command, so STATUS.EPOCH does
+  // not move while STATUS.INIT_BUSY is set.
+  task automatic test_epoch_behind_init();
+    logic [31:0] status;
+    int start_epoch;
+    int moved_busy;
+    longint unsigned start;
+    setup();
+    reg_read(R_STATUS, status);
+    start_epoch = int'(status[12:8]);
+    start = cycle;
+    command(OP_INIT, 0);
+    command(OP_EPOCH, 0);
+    moved_busy = 0;
+    do begin
+      reg_read(R_STATUS, status);
+      if (status[0] && int'(status[12:8]) != start_epoch && moved_busy == 0) begin
+        moved_busy = 1;
+        fail($sformatf("STATUS.EPOCH reads %0d with INIT_BUSY set, %0d cycles after the INIT write began; an EPOCH queued behind INIT advanced from %0d before INIT ended",
+                       status[12:8], cycle - start, start_epoch));
+      end
+    end while (status[0] && cycle < start + 10000);
+    $display("INIT ended %0d cycles after its write began, STATUS.EPOCH %0d", cycle - start, status[12:8]);
+    start = cycle;
+    while (int'(status[12:8]) == start_epoch && cycle < start + 20000) begin
+      repeat (256) @(negedge clk);
+      reg_read(R_STATUS, status);
+    end
+    if (int'(status[12:8]) != (start_epoch + 1) % 32)
+      fail($sformatf("STATUS.EPOCH reads %0d after one EPOCH from %0d", status[12:8], start_epoch));
+  endtask
+
+  // EPOCH THEN CLOSE
+  // The close epoch that a CLOSE queued right behind an EPOCH takes, with the ranker idle.
+  // The interface note states the outcome only for a CLOSE queued before the EPOCH.
+  task automatic test_epoch_then_close();
+    localparam int SEGMENT = 210;
+    logic [31:0] status;
+    logic [38:0] entry;
+    int start_epoch;
+    setup();
+    command(OP_OPEN, SEGMENT);
+    repeat (12000) @(negedge clk);
+    reg_read(R_STATUS, status);
+    start_epoch = int'(status[12:8]);
+    reg_write(R_ARG_LO, {15'd1, 17'd1});
+    reg_write(R_ARG_HI, 32'h0);
+    command(OP_EPOCH, 0);
+    command(OP_CLOSE, SEGMENT);
+    repeat (20000) @(negedge clk);
+    reg_read(R_STATUS, status);
+    table_read(SEGMENT, entry);
+    $display("EPOCH then CLOSE with the ranker idle: epoch %0d before, %0d after; the CLOSE took close epoch %0d",
+             start_epoch, status[12:8], entry[36:32]);
+    if (int'(status[12:8]) != (start_epoch + 1) % 32)
+      fail($sformatf("STATUS.EPOCH %0d after one EPOCH from %0d", status[12:8], start_epoch));
+    if (entry[38:37] != 2'(ST_CLOSED))
+      fail($sformatf("segment %0d state %0d after CLOSE", SEGMENT, entry[38:37]));
+  endtask
+
+  // EPOCH THEN CLOSE WITH A PASS RUNNING
+  // The first EPOCH starts a pass at once. A second EPOCH and a CLOSE queued behind it then
+  // run while that pass lasts: the CLOSE takes the epoch of the first advance only.
+  task automatic test_epoch_then_close_busy();
+    localparam int SEGMENT = 211;
+    logic [31:0] status;
+    logic [38:0] entry;
+    int start_epoch;
+    setup();
+    command(OP_OPEN, SEGMENT);
+    repeat (12000) @(negedge clk);
+    reg_read(R_STATUS, status);
+    start_epoch = int'(status[12:8]);
+    reg_write(R_ARG_LO, {15'd1, 17'd1});
+    reg_write(R_ARG_HI, 32'h0);
+    command(OP_EPOCH, 0);
+    command(OP_EPOCH, 0);
+    command(OP_CLOSE, SEGMENT);
+    table_read(SEGMENT, entry);
+    reg_read(R_STATUS, status);
+    $display("EPOCH, EPOCH, CLOSE with the first pass running: epoch %0d before, %0d at the READ; the CLOSE took close epoch %0d",
+             start_epoch, status[12:8], entry[36:32]);
+    repeat (20000) @(negedge clk);
+    reg_read(R_STATUS, status);
+    $display("STATUS.EPOCH %0d once both passes have run", status[12:8]);
+    if (int'(status[12:8]) != (start_epoch + 2) % 32)
+      fail($sformatf("STATUS.EPOCH %0d after two EPOCHs from %0d", status[12:8], start_epoch));
+  endtask
+
+  // EPOCH AND CLOSE QUEUED TOGETHER
+  // INIT, a READ, an EPOCH and a CLOSE are queued in that order with the ranker idle. The
+  // READ and everything behind it wait for INIT, then run one a cycle, so the CLOSE writes
+  // its entry before the EPOCH's pass has started.
+  task automatic test_epoch_close_queued();
+    localparam int SEGMENT = 213;
+    logic [31:0] status;
+    logic [38:0] entry;
+    int start_epoch;
+    setup();
+    repeat (12000) @(negedge clk);
+    reg_read(R_STATUS, status);
+    start_epoch = int'(status[12:8]);
+    reg_write(R_ARG_LO, {15'd1, 17'd1});
+    reg_write(R_ARG_HI, 32'h0);
+    command(OP_INIT, 0);
+    command(OP_READ, 4);
+    command(OP_EPOCH, 0);
+    command(OP_CLOSE, SEGMENT);
+    do
+      reg_read(R_STATUS, status);
+    while (status[0] || status[1]);
+    repeat (100) @(negedge clk);
+    table_read(SEGMENT, entry);
+    reg_read(R_STATUS, status);
+    $display("INIT, READ, EPOCH, CLOSE queued together: epoch %0d before, %0d after; the CLOSE took close epoch %0d",
+             start_epoch, status[12:8], entry[36:32]);
+    if (int'(status[12:8]) != (start_epoch + 1) % 32)
+      fail($sformatf("STATUS.EPOCH %0d after one EPOCH from %0d", status[12:8], start_epoch));
+  endtask
+
+  // EIGHTH EPOCH AT THE HEAD
+  // Nine EPOCHs with the ranker idle: the first starts a pass, seven wait in the ranker and
+  // the ninth at the head of the queue. A READ behind it completes only once the next pass
+  // has started.
+  task automatic test_epoch_eighth();
+    logic [31:0] status;
+    logic [31:0] high;
+    int start_epoch;
+    int resp;
+    longint unsigned acted_at;
+    longint unsigned start;
+    setup();
+    repeat (12000) @(negedge clk);
+    reg_read(R_STATUS, status);
+    start_epoch = int'(status[12:8]);
+    for (int i = 0; i < 9; i++)
+      command(OP_EPOCH, 0);
+    command(OP_READ, 3);
+    start = cycle;
+    do begin
+      reg_read(R_TABLE_HI, high);
+      reg_read(R_STATUS, status);
+      if (high[31] && int'(status[12:8]) == (start_epoch + 1) % 32)
+        fail($sformatf("READ behind the EPOCH waiting at the head completed %0d cycles after it was queued, before the next pass started (STATUS.EPOCH %0d)",
+                       cycle - start, status[12:8]));
+    end while (!high[31] && cycle < start + 30000);
+    $display("READ behind the waiting EPOCH completed %0d cycles after it was queued, STATUS.EPOCH %0d",
+             cycle - start, status[12:8]);
+    if (!high[31])
+      fail("READ behind the waiting EPOCH never completed");
+  endtask
+
+  // THIRTEEN EPOCHS
+  // With the ranker idle the first EPOCH starts a pass, seven wait in the ranker and four in
+  // the queue, so the thirteenth finds the queue full and is refused with SLVERR.
+  task automatic test_epoch_thirteen();
+    logic [31:0] status;
+    int resp;
+    int resps [13];
+    longint unsigned acted_at;
+    setup();
+    repeat (12000) @(negedge clk);
+    for (int i = 0; i < 13; i++) begin
+      axi_write(R_CMD, cmd_word(OP_EPOCH, 0), resp, acted_at);
+      resps[i] = resp;
+    end
+    reg_read(R_STATUS, status);
+    $display("thirteen EPOCHs: responses %p, STATUS %h", resps, status);
+    for (int i = 0; i < 12; i++)
+      if (resps[i] != RESP_OK)
+        fail($sformatf("EPOCH %0d of thirteen answered %0d, expected OKAY", i + 1, resps[i]));
+    if (resps[12] != RESP_SLVERR || !status[1])
+      fail($sformatf("thirteenth EPOCH answered %0d with CMD_FULL %b, expected SLVERR with CMD_FULL 1",
+                     resps[12], status[1]));
+  endtask
+
+  // RESET WITH EPOCHS PENDING
+  // Eleven EPOCHs fill the ranker's count and the queue; a reset then clears them all, so
+  // the epoch restarts at 0 and stays there, and the queue takes commands at once.
+  task automatic test_epoch_reset();
+    logic [31:0] status;
+    int taken;
+    int resp;
+    longint unsigned acted_at;
+    setup();
+    reg_write(R_CTRL, 32'h80);
+    taken = 0;
+    for (int i = 0; i < 11; i++) begin
+      axi_write(R_CMD, cmd_word(OP_EPOCH, 0), resp, acted_at);
+      taken += int'(resp == RESP_OK);
+    end
+    reg_read(R_STATUS, status);
+    $display("epoch_reset: %0d EPOCHs taken, STATUS %h before the reset", taken, status);
+    @(posedge clk);
+    reset_cycles = 8;
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    repeat (16) @(negedge clk);
+    reg_read(R_STATUS, status);
+    if (status[12:8] != 5'd0 || status[1])
+      fail($sformatf("STATUS %h after the reset: EPOCH %0d, CMD_FULL %b, expected 0 and 0",
+                     status, status[12:8], status[1]));
+    repeat (30000) @(negedge clk);
+    reg_read(R_STATUS, status);
+    if (status[12:8] != 5'd0)
+      fail($sformatf("STATUS.EPOCH %0d 30,000 cycles after a reset with EPOCHs pending, expected 0",
+                     status[12:8]));
+    for (int i = 0; i < 4; i++) begin
+      axi_write(R_CMD, cmd_word(OP_READ, i), resp, acted_at);
+      if (resp != RESP_OK)
+        fail($sformatf("READ %0d after the reset answered %0d", i, resp));
+    end
+  endtask
+
   // RUN
   task automatic finish_run();
     $display("test %s: %0d cycles, %0d errors", test, cycle, errors);
@@ -896,6 +1670,7 @@ module tunja_sc_tb_1100_cases;
       period_ns = 0.909;
     if (!$value$plusargs("test=%s", test))
       test = "";
+    trace_epoch = $test$plusargs("trace_epoch");
     fork
       forever #(period_ns / 2.0) clk = ~clk;
     join_none
@@ -914,6 +1689,17 @@ module tunja_sc_tb_1100_cases;
       "eight_victims":             test_eight_victims();
       "map_rate":                  test_map_rate();
       "epoch_queue":               test_epoch_queue();
+      "reset_port":                test_reset_port();
+      "power_up":                  test_power_up();
+      "axi_edges":                 test_axi_edges();
+      "w1c_event":                 test_w1c_event();
+      "epoch_behind_init":         test_epoch_behind_init();
+      "epoch_then_close":          test_epoch_then_close();
+      "epoch_reset":               test_epoch_reset();
+      "epoch_then_close_busy":     test_epoch_then_close_busy();
+      "epoch_thirteen":            test_epoch_thirteen();
+      "epoch_eighth":              test_epoch_eighth();
+      "epoch_close_queued":        test_epoch_close_queued();
       default:                     fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
