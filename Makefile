@@ -623,8 +623,9 @@ include flow1100/grade.mk
 # fail on the current RTL and stay in as misses: epoch_behind_init, and power_up in four
 # states, where the divider has no known phase until the power-up reset has ended.
 REVIEW_CASES = $(GRADE_BUILD)/review_cases
-REVIEW_RUNS := reset_port axi_edges w1c_event power_up epoch_behind_init epoch_then_close \
-  epoch_then_close_busy epoch_close_queued epoch_eighth epoch_thirteen epoch_reset
+REVIEW_RUNS := reset_port reset_pending_dram reset_pending_cas axi_edges w1c_event power_up \
+  epoch_behind_init epoch_then_close epoch_then_close_busy epoch_close_queued epoch_eighth \
+  epoch_thirteen epoch_reset
 REVIEW_RANDOM_RUNS := reset_port axi_edges power_up
 REVIEW_SEED ?= 1
 REVIEW_FILES = $(MACRO_MODELS) $(GRADE_RTL) build/eco/tb/tunja_sc_tb_pkg.sv tb/tunja_sc_tb_1100_cases.sv

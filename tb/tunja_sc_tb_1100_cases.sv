@@ -240,6 +240,8 @@ module tunja_sc_tb_1100_cases;
     dram[map_beat(seg, slot)] = beat;
   endfunction
 
+  bit              dram_hold = 0;
+
   always @(negedge clk) begin
     logic [511:0] beat;
     dram_wr_req_ready = 1'b1;
@@ -260,8 +262,8 @@ module tunja_sc_tb_1100_cases;
       dram_rd_rsp_valid = 1'b0;
     end
 
-    dram_rd_req_ready = 1'b1;
-    if (rst_n && dram_rd_req_valid === 1'b1) begin
+    dram_rd_req_ready = !dram_hold;
+    if (rst_n && dram_rd_req_valid === 1'b1 && !dram_hold) begin
       rd_due.push_back(cycle + longint'(dram_latency));
       rd_data.push_back(dram.exists(dram_rd_req_addr) ? dram[dram_rd_req_addr] : '0);
       rd_outstanding++;
@@ -1617,6 +1619,60 @@ module tunja_sc_tb_1100_cases;
                      resps[12], status[1]));
   endtask
 
+  // REQUEST PENDING AT A RESET
+  // A DRAM read (or a CAS request) is held at the pins by its ready, and a
+  // reset of eight cycles starts five cycles later. The run reports the clk edge of the
+  // reset after which its valid is low and whether it was taken.
+  task automatic test_reset_pending(input bit is_cas);
+    localparam int VICTIM = 20;
+    string port;
+    logic [31:0] addr;
+    int fell;
+    port = is_cas ? "cas" : "dram";
+    dram_latency = 44;
+    xlat_latency = 36;
+    xlat_hold = is_cas;
+    setup();
+    for (int seg = 100; seg < 104; seg++)
+      reg_write(R_FREE_PUSH, seg);
+    reg_write(R_CTRL, 32'h81);
+    fill_segment(VICTIM, 64, 1, 1, 0, 0);
+    command(OP_OPEN, VICTIM);
+    close_segment(VICTIM, 64, 64);
+    for (int n = 0; n < 60000; n++) begin
+      @(negedge clk);
+      if ((is_cas ? cas_req_valid : dram_rd_req_valid) === 1'b1)
+        break;
+    end
+    if ((is_cas ? cas_req_valid : dram_rd_req_valid) !== 1'b1) begin
+      fail($sformatf("no %s request within 60,000 cycles", port));
+      return;
+    end
+    dram_hold = !is_cas;
+    addr = is_cas ? cas_req_expected : dram_rd_req_addr;
+    repeat (5) begin
+      @(negedge clk);
+      if ((is_cas ? cas_req_valid : dram_rd_req_valid) !== 1'b1 ||
+          (is_cas ? cas_req_expected : dram_rd_req_addr) !== addr)
+        fail($sformatf("%s request withdrawn or changed while held before the reset", port));
+    end
+    @(posedge clk);
+    reset_cycles = 8;
+    fell = 0;
+    wait (rst_n === 1'b0);
+    while (!rst_n) begin
+      @(negedge clk);
+      if (fell == 0 && (is_cas ? cas_req_valid : dram_rd_req_valid) !== 1'b1)
+        fell = low_edges;
+    end
+    $display("reset_pending: the held %s request's valid is low from clk edge %0d of the reset on, without a transfer",
+             port, fell);
+    if (fell != 2)
+      fail($sformatf("held %s request withdrawn after clk edge %0d of the reset, expected the second", port, fell));
+    dram_hold = 0;
+    xlat_hold = 0;
+  endtask
+
   // RESET WITH EPOCHS PENDING
   // Eleven EPOCHs fill the ranker's count and the queue; a reset then clears them all, so
   // the epoch restarts at 0 and stays there, and the queue takes commands at once.
@@ -1696,6 +1752,8 @@ module tunja_sc_tb_1100_cases;
       "epoch_behind_init":         test_epoch_behind_init();
       "epoch_then_close":          test_epoch_then_close();
       "epoch_reset":               test_epoch_reset();
+      "reset_pending_dram":        test_reset_pending(0);
+      "reset_pending_cas":         test_reset_pending(1);
       "epoch_then_close_busy":     test_epoch_then_close_busy();
       "epoch_thirteen":            test_epoch_thirteen();
       "epoch_eighth":              test_epoch_eighth();
