@@ -1185,6 +1185,10 @@ module tunja_sc_tb_1100_cases;
     bad = 0;
     for (int n = 0; n < 12; n++) begin
       @(negedge clk);
+      $display("power_up cycle %0d: rst_n %b, %0d edges low, readies, valids and irq %b, clk_axi_phase %b",
+               cycle, rst_n, low_edges,
+               {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq},
+               clk_axi_phase);
       if (low_edges >= 3 &&
           {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq} !== 6'b0) begin
         if (bad == 0)
@@ -1195,6 +1199,13 @@ module tunja_sc_tb_1100_cases;
       end
     end
     $display("power_up: outputs not low in %0d of the checked cycles of the reset", bad);
+    while (!rst_n || released_edges < 4) begin
+      @(negedge clk);
+      $display("power_up cycle %0d: rst_n %b, %0d edges high, readies, valids and irq %b, clk_axi_phase %b",
+               cycle, rst_n, released_edges,
+               {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq},
+               clk_axi_phase);
+    end
     wait_reset_done();
   endtask
 
