@@ -1140,7 +1140,9 @@ module tunja_sc_tb_1100_cases;
       @(negedge clk);
     if (aw_hs == aw_base)
       fail($sformatf("%s: first write after the release not taken", what));
-    else if (aw_hs_cycle > reset_rise + 9)
+    else
+      first_taken[int'(aw_hs_cycle - reset_rise)]++;
+    if (aw_hs != aw_base && aw_hs_cycle > reset_rise + 9)
       fail($sformatf("%s: first write after the release taken at clk edge %0d after rst_n rose, expected by the ninth",
                      what, aw_hs_cycle - reset_rise));
     wait_b(b_at_release + 1, what);
@@ -1159,6 +1161,8 @@ module tunja_sc_tb_1100_cases;
                      what, status[20:16]));
   endtask
 
+  int first_taken [int];   // trials by the clk edge after rst_n rose that took the first write
+
   task automatic test_reset_port();
     wait_reset_done();
     edge_checks = 1;
@@ -1171,6 +1175,8 @@ module tunja_sc_tb_1100_cases;
       for (int gap = 1; gap <= 12; gap++)
         for (int delay = 0; delay <= 3; delay++)
           reset_trial(8, delay, shift, gap, 8 + gap % 2);
+    foreach (first_taken[edge_number])
+      $display("reset_port: first write after the release taken at clk edge %0d in %0d trials", edge_number, first_taken[edge_number]);
     foreach (taken_in_reset[edge_number])
       $display("reset_port: %0d transfers taken at clk edge %0d of a reset", taken_in_reset[edge_number], edge_number);
     $display("reset_port: %0d clk_axi edges checked", axi_rises);
