@@ -218,6 +218,7 @@ module sc_regfile
   logic [CMD_DEPTH-1:0] cmd_kept;
   logic                 cmd_pop;
   logic                 head_epoch;
+  logic                 epoch_go;
   logic                 init_queued;
   logic                 init_busy_q;
   logic [ENTRY_W-1:0]   table_data;
@@ -689,9 +690,11 @@ module sc_regfile
 
   // COMMAND QUEUE
   // Entry 0 is the head, so the command port comes straight from registers. An EPOCH at
-  // the head goes to the ranker instead of the table unit, once the ranker can take it.
+  // the head goes to the ranker instead of the table unit, once the ranker can take it and
+  // no INIT runs, so that it keeps its place behind an INIT as every command does.
   assign head_epoch = cmd_q_op[0] == OP_EPOCH;
-  assign cmd_pop = cmd_full[0] && (head_epoch ? epoch_ready : cmd_ready);
+  assign epoch_go = epoch_ready && !init_busy;
+  assign cmd_pop = cmd_full[0] && (head_epoch ? epoch_go : cmd_ready);
 
   always_comb begin
     for (int i = 0; i < CMD_DEPTH; i++) begin
@@ -741,7 +744,7 @@ module sc_regfile
   end
 
   assign cmd_valid = cmd_full[0] && !head_epoch && !rst;
-  assign epoch_advance = cmd_full[0] && head_epoch && epoch_ready && !rst;
+  assign epoch_advance = cmd_full[0] && head_epoch && epoch_go && !rst;
   assign cmd_op    = cmd_q_op[0];
   assign cmd_add   = cmd_q_add[0];
   assign cmd_seg   = cmd_q_seg[0];
