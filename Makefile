@@ -600,7 +600,7 @@ ci:
 
 ci-function: eco-tb
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function
-	$(MAKE) -j1 grade-unit grade-cases
+	$(MAKE) -j1 grade-unit grade-cases grade-more-cases
 
 ci-layout:
 	$(MAKE) -j1 grade-global-place grade-equivalence grade-place grade-check-floorplan grade-check-flow-faults grade-early
@@ -616,42 +616,3 @@ ci-faults:
 include eco/eco.mk
 include flow1100/grade.mk
 
-# REVIEW CASES OF THE GRADE
-# Directed cases of the grade's reset, EPOCH queue and AXI4-Lite response timing, on the
-# cases bench in four states, then the port and power-up runs again from drawn register
-# values. They are not in the sign-off's list, so make grade-cases stays as it was. Two runs
-# fail on the current RTL and stay in as misses: epoch_behind_init, and power_up in four
-# states, where the divider has no known phase until the power-up reset has ended.
-REVIEW_CASES = $(GRADE_BUILD)/review_cases
-REVIEW_RUNS := reset_port reset_pending_dram reset_pending_cas axi_edges w1c_event power_up \
-  epoch_behind_init epoch_then_close epoch_then_close_busy epoch_close_queued epoch_eighth \
-  epoch_thirteen epoch_reset
-REVIEW_RANDOM_RUNS := reset_port axi_edges power_up
-REVIEW_SEED ?= 1
-REVIEW_FILES = $(MACRO_MODELS) $(GRADE_RTL) build/eco/tb/tunja_sc_tb_pkg.sv tb/tunja_sc_tb_1100_cases.sv
-
-# $(call review_verdict,LOG,NAME): PASS or FAIL from the log's last line and its errors
-define review_verdict
-if [ "$$(tail -n 1 $(1))" = "BENCH PASS" ] && ! grep -qiE 'BENCH FAIL|^%?(error|fatal)' $(1); then \
-  echo "PASS $(2)"; \
-else \
-  echo "FAIL $(2): $$(grep -m1 -iE 'BENCH FAIL|^%?(error|fatal)|exit status' $(1) || tail -n 1 $(1))"; failed=$$((failed + 1)); \
-fi
-endef
-
-grade-review-cases: eco-tb
-	rm -rf $(REVIEW_CASES) && mkdir -p $(REVIEW_CASES)
-	failed=0; \
-	for run in $(REVIEW_RUNS); do \
-	  log=$(REVIEW_CASES)/$$run.log; \
-	  $(call simulate,$(GRADE_CASES_TOP),$(REVIEW_FILES) +test=$$run) < /dev/null > $$log 2>&1 || echo "simulation exit status $$?" >> $$log; \
-	  $(call review_verdict,$$log,$$run); \
-	done; \
-	for run in $(REVIEW_RANDOM_RUNS); do \
-	  log=$(REVIEW_CASES)/$${run}_random$(REVIEW_SEED).log; \
-	  $(call simulate_from_random,$(GRADE_CASES_TOP),$(REVIEW_FILES) +test=$$run,tunja_sc,$(REVIEW_SEED)) < /dev/null > $$log 2>&1 || echo "simulation exit status $$?" >> $$log; \
-	  $(call review_verdict,$$log,$${run} from drawn values); \
-	done; \
-	[ $$failed -eq 0 ] || { echo "FAIL grade-review-cases: $$failed run(s) failed"; exit 1; }
-
-.PHONY: grade-review-cases

@@ -150,6 +150,50 @@ grade-cases: eco-tb
 
 .PHONY: grade-cases
 
+# RESET, EPOCH AND AXI4-LITE CASES
+# More runs of the cases bench, on the reset and clock root, the EPOCH queue and the
+# AXI4-Lite response edges, in four states and then from drawn register values. A run in
+# GRADE_CASES_MISSES fails on the grade's RTL and stays in as a listed miss: power_up in four
+# states, where the running divider has no known phase until the power-up reset has ended.
+# A listed miss that passes fails the target, so that the list stays true.
+GRADE_MORE_CASES = $(GRADE_BUILD)/more_cases
+GRADE_MORE_RUNS := reset_port reset_pending_dram reset_pending_cas axi_edges w1c_event power_up \
+  epoch_behind_init epoch_then_close epoch_then_close_busy epoch_close_queued epoch_eighth \
+  epoch_thirteen epoch_reset
+GRADE_RANDOM_RUNS := reset_port axi_edges power_up
+GRADE_CASES_MISSES := power_up
+GRADE_RANDOM_SEED ?= 1
+
+# $(call case_verdict,LOG,NAME,MISS): PASS, FAIL or MISS from the log's last line and its errors
+define case_verdict
+if [ "$$(tail -n 1 $(1))" = "BENCH PASS" ] && ! grep -qiE 'BENCH FAIL|^%?(error|fatal)' $(1); then \
+  if [ -n "$(3)" ]; then echo "FAIL $(2): a listed miss passes"; failed=$$((failed + 1)); else echo "PASS $(2)"; fi; \
+elif [ -n "$(3)" ]; then \
+  echo "MISS $(2) (listed): $$(grep -m1 -iE 'BENCH FAIL|^%?(error|fatal)|exit status' $(1) || tail -n 1 $(1))"; \
+else \
+  echo "FAIL $(2): $$(grep -m1 -iE 'BENCH FAIL|^%?(error|fatal)|exit status' $(1) || tail -n 1 $(1))"; failed=$$((failed + 1)); \
+fi
+endef
+
+grade-more-cases: eco-tb
+	rm -rf $(GRADE_MORE_CASES) && mkdir -p $(GRADE_MORE_CASES)
+	failed=0; \
+	for run in $(GRADE_MORE_RUNS); do \
+	  log=$(GRADE_MORE_CASES)/$$run.log; miss=$$(echo " $(GRADE_CASES_MISSES) " | grep -o " $$run " || true); \
+	  $(call simulate,$(GRADE_CASES_TOP),$(MACRO_MODELS) $(GRADE_RTL) $(GRADE_CASES_FILES) +test=$$run) < /dev/null > $$log 2>&1 \
+	    || echo "simulation exit status $$?" >> $$log; \
+	  $(call case_verdict,$$log,$$run,$$miss); \
+	done; \
+	for run in $(GRADE_RANDOM_RUNS); do \
+	  log=$(GRADE_MORE_CASES)/$${run}_random$(GRADE_RANDOM_SEED).log; \
+	  $(call simulate_from_random,$(GRADE_CASES_TOP),$(MACRO_MODELS) $(GRADE_RTL) $(GRADE_CASES_FILES) +test=$$run,tunja_sc,$(GRADE_RANDOM_SEED)) \
+	    < /dev/null > $$log 2>&1 || echo "simulation exit status $$?" >> $$log; \
+	  $(call case_verdict,$$log,$$run from drawn values,); \
+	done; \
+	[ $$failed -eq 0 ] || { echo "FAIL grade-more-cases: $$failed run(s) failed"; exit 1; }
+
+.PHONY: grade-more-cases
+
 # EQUIVALENCE
 # The grade's synthesized netlist against its RTL, then the layout's netlist against the
 # synthesized one, register by register with scan_en held low.
@@ -166,7 +210,7 @@ grade-signoff-faults: $(GRADE_FLOW)/8_final.odb
 	$(MAKE) --no-print-directory check-signoff-faults check-views-faults check-worst-paths-faults
 	$(MAKE) --no-print-directory check-scan-faults NETLIST=$(GRADE_FLOW)/8_final.v RESULTS=$(GRADE_BUILD)/checks
 
-grade-signoff: $(GRADE_FLOW)/tunja_sc.gds grade-view-models grade-signoff-faults grade-cases eco-tb
+grade-signoff: $(GRADE_FLOW)/tunja_sc.gds grade-view-models grade-signoff-faults grade-cases grade-more-cases eco-tb
 	$(call signoff_release,tunja_sc_1100,$(GRADE_CONFIG),grade-layout-checks)
 
 .PHONY: grade-signoff grade-signoff-faults
