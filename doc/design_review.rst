@@ -377,3 +377,64 @@ Release 1.2), in the integration notes and in the grade's limits.
 The reviewer also read the ``cells`` limit as the planned size and proposed 90,000. This
 was not taken: the limits set ``cells`` at twice the planned size so that synthesis
 settings alone cannot trip the size check, and the die goal bounds the area.
+
+Release 1.2 RTL cases
+---------------------
+
+The grade's RTL, after its mends of the reset and clock root, the EPOCH queue and the
+AXI4-Lite response timing, was worked through by cases in simulation and read against the
+interface note. The cases are the runs of ``make grade-more-cases`` (the verification
+notes, section Reset, EPOCH and AXI4-Lite cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-01
+     - An INIT and then an EPOCH are queued. The EPOCH left the queue on ``epoch_ready``
+       alone, so STATUS.EPOCH advanced and its pass started about 2,040 cycles before the
+       INIT ended, although commands run in order.
+     - medium
+     - The EPOCH head leaves the queue only with ``init_busy`` low (RTL).
+     - test ``epoch_behind_init`` (directed cases)
+   * - R-02
+     - A CLOSE queued after an EPOCH took the old epoch or the new one by the timing of
+       the EPOCH's pass, and no document gave the outcome.
+     - medium
+     - The interface note (Commands) states it, and how software gets the advanced epoch.
+     - tests ``epoch_then_close``, ``epoch_then_close_busy``, ``epoch_close_queued``
+   * - R-03
+     - A four-state simulation from X sees the AXI4-Lite outputs, ``irq`` and
+       ``clk_axi_phase`` unknown through the whole power-up reset, while the documents said
+       they were low from its third edge.
+     - low
+     - The interface note and the integration notes state the four-state behaviour, and
+       how a chip simulation starts the divider. The RTL is unchanged: a running divider
+       cannot leave X without being held.
+     - test ``power_up``, a listed miss in four states, passing from drawn values
+   * - R-04
+     - A DRAM read or CAS request held at the pins was withdrawn at the second edge of a
+       reset, against the rule that valid stays high until the transfer.
+     - low
+     - The interface note states the withdrawal, and the integration notes what the
+       controller and the translation block do with it.
+     - tests ``reset_pending_dram``, ``reset_pending_cas``
+   * - R-05
+     - An AXI4-Lite transfer is taken at the first ``clk_axi`` edge that samples ``rst_n``
+       low, while the ``clk`` logic can already be in reset, and gets no response.
+     - low
+     - The specification (Reset) states it as the one transfer taken into logic going
+       into reset. The readies for that edge are set a period earlier, so no RTL can
+       refuse it.
+     - test ``reset_port``
+   * - R-06
+     - ``epoch_advance`` and ``rank_ready`` are gates of registers, while the
+       specification said that signals into a gated unit come from registers.
+     - low
+     - The specification (Unit boundaries) names the two.
+     - read only

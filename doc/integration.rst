@@ -332,8 +332,13 @@ second of those edges by the divider phase, or the third in a reset from power-u
 request already at the pins in those first two edges may still be taken. A DRAM or CAS
 response to it is discarded, and an AXI4-Lite transfer taken then gets no response, so the
 chip resets its AXI4-Lite bridge with the block, or has no transfer to the block pending
-when it drives ``rst_n`` low. After ``rst_n`` rises (the interface note, section Meeting
-points):
+when it drives ``rst_n`` low. A DRAM or CAS request not taken by the second edge is
+withdrawn, and the controller and the translation block drop it or are reset with the
+block. A chip simulation from X sees the AXI4-Lite outputs, ``irq`` and ``clk_axi_phase``
+unknown until the third ``clk`` edge after the power-up reset (``clk_axi_phase`` until the
+fourth), because the divider has no reset. It starts the divider register
+(``u_clocks.divider``) at 0, or judges these ports from there. After ``rst_n`` rises (the
+interface note, section Meeting points):
 
 - a notice at the pins in the first cycle in which ``rst_n`` is high is applied;
 - for 2,048 cycles the block sends no DRAM or CAS request, and it discards and counts

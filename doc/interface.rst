@@ -29,7 +29,10 @@ in a reset from power-up. A request already at the pins in those first two edges
 be taken. A DRAM or CAS response to it falls in the quiet window after reset and is
 discarded, and an AXI4-Lite transfer taken then gets no response. The divider keeps
 running in reset, and ``clk_axi_phase`` keeps marking its edges. After a reset, one
-``clk_axi`` period can last three ``clk`` cycles.
+``clk_axi`` period can last three ``clk`` cycles. The divider has no reset, so a
+four-state simulation from X sees the AXI4-Lite ready and valid outputs and ``irq``
+unknown until the third ``clk`` edge after ``rst_n`` rises from the power-up reset, and
+``clk_axi_phase`` until the fourth.
 
 Formats
 -------
@@ -90,11 +93,12 @@ dram_wr_req_data       out   512    beat
 dram_wr_req_strb       out   64     byte enables; byte i is data bits 8i+7:8i
 =====================  ====  =====  ================================================
 
-A request transfers in a cycle in which valid and ready are both high. Valid, once
-high, stays high with its address and data unchanged until the transfer. The block
-keeps at most 64 reads outstanding and accepts a response in every cycle. The
-controller must return every read within 2,048 cycles and make an accepted write
-visible to every read that it accepts later.
+A request transfers in a cycle in which valid and ready are both high. Valid, once high,
+stays high with its address and data unchanged until the transfer or a reset. A request
+not taken by the second ``clk`` edge that samples ``rst_n`` low is withdrawn, and the
+controller drops it. The block keeps at most 64 reads outstanding and accepts a response
+in every cycle. The controller must return every read within 2,048 cycles and make an
+accepted write visible to every read that it accepts later.
 
 Translation side (west)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,11 +122,12 @@ ntc_location           in    32     location of the dead copy
 ntc_slot               in    14     slot of the dead copy in its segment
 =====================  ====  =====  ================================================
 
-The translation block swaps atomically: on a pass the pointer takes ``cas_req_new``
-and ``cas_req_slot``. It keeps the slot with the pointer because the slot of a
-relocated line cannot be derived from its location, and returns it in ``ntc_slot``
-when that line is rewritten. Tags of outstanding requests are distinct. Every
-request is answered within 2,048 cycles, in any order.
+The translation block swaps atomically: on a pass the pointer takes ``cas_req_new`` and
+``cas_req_slot``. It keeps the slot with the pointer because the slot of a relocated line
+cannot be derived from its location, and returns it in ``ntc_slot`` when that line is
+rewritten. ``cas_req_valid`` follows the DRAM side's rule, reset included. Tags of
+outstanding requests are distinct. Every request is answered within 2,048 cycles, in any
+order.
 
 A notice is sent after the expander has cleared the live bit of the dead copy's
 reverse-map entry in DRAM. Notices come at most one every two cycles. A notice in the
@@ -226,8 +231,9 @@ Commands
 ~~~~~~~~
 
 A write to CMD queues the command with the current CMD_ARG value. The queue holds four
-commands besides a running INIT. A write while it is full is refused with SLVERR, nothing is queued, and
-STATUS.CMD_FULL shows the condition. Commands run in order.
+commands besides a running INIT. A write while it is full is refused with SLVERR, nothing
+is queued, and STATUS.CMD_FULL shows the condition. Commands leave the queue in order, and
+none leaves it while an INIT runs.
 
 ====  =======  ===============================================================
 OP    name     effect on the entry of SEGMENT
@@ -244,8 +250,11 @@ OP    name     effect on the entry of SEGMENT
 
 The ranker holds up to seven EPOCH commands. An eighth waits at the head of the queue, and
 the commands behind it wait with it, until a pass has started. A CLOSE queued before an
-EPOCH takes the epoch before the advance. Queuing a READ clears TABLE_DATA_HI.VALID. IRQ_STATUS.CMD_DONE is set when an INIT or a
-READ completes.
+EPOCH takes the epoch before the advance. A CLOSE queued after an EPOCH takes the epoch as
+it stands when the CLOSE acts, which includes that EPOCH's advance only once its pass has
+started. Software that needs the advanced epoch in a CLOSE writes the CLOSE once
+STATUS.EPOCH has moved. Queuing a READ clears TABLE_DATA_HI.VALID. IRQ_STATUS.CMD_DONE is
+set when an INIT or a READ completes.
 
 ADD takes its argument from CMD_ARG_LO alone. Both counts wrap modulo their widths, so a
 field of all ones (0x7FFF lines, 0x1FFFF granules) subtracts one. ADD raises no interrupt

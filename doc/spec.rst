@@ -475,12 +475,16 @@ Reset
 the next edge. The divider keeps running and is set high at the second ``clk`` edge after
 the reset register falls, so ``clk_axi`` rises first one or two cycles after that register
 falls and again four cycles after it. The ``clk_axi`` registers take the ``clk_axi`` reset
-at their own edges. The ``clk_axi`` reset rises at the first ``clk`` edge after the reset
-register that is no ``clk_axi`` edge, and is held over the first two ``clk_axi`` edges
-after the reset register falls. The utilization table keeps its contents. The minimum
-``rst_n`` length of 8 cycles covers the port register, the reset register and the clock
-gates' enable latches, with margin for the reset's own buffer tree. The epoch restarts at
-0, and entries keep their close epochs.
+at their own edges. An AXI4-Lite transfer can still be taken at the first ``clk_axi`` edge
+that samples ``rst_n`` low, because the readies that the edge samples were set in the
+period before. It gets no response. This is the one transfer that a port takes into logic
+going into reset, and an AXI4-Lite master reset by the same ``rst_n`` forgets it at that
+edge. The ``clk_axi`` reset rises at the first ``clk`` edge after the reset register that
+is no ``clk_axi`` edge, and is held over the first two ``clk_axi`` edges after the reset
+register falls. The utilization table keeps its contents. The minimum ``rst_n`` length of
+8 cycles covers the port register, the reset register and the clock gates' enable latches,
+with margin for the reset's own buffer tree. The epoch restarts at 0, and entries keep
+their close epochs.
 
 After reset the cleaner has lost its victims, destinations and pending swaps. Software
 resynchronizes through the indirect registers: every VICTIM entry is written back as
@@ -513,7 +517,7 @@ Unit boundaries
 
 Every handshake transfers in a cycle with valid and ready high; a valid stays up with its
 fields until the transfer. Pulses last one cycle. Signals into a gated unit come from
-registers.
+registers, except ``epoch_advance`` and ``rank_ready``, which are gates of registers.
 
 ====================  ====================  ===========================================
 signals               from, to              meaning

@@ -363,7 +363,7 @@ Directed cases
 
 Five rules need a stimulus of their own that the frozen dispatcher cannot give: a full
 destination closes, a CLOSE in the sweep after reset starts a pass, all eight slots fill,
-the map is read at full rate, and EPOCH keeps its place in the command queue. Their seven
+the map is read at full rate, and EPOCH keeps its place in the command queue. Their eight
 runs stand in a second bench top, ``tb/tunja_sc_tb_1100_cases.sv``, with its own ``dut``, DRAM
 and translation models and AXI4-Lite master, and the frozen package's constants. The
 sign-off takes it as an extra bench (``[[extra_bench]]`` in
@@ -407,12 +407,82 @@ four-state simulator and fails on any run that does not end in ``BENCH PASS``. C
        pass of its own
      - writes to the full queue answered OKAY, the epoch advanced during INIT, 10 where 14
        was due
+   * - ``epoch_behind_init``
+     - an EPOCH written right behind an INIT leaves STATUS.EPOCH unchanged while
+       STATUS.INIT_BUSY is set, and advances it by one after the INIT
+     - STATUS read with INIT_BUSY 1 and the advanced epoch, 30 cycles after the INIT write
+       began (the RTL of commit 4b3a263)
 
 Each run's failure on the earlier RTL was seen on a copy of the RTL of commit ce9fdf5 or,
 for ``full_destination_mid_beat``, of the first mend; ``eight_victims`` was also seen to
-fail through ``make grade-cases`` with only that mend undone. The seven runs take about
-5 s together. ``map_rate`` passes at 61 cycles too (0.98 beats a cycle), so it does not
+fail through ``make grade-cases`` with only that mend undone. The eight runs take about
+6 s together. ``map_rate`` passes at 61 cycles too (0.98 beats a cycle), so it does not
 pin the limit at exactly 60.
+
+Reset, EPOCH and AXI4-Lite cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-more-cases`` runs thirteen more runs of the cases bench in the four-state
+simulator, and ``reset_port``, ``axi_edges`` and ``power_up`` again with the registers of
+``tunja_sc`` starting at drawn values (seed 1). CI and ``make signoff`` run it. A run named
+in ``GRADE_CASES_MISSES`` stays in as a listed miss, and the target fails if a listed miss
+passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - requires
+   * - ``reset_port``
+     - 356 resets of 8 to 20 cycles in both divider phases, back-to-back resets with 1 to
+       12 cycles between them, a FREE_PUSH write and a STATUS read raised from 2 cycles
+       into the reset to 7 before it: the AXI4-Lite outputs and ``irq`` change only at
+       ``clk_axi`` edges, ``clk_axi_phase`` marks exactly the cycles that begin a
+       ``clk_axi`` period, the readies, valids and ``irq`` are low from the first
+       ``clk_axi`` edge that samples ``rst_n`` low, a transfer taken in the reset gets no
+       response, and the first write after each release is taken by the ninth ``clk`` edge
+   * - ``reset_pending_dram``, ``reset_pending_cas``
+     - a map read or a CAS request held at the pins for 5 cycles is withdrawn at the second
+       edge of a reset, with no transfer
+   * - ``axi_edges``
+     - BVALID two ``clk_axi`` edges after the later of the AW and W handshakes (one for an
+       unlisted or unaligned offset), RVALID two after AR, a read of a register raised 2
+       periods before to 2 after a write of it sees the new value only when it acts at a
+       later edge, ``irq`` one edge after IRQ_ENABLE, a W1C or a CMD_DONE event acts, and
+       BREADY or RREADY held low for 100 cycles
+   * - ``w1c_event``
+     - a NOTICE_ERROR event from 8 cycles before to 6 after the edge at which a W1C of it
+       acts leaves the flag set exactly when the event's edge is the W1C's or later
+   * - ``power_up``
+     - from a power-up reset of 16 cycles, the AXI4-Lite readies, valids and ``irq`` are
+       low from the third ``clk`` edge of the reset
+   * - ``epoch_behind_init``
+     - as in the directed cases
+   * - ``epoch_then_close``, ``epoch_then_close_busy``, ``epoch_close_queued``
+     - a CLOSE queued right behind one or two EPOCHs closes its segment, and the epoch ends
+       advanced by each EPOCH; the close epoch taken is printed
+   * - ``epoch_eighth``, ``epoch_thirteen``
+     - a READ behind nine EPOCHs completes only once the next pass has started, and the
+       13th EPOCH is answered SLVERR with STATUS.CMD_FULL set
+   * - ``epoch_reset``
+     - a reset of 8 cycles with eleven EPOCHs pending leaves STATUS.EPOCH at 0, the queue
+       empty and no advance in 30,000 cycles
+
+On commit 96ba09d every run passes except ``power_up`` in four states, the listed miss:
+from X the readies, valids and ``irq`` are unknown through the whole power-up reset and
+known from the third ``clk`` edge after ``rst_n`` rises (``clk_axi_phase`` from the fourth),
+since the running divider has no reset. From drawn values ``power_up`` passes. The close
+epochs printed were 1 (new) for ``epoch_then_close``, 0 (old) for ``epoch_close_queued``,
+whose CLOSE acts before the EPOCH's pass starts, and 1 for ``epoch_then_close_busy``, the
+value before the second advance; the interface note allows each. The monitors of
+``reset_port`` and ``axi_edges`` were seen to fail on copies of the RTL with ``axi_open``
+taken from ``rst_axi`` (cycle 177), with BVALID and ARREADY gated by ``rst`` (cycle 273),
+with BVALID from ``wr_acted`` and with ``irq`` from IRQ_STATUS directly, and ``w1c_event``
+on a copy in which the clear wins.
+
+Not run: W1C against the RELEASED and FREE_LOW events, the DRAM write port across a reset,
+a reset at every cycle of the quiet window, responses arriving in reset, and the EPOCH runs
+from drawn values.
 
 Every run of the directed cases also checks the outputs, and ``make grade-cases`` is the
 grade's four-state check:

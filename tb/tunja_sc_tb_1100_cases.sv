@@ -1494,7 +1494,7 @@ module tunja_sc_tb_1100_cases;
 
   // EPOCH THEN CLOSE
   // The close epoch that a CLOSE queued right behind an EPOCH takes, with the ranker idle.
-  // The interface note states the outcome only for a CLOSE queued before the EPOCH.
+  // Either epoch is allowed, so the run prints the one taken.
   task automatic test_epoch_then_close();
     localparam int SEGMENT = 210;
     logic [31:0] status;
