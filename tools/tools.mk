@@ -87,6 +87,9 @@ endef
 # A parameter of the simulated top, set on the command line: $(call top_parameter,NAME,VALUE)
 top_parameter = -G $(1)=$(2)
 
+# A macro defined for every file of a simulation: $(call sim_define,NAME)
+sim_define = -D $(1)
+
 # Scan shift of a layout netlist from X, with zero-delay cells and no timing checks.
 # $(call scan_shift,TOP,ARGUMENT_FILE,TESTBENCH,LOG)
 define scan_shift
