@@ -426,7 +426,10 @@ Reset, EPOCH and AXI4-Lite cases
 simulator, and ``reset_port``, ``axi_edges`` and ``power_up`` again with the registers of
 ``tunja_sc`` starting at drawn values (seed 1). CI and ``make signoff`` run it. A run named
 in ``GRADE_CASES_MISSES`` stays in as a listed miss, and the target fails if a listed miss
-passes.
+passes. These runs probe ``clk_axi`` and the register file inside ``dut``. The sign-off's
+mutant runs build the bench on a flat netlist, so its configuration defines
+``BENCH_PORTS_ONLY``, which leaves the probes out and makes these runs fail at once, and
+``make grade-cases`` builds the listed runs the same way.
 
 .. list-table::
    :header-rows: 1

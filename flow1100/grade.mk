@@ -122,7 +122,7 @@ grade-mutants: eco-tb
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/mutants
 
 # DIRECTED CASES
-# Every run of the cases bench that the grade's sign-off lists, on the grade's RTL. The
+# Every run of the cases bench that the grade's sign-off lists, on the grade's RTL, with its defines. The
 # sign-off runs that bench only for coverage and mutants, so this target is what fails on
 # a case. A run passes only when its log ends in the pass line with no failure or error in
 # it, because a run cut short can still exit with status 0.
@@ -130,6 +130,7 @@ GRADE_CASES = $(GRADE_BUILD)/cases
 GRADE_CASES_TOP := tunja_sc_tb_1100_cases
 GRADE_CASES_ENTRY = import tomllib; bench = next(b for b in tomllib.load(open("$(GRADE_CONFIG)", "rb"))["extra_bench"] if b["top"] == "$(GRADE_CASES_TOP)")
 GRADE_CASES_FILES = $(shell python3 -c '$(GRADE_CASES_ENTRY); print(*bench["files"])')
+GRADE_CASES_DEFINES = $(foreach name,$(shell python3 -c '$(GRADE_CASES_ENTRY); print(*bench.get("defines", []))'),$(call sim_define,$(name)))
 
 grade-cases: eco-tb
 	rm -rf $(GRADE_CASES) && mkdir -p $(GRADE_CASES)
@@ -138,7 +139,7 @@ grade-cases: eco-tb
 	failed=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed 's/+test=//; s/ +[a-z_]*=/_/g'); log=$(GRADE_CASES)/$$name.log; \
-	  $(call simulate,$(GRADE_CASES_TOP),$(MACRO_MODELS) $(GRADE_RTL) $(GRADE_CASES_FILES) $$plusargs) < /dev/null > $$log 2>&1 \
+	  $(call simulate,$(GRADE_CASES_TOP),$(GRADE_CASES_DEFINES) $(MACRO_MODELS) $(GRADE_RTL) $(GRADE_CASES_FILES) $$plusargs) < /dev/null > $$log 2>&1 \
 	    || echo "simulation exit status $$?" >> $$log; \
 	  if [ -f $$log ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -qiE 'BENCH FAIL|^%?(error|fatal)' $$log; then \
 	    echo "PASS $$name"; \

@@ -87,6 +87,8 @@ load_ff = 4
 [[extra_bench]]
 top = "tunja_sc_tb_1100_cases"
 files = ["build/eco/tb/tunja_sc_tb_pkg.sv", "tb/tunja_sc_tb_1100_cases.sv"]
+# The mutant runs build it on a flat netlist, so the bench's inner probes are left out.
+defines = ["BENCH_PORTS_ONLY"]
 plusargs = ["+test=full_destination", "+test=full_destination_mid_beat", "+test=close_in_sweep",
             "+test=eight_victims", "+test=map_rate +latency=44", "+test=map_rate +latency=60",
             "+test=epoch_queue", "+test=epoch_behind_init"]

@@ -890,6 +890,13 @@ module tunja_sc_tb_1100_cases;
   // CLK_AXI EDGES AND PORT HANDSHAKES
   // The cases below judge the port against the divided clock itself. Handshakes are logged
   // at each clk_axi edge with the values that the edge samples, and numbered by that edge.
+  // The sign-off's mutant runs build the bench on a flat netlist with no inner names, so
+  // BENCH_PORTS_ONLY leaves every probe out, and the runs that need one refuse to start.
+`ifdef BENCH_PORTS_ONLY
+  wire             axi_clock = 1'b0;
+`else
+  wire             axi_clock = dut.clk_axi;
+`endif
   int              axi_rises = 0;
   int              low_axi_edges = 0;
   int              aw_hs = 0;
@@ -908,7 +915,7 @@ module tunja_sc_tb_1100_cases;
   logic [31:0]     r_hs_data = '0;
   longint unsigned axi_rise_cycle [$];
 
-  always @(posedge dut.clk_axi) begin
+  always @(posedge axi_clock) begin
     axi_rises++;
     axi_rise_cycle.push_back(cycle);
     low_axi_edges = rst_n ? 0 : low_axi_edges + 1;
@@ -981,9 +988,11 @@ module tunja_sc_tb_1100_cases;
       irq_rise_edge = axi_rises;
     if (irq === 1'b0 && port_prev[0] === 1'b1)
       irq_fall_edge = axi_rises;
+`ifndef BENCH_PORTS_ONLY
     if ((dut.u_regs.irq_status & ~irq_status_prev) != 4'd0)
       status_set_edge = axi_rises;
     irq_status_prev = dut.u_regs.irq_status;
+`endif
     port_prev = port_outputs();
     rises_prev = axi_rises;
   end
@@ -994,6 +1003,7 @@ module tunja_sc_tb_1100_cases;
   bit trace_epoch = 0;
   logic [15:0] epoch_trace_prev = '0;
 
+`ifndef BENCH_PORTS_ONLY
   always @(negedge clk) begin
     logic [15:0] now;
     now = {dut.u_regs.cmd_full, dut.u_regs.cmd_q_op[0], dut.epoch_advance, dut.epoch_ready,
@@ -1004,11 +1014,12 @@ module tunja_sc_tb_1100_cases;
                dut.init_busy, dut.u_rank.epochs_pending, dut.cur_epoch, dut.u_rank.state);
     epoch_trace_prev = now;
   end
+`endif
 
   // Handshakes at clk_axi edges that sampled rst_n low, with the clk edge of the reset
   int taken_in_reset [int];
 
-  always @(posedge dut.clk_axi) begin
+  always @(posedge axi_clock) begin
     if (!rst_n && ((s_axil_awvalid && s_axil_awready === 1'b1) || (s_axil_arvalid && s_axil_arready === 1'b1)))
       taken_in_reset[low_edges]++;
   end
@@ -1755,6 +1766,13 @@ module tunja_sc_tb_1100_cases;
         finish_run();
       end
     join_none
+`ifdef BENCH_PORTS_ONLY
+    if (!(test inside {"full_destination", "full_destination_mid_beat", "close_in_sweep",
+                       "eight_victims", "map_rate", "epoch_queue", "epoch_behind_init"})) begin
+      fail($sformatf("test %s needs the bench's probes, which BENCH_PORTS_ONLY leaves out", test));
+      finish_run();
+    end
+`endif
     case (test)
       "full_destination":          test_full_destination(-1);
       "full_destination_mid_beat": test_full_destination(8191);
