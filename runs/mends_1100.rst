@@ -103,4 +103,19 @@ The mended RTL synthesizes to 78,334 cells and 27,560 registers (40,104.8 um2), 
 87,971 cells and 27,526 registers before. Most of the drop comes with the constraints: the
 same RTL with the earlier SDC gave 90,651 cells. The false path that the new SDC no longer
 has reached no path of the mended RTL, so the difference lies in how synthesis takes the
-constraints; it was not traced further.
+constraints. Synthesizing the RTL of commit c451aab with that false path added back gave
+89,480 cells against 78,167 without it, with the same 27,560 registers. By cell family the
+difference is clock gating:
+
+========  ==================  ===============
+family    with the false path  without it
+========  ==================  ===============
+ICG       714                 1,167
+AO32      12,583              6,100
+INV       16,644              11,208
+========  ==================  ===============
+
+Without the false path synthesis puts 453 more register groups behind inferred clock gates,
+and their hold multiplexers (AO32 with an inverted select) go. Its notes also leave the
+buffers of 204 high-fanout nets to layout, against 69. Why the false path changes the
+gating that synthesis infers was not traced inside synthesis.
