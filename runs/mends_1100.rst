@@ -107,13 +107,13 @@ constraints. Synthesizing the RTL of commit c451aab with that false path added b
 89,480 cells against 78,167 without it, with the same 27,560 registers. By cell family the
 difference is clock gating:
 
-========  ==================  ===============
+========  ===================  ==========
 family    with the false path  without it
-========  ==================  ===============
-ICG       714                 1,167
-AO32      12,583              6,100
-INV       16,644              11,208
-========  ==================  ===============
+========  ===================  ==========
+ICG       714                  1,167
+AO32      12,583               6,100
+INV       16,644               11,208
+========  ===================  ==========
 
 Without the false path synthesis puts 453 more register groups behind inferred clock gates,
 and their hold multiplexers (AO32 with an inverted select) go. Its notes also leave the
