@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/checks.tcl
-read_stage 7_route
+read_stage 7_hold
 
 # FILL
 filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

@@ -17,7 +17,7 @@ GRADE_ROUTE_COMMON := flow1100/corners.tcl flow1100/settings.tcl flow1100/checks
 GRADE_ENV = FLOW_DIR=$(CURDIR)/flow1100 FLOW_OUT=$(abspath $(GRADE_FLOW)) FLOW_NETLIST=$(abspath $(GRADE_SYNTH))/tunja_sc.v
 
 .PHONY: grade-synth grade-floorplan grade-global-place grade-place grade-clock-tree grade-global-route \
-  grade-route grade-final grade-gds grade-trial
+  grade-route grade-hold-eco grade-final grade-gds grade-trial
 
 # SYNTHESIS
 # The script of releases 1.0 and 1.1 on the grade's RTL and constraints.
@@ -41,7 +41,8 @@ $(eval $(call stamp,$(GRADE_FLOW)/4_place.sha256,$(GRADE_FLOW)/3_global_place.od
 $(eval $(call stamp,$(GRADE_FLOW)/5_clock_tree.sha256,$(GRADE_FLOW)/4_place.odb $(GRADE_ROUTE_COMMON) flow1100/clock_tree.tcl))
 $(eval $(call stamp,$(GRADE_FLOW)/6_global_route.sha256,$(GRADE_FLOW)/5_clock_tree.odb $(GRADE_ROUTE_COMMON) flow1100/global_route.tcl))
 $(eval $(call stamp,$(GRADE_FLOW)/7_route.sha256,$(GRADE_FLOW)/6_global_route.odb $(GRADE_ROUTE_COMMON) flow1100/detail_route.tcl))
-$(eval $(call stamp,$(GRADE_FLOW)/8_final.sha256,$(GRADE_FLOW)/7_route.odb $(GRADE_ROUTE_COMMON) flow1100/final.tcl))
+$(eval $(call stamp,$(GRADE_FLOW)/7_hold.sha256,$(GRADE_FLOW)/7_route.odb $(GRADE_ROUTE_COMMON) flow1100/hold_eco.tcl))
+$(eval $(call stamp,$(GRADE_FLOW)/8_final.sha256,$(GRADE_FLOW)/7_hold.odb $(GRADE_ROUTE_COMMON) flow1100/final.tcl))
 
 # $(call grade_stage,NAME): the stage NAME from flow1100/SCRIPT
 define grade_stage
@@ -57,12 +58,21 @@ $(eval $(call grade_stage,6_global_route,global_route))
 $(eval $(call grade_stage,7_route,detail_route))
 $(eval $(call grade_stage,8_final,final))
 
+# HOLD ECO
+# The last hold misses are mended on the routed database: each mode lists its ends on the
+# extracted wires in a session of its own, then one session pads them and routes again.
+$(GRADE_FLOW)/7_hold.odb: $(GRADE_FLOW)/7_hold.sha256
+	$(GRADE_ENV) HOLD_STEP=func $(call layout_stage,flow1100/hold_eco.tcl,$(GRADE_FLOW)/7_hold_func.log)
+	$(GRADE_ENV) HOLD_STEP=shift $(call layout_stage,flow1100/hold_eco.tcl,$(GRADE_FLOW)/7_hold_shift.log)
+	$(GRADE_ENV) HOLD_STEP=pad $(call layout_stage,flow1100/hold_eco.tcl,$(GRADE_FLOW)/7_hold.log)
+
 grade-floorplan: $(GRADE_FLOW)/2_scan_swap.odb
 grade-global-place: $(GRADE_FLOW)/3_global_place.odb
 grade-place: $(GRADE_FLOW)/4_place.odb
 grade-clock-tree: $(GRADE_FLOW)/5_clock_tree.odb
 grade-global-route: $(GRADE_FLOW)/6_global_route.odb
 grade-route: $(GRADE_FLOW)/7_route.odb
+grade-hold-eco: $(GRADE_FLOW)/7_hold.odb
 grade-final: $(GRADE_FLOW)/8_final.odb
 
 grade-gds: $(GRADE_FLOW)/tunja_sc.gds
