@@ -75,29 +75,29 @@ netlist, the GDS, the scan description and the SRAM insertion table into
 Sign-off
 ~~~~~~~~
 
-``make signoff SIGNOFF_ARGS=--record`` on commit 838f6ff ended its sign-off with ``SIGNOFF
-PASS tunja_sc_1100: 29 passed`` (not applicable: frozen, antenna, levels, faults, record) in
-1 h 12 min, and ``runs/signoff.csv`` holds its figures (``runs/signoff_1100.rst``). Every own
-check then passed on the run's extraction, and the target ended with exit status 0. The release run has
-not been made.
+``signoff run signoff/tunja_sc_1100.toml --record`` on the layout of commit 4172330 ended
+with ``SIGNOFF PASS tunja_sc_1100: 29 passed`` (not applicable: frozen, antenna, levels,
+faults, record) in 1 h 9 min, and ``runs/signoff.csv`` holds its figures
+(``runs/signoff_1100.rst``). Every own check passed on a byte-identical build of the same
+layout with an extraction of it. The release run has not been completed.
 
 ==========================================  ====================================  =======================
 target                                      figure                                run
 ==========================================  ====================================  =======================
 line rate at 44 and 36 cycles (at most 2)   1.968 cycles a line, 22 entries       sign-off bench, goals
 die (81,385 to 81,386 um2)                  81,385.8 um2, abstract equal to 1.0   sign-off goals, rebuilt
-setup at SS, func / shift                   +43.7 ps / +8.50 ns                   sign-off slack
-hold at SS and FF, func                     +14.0 ps / +8.6 ps                    sign-off slack
-hold at SS and FF, shift                    +26.6 ps / +1.7 ps                    sign-off slack
-port skew at SS                             38.5 ps (limit 50)                    sign-off clocks
-skew, insertion at SS                       17.1 to 62.6 ps; 339.7 ps             own clock check
-                                            (clk_axi 357.6 ps)
-clock-path transition                       73.6 ps worst pin (SS), 46.8 ps at    own clock check
+setup at SS, func / shift                   +6.6 ps / +8.40 ns                    sign-off slack
+hold at SS and FF, func                     +27.6 ps / +7.0 ps                    sign-off slack
+hold at SS and FF, shift                    +28.1 ps / +6.0 ps                    sign-off slack
+port skew at SS                             22.4 ps (limit 50)                    sign-off clocks
+skew, insertion at SS                       8.1 to 44.7 ps; 313.9 ps              own clock check
+                                            (clk_axi 336.2 ps)
+clock-path transition                       73.6 ps worst pin (SS), 43.8 ps at    own clock check
                                             register pins (TT)
 IR drop (estimate)                          1.50% (10.5 mV)                       sign-off ir
-power at TT on the workload (estimate)      136.4 mW                              sign-off power
-idle standard-cell power                    13.8% of full load                    own idle power check
-SLVT share, hold-buffer area                12.4%, 5.8%                           own cell check
+power at TT on the workload (estimate)      136.0 mW                              sign-off power
+idle standard-cell power                    14.2% of full load                    own idle power check
+SLVT share, hold-buffer area                8.6%, 5.4%                            own cell check
 scan chains                                 16 of 1,722 or 1,723 flops; shift     own floorplan and scan
                                             passes; capture matches in 8          checks
                                             patterns
@@ -119,14 +119,16 @@ Known limits
 ~~~~~~~~~~~~
 
 - The release run, one uninterrupted ``make signoff SIGNOFF_ARGS=--release`` of the grade
-  from a clean clone, has not been run.
-- Hold in mode shift at FF is +1.7 ps after the 8 ps hold uncertainty, on a scan hop in
-  the register file.
-- In four-state simulation from X, the ``clk_axi`` domain is unknown until the second edge
-  after the power-up reset, because the divider runs in reset and its phase is set there.
-  The released bench checks the outputs from four cycles into that reset, so it runs in
-  the four-state simulator with its registers starting at 0; the directed cases run from
-  X and require every control output known from the third edge after the power-up reset.
+  from a clean clone, has not been completed on this layout.
+- Setup at SS has 6.6 ps of margin, on the bank read-modify-write from a utilization SRAM
+  back to itself, and idle power is 14.2% of full load against 15%.
+- In four-state simulation from X, the AXI4-Lite outputs, ``irq`` and ``clk_axi_phase``
+  are unknown until the third ``clk`` edge after the power-up reset (the fourth for
+  ``clk_axi_phase``), because the divider runs in reset and has no reset of its own. The
+  released bench checks the outputs from four cycles into that reset, so it runs in the
+  four-state simulator with its registers starting at 0; the directed cases run from X and
+  require every control output known from the third edge after the power-up reset, and
+  ``power_up`` in four states is a listed miss of ``make grade-more-cases``.
 - A transfer that the AXI4-Lite port takes at the first ``clk_axi`` edge that samples
   ``rst_n`` low gets no response, so the chip resets its bridge with the block or has no
   transfer pending when it drives ``rst_n`` low (integration notes, section Reset).

@@ -528,7 +528,7 @@ tests at 22 entries. Each was seen to fail on planted copies (the gate on
 ``clk_axi_phase``, without ``axi_edge``, without the ``clk_axi`` reset, copies reset by
 ``rst``, copies loaded from the ``clk_axi`` registers, and others).
 
-The grade's recorded sign-off of commit 838f6ff caught 29 of 30 mutants and 19 of 20 in
+The grade's recorded sign-off of the layout of commit 4172330 caught 29 of 30 mutants and 19 of 20 in
 control logic, with 99.7% of lines and 99.1% of branches covered. Release 1.0's survivor 9
 is caught (by the beat rule in the random run). Survivors 11 and 99, a unit clock gate's
 enable stuck at 1 and the write port's busy flag, are 1.0's survivors 10 and 98. Survivor

@@ -313,6 +313,26 @@ in the settings: core 280.854 x 281.070 um, die 285.174 x 285.390 um.
      - 0 router markers, 0 DRC violations
      - 18,395.9 (103,339 cells)
      - signoff_1100.rst
+   * - 1.2 round 3, EPOCH behind INIT, first layout: sign-off with --record (SIGNOFF FAIL, slack: hold -1.1 ps at FF on one port input)
+     - 71e88ac (rtl1100)
+     - sign-off
+     - +6.6
+     - 0.00
+     - +27.5 (SS func), -0.9 (FF shift), -1.1 (FF func)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 18,148.9 (102,126 cells)
+     - rounds_1100.rst
+   * - 1.2 round 3, hold ECO stage: sign-off with --record (SIGNOFF PASS, 29 passed), own checks passed
+     - 71e88ac (rtl1100)
+     - sign-off
+     - +6.6
+     - 0.00
+     - +27.6 (SS func), +6.0 (FF shift), +7.0 (FF func)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 18,153.7 (102,192 cells)
+     - signoff_1100.rst
    * - rebuild of 1.0, 1.1 and 1.2 from a clean clone of 5a319ab
      - all three
      - final views

@@ -59,6 +59,19 @@ six of twelve back-to-back writes through and held every command behind a second
 for a pass (about 8,200 cycles); the ranker's count of seven came back with
 back-pressure.
 
+Eighth mend: EPOCH behind INIT
+------------------------------
+
+A later set of cases (``make grade-more-cases``, design review R-01) found that an EPOCH
+queued behind a running INIT left the queue on ``epoch_ready`` alone, while every other
+command waits on ``cmd_ready``, which is low during INIT. STATUS.EPOCH then advanced, and
+the EPOCH's pass started, about 2,040 cycles before the INIT ended. The EPOCH head now
+leaves the queue only with ``init_busy`` low (``sc_regfile.sv``, commit 71e88ac). The run
+``epoch_behind_init`` failed on the RTL of commit 4b3a263 (STATUS read with INIT_BUSY 1 and
+EPOCH 1, 30 cycles after the INIT write began) and passes on the mended RTL; it joined the
+sign-off's directed runs. The grade was laid out again for it (``runs/rounds_1100.rst``,
+round 3).
+
 Figures on the RTL
 ------------------
 

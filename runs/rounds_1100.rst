@@ -176,3 +176,93 @@ replaced the first's in ``runs/signoff.csv``. The own checks of the second all p
 (``runs/signoff_1100.rst``). Hold in mode shift at FF is the thinnest figure, +1.7 ps on a
 scan hop in the register file, after the 8 ps hold uncertainty. No violation was left for
 an ECO stage, and none was run.
+
+Round 3: EPOCH behind INIT, and a hold ECO stage
+------------------------------------------------
+
+The eighth mend (``runs/mends_1100.rst``) changed the register file, so the grade was
+synthesized and laid out again with the same floorplan, pins and settings: 78,167 cells.
+Its first layout (commit c451aab) passed every sign-off check but one (``SIGNOFF FAIL
+tunja_sc_1100: 28 passed; failed: slack``):
+
+::
+
+    fail hold/func/FF: -0.001077 ns (at least 0), ntc_location[23] to u_live.port_loc[23]$_DFF_P_/D; 1 of 86950 endpoints miss
+    fail hold/shift/FF: -0.000878 ns (at least 0), ntc_location[23] to u_live.port_loc[23]$_DFF_P_/D; 1 of 58224 endpoints miss
+
+The end is a port input that already had two hold buffers. The global-route pads work on
+estimated wires, and on the platform's extraction of the routed layout the router's timer
+read this end at +4.8 ps, 5.8 ps better than sign-off, with its capture clock 3.5 ps
+earlier there. The flow gained a stage on the routed database, ``7_hold``
+(``flow1100/hold_eco.tcl``, ``make grade-hold-eco``): each mode lists its ends under 12 ps
+of hold slack on that extraction with the fast corner alone, and one session pads each with
+a ``BUFx2`` beside its pin while the pin keeps 60 ps of setup slack, then routes only the
+touched nets again. On this layout it listed 75 ends and padded 66; the other nine are
+output ports with 16.9 ps or more, left as they are. The router left 0 markers. Commit
+4172330 is the resulting layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - round 2 (838f6ff)
+     - round 3, first layout (c451aab)
+     - round 3, hold ECO (4172330)
+     - source
+   * - synthesized cells
+     - 78,334
+     - 78,167
+     - 78,167
+     - synthesis
+   * - setup and hold WNS at global route (estimate)
+     - +43.8, +13.0 ps
+     - -0.4, +13.5 ps
+     - -0.4, +13.5 ps
+     - flow, both corners
+   * - routed hold WNS on the flow's extraction, fast corner
+     - not run
+     - +2.7 ps
+     - +12.0 ps
+     - flow1100/hold_eco.tcl
+   * - routed setup WNS, func SS (sign-off)
+     - +43.7 ps
+     - +6.6 ps
+     - +6.6 ps
+     - sign-off timer
+   * - routed hold WNS, func SS and FF, shift FF (sign-off)
+     - +14.0, +8.6, +1.7 ps
+     - +27.5, -1.1, -0.9 ps
+     - +27.6, +7.0, +6.0 ps
+     - sign-off timer
+   * - port skew
+     - 38.5 ps
+     - 22.4 ps
+     - 22.4 ps
+     - sign-off clocks
+   * - insertion at SS, clk and clk_axi
+     - 339.7, 357.6 ps
+     - not run
+     - 313.9, 336.2 ps
+     - signoff/check_clock_tree.py
+   * - cells after routing, SLVT share
+     - 103,339, 12.4%
+     - 102,126 placed
+     - 102,192, 8.6%
+     - sign-off placement, signoff/check_cells.py
+   * - hold buffers (share of cell area)
+     - 13,046 (5.8%)
+     - not run
+     - 11,870 (5.4%)
+     - signoff/check_cells.py
+   * - idle standard-cell power
+     - 13.8% of full load
+     - not run
+     - 14.2% (4.25 of 29.90 mW)
+     - signoff/idle_power.py
+
+The setup margin at SS fell from +43.7 to +6.6 ps with the new placement: the worst path is
+again the bank read-modify-write from a utilization SRAM back to itself, which the grade
+keeps without a register (G-05), and global route already read it at -0.4 ps. The own checks
+of the first layout were stopped when its sign-off failed. Those of the ECO layout ran on a
+second build of commit 4172330's layout, byte-identical in its DEF and netlist, with the
+extraction of ``signoff run --only parasitics,slack,corners`` of that build.

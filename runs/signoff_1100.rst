@@ -1,6 +1,74 @@
 Sign-off of the 1,100 MHz grade
 ===============================
 
+``signoff run signoff/tunja_sc_1100.toml --out build/signoff/tunja_sc_1100 --record`` ran
+on the layout of commit 4172330: the RTL with the eighth mend (EPOCH behind INIT) and the
+flow with the hold ECO stage (``runs/rounds_1100.rst``, round 3). The layout and views were
+built by ``make grade-gds grade-views-commit`` first, and ``make grade-signoff-faults
+grade-cases grade-more-cases`` ran beside the sign-off and passed. The run ended after
+1 h 9 min as below, and its record was committed in 754572f::
+
+    SIGNOFF PASS tunja_sc_1100: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+It wrote the 25 recorded figures of ``tunja_sc_1100`` into ``runs/signoff.csv``. Lines of the
+log::
+
+    PASS  rebuilt      5 of 5 items passed, 3 s
+    PASS  bench        15 of 15 items passed, 209 s
+    PASS  equiv        6 of 6 items passed, 235 s
+    PASS  crossings    2 of 2 items passed, 197 s
+    PASS  gatesim      24 of 24 items passed, 827 s
+    PASS  mutants      2 of 2 items passed, 709 s
+            note: survivor 11 (all): rtl1100/sc_clock_gate.sv:9: u_clocks.u_gate_rank.enable stuck at 1 at pin ENA of u_clocks.u_gate_rank.u_cell
+            note: survivor 99 (control): rtl1100/sc_dram_port.sv:240: '|wr_done_q' stuck at 1, in the logic of u_dram.wr_busy
+    PASS  rtl          7 of 7 items passed, 1472 s
+            note: not a full proof: 1 of 85477 compare points rest on 20000 random cycles (u_extr.map_ok_q)
+    PASS  slack        36 of 36 items passed, 1555 s
+    PASS  exceptions   3 of 3 items passed, 3310 s
+    PASS  ir           2 of 2 items passed, 3664 s
+    PASS  routing      6 of 6 items passed, 4116 s
+    PASS  goals        3 of 3 items passed, 0 s
+
+Figures from the run's report:
+
+==================================================  =========================================
+figure                                              value
+==================================================  =========================================
+bench cycles per line (44 and 36 cycles)            1.968 at 22 swap entries (goal at most 2.0)
+die area                                            81,385.8 um2 (goal 81,385 to 81,386)
+setup WNS, func at SS / TT / FF                     +6.6 / +171.2 / +208.5 ps
+setup WNS, shift at SS                              +8.40 ns
+hold WNS, func at SS / TT / FF                      +27.6 / +19.3 / +7.0 ps
+hold WNS, shift at SS / TT / FF                     +28.1 / +19.3 / +6.0 ps
+port skew                                           22.4 ps
+IR drop (estimate: SRAM power)                      1.50% (10.5 mV)
+power on the workload at TT (estimate)              136.0 mW, of which SRAMs 106.1 mW
+cells: synthesized, placed                          78,149, 102,192
+mutants caught                                      29 of 30, 19 of 20 in control logic
+RTL coverage                                        99.7% of lines, 99.1% of branches
+DRC, router markers                                 0 violations beyond the stock classes, 0
+==================================================  =========================================
+
+The project's own checks (the rules of ``make grade-layout-checks``) ran on a second build
+of the same layout, byte-identical in its DEF and netlist, with the extraction of
+``signoff run signoff/tunja_sc_1100.toml --only parasitics,slack,corners`` of that build
+(36 of 36 slack items there, the same setup and hold figures), and every one passed in
+46 min: skew 8.1 to 44.7 ps, insertion 313.9 ps at SS (clk_axi 336.2 ps), clock-path
+transition 73.6 ps, register clock pins 43.8 ps at TT, SLVT 8.6%, hold buffers 5.4%,
+floorplan, pins and 16 chains of 1,722 or 1,723 flops, idle power 14.2% of full load (4.25
+of 29.90 mW), scan shift, every views check, the worst paths (``runs/worst_paths_1100.rst``),
+capture timing (hold +7.1 ps at FF) and simulation (8 patterns), and stuck-at coverage of
+60.9% (64.8% test coverage of 879,132 faults) with 8 of its patterns matching the
+simulation. The synthesized, placed and routed netlists were proven equal to the grade's
+RTL (``make grade-equivalence grade-equivalence-layout``, EQUIVALENT).
+
+The first layout of this RTL (commit c451aab) failed the sign-off's slack check by 1.1 ps
+of hold at FF on one port input and had all else passing (``runs/rounds_1100.rst``, round
+3).
+
+Earlier record: round 2 (838f6ff)
+---------------------------------
+
 ``make signoff SIGNOFF_ARGS=--record`` ran on commit 838f6ff, the grade's layout of the
 mended RTL with the resized clock tree (``runs/rounds_1100.rst``, round 2). It rebuilt the
 layout and views, passed the own checks' planted faults and the seven directed cases, and

@@ -38,68 +38,72 @@ G-01 to G-06; doc/release.rst). The configuration registers that `clk` logic rea
 `clk` copies that load on `axi_edge`, and the swap tracker has 22 entries to hold one line
 every two cycles with the chip's latencies held in ns.
 
-The grade's RTL carries seven mends, laid out anew (`runs/mends_1100.rst`): a destination
+The grade's RTL carries eight mends, laid out anew (`runs/mends_1100.rst`): a destination
 filled to 16,384 lines closes without a further line, a CLOSE in the bitmap sweep after
 reset starts a pass, all eight victim slots fill, a victim's map is read at one beat a
-cycle up to a read latency of 60 cycles, EPOCH keeps its place in the command queue and
-none answered OKAY is lost, the AXI4-Lite outputs and `irq` change only at `clk_axi` edges
+cycle up to a read latency of 60 cycles, EPOCH keeps its place in the command queue, waits
+behind a running INIT, and none answered OKAY is lost, the AXI4-Lite outputs and `irq` change only at `clk_axi` edges
 and are timed with no exception (the divider now runs in reset), and the values that
 `clk` logic hands to `clk_axi` logic change only in the `clk` cycle that ends on a
 `clk_axi` edge, so RTL and netlist answer in the same cycle. Each has a test in the grade's
 bench files that failed before it.
 
-Release 1.2 is **signed off with its record**: `make signoff SIGNOFF_ARGS=--record` on
-commit 838f6ff ran `signoff run signoff/tunja_sc_1100.toml --record`, which ended `SIGNOFF
-PASS tunja_sc_1100: 29 passed` (not applicable: frozen, antenna, levels, faults, record) in
-1 h 12 min, and its figures are the `tunja_sc_1100` rows of `runs/signoff.csv`
-(`runs/signoff_1100.rst`). Every own check of `make grade-layout-checks` passed on the same
-layout, run with its rules beside the sign-off on the extraction of an `--only parasitics`
-run whose SPEF files equal the whole run's past their date line, and again by `make
-signoff` itself on the run's own extraction, which ended with exit status 0 in 1 h 53 min.
-The synthesized, placed and routed netlists are proven equal to the grade's RTL (`make grade-equivalence grade-equivalence-layout`). `signoff/pending` is
-empty. **Open:** the release run, one uninterrupted `make signoff SIGNOFF_ARGS=--release`
-of the grade from a clean clone, has not been run on this layout.
+Release 1.2 is **signed off with its record**: `signoff run signoff/tunja_sc_1100.toml
+--record` on the layout of commit 4172330, whose flow ends with a hold ECO stage on the
+routed database (`flow1100/hold_eco.tcl`), ended `SIGNOFF PASS tunja_sc_1100: 29 passed`
+(not applicable: frozen, antenna, levels, faults, record) in 1 h 9 min, and its figures are
+the `tunja_sc_1100` rows of `runs/signoff.csv`, committed in 754572f
+(`runs/signoff_1100.rst`). The run was started directly rather than through `make
+signoff`; the planted faults of the own checks and the directed cases ran beside it and
+passed. Every own check of `make grade-layout-checks` passed on a second build of the same
+layout, byte-identical in its DEF and netlist, with the extraction of an `--only
+parasitics,slack,corners` run of that build (46 min). The synthesized, placed and routed
+netlists are proven equal to the grade's RTL (`make grade-equivalence
+grade-equivalence-layout`). `signoff/pending` is empty. **Open:** the release run, one
+uninterrupted `make signoff SIGNOFF_ARGS=--release` of the grade from a clean clone, has not
+been completed on this layout.
 
-All figures below come from that run on commit 838f6ff, or from the own checks on the same
-layout.
+All figures below come from that run on the layout of commit 4172330, or from the own
+checks on the same layout.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
 | one relocated line every two cycles at 44 and 36 cycles | 1.968 cycles per line, SWAP_ENTRIES 22 (2.039 at 21, `make grade-swap-sweep`) | sign-off bench, goal | met |
 | map read at one beat a cycle up to the stated read latency | 1.00 beats a cycle at 44 and 60 cycles (directed cases) | make grade-cases | met |
 | same slot: die 81,385 to 81,386 um2, abstract equal to 1.0's | 81,385.8 um2; abstract equal | sign-off goals, rebuilt | met |
-| setup at SS with OCV and 30 ps, clk 909 ps | +43.7 ps (func), +8.50 ns (shift), TNS 0 | sign-off slack | met |
-| hold at SS and FF with 8 ps | +14.0 ps at SS, +8.6 ps at FF (func); +26.6 and +1.7 ps (shift) | sign-off slack | met, thin in shift at FF |
-| port budgets in ns as at 1.0 GHz, no timing exception on the AXI4-Lite ports | met with no false path; port skew 38.5 ps (limit 50) | sign-off slack, clocks | met |
-| skew within 80 ps | 17.1 to 62.6 ps at every corner and mode | signoff/check_clock_tree.py | met |
-| insertion at most 350 ps (420 ps on clk_axi) | 339.7 ps (SS), clk_axi 357.6 ps | signoff/check_clock_tree.py | met |
-| clock-path transition 80 ps, register pins 60 ps at TT | worst 73.6 ps (SS); register pins 46.8 ps | signoff/check_clock_tree.py | met |
-| SLVT at most 28% of cells | 12.4% of 103,339 cells | signoff/check_cells.py | met |
-| hold buffers under 10% of cell area | 5.8% (13,046 buffers) | signoff/check_cells.py | met |
-| idle standard-cell power at most 15% of full load | 13.8% (4.19 mW idle, 30.27 mW busy, TT) | signoff/idle_power.py | met |
+| setup at SS with OCV and 30 ps, clk 909 ps | +6.6 ps (func), +8.40 ns (shift), TNS 0 | sign-off slack | met, thin |
+| hold at SS and FF with 8 ps | +27.6 ps at SS, +7.0 ps at FF (func); +28.1 and +6.0 ps (shift) | sign-off slack | met |
+| port budgets in ns as at 1.0 GHz, no timing exception on the AXI4-Lite ports | met with no false path; port skew 22.4 ps (limit 50) | sign-off slack, clocks | met |
+| skew within 80 ps | 8.1 to 44.7 ps at every corner and mode | signoff/check_clock_tree.py | met |
+| insertion at most 350 ps (420 ps on clk_axi) | 313.9 ps (SS), clk_axi 336.2 ps | signoff/check_clock_tree.py | met |
+| clock-path transition 80 ps, register pins 60 ps at TT | worst 73.6 ps (SS); register pins 43.8 ps | signoff/check_clock_tree.py | met |
+| SLVT at most 28% of cells | 8.6% of 102,192 cells | signoff/check_cells.py | met |
+| hold buffers under 10% of cell area | 5.4% (11,870 buffers) | signoff/check_cells.py | met |
+| idle standard-cell power at most 15% of full load | 14.2% (4.25 mW idle, 29.90 mW busy, TT) | signoff/idle_power.py | met, thin |
 | floorplan, pins and 16 balanced chains | pass; chains of 1,722 or 1,723 flops; scan shift passes | flow/check_floorplan.py, make scan-shift | met |
 | static IR drop within 3% per rail | 1.50% (10.5 mV) | sign-off ir (estimate: SRAM power) | met |
 | DRC, LVS, signals on M1 to M7 | 0 DRC violations beyond the stock classes; LVS passes; 0 router markers | sign-off drc, lvs, routing | met |
 | gate-level simulation, from random and all-ones starts | 24 of 24 items pass | sign-off gatesim | met |
-| four-state simulation, no control output unknown after reset | directed cases pass from X; the released bench from registers at 0 | make grade-cases, make grade-check-bounds-faults | met, see open items |
-| scan capture | hold +1.7 ps at FF, setup met; 8 patterns match the reference | make capture-timing, make scan-capture | met |
+| four-state simulation, no control output unknown after reset | directed cases pass from X; the released bench from registers at 0; `power_up` a listed miss from X | make grade-cases, make grade-more-cases, make grade-check-bounds-faults | met from the third edge after the power-up reset, see open items |
+| scan capture | hold +7.1 ps at FF, setup met; 8 patterns match the reference | make capture-timing, make scan-capture | met |
 | hand-off views | every views check passes | make views on the grade's layout | met |
-| stuck-at coverage (own fault simulator, one capture) | 60.9% fault coverage, 64.8% test coverage of 882,464 faults | make fault-coverage | measured; no production ATPG |
+| stuck-at coverage (own fault simulator, one capture) | 60.9% fault coverage, 64.8% test coverage of 879,132 faults | make fault-coverage | measured; no production ATPG |
 | mutants and coverage | 29 of 30 and 19 of 20 caught; 99.7% of lines, 99.1% of branches | sign-off mutants, coverage | met |
 | equivalence | synthesized, placed and routed netlists proven against the grade's RTL | make grade-equivalence, grade-equivalence-layout, sign-off equiv | met |
-| about 90,000 standard cells | 78,316 after synthesis, 103,339 placed | sign-off size | under the estimate |
+| about 90,000 standard cells | 78,149 after synthesis, 102,192 placed | sign-off size | under the estimate |
 
 Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
-Open items: the release run has not been run; hold in mode shift at FF is +1.7 ps (a
-scan hop in the register file); in four-state simulation from X the `clk_axi` domain is
-unknown until the second edge after the power-up reset, because the divider runs in reset,
-so the released bench, which checks the outputs from four cycles into that reset, runs in
-the four-state simulator with its registers starting at 0; a transfer that the AXI4-Lite
-port takes at the first `clk_axi` edge that samples `rst_n` low gets no response; mutant
-survivors 11 and 99 (a unit clock gate held open, the write port's busy flag) have no
-port-visible effect; the stuck-at figure rests on the own one-capture fault simulator
-(doc/release.rst).
+Open items: the release run has not been completed on this layout; setup at SS has 6.6 ps
+of margin (the bank read-modify-write from a utilization SRAM back to itself) and idle power
+is 14.2% of full load against 15%; in four-state simulation from X the AXI4-Lite outputs,
+`irq` and `clk_axi_phase` are unknown until the third `clk` edge after the power-up reset
+(the fourth for `clk_axi_phase`), because the divider runs in reset, so `power_up` stays a
+listed miss in four states and the released bench runs in the four-state simulator with its
+registers starting at 0; a transfer that the AXI4-Lite port takes at the first `clk_axi`
+edge that samples `rst_n` low gets no response; mutant survivors 11 and 99 (a unit clock
+gate held open, the write port's busy flag) have no port-visible effect; the stuck-at
+figure rests on the own one-capture fault simulator (doc/release.rst).
 
 ### Releases 1.0 and 1.1 (withdrawn)
 
@@ -126,28 +130,30 @@ The test command, which CI runs, is:
 
 It runs, in three lanes side by side (`ci-function`, `ci-layout`, `ci-faults`): the
 grade's lock, design, bench, coverage and mutants through the sign-off command, its unit
-benches and its directed cases (`make grade-cases`, in the four-state simulator);
+benches and its directed cases (`make grade-cases` and `make grade-more-cases`, in the
+four-state simulator);
 synthesis, floorplan and placement of the grade, the equivalence check of the placed
 netlist against the RTL, the floorplan and scan check, the flow's planted-fault checks, the
 early sign-off on the placed layout, and the scan shift and the scan capture of the placed
 netlist with their planted faults; and the views check, the line-queue assertions on the
 grade's RTL, the worst-path record, the stuck-at fault simulator and the own clock, cell,
 idle-power and parasitics checks, each on planted cases. CI installs g++ and z3 for the
-fault simulator. A clean clone of bc60c46 with an empty HOME passed it in 13 min 25 s, beside a whole
-sign-off run; later commits are documents and run records.
+fault simulator. A clean clone of c451aab with an empty HOME passed it in 9 min 17 s, beside
+a whole sign-off run.
 
 `make signoff` signs off release 1.2: it rebuilds the layout and views, runs the planted
-faults of the own checks and the directed cases, then the whole sign-off into
+faults of the own checks and both sets of directed cases, then the whole sign-off into
 `build/signoff/tunja_sc_1100`, then the project's own checks of that layout: skew,
 insertion, clock transition, cell shares, floorplan, idle power, the scan shift, the scan
 capture timing and simulation, the views, the worst paths and stuck-at coverage.
 `SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_ARGS=--release` judges a release.
 A whole sign-off takes about two hours, so run one at a time.
 
-Targets of release 1.2: `make grade-synth`, `make grade-place`, `make grade-final`, `make
+Targets of release 1.2: `make grade-synth`, `make grade-place`, `make grade-hold-eco`
+(the hold ECO stage on the routed database), `make grade-final`, `make
 grade-gds`, `make grade-view-models`, `make grade-views-commit` (rebuilds `views12/`),
 `make grade-pictures`, `make grade-bench`, `make grade-mutants`, `make grade-unit`, `make
-grade-cases`, `make grade-swap-sweep` (the workload at 20 to 24 swap entries), `make
+grade-cases`, `make grade-more-cases` (the reset, EPOCH and AXI4-Lite cases), `make grade-swap-sweep` (the workload at 20 to 24 swap entries), `make
 grade-equivalence`, `make grade-equivalence-layout`, `make grade-layout-checks`, `make
 grade-early`, `make grade-check-floorplan`, `make grade-trial` (the placed trial of 1.1's
 RTL at 909 ps), `make model` (protocol models, outside CI). `make eco-tb` builds the patched
