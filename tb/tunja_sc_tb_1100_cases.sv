@@ -9,7 +9,8 @@ module tunja_sc_tb_1100_cases;
          tunja_sc_tb_pkg::R_ARG_HI, tunja_sc_tb_pkg::R_TABLE_LO, tunja_sc_tb_pkg::R_TABLE_HI,
          tunja_sc_tb_pkg::R_FREE_PUSH, tunja_sc_tb_pkg::R_RELEASED_POP,
          tunja_sc_tb_pkg::R_CNT_MOVED, tunja_sc_tb_pkg::R_CNT_CLOSED, tunja_sc_tb_pkg::R_ID,
-         tunja_sc_tb_pkg::R_IRQ_STATUS, tunja_sc_tb_pkg::R_IRQ_ENABLE;
+         tunja_sc_tb_pkg::R_IRQ_STATUS, tunja_sc_tb_pkg::R_IRQ_ENABLE,
+         tunja_sc_tb_pkg::R_CNT_DISCARDED;
   import tunja_sc_tb_pkg::OP_INIT, tunja_sc_tb_pkg::OP_OPEN, tunja_sc_tb_pkg::OP_CLOSE,
          tunja_sc_tb_pkg::OP_READ, tunja_sc_tb_pkg::OP_EPOCH, tunja_sc_tb_pkg::OP_WRITE;
   import tunja_sc_tb_pkg::ST_CLOSED, tunja_sc_tb_pkg::ST_VICTIM;
@@ -241,11 +242,14 @@ module tunja_sc_tb_1100_cases;
   endfunction
 
   bit              dram_hold = 0;
+  bit              dram_wr_hold = 0;
+  int              wr_accepted = 0;
 
   always @(negedge clk) begin
     logic [511:0] beat;
-    dram_wr_req_ready = 1'b1;
-    if (rst_n && dram_wr_req_valid === 1'b1) begin
+    dram_wr_req_ready = !dram_wr_hold;
+    if (rst_n && dram_wr_req_valid === 1'b1 && !dram_wr_hold) begin
+      wr_accepted++;
       beat = dram.exists(dram_wr_req_addr) ? dram[dram_wr_req_addr] : '0;
       for (int b = 0; b < 64; b++)
         if (dram_wr_req_strb[b])
@@ -959,6 +963,7 @@ module tunja_sc_tb_1100_cases;
   int          irq_fall_edge = 0;
   int          status_set_edge = 0;
   logic [3:0]  irq_status_prev = '0;
+  longint unsigned status_set_cycle [4] = '{default: 0};   // clk edge that last set each bit
 
   function automatic logic [41:0] port_outputs();
     return {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready,
@@ -991,6 +996,9 @@ module tunja_sc_tb_1100_cases;
 `ifndef BENCH_PORTS_ONLY
     if ((dut.u_regs.irq_status & ~irq_status_prev) != 4'd0)
       status_set_edge = axi_rises;
+    for (int b = 0; b < 4; b++)
+      if (dut.u_regs.irq_status[b] && !irq_status_prev[b])
+        status_set_cycle[b] = cycle;
     irq_status_prev = dut.u_regs.irq_status;
 `endif
     port_prev = port_outputs();
@@ -1739,6 +1747,298 @@ module tunja_sc_tb_1100_cases;
     end
   endtask
 
+  // W1C AGAINST THE RELEASED AND FREE_LOW EVENTS
+  // One cleaning after a reset: two free segments with FREE_LOW at its reset value of 2, so
+  // the hot packer's take of its destination lowers FREE_LEVEL to 1 and sets FREE_LOW, and
+  // the victim's release sets RELEASED. Every trial starts from a reset with the same table,
+  // map and pointers, so each event falls at the same clk edge after the release; the first
+  // trial, with no W1C, finds that edge. A W1C of the bit then acts at each clk_axi edge from
+  // four before to three after it. With the bit clear before, it reads set afterwards exactly
+  // when the event's edge is the W1C's edge or later.
+  localparam int W1C_VICTIM = 40;
+  localparam int W1C_LINES = 16;
+
+  function automatic bit cas_outstanding();
+    foreach (cas_busy[t])
+      if (cas_busy[t])
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic cleaning_trial(input int bit_index, input longint signed act_rel,
+                                input longint signed wait_rel, output longint signed set_rel [2],
+                                output bit final_bit, output longint signed map_rel,
+                                output longint signed cas_rel);
+    logic [31:0] data;
+    longint unsigned act_edge;
+    int count;
+    while (rd_outstanding > 0 || cas_outstanding())
+      @(negedge clk);
+    fill_segment(W1C_VICTIM, W1C_LINES, 1, 1, 0, 0);
+    rd_log_addr.delete();
+    rd_log_at.delete();
+    rd_logging = 1;
+    wait_phase(1'b1);
+    @(posedge clk);
+    reset_cycles = 8;
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    setup();
+    for (int seg = 100; seg < 102; seg++)
+      reg_write(R_FREE_PUSH, seg);
+    reg_write(R_IRQ_STATUS, 32'hF);
+    status_set_cycle[0] = 0;
+    status_set_cycle[1] = 0;
+    reg_write(R_CTRL, 32'h81);
+    command(OP_OPEN, W1C_VICTIM);
+    close_segment(W1C_VICTIM, W1C_LINES, W1C_LINES);
+    if (act_rel > 0) begin
+      act_edge = reset_rise + longint'(act_rel);
+      while (cycle < act_edge - 4)
+        @(negedge clk);
+      if (cycle != act_edge - 4 || clk_axi_phase !== 1'b1)
+        fail($sformatf("W1C for edge %0d could not be raised in time (cycle %0d)", act_edge, cycle));
+      count = b_hs;
+      s_axil_bready = 1'b1;
+      raise_aw(R_IRQ_STATUS);
+      raise_w(32'(1) << bit_index);
+      wait_b(count + 1, "W1C of IRQ_STATUS");
+      if (aw_hs_cycle != act_edge - 2)
+        fail($sformatf("W1C taken at cycle %0d, planned %0d", aw_hs_cycle, act_edge - 2));
+    end
+    if (wait_rel > 0)
+      while (cycle < reset_rise + longint'(wait_rel))
+        @(negedge clk);
+    else
+      while (status_set_cycle[0] == 0 && cycle < reset_rise + 200000)
+        @(negedge clk);
+    reg_read(R_IRQ_STATUS, data);
+    final_bit = data[bit_index];
+    for (int b = 0; b < 2; b++)
+      set_rel[b] = status_set_cycle[b] == 0 ? -1 : longint'(status_set_cycle[b] - reset_rise);
+    map_rel = rd_log_at.size() == 0 ? -1 : longint'(rd_log_at[0] - reset_rise);
+    cas_rel = longint'(last_cas_response) - longint'(reset_rise);
+    rd_logging = 0;
+  endtask
+
+  task automatic test_w1c_cleaning(input int bit_index);
+    string name;
+    longint signed base_set [2];
+    longint signed set_rel [2];
+    longint signed base_map;
+    longint signed base_cas;
+    longint signed map_rel;
+    longint signed cas_rel;
+    bit final_bit;
+    bit want;
+    name = bit_index == 0 ? "RELEASED" : "FREE_LOW";
+    watchdog_cycles = 2000000;
+    dram_latency = 44;
+    xlat_latency = 36;
+    wait_reset_done();
+    edge_checks = 1;
+    cycle_master = 1;
+    cleaning_trial(bit_index, 0, 0, base_set, final_bit, base_map, base_cas);
+    $display("w1c %s: with no W1C, FREE_LOW set at clk edge %0d and RELEASED at %0d after the release, first map read at %0d, last CAS response at %0d",
+             name, base_set[1], base_set[0], base_map, base_cas);
+    if (base_set[0] <= 0 || base_set[1] <= 0 || !final_bit) begin
+      fail($sformatf("cleaning with no W1C: FREE_LOW at %0d, RELEASED at %0d, %s reads %b",
+                     base_set[1], base_set[0], name, final_bit));
+      return;
+    end
+    for (int k = -4; k <= 3; k++) begin
+      cleaning_trial(bit_index, base_set[bit_index] + 2 * k, base_set[0] + 200, set_rel, final_bit,
+                     map_rel, cas_rel);
+      want = k <= 0;
+      $display("w1c %s: event %0d clk_axi edges from the W1C's acting edge: %s reads %b",
+               name, -k, name, final_bit);
+      if (map_rel != base_map || cas_rel != base_cas)
+        fail($sformatf("trial %0d: first map read at %0d and last CAS response at %0d, not %0d and %0d as in the first trial",
+                       k, map_rel, cas_rel, base_map, base_cas));
+      if (k != 0 && set_rel[bit_index] != base_set[bit_index])
+        fail($sformatf("trial %0d: %s set at clk edge %0d after the release, not %0d as in the first trial",
+                       k, name, set_rel[bit_index], base_set[bit_index]));
+      if (final_bit !== want)
+        fail($sformatf("%s event %0d clk_axi edges from the W1C's acting edge: the bit reads %b, expected %b",
+                       name, -k, final_bit, want));
+    end
+  endtask
+
+  // WRITE PENDING AT A RESET
+  // The first DRAM write of a cleaning is held at the pins by dram_wr_req_ready, and a reset
+  // of eight cycles starts five cycles later. Its valid must be low from the second clk edge
+  // of the reset on, with no transfer, and stay low through the quiet window once ready is
+  // back.
+  task automatic test_reset_pending_write();
+    localparam int VICTIM = 22;
+    logic [31:0]  addr;
+    logic [511:0] data;
+    logic [63:0]  strb;
+    int fell;
+    int accepted;
+    dram_latency = 44;
+    xlat_latency = 36;
+    setup();
+    for (int seg = 100; seg < 104; seg++)
+      reg_write(R_FREE_PUSH, seg);
+    dram_wr_hold = 1;
+    reg_write(R_CTRL, 32'h81);
+    fill_segment(VICTIM, 64, 1, 1, 0, 0);
+    command(OP_OPEN, VICTIM);
+    close_segment(VICTIM, 64, 64);
+    for (int n = 0; n < 60000; n++) begin
+      @(negedge clk);
+      if (dram_wr_req_valid === 1'b1)
+        break;
+    end
+    if (dram_wr_req_valid !== 1'b1) begin
+      fail("no DRAM write within 60,000 cycles");
+      return;
+    end
+    addr = dram_wr_req_addr;
+    data = dram_wr_req_data;
+    strb = dram_wr_req_strb;
+    accepted = wr_accepted;
+    repeat (5) begin
+      @(negedge clk);
+      if (dram_wr_req_valid !== 1'b1 || dram_wr_req_addr !== addr || dram_wr_req_data !== data ||
+          dram_wr_req_strb !== strb)
+        fail("DRAM write withdrawn or changed while held before the reset");
+    end
+    @(posedge clk);
+    reset_cycles = 8;
+    fell = 0;
+    wait (rst_n === 1'b0);
+    while (!rst_n) begin
+      @(negedge clk);
+      if (fell == 0 && dram_wr_req_valid !== 1'b1)
+        fell = low_edges;
+    end
+    $display("reset_pending_write: the held write to beat %h has its valid low from clk edge %0d of the reset on",
+             addr, fell);
+    if (fell != 2)
+      fail($sformatf("held DRAM write withdrawn after clk edge %0d of the reset, expected the second", fell));
+    dram_wr_hold = 0;
+    for (int n = 1; n < 2048; n++) begin
+      @(negedge clk);
+      if (dram_wr_req_valid === 1'b1) begin
+        fail($sformatf("DRAM write valid %0d cycles after rst_n rose, inside the quiet window", n));
+        break;
+      end
+    end
+    if (wr_accepted != accepted)
+      fail($sformatf("%0d DRAM writes transferred across the reset, expected none", wr_accepted - accepted));
+  endtask
+
+  // RESET IN THE QUIET WINDOW
+  // A reset of 8 cycles, then a second reset of 8 to 11 cycles whose first low edge is a
+  // drawn edge of the first quiet window. Read and CAS responses arrive while rst_n is low
+  // and at set edges of each window. Nothing may be requested from the third edge of a reset
+  // to the end of the window that follows it, QUIET must read 1 inside the last window and 0
+  // after it, and CNT_RESP_DISCARDED must count exactly the responses of the last window.
+  // With first set, a read and a CAS response also come in the first cycle of each window.
+  bit quiet_checks = 0;
+  bit quiet_inject = 0;
+  bit quiet_first = 0;      // a read and a CAS response in the first cycle in which rst_n is high
+  int quiet_low = 0;        // clk edges that sampled rst_n low, in the current reset
+  int quiet_edge = 0;       // clk edges that sampled rst_n high since the last reset
+  int quiet_seen = 0;       // read and CAS responses at the pins in the current window
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_low++;
+      quiet_edge = 0;
+      quiet_seen = 0;
+    end else begin
+      quiet_low = 0;
+      quiet_edge++;
+      if (quiet_edge <= 2048)
+        quiet_seen += int'(dram_rd_rsp_valid === 1'b1) + int'(cas_rsp_valid === 1'b1);
+    end
+    if (quiet_checks && ((rst_n && quiet_edge <= 2048) || (!rst_n && quiet_low >= 3)) &&
+        (dram_rd_req_valid !== 1'b0 || dram_wr_req_valid !== 1'b0 || cas_req_valid !== 1'b0))
+      fail($sformatf("request at clk edge %0d %s (read %b, write %b, CAS %b)",
+                     rst_n ? quiet_edge : quiet_low,
+                     rst_n ? "of the quiet window" : "of a reset",
+                     dram_rd_req_valid, dram_wr_req_valid, cas_req_valid));
+  end
+
+  // Responses are driven a little after the falling edge, once the models have driven theirs.
+  always begin
+    int next;
+    bit rd;
+    bit cas;
+    @(negedge clk);
+    #(period_ns / 8.0);
+    if (quiet_inject) begin
+      next = rst_n ? quiet_edge + 1 : quiet_low + 1;
+      rd = rst_n ? (next inside {2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 64, 255, 256, 257, 512, 1024,
+                                1536, 2000, 2040, 2044, 2045, 2046, 2047, 2048} || (quiet_first && next == 1))
+                 : next % 3 == 0;
+      cas = rst_n ? (next inside {3, 9, 12, 256, 1024, 2046, 2047, 2048} || (quiet_first && next == 1))
+                  : next % 4 == 1;
+      if (rd && dram_rd_rsp_valid !== 1'b1) begin
+        dram_rd_rsp_valid = 1'b1;
+        dram_rd_rsp_data = {16{32'hDEAD_BEEF}};
+      end
+      if (cas && cas_rsp_valid !== 1'b1) begin
+        cas_rsp_valid = 1'b1;
+        cas_rsp_tag = 5'(next % 22);
+        cas_rsp_pass = next[0];
+      end
+    end
+  end
+
+  task automatic quiet_trial(input int offset, input int length);
+    logic [31:0] data;
+    string what;
+    what = $sformatf("second reset of %0d cycles from edge %0d of the quiet window", length, offset);
+    repeat (4) @(negedge clk);
+    @(posedge clk);
+    reset_cycles = 8;
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    do begin
+      @(posedge clk);
+      #0.01;
+    end while (quiet_edge < offset - 1);
+    reset_cycles = length;
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    while (quiet_edge < 300)
+      @(negedge clk);
+    reg_read(R_STATUS, data);
+    if (data[3] !== 1'b1)
+      fail($sformatf("%s: STATUS.QUIET %b about 300 cycles into the window, expected 1", what, data[3]));
+    while (quiet_edge < 2100)
+      @(negedge clk);
+    reg_read(R_CNT_DISCARDED, data);
+    $display("quiet_window: %s, rst_n rose at cycle %0d: CNT_RESP_DISCARDED %0d, %0d responses in the window",
+             what, reset_rise, data, quiet_seen);
+    if (data != quiet_seen)
+      fail($sformatf("%s: CNT_RESP_DISCARDED reads %0d, expected the %0d responses of the window",
+                     what, data, quiet_seen));
+    reg_read(R_STATUS, data);
+    if (data[3] !== 1'b0)
+      fail($sformatf("%s: STATUS.QUIET %b after the window, expected 0", what, data[3]));
+  endtask
+
+  task automatic test_quiet_window(input bit first);
+    int offsets [] = '{2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 17, 33, 64, 129, 255, 256, 257, 258, 511,
+                       1024, 1025, 1536, 2000, 2040, 2044, 2045, 2046, 2047, 2048, 2049, 2050};
+    watchdog_cycles = 1000000;
+    wait_reset_done();
+    edge_checks = 1;
+    cycle_master = 1;
+    quiet_checks = 1;
+    quiet_first = first;
+    quiet_inject = 1;
+    foreach (offsets[i])
+      quiet_trial(offsets[i], 8 + i % 4);
+    quiet_inject = 0;
+    quiet_checks = 0;
+  endtask
+
   // RUN
   task automatic finish_run();
     $display("test %s: %0d cycles, %0d errors", test, cycle, errors);
@@ -1793,6 +2093,11 @@ module tunja_sc_tb_1100_cases;
       "epoch_thirteen":            test_epoch_thirteen();
       "epoch_eighth":              test_epoch_eighth();
       "epoch_close_queued":        test_epoch_close_queued();
+      "w1c_released":              test_w1c_cleaning(0);
+      "w1c_free_low":              test_w1c_cleaning(1);
+      "reset_pending_write":       test_reset_pending_write();
+      "quiet_window":              test_quiet_window(0);
+      "quiet_first_response":      test_quiet_window(1);
       default:                     fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
