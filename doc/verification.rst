@@ -422,8 +422,9 @@ pin the limit at exactly 60.
 Reset, EPOCH and AXI4-Lite cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make grade-more-cases`` runs thirteen more runs of the cases bench in the four-state
-simulator, and ``reset_port``, ``axi_edges`` and ``power_up`` again with the registers of
+``make grade-more-cases`` runs eighteen more runs of the cases bench in the four-state
+simulator, and ``reset_port``, ``axi_edges``, ``power_up``, ``epoch_behind_init``,
+``epoch_eighth``, ``epoch_thirteen`` and ``epoch_reset`` again with the registers of
 ``tunja_sc`` starting at drawn values (seed 1). CI and ``make signoff`` run it. A run named
 in ``GRADE_CASES_MISSES`` stays in as a listed miss, and the target fails if a listed miss
 passes. These runs probe ``clk_axi`` and the register file inside ``dut``. The sign-off's
@@ -470,8 +471,28 @@ mutant runs build the bench on a flat netlist, so its configuration defines
    * - ``epoch_reset``
      - a reset of 8 cycles with eleven EPOCHs pending leaves STATUS.EPOCH at 0, the queue
        empty and no advance in 30,000 cycles
+   * - ``w1c_released``, ``w1c_free_low``
+     - a cleaning of 16 lines after a reset, with two free segments and FREE_LOW at 2, is
+       repeated from the same state, and a W1C of RELEASED (or FREE_LOW) acts at each
+       ``clk_axi`` edge from four before to three after the edge at which the first trial saw
+       the event: with the bit clear before, it reads set exactly when the event's edge is
+       the W1C's or later, and every trial has the first trial's timeline
+   * - ``reset_pending_write``
+     - the first DRAM write of a cleaning, held at the pins for 5 cycles by
+       ``dram_wr_req_ready``, is withdrawn at the second edge of a reset and does not come
+       back in the quiet window, with no transfer
+   * - ``quiet_window``
+     - a second reset of 8 to 11 cycles whose first low edge is one of 32 edges from the
+       2nd to the 2,050th of the quiet window after a reset, with read and CAS responses
+       while ``rst_n`` is low and 33 at 25 set edges from the 2nd to the 2,048th of each window:
+       no DRAM or CAS request from the third edge of a reset to the end of the window after
+       it, STATUS.QUIET 1 about 300 cycles into the last window and 0 after it, and
+       CNT_RESP_DISCARDED equal to the responses of the last window alone
+   * - ``quiet_first_response``
+     - ``quiet_window`` with a read and a CAS response also in the first cycle in which
+       ``rst_n`` is high, which must be counted as well
 
-On commit 96ba09d every run passes except ``power_up`` in four states, the listed miss:
+On commit 96ba09d every run passes except ``power_up`` in four states, the first listed miss:
 from X the readies, valids and ``irq`` are unknown through the whole power-up reset and
 known from the third ``clk`` edge after ``rst_n`` rises (``clk_axi_phase`` from the fourth),
 since the running divider has no reset. From drawn values ``power_up`` passes. The close
@@ -483,9 +504,55 @@ taken from ``rst_axi`` (cycle 177), with BVALID and ARREADY gated by ``rst`` (cy
 with BVALID from ``wr_acted`` and with ``irq`` from IRQ_STATUS directly, and ``w1c_event``
 on a copy in which the clear wins.
 
-Not run: W1C against the RELEASED and FREE_LOW events, the DRAM write port across a reset,
-a reset at every cycle of the quiet window, responses arriving in reset, and the EPOCH runs
-from drawn values.
+The second listed miss is ``quiet_first_response``. A read and a CAS response at the pins in
+the first cycle in which ``rst_n`` is high are not counted in CNT_RESP_DISCARDED, while the
+interface note (section Meeting points, first cycle after reset) says that the block
+discards, and counts, every read and CAS response for 2,048 cycles after ``rst_n`` rises,
+and applies a notice in that same first cycle. In the first trial ``rst_n`` rises in cycle
+56, the two responses come at clk edge 57, and CNT_RESP_DISCARDED reads 33 where 35
+responses came in the window (cycle 2165). Every trial misses by the same two. Responses
+from the second edge of the window on, and those in reset, are counted as the note says, so
+``quiet_window`` passes.
+
+The new runs were seen to fail on copies of the grade's RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - copy
+     - first failure
+   * - ``w1c_released``, ``w1c_free_low``
+     - the clear wins over an event at the same edge
+     - cycle 65162, the bit reads 0 with its event at the W1C's edge
+   * - ``reset_pending_write``
+     - the write pin register not reset
+     - cycle 10522, the held write still valid through the reset
+   * - ``quiet_window``
+     - the window ends 8 cycles early
+     - cycle 2165, CNT_RESP_DISCARDED 25 of 33
+   * - ``quiet_window``, on this copy from drawn values, since from X its counter stays
+       unknown
+     - the window counter not restarted by a reset inside the window
+     - cycle 2165, CNT_RESP_DISCARDED 23 of 33
+   * - ``epoch_behind_init`` from drawn values
+     - an EPOCH at the head does not wait for a running INIT
+     - cycle 2164, STATUS.EPOCH 1 with INIT_BUSY set
+   * - ``epoch_eighth``, ``epoch_thirteen`` from drawn values
+     - the ranker always takes another EPOCH
+     - cycle 14254, the READ completes before the next pass; cycle 14264, the thirteenth
+       EPOCH answered OKAY
+   * - ``epoch_reset`` from drawn values
+     - the epoch or the ranker's count of waiting EPOCHs not reset
+     - cycle 2288, STATUS.EPOCH 16 (or 1) after the reset
+
+Not run: a W1C of RELEASED or FREE_LOW against an event while the bit is already set, or
+against a CMD_DONE event; a reset at every cycle of the quiet window rather than at 32 of
+them; a request due inside the quiet window, because after a reset a victim is nominated
+only after a ranker pass of more than 2,048 cycles, so the window is checked on an idle
+block; responses in reset that answer reads from before it rather than driven ones; the
+write port with ready raised in the first two edges of a reset; and the new runs from drawn
+values.
 
 Every run of the directed cases also checks the outputs, and ``make grade-cases`` is the
 grade's four-state check:
