@@ -438,3 +438,13 @@ notes, section Reset, EPOCH and AXI4-Lite cases).
      - low
      - The specification (Unit boundaries) names the two.
      - read only
+   * - R-07
+     - A read or CAS response at the pins in the first cycle in which ``rst_n`` is high is
+       not counted in CNT_RESP_DISCARDED: the response registers sample it while the reset
+       register is still high (``sc_dram_port.sv``, read response register), against the
+       rule that every response of the quiet window is discarded and counted.
+     - low
+     - Open. The RTL of release 1.2 is unchanged; the count is short by the responses of
+       that one cycle, and a controller and translation block reset with the block send
+       none there.
+     - test ``quiet_first_response``, a listed miss

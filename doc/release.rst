@@ -141,6 +141,9 @@ Known limits
   simulation; the project's proof of the synthesized netlist covers it.
 - Mutant survivors 11 and 99, a unit clock gate held open and the write port's busy flag
   stuck, have no effect that the ports show.
+- A read or CAS response at the pins in the first cycle in which ``rst_n`` is high is
+  discarded without being counted in CNT_RESP_DISCARDED (design review R-07). It stays
+  open as the listed miss ``quiet_first_response`` of ``make grade-more-cases``.
 - SWAP_ENTRIES 22 holds 2.0 cycles a line by 0.032.
 - Figures that involve the SRAMs rest on their typical-only views and are estimates.
 

@@ -102,7 +102,9 @@ is 14.2% of full load against 15%; in four-state simulation from X the AXI4-Lite
 listed miss in four states and the released bench runs in the four-state simulator with its
 registers starting at 0; a transfer that the AXI4-Lite port takes at the first `clk_axi`
 edge that samples `rst_n` low gets no response; mutant survivors 11 and 99 (a unit clock
-gate held open, the write port's busy flag) have no port-visible effect; the stuck-at
+gate held open, the write port's busy flag) have no port-visible effect; a read or CAS
+response in the first cycle in which `rst_n` is high is not counted in CNT_RESP_DISCARDED
+(design review R-07, the listed miss `quiet_first_response`); the stuck-at
 figure rests on the own one-capture fault simulator (doc/release.rst).
 
 ### Releases 1.0 and 1.1 (withdrawn)
