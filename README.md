@@ -140,8 +140,8 @@ early sign-off on the placed layout, and the scan shift and the scan capture of 
 netlist with their planted faults; and the views check, the line-queue assertions on the
 grade's RTL, the worst-path record, the stuck-at fault simulator and the own clock, cell,
 idle-power and parasitics checks, each on planted cases. CI installs g++ and z3 for the
-fault simulator. A clean clone of c451aab with an empty HOME passed it in 9 min 17 s, beside
-a whole sign-off run.
+fault simulator. A clean clone of 4cca5fd with an empty HOME passed it in 11 min 46 s,
+beside a whole sign-off run.
 
 `make signoff` signs off release 1.2: it rebuilds the layout and views, runs the planted
 faults of the own checks and both sets of directed cases, then the whole sign-off into
