@@ -79,7 +79,11 @@ Sign-off
 with ``SIGNOFF PASS tunja_sc_1100: 29 passed`` (not applicable: frozen, antenna, levels,
 faults, record) in 1 h 9 min, and ``runs/signoff.csv`` holds its figures
 (``runs/signoff_1100.rst``). Every own check passed on a byte-identical build of the same
-layout with an extraction of it. The release run has not been completed.
+layout with an extraction of it. The release run, ``make signoff SIGNOFF_ARGS=--release`` on
+a fresh clone of commit 754572f, rebuilt the layout byte for byte and ended with ``SIGNOFF
+PASS tunja_sc_1100: 30 passed``, its record check equal in all 27 figures
+(``runs/signoff_release_1100.rst``); every own check then passed, and the target exited
+0.
 
 ==========================================  ====================================  =======================
 target                                      figure                                run
@@ -118,8 +122,6 @@ the swap tracker's size change its behaviour at the ports by design.
 Known limits
 ~~~~~~~~~~~~
 
-- The release run, one uninterrupted ``make signoff SIGNOFF_ARGS=--release`` of the grade
-  from a clean clone, has not been completed on this layout.
 - Setup at SS has 6.6 ps of margin, on the bank read-modify-write from a utilization SRAM
   back to itself, and idle power is 14.2% of full load against 15%.
 - In four-state simulation from X, the AXI4-Lite outputs, ``irq`` and ``clk_axi_phase``

@@ -333,6 +333,16 @@ in the settings: core 280.854 x 281.070 um, die 285.174 x 285.390 um.
      - 0 router markers, 0 DRC violations
      - 18,153.7 (102,192 cells)
      - signoff_1100.rst
+   * - 1.2 release run: make signoff SIGNOFF_ARGS=--release from a fresh clone of 754572f (SIGNOFF PASS, 30 passed, record equal)
+     - 71e88ac (rtl1100)
+     - sign-off
+     - +6.6
+     - 0.00
+     - +27.6 (SS func), +6.0 (FF shift), +7.0 (FF func)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 18,153.7 (102,192 cells)
+     - signoff_release_1100.rst
    * - rebuild of 1.0, 1.1 and 1.2 from a clean clone of 5a319ab
      - all three
      - final views

@@ -59,9 +59,13 @@ passed. Every own check of `make grade-layout-checks` passed on a second build o
 layout, byte-identical in its DEF and netlist, with the extraction of an `--only
 parasitics,slack,corners` run of that build (46 min). The synthesized, placed and routed
 netlists are proven equal to the grade's RTL (`make grade-equivalence
-grade-equivalence-layout`). `signoff/pending` is empty. **Open:** the release run, one
-uninterrupted `make signoff SIGNOFF_ARGS=--release` of the grade from a clean clone, has not
-been completed on this layout.
+grade-equivalence-layout`). `signoff/pending` is empty.
+
+**Released:** `make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit 754572f
+rebuilt the same layout byte for byte and ended `SIGNOFF PASS tunja_sc_1100: 30 passed`
+(not applicable: frozen, antenna, levels, faults), its record check equal to the record in
+all 27 figures (`runs/signoff_release_1100.rst`). Every own check then passed on that run's own extraction, and the
+target exited 0 after 1 h 49 min.
 
 All figures below come from that run on the layout of commit 4172330, or from the own
 checks on the same layout.
@@ -94,7 +98,7 @@ checks on the same layout.
 
 Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
-Open items: the release run has not been completed on this layout; setup at SS has 6.6 ps
+Open items: setup at SS has 6.6 ps
 of margin (the bank read-modify-write from a utilization SRAM back to itself) and idle power
 is 14.2% of full load against 15%; in four-state simulation from X the AXI4-Lite outputs,
 `irq` and `clk_axi_phase` are unknown until the third `clk` edge after the power-up reset
