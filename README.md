@@ -67,8 +67,8 @@ rebuilt the same layout byte for byte and ended `SIGNOFF PASS tunja_sc_1100: 30 
 all 27 figures (`runs/signoff_release_1100.rst`). Every own check then passed on that run's own extraction, and the
 target exited 0 after 1 h 49 min.
 
-All figures below come from that run on the layout of commit 4172330, or from the own
-checks on the same layout.
+All figures below come from the record run on the layout of commit 4172330, which the
+release run equalled, or from the own checks on the same layout.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
