@@ -12,6 +12,7 @@ module sc_clocks (
   input  logic en_swap,
   input  logic en_wr,
   input  logic en_regs,
+  input  logic axi_open,
   output logic clk_core,
   output logic clk_rank,
   output logic clk_vict,
@@ -48,18 +49,30 @@ module sc_clocks (
   end
 
   // DIVIDER
-  // The divider keeps running in reset, so the clk_axi registers take rst_axi at their own
-  // edges even from a power-up state, and their outputs fall at clk_axi edges. It is set
-  // high at the second edge after rst falls, so from there on clk_axi runs as if it had
-  // been held high through the reset: the first clk_axi edge comes one or two cycles after
-  // rst falls and the second four cycles after. The set only ever keeps the divider high,
+  // The divider runs at reset entry until the AXI4-Lite port has closed and the clk_axi
+  // domain has taken rst_axi at one edge, and then stops high: from the fourth clk edge that
+  // samples rst_n low on, in both phases, since the port closes at the first clk_axi edge of
+  // the reset and rst_axi is high before the second. The stop waits for the port register
+  // itself, so from any power-up state the divider runs until a clk_axi edge has closed the
+  // port. The divider is still high at the edge at which rst falls, falls at the next, and is
+  // set high at the second edge after rst falls, so clk_axi rises first two cycles after rst
+  // falls and again four cycles after. The stop and the set only ever keep the divider high,
   // so axi_edge still predicts every rise.
+  //
+  // The condition is written so that an unknown port register or reset register takes the
+  // stop: in a four-state simulation from X the divider is high from the first edge of the
+  // power-up reset, the value at which it stops in the reset from any state.
   always_ff @(posedge clk) begin
     rst_held <= rst;
     rst_released <= rst_held;
   end
 
-  assign divider_next = (rst_released && !rst_held) || !divider;
+  always_comb begin
+    if (!rst || !rst_released || axi_open)
+      divider_next = (rst_released && !rst_held) || !divider;
+    else
+      divider_next = 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     divider <= divider_next;

@@ -96,14 +96,13 @@ module sc_dram_port import sc_pkg::*; (
   end
 
   // READ RESPONSE REGISTER
+  // It loads from the pins in reset too, so a response in the first cycle in which rst_n is
+  // high, sampled at the edge at which rst falls, is discarded and counted. quiet is high
+  // from the first edge of a reset, so rsp_valid_q is low from the second, and every user
+  // of both registers is held in reset while they can be high.
   always_ff @(posedge clk_rd) begin
-    if (rst) begin
-      rsp_valid_q <= 1'b0;
-      discard_q   <= 1'b0;
-    end else begin
-      rsp_valid_q <= dram_rd_rsp_valid & ~quiet;
-      discard_q   <= dram_rd_rsp_valid & quiet;
-    end
+    rsp_valid_q <= dram_rd_rsp_valid & ~quiet;
+    discard_q   <= dram_rd_rsp_valid & quiet;
   end
 
   // The beat register has no enable: it loads in every clocked cycle, and rsp_valid

@@ -29,6 +29,7 @@ module sc_regfile
   output logic                      s_axil_rvalid,
   input  logic                      s_axil_rready,
   output logic                      irq,
+  output logic                      axi_open,
   output logic                      en_regs,
 
   output logic                      cfg_enable,
@@ -116,7 +117,6 @@ module sc_regfile
   localparam int REL_DEPTH  = 8;
   localparam int COUNTERS   = 8;
 
-  logic                 axi_open;
 
   // AXI SIDE
   logic                 aw_empty;

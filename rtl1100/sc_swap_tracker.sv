@@ -132,16 +132,13 @@ module sc_swap_tracker import sc_pkg::*; #(
   logic [4:0]          rsp_tag_q;
   logic                rsp_pass_q;
 
+  // It loads from the pins in reset too, so a response in the first cycle in which rst_n is
+  // high, sampled at the edge at which rst falls, is discarded and counted. While it holds
+  // a response from a reset cycle, the entries and the counters are in reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      rsp_valid_q <= 1'b0;
-      rsp_tag_q   <= '0;
-      rsp_pass_q  <= 1'b0;
-    end else begin
-      rsp_valid_q <= cas_rsp_valid;
-      rsp_tag_q   <= cas_rsp_tag;
-      rsp_pass_q  <= cas_rsp_pass;
-    end
+    rsp_valid_q <= cas_rsp_valid;
+    rsp_tag_q   <= cas_rsp_tag;
+    rsp_pass_q  <= cas_rsp_pass;
   end
 
   // RESPONSE MATCH

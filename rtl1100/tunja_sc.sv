@@ -80,6 +80,7 @@ module tunja_sc #(
   logic rst;
   logic rst_axi;
   logic axi_edge;
+  logic axi_open;
   logic quiet;
   logic en_rank;
   logic en_vict;
@@ -289,6 +290,7 @@ module tunja_sc #(
     .en_swap       (en_swap),
     .en_wr         (en_wr),
     .en_regs       (en_regs),
+    .axi_open      (axi_open),
     .clk_core      (clk_core),
     .clk_rank      (clk_rank),
     .clk_vict      (clk_vict),
@@ -334,6 +336,7 @@ module tunja_sc #(
     .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (s_axil_rready),
     .irq            (irq),
+    .axi_open       (axi_open),
     .en_regs        (en_regs),
     .cfg_enable     (cfg_enable),
     .cfg_max_bucket (cfg_max_bucket),
