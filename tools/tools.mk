@@ -70,14 +70,6 @@ define simulate
 poppy sim --timescale 1ns/100fs --top $(1) $(2) $(STDCELL_MODELS)
 endef
 
-# The same with every register starting at 0, for the released bench, which checks the
-# outputs from four cycles into the power-up reset: from X the clk_axi divider's phase, and
-# with it the clk_axi registers, stays unknown until that reset is released.
-# $(call simulate_from_zero,TOP,FILES)
-define simulate_from_zero
-poppy sim --timescale 1ns/100fs --x-initial 0 --top $(1) $(2) $(STDCELL_MODELS)
-endef
-
 # The same with the registers of every instance of MODULE starting at values drawn from
 # SEED, for a power-up from an arbitrary state: $(call simulate_from_random,TOP,FILES,MODULE,SEED)
 define simulate_from_random
