@@ -248,21 +248,20 @@ grade-early: $(GRADE_FLOW)/4_place.odb
 
 # Each patch lets one pointer of the packer's line queue pass the queue's 40 entries, in a
 # copy of the grade's RTL, and the grade's workload run must then stop on that pointer's
-# bound check first. The run is cut at the first check that fires. The released bench
-# runs with its registers starting at 0 (tools/tools.mk).
+# bound check first. The run is cut at the first check that fires.
 GRADE_BOUNDS_OUT := $(GRADE_BUILD)/bounds
 GRADE_BENCH_FILES = $(shell python3 -c 'import json; print(*json.load(open("design1100.json"))["bench"]["files"])')
 GRADE_BOUNDS_RUN := +test=workload +latency=1100 +period_ns=0.909
 
 grade-check-bounds-faults: eco-tb
 	rm -rf $(GRADE_BOUNDS_OUT) && mkdir -p $(GRADE_BOUNDS_OUT)
-	$(call simulate_from_zero,tunja_sc_tb_1100,$(MACRO_MODELS) $(GRADE_RTL) $(GRADE_BENCH_FILES) $(GRADE_BOUNDS_RUN)) > $(GRADE_BOUNDS_OUT)/unpatched.log 2>&1
+	$(call simulate,tunja_sc_tb_1100,$(MACRO_MODELS) $(GRADE_RTL) $(GRADE_BENCH_FILES) $(GRADE_BOUNDS_RUN)) > $(GRADE_BOUNDS_OUT)/unpatched.log 2>&1
 	grep -qx 'BENCH PASS' $(GRADE_BOUNDS_OUT)/unpatched.log
 	! grep -q 'past entry' $(GRADE_BOUNDS_OUT)/unpatched.log
 	for fault in $(BOUNDS_FAULTS); do \
 	  pointer=$$(basename $$fault .patch); work=$(GRADE_BOUNDS_OUT)/$$pointer; \
 	  mkdir -p $$work && cp -r $(GRADE_RTL_DIR) $$work/rtl && patch -s -p2 -d $$work/rtl < $$fault || exit 1; \
-	  { $(call simulate_from_zero,tunja_sc_tb_1100,$(MACRO_MODELS) $(patsubst $(GRADE_RTL_DIR)/%,$$work/rtl/%,$(GRADE_RTL)) $(GRADE_BENCH_FILES) $(GRADE_BOUNDS_RUN)) 2>&1 || true; } | { grep -m1 'past entry' || true; } > $$work/first.log; \
+	  { $(call simulate,tunja_sc_tb_1100,$(MACRO_MODELS) $(patsubst $(GRADE_RTL_DIR)/%,$$work/rtl/%,$(GRADE_RTL)) $(GRADE_BENCH_FILES) $(GRADE_BOUNDS_RUN)) 2>&1 || true; } | { grep -m1 'past entry' || true; } > $$work/first.log; \
 	  grep -q "pointer $$pointer at" $$work/first.log || { echo "$$pointer: its bound check was not the first to fire"; exit 1; }; \
 	  echo "$$pointer: $$(cat $$work/first.log)"; \
 	done
@@ -335,7 +334,7 @@ grade-swap-sweep: eco-tb
 	  work=$(GRADE_SWEEP)/$$entries; cp -r $(GRADE_RTL_DIR) $$work; \
 	  sed -i "s/parameter int SWAP_ENTRIES = [0-9]*/parameter int SWAP_ENTRIES = $$entries/" $$work/tunja_sc.sv; \
 	  grep -q "parameter int SWAP_ENTRIES = $$entries$$" $$work/tunja_sc.sv || exit 1; \
-	  { $(call simulate_from_zero,tunja_sc_tb_1100,$(MACRO_MODELS) $(patsubst $(GRADE_RTL_DIR)/%,$$work/%,$(GRADE_RTL)) $(GRADE_BENCH_FILES) $(GRADE_BOUNDS_RUN)) > $$work.log 2>&1 || true; }; \
+	  { $(call simulate,tunja_sc_tb_1100,$(MACRO_MODELS) $(patsubst $(GRADE_RTL_DIR)/%,$$work/%,$(GRADE_RTL)) $(GRADE_BENCH_FILES) $(GRADE_BOUNDS_RUN)) > $$work.log 2>&1 || true; }; \
 	  echo "SWAP_ENTRIES $$entries: $$(grep -h 'FIGURE cycles_per_line' $$work.log | tail -1) $$(tail -1 $$work.log)"; \
 	done
 
