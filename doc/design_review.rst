@@ -178,11 +178,15 @@ finding, its severity, the fix and the test or run that covers it.
        both modes and classes each.
      - ``make worst-paths``; run record Worst paths of the final layout
    * - R-03
-     - The picture of the layout showed wires only.
-     - medium
-     - The picture stage also draws the placement by unit with the SRAMs named, the clock
-       tree and the global-route congestion.
-     - ``make final``, runs/placement.png, runs/clock_tree.png, runs/congestion.png
+     - A four-state simulation from X saw the AXI4-Lite outputs, ``irq`` and
+       ``clk_axi_phase`` unknown through the whole power-up reset and up to the fourth
+       ``clk`` edge after it, because the divider ran in reset with no reset of its own.
+     - low
+     - The divider stops high in reset once the port register has closed and the
+       ``clk_axi`` domain has taken its reset at one edge (``sc_clocks.sv``, divider).
+       The stop waits for the port register, so from any power-up state a ``clk_axi``
+       edge closes the port first.
+     - test ``power_up``, from X and from drawn values
    * - R-04
      - Four mutants survived: the ranker's and the write port's clock gates held on, a late
        read beat request and an early flush.
@@ -439,12 +443,10 @@ notes, section Reset, EPOCH and AXI4-Lite cases).
      - The specification (Unit boundaries) names the two.
      - read only
    * - R-07
-     - A read or CAS response at the pins in the first cycle in which ``rst_n`` is high is
-       not counted in CNT_RESP_DISCARDED: the response registers sample it while the reset
-       register is still high (``sc_dram_port.sv``, read response register), against the
-       rule that every response of the quiet window is discarded and counted.
+     - A read or CAS response at the pins in the first cycle in which ``rst_n`` is high was
+       not counted in CNT_RESP_DISCARDED: both response registers were reset by the reset
+       register, which is still high at the edge that samples it.
      - low
-     - Open. The RTL of release 1.2 is unchanged; the count is short by the responses of
-       that one cycle, and a controller and translation block reset with the block send
-       none there.
-     - test ``quiet_first_response``, a listed miss
+     - Both response registers load from the pins in reset too (``sc_dram_port.sv``, read
+       response register, and ``sc_swap_tracker.sv``, response register).
+     - test ``quiet_first_response``

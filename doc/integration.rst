@@ -316,11 +316,12 @@ Reset
 ``rst_n`` is a synchronous, active-low reset on ``clk`` for both clocks. It must be held
 low for at least 8 ``clk`` cycles (the specification, section Reset), which covers the
 port register, the reset register and the clock gates' enable latches. The port register
-resets all ``clk`` registers on the next edge. The divider keeps running in reset, so
-``clk_axi_phase`` keeps toggling. It is set high at the second ``clk`` edge after the port
-register falls, so ``clk_axi`` rises first one or two cycles after that register falls and
-again four cycles after it. The ``clk_axi`` reset is held until two ``clk_axi`` edges
-after the port register falls. The utilization table keeps its contents through a reset,
+resets all ``clk`` registers on the next edge. Once the AXI4-Lite port has closed, the
+divider stops high from the fourth ``clk`` edge that samples ``rst_n`` low, so ``clk_axi``
+stays high and ``clk_axi_phase`` low until the reset ends. The divider is set high again
+at the second ``clk`` edge after the port register falls, so ``clk_axi`` rises first two
+cycles after that register falls and again four cycles after it. The ``clk_axi`` reset is
+held until two ``clk_axi`` edges after the port register falls. The utilization table keeps its contents through a reset,
 and software resynchronizes it as the specification describes.
 
 From the second ``clk`` edge that samples ``rst_n`` low (the third in a reset from
@@ -334,11 +335,7 @@ response to it is discarded, and an AXI4-Lite transfer taken then gets no respon
 chip resets its AXI4-Lite bridge with the block, or has no transfer to the block pending
 when it drives ``rst_n`` low. A DRAM or CAS request not taken by the second edge is
 withdrawn, and the controller and the translation block drop it or are reset with the
-block. A chip simulation from X sees the AXI4-Lite outputs, ``irq`` and ``clk_axi_phase``
-unknown until the third ``clk`` edge after the power-up reset (``clk_axi_phase`` until the
-fourth), because the divider has no reset. It starts the divider register
-(``u_clocks.divider``) at 0, or judges these ports from there. After ``rst_n`` rises (the
-interface note, section Meeting points):
+block. After ``rst_n`` rises (the interface note, section Meeting points):
 
 - a notice at the pins in the first cycle in which ``rst_n`` is high is applied;
 - for 2,048 cycles the block sends no DRAM or CAS request, and it discards and counts

@@ -27,12 +27,11 @@ edges. They fall at the first ``clk_axi`` edge that samples ``rst_n`` low, which
 first or the second of those ``clk`` edges, depending on the divider phase, or the third
 in a reset from power-up. A request already at the pins in those first two edges may still
 be taken. A DRAM or CAS response to it falls in the quiet window after reset and is
-discarded, and an AXI4-Lite transfer taken then gets no response. The divider keeps
-running in reset, and ``clk_axi_phase`` keeps marking its edges. After a reset, one
-``clk_axi`` period can last three ``clk`` cycles. The divider has no reset, so a
-four-state simulation from X sees the AXI4-Lite ready and valid outputs and ``irq``
-unknown until the third ``clk`` edge after ``rst_n`` rises from the power-up reset, and
-``clk_axi_phase`` until the fourth.
+discarded, and an AXI4-Lite transfer taken then gets no response. Once the port has
+closed, the divider stops high from the fourth ``clk`` edge that samples ``rst_n`` low, so
+``clk_axi`` has no edge and ``clk_axi_phase`` stays low until the reset ends. ``clk_axi``
+rises again two ``clk`` cycles after the first ``clk`` edge that samples ``rst_n`` high,
+and every two cycles from there.
 
 Formats
 -------

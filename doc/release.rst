@@ -49,9 +49,12 @@ Mended in the grade's RTL and constraints, in one new synthesis and layout
 - The AXI4-Lite outputs and ``irq`` come from ``clk_axi`` registers alone and change only
   at ``clk_axi`` edges, at reset entry in both divider phases, and are timed as
   ``clk_axi`` paths: the SDC has no false path now, and the chip's SDC needs none. The
-  divider keeps running in reset, so the port also closes in a power-up reset from any
-  state. A transfer that the port takes at the first ``clk_axi`` edge that samples
-  ``rst_n`` low gets no response.
+  divider runs into a reset until a ``clk_axi`` edge has closed the port, so the port also
+  closes in a power-up reset from any state, and then stops high until the reset ends. A
+  transfer that the port takes at the first ``clk_axi`` edge that samples ``rst_n`` low
+  gets no response.
+- A DRAM read or CAS response in the first cycle in which ``rst_n`` is high is discarded
+  and counted in CNT_RESP_DISCARDED, as every response of the quiet window is.
 - Values that ``clk`` logic hands to ``clk_axi`` logic change only in the ``clk`` cycle that
   ends on a ``clk_axi`` edge, so RTL and netlist simulation answer an access at the same
   edge: BVALID and RVALID rise one ``clk_axi`` edge after the access acts, and ``irq``
@@ -124,13 +127,6 @@ Known limits
 
 - Setup at SS has 6.6 ps of margin, on the bank read-modify-write from a utilization SRAM
   back to itself, and idle power is 14.2% of full load against 15%.
-- In four-state simulation from X, the AXI4-Lite outputs, ``irq`` and ``clk_axi_phase``
-  are unknown until the third ``clk`` edge after the power-up reset (the fourth for
-  ``clk_axi_phase``), because the divider runs in reset and has no reset of its own. The
-  released bench checks the outputs from four cycles into that reset, so it runs in the
-  four-state simulator with its registers starting at 0; the directed cases run from X and
-  require every control output known from the third edge after the power-up reset, and
-  ``power_up`` in four states is a listed miss of ``make grade-more-cases``.
 - A transfer that the AXI4-Lite port takes at the first ``clk_axi`` edge that samples
   ``rst_n`` low gets no response, so the chip resets its bridge with the block or has no
   transfer pending when it drives ``rst_n`` low (integration notes, section Reset).
@@ -143,9 +139,6 @@ Known limits
   simulation; the project's proof of the synthesized netlist covers it.
 - Mutant survivors 11 and 99, a unit clock gate held open and the write port's busy flag
   stuck, have no effect that the ports show.
-- A read or CAS response at the pins in the first cycle in which ``rst_n`` is high is
-  discarded without being counted in CNT_RESP_DISCARDED (design review R-07). It stays
-  open as the listed miss ``quiet_first_response`` of ``make grade-more-cases``.
 - SWAP_ENTRIES 22 holds 2.0 cycles a line by 0.032.
 - Figures that involve the SRAMs rest on their typical-only views and are estimates.
 

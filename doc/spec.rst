@@ -472,18 +472,25 @@ Reset
 -----
 
 ``rst_n`` is registered at the port, and that register resets every ``clk`` register on
-the next edge. The divider keeps running and is set high at the second ``clk`` edge after
-the reset register falls, so ``clk_axi`` rises first one or two cycles after that register
-falls and again four cycles after it. The ``clk_axi`` registers take the ``clk_axi`` reset
-at their own edges. An AXI4-Lite transfer can still be taken at the first ``clk_axi`` edge
+the next edge. The divider runs on into the reset until the AXI4-Lite port register has
+closed at a ``clk_axi`` edge and the ``clk_axi`` registers have taken the ``clk_axi``
+reset at one edge of their own, and then stops high, from the fourth ``clk`` edge that
+samples ``rst_n`` low. The stop waits for the port register itself and not for reset
+registers alone, which can power up in their reset state, so that from any power-up state a
+``clk_axi`` edge closes the port before the divider stops. The divider is still high at the
+edge at which the reset register falls and is set high at the second edge after it, so
+``clk_axi`` rises first two cycles after that register falls and again four cycles after
+it. An AXI4-Lite transfer can still be taken at the first ``clk_axi`` edge
 that samples ``rst_n`` low, because the readies that the edge samples were set in the
 period before. It gets no response. This is the one transfer that a port takes into logic
 going into reset, and an AXI4-Lite master reset by the same ``rst_n`` forgets it at that
 edge. The ``clk_axi`` reset rises at the first ``clk`` edge after the reset register that
 is no ``clk_axi`` edge, and is held over the first two ``clk_axi`` edges after the reset
-register falls. The utilization table keeps its contents. The minimum ``rst_n`` length of
-8 cycles covers the port register, the reset register and the clock gates' enable latches,
-with margin for the reset's own buffer tree. The epoch restarts at 0, and entries keep
+register falls. In a power-up reset the ``clk_axi`` registers may first take it at those
+two edges, where the port register powered up closed. The utilization table keeps its
+contents. The minimum ``rst_n`` length of 8 cycles covers the port register, the reset
+register, the divider's stop and the clock gates' enable latches, with margin for the
+reset's own buffer tree. The epoch restarts at 0, and entries keep
 their close epochs.
 
 After reset the cleaner has lost its victims, destinations and pending swaps. Software
