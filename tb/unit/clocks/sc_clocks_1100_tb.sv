@@ -225,18 +225,23 @@ module sc_clocks_1100_tb;
     reset_and_check(8);
 
     // UNIT GATES
+    // The enables change at falling clk edges. Changed in the time step of a clk edge, they
+    // race the gates' latches at the edges that are clk_axi edges too.
     cycles(2100);
     start = rank_rises;
     cycles(20);
     if (rank_rises != start)
       fail("clk_rank runs with its enable low");
+    @(negedge clk);
     en_rank = 1'b1;
     cycles(2);
     start = rank_rises;
     cycles(20);
     if (rank_rises != start + 20)
       fail("clk_rank misses edges with its enable high");
+    @(negedge clk);
     en_rank = 1'b0;
+    cycles(1);
     start = core_rises;
     cycles(20);
     if (core_rises != start + 20)
@@ -249,6 +254,7 @@ module sc_clocks_1100_tb;
     cycles(20);
     if (config_rises != start)
       fail("clk_config runs with en_regs low");
+    @(negedge clk);
     en_regs = 1'b1;
     cycles(4);
     start = regs_rises;
@@ -259,6 +265,7 @@ module sc_clocks_1100_tb;
     cycles(20);
     if (config_rises != start + 10)
       fail("clk_config does not tick at every clk_axi edge with en_regs high");
+    @(negedge clk);
     en_regs = 1'b0;
 
     // REGISTER ENABLE AT RANDOM
@@ -277,6 +284,7 @@ module sc_clocks_1100_tb;
     en_regs = 1'b1;
     reset_and_check(8);
     cycles(10);
+    @(negedge clk);
     en_regs = 1'b0;
 
     // GATES IN RESET
