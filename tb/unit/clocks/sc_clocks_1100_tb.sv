@@ -24,6 +24,7 @@ module sc_clocks_1100_tb;
   logic axi_edge;
   logic quiet;
   logic clk_axi_phase;
+  logic axi_open;
 
   int errors = 0;
   int axi_rises = 0;
@@ -31,6 +32,8 @@ module sc_clocks_1100_tb;
   int core_rises = 0;
   int regs_rises = 0;
   int config_rises = 0;
+  int reset_rises = 0;                  // clk_axi rises that sampled rst_axi high
+  int phase_resets [2] = '{0, 0};       // resets from running, by the edge of the first rise
   int cycle = 0;
 
   always #0.5 clk = !clk;
@@ -48,6 +51,7 @@ module sc_clocks_1100_tb;
     .en_swap       (1'b0),
     .en_wr         (1'b0),
     .en_regs       (en_regs),
+    .axi_open      (axi_open),
     .clk_core      (clk_core),
     .clk_rank      (clk_rank),
     .clk_vict      (clk_vict),
@@ -66,6 +70,11 @@ module sc_clocks_1100_tb;
     .clk_axi_phase (clk_axi_phase)
   );
 
+  // PORT REGISTER
+  // The register file's port register: every clk_axi rise loads rst_n && !rst_axi. It starts
+  // unknown, as in the design.
+  always @(posedge clk_axi) axi_open <= rst_n && !rst_axi;
+
   always @(posedge clk_axi) axi_rises++;
   always @(posedge clk_rank) rank_rises++;
   always @(posedge clk_core) core_rises++;
@@ -78,18 +87,23 @@ module sc_clocks_1100_tb;
   endtask
 
   // EDGE STROBES
-  // axi_edge before a clk edge must predict a clk_axi rise at that edge, clk_axi_phase
-  // after it must mark the cycle that the rise starts, and rst_axi must hold across it.
-  // In functional mode clk_config must rise in exactly the clk cycles in which clk_regs
-  // rises, in reset too.
+  // Each clk edge records the values before it. axi_edge before a clk edge must predict a
+  // clk_axi rise at that edge, clk_axi_phase after it must mark the cycle that the rise
+  // starts, and rst_axi must hold across it. In functional mode clk_config must rise in
+  // exactly the clk cycles in which clk_regs rises, in reset too.
+  logic clk_axi_before;
+  logic open_before;
   logic axi_edge_before;
   logic rst_axi_before;
+  logic rose;
   int   rises_before;
   int   regs_before;
   int   config_before;
   logic checking = 1'b0;
 
   always @(posedge clk) begin
+    clk_axi_before = clk_axi;
+    open_before = axi_open;
     axi_edge_before = axi_edge;
     rst_axi_before = rst_axi;
     rises_before = axi_rises;
@@ -97,13 +111,16 @@ module sc_clocks_1100_tb;
     config_before = config_rises;
     cycle++;
     #0.1;
+    rose = axi_rises != rises_before;
+    if (rose && rst_axi_before === 1'b1)
+      reset_rises++;
     if (checking && !scan_mode) begin
-      if (rst_axi != rst_axi_before && axi_rises != rises_before)
+      if (rst_axi !== rst_axi_before && rose)
         fail("rst_axi changed at a clk_axi edge");
-      if ((axi_rises != rises_before) != axi_edge_before)
-        fail("axi_edge does not match the clk_axi rise");
-      if (clk_axi_phase != (axi_rises != rises_before))
-        fail("clk_axi_phase does not mark the first cycle of a clk_axi period");
+      if (rose !== axi_edge_before)
+        fail($sformatf("axi_edge %b does not match the clk_axi rise (%0d)", axi_edge_before, rose));
+      if (clk_axi_phase !== rose)
+        fail($sformatf("clk_axi_phase %b does not mark the first cycle of a clk_axi period", clk_axi_phase));
     end
     if (checking && !scan_mode && !scan_en) begin
       if (config_rises - config_before != regs_rises - regs_before)
@@ -116,84 +133,144 @@ module sc_clocks_1100_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // Holds rst_n low for length cycles, releases it and checks the restart in the
-  // middle of each following cycle.
-  // Out of running, rst_axi rises at the first edge after rst that is no clk_axi edge, so
-  // the first clk_axi edge that samples rst_n low is one of the running clk_axi domain.
-  // The divider keeps running in reset, and clk_config rises with every clk_axi edge while
-  // rst_axi is high, and at the two clk_axi edges of the stretch whatever en_regs is.
-  // From a power-up state the divider is unknown, and it keeps running in reset, so only
-  // the set at the second edge after rst falls gives it a phase: the power-up reset is
-  // checked from there on, and its stretch, which counts the edges that are known, is not.
-  task automatic reset_and_check(input int length, input bit power_up = 1'b0);
-    int axi_at_release;
+  // RELEASE
+  // e0 is the edge at which rst falls, the one that ends the first cycle in which rst_n is
+  // high. The divider is high at e0, falls at e1 and is set high at e2, so clk_axi rises at
+  // e2, e4, e6 and e8 after a reset of either phase. rst_axi is held over the rises at e2
+  // and e4, and clk_config rises at both whatever en_regs is. The task returns after e8.
+  task automatic release_and_check();
     int config_at_release;
-    int config_in_reset;
-    int axi_in_reset;
-    int rises_at_second;
+    config_at_release = config_rises;
+    rst_n = 1'b1;
+    for (int k = 0; k <= 8; k++) begin
+      @(negedge clk);
+      if (rst !== 1'b0)
+        fail($sformatf("rst is %b after e%0d", rst, k));
+      if (rst_axi !== (k < 5))
+        fail($sformatf("rst_axi is %b after e%0d", rst_axi, k));
+      if (rose !== (k >= 2 && k % 2 == 0))
+        fail($sformatf("clk_axi %s at e%0d of the release", rose ? "rose" : "did not rise", k));
+      if (k == 0 && clk_axi !== 1'b1)
+        fail($sformatf("clk_axi is %b after e0, not high", clk_axi));
+      if (k <= 5 && config_rises != config_at_release + (k >= 2) + (k >= 4))
+        fail($sformatf("clk_config rose %0d times up to e%0d", config_rises - config_at_release, k));
+    end
+  endtask
+
+  // Puts the clock root into a power-up state: the reset registers in their reset state, the
+  // divider high and the port register open.
+  task automatic deposit_open_port();
+    force dut.rst = 1'b1;
+    force dut.rst_held = 1'b1;
+    force dut.rst_released = 1'b1;
+    force dut.divider = 1'b1;
+    force axi_open = 1'b1;
+    #0.1;
+    release dut.rst;
+    release dut.rst_held;
+    release dut.rst_released;
+    release dut.divider;
+    release axi_open;
+  endtask
+
+  // RESET FROM RUNNING
+  // rst_n is sampled low by length edges, r0 to r(length - 1). The divider toggles at r0, r1
+  // and r2, and from r3 on it toggles while the port register is open and is high once it
+  // has closed: clk_axi rises at r0 and r2, or at r1 and r3, and then stays high. The port
+  // closes at the first of those rises and rst_axi rises before the second, so exactly one
+  // rise in the reset samples rst_axi high. With held, the port register is held open from
+  // before r0 to the negedge after r(held - 1). With deposit, the power-up state above is
+  // set at the negedge after r(deposit - 1), and a clk_axi rise must close the port before
+  // the divider stops.
+  task automatic reset_and_check(input int length, input int held = 0, input int deposit = 0);
+    int   reset_rises_at_entry;
+    int   rises_at_deposit;
+    int   config_in_reset;
+    int   axi_in_reset;
+    int   phase;
     logic running;
     @(negedge clk);
     running = rst_n && !rst && !rst_axi;
+    if (!running)
+      fail("reset started with the clock root not running");
+    if (held > 0)
+      force axi_open = 1'b1;
+    reset_rises_at_entry = reset_rises;
     rst_n = 1'b0;
-    if (power_up) begin
-      repeat (length) @(negedge clk);
-      if (!rst || !quiet)
-        fail("rst or quiet not asserted in the power-up reset");
-      rst_n = 1'b1;
-      repeat (4) @(negedge clk);
-      if ($isunknown({rst_axi, axi_edge, clk_axi}))
-        fail("clock root still unknown four cycles after the power-up reset");
-      checking = 1'b1;
-      repeat (2) @(negedge clk);
-      if (rst)
-        fail("rst still asserted six cycles after the power-up reset");
-      return;
+    for (int r = 0; r < length; r++) begin
+      @(negedge clk);
+      if (r == 0) begin
+        if (!rst || !quiet)
+          fail("rst or quiet not asserted one edge after rst_n falls");
+        if (rst_axi)
+          fail("rst_axi asserted at the edge that first samples rst_n low");
+        phase = rose ? 0 : 1;
+      end
+      if (r == 1 && rst_axi !== !rose)
+        fail($sformatf("rst_axi is %b after r1, which %s a clk_axi edge", rst_axi, rose ? "is" : "is not"));
+      if (r == 2) begin
+        if (!rst_axi)
+          fail("rst_axi not asserted after r2");
+        config_in_reset = config_rises;
+        axi_in_reset = axi_rises;
+      end
+      if (r < 3 || open_before === 1'b1) begin
+        if (clk_axi !== !clk_axi_before)
+          fail($sformatf("the divider did not toggle at r%0d (axi_open %b, clk_axi %b to %b)", r, open_before,
+                         clk_axi_before, clk_axi));
+      end else if (clk_axi !== 1'b1) begin
+        fail($sformatf("clk_axi is %b after r%0d with the port closed, not stopped high", clk_axi, r));
+      end
+      if (r == held - 1)
+        release axi_open;
+      if (deposit > 0 && r == deposit - 1) begin
+        deposit_open_port();
+        rises_at_deposit = axi_rises;
+      end
     end
-    @(negedge clk);
-    if (!rst || !quiet)
-      fail("rst or quiet not asserted one edge after rst_n falls");
-    if (running && rst_axi)
-      fail("rst_axi asserted at the edge that first samples rst_n low");
-    rises_at_second = axi_rises;
-    @(negedge clk);
-    if (running && rst_axi != (axi_rises == rises_at_second))
-      fail($sformatf("rst_axi is %b after the second edge, which %s a clk_axi edge", rst_axi,
-                     axi_rises == rises_at_second ? "is not" : "is"));
-    @(negedge clk);
-    if (!rst_axi)
-      fail("rst_axi not asserted three edges after rst_n falls");
-    config_in_reset = config_rises;
-    axi_in_reset = axi_rises;
-    repeat (length - 3) @(negedge clk);
-    if (axi_rises - axi_in_reset < (length - 4) / 2)
-      fail($sformatf("clk_axi rose %0d times in %0d cycles of reset", axi_rises - axi_in_reset, length - 3));
+    if (axi_open !== 1'b0)
+      fail($sformatf("port register %b at the end of the reset, not closed", axi_open));
     if (config_rises - config_in_reset != axi_rises - axi_in_reset)
       fail($sformatf("clk_config rose %0d times with %0d clk_axi edges in reset", config_rises - config_in_reset,
                      axi_rises - axi_in_reset));
-    rst_n = 1'b1;
-    axi_at_release = axi_rises;
-    config_at_release = config_rises;
-    for (int k = 0; k <= 5; k++) begin
-      @(negedge clk);
-
-      // The divider runs until the second edge after rst falls, which sets it high, so
-      // the release edge can be a clk_axi edge of the reset, and the first edge after it
-      // can come a cycle early.
-      if (k == 0 && axi_rises == axi_at_release + 1) begin
-        axi_at_release++;
-        config_at_release++;
-      end
-      if (k == 1 && axi_rises == axi_at_release + 1 && config_rises == config_at_release + 1)
-        continue;
-      if (rst)
-        fail("rst still asserted after release");
-      if (rst_axi != (k < 5))
-        fail($sformatf("rst_axi is %b %0d cycles after release", rst_axi, k));
-      if (axi_rises != axi_at_release + k / 2)
-        fail($sformatf("clk_axi rose %0d times %0d cycles after release", axi_rises - axi_at_release, k));
-      if (config_rises != config_at_release + k / 2)
-        fail($sformatf("clk_config rose %0d times %0d cycles after release", config_rises - config_at_release, k));
+    if (deposit > 0 && axi_rises == rises_at_deposit)
+      fail("the divider stopped after the port was set open, with no clk_axi rise to close it");
+    if (held == 0 && deposit == 0) begin
+      if (reset_rises - reset_rises_at_entry != 1)
+        fail($sformatf("%0d clk_axi rises sampled rst_axi high in the reset, not one", reset_rises - reset_rises_at_entry));
+      phase_resets[phase]++;
     end
+    release_and_check();
+  endtask
+
+  // POWER-UP RESET FROM X
+  // Every register starts unknown. An unknown port or reset register takes the stop, so the
+  // divider is high from the first edge, and clk_axi's step from X to high closes the port
+  // there. axi_edge is known from the first edge and clk_axi_phase from the second, and
+  // clk_axi does not rise again before the release.
+  task automatic power_up_and_check(input int length);
+    for (int n = 1; n <= length; n++) begin
+      @(negedge clk);
+      if (n == 1) begin
+        if (dut.divider !== 1'b1 || clk_axi !== 1'b1)
+          fail($sformatf("divider %b and clk_axi %b after the first edge of the power-up reset, not high",
+                         dut.divider, clk_axi));
+        if (axi_edge !== 1'b0 || rst !== 1'b1)
+          fail($sformatf("axi_edge %b and rst %b after the first edge of the power-up reset", axi_edge, rst));
+        if (axi_open !== 1'b0)
+          fail($sformatf("port register %b after the first edge of the power-up reset, not closed", axi_open));
+        checking = 1'b1;
+      end else begin
+        if (clk_axi !== 1'b1 || rose)
+          fail($sformatf("clk_axi is %b after edge %0d of the power-up reset (rose %0d), not held high", clk_axi, n,
+                         rose));
+        if (clk_axi_phase !== 1'b0)
+          fail($sformatf("clk_axi_phase is %b after edge %0d of the power-up reset", clk_axi_phase, n));
+      end
+    end
+    if (!rst || !quiet)
+      fail("rst or quiet not asserted in the power-up reset");
+    release_and_check();
   endtask
 
   initial begin
@@ -201,11 +278,10 @@ module sc_clocks_1100_tb;
     int length;
 
     // FIRST RESET
-    cycles(3);
-    reset_and_check(8, 1'b1);
+    power_up_and_check(8);
 
     // QUIET WINDOW
-    length = 5;
+    length = 8;
     while (quiet) begin
       @(negedge clk);
       length++;
@@ -223,6 +299,19 @@ module sc_clocks_1100_tb;
     if (!clk_axi_phase)
       @(negedge clk);
     reset_and_check(8);
+
+    // PORT HELD OPEN IN RESET
+    @(negedge clk);
+    if (clk_axi_phase)
+      @(negedge clk);
+    reset_and_check(12, 7);
+    @(negedge clk);
+    if (!clk_axi_phase)
+      @(negedge clk);
+    reset_and_check(12, 8);
+
+    // PORT SET OPEN IN A STOPPED RESET
+    reset_and_check(12, 0, 6);
 
     // UNIT GATES
     // The enables change at falling clk edges. Changed in the time step of a clk edge, they
@@ -316,6 +405,10 @@ module sc_clocks_1100_tb;
     cycles(10);
     if (config_rises != start + 10)
       fail("scan_en does not open the clk_config gate");
+
+    for (int phase = 0; phase < 2; phase++)
+      if (phase_resets[phase] == 0)
+        fail($sformatf("no reset from running had its first clk_axi rise at r%0d", phase));
 
     if (errors == 0)
       $display("PASS sc_clocks_1100");
