@@ -37,27 +37,33 @@ module sc_regfile_1100_tb;
   // clk_axi is clk divided by two. In the default mode its edges come in the same time
   // step as clk's, as in the layout. With +axi_late=1 they come 10 ps later, so clk_axi
   // registers see clk registers already updated, as the divider flop gives in the RTL
-  // simulation of the top. The reset follows the clock root: the divider keeps running in
-  // reset and is set high at the second edge after rst falls, rst_axi rises after rst and
-  // is held over two clk_axi edges after rst falls.
+  // simulation of the top. The reset follows the clock root: the divider runs at reset
+  // entry until rst has been high for two edges and the register file's port register has
+  // closed, and then stops high; it is set high at the second edge after rst falls. rst_axi
+  // rises after rst and is held over two clk_axi edges after rst falls. The model starts
+  // unknown, as the design does, and an unknown stop is taken as a stop, so clk_axi steps
+  // from X to high at the first edge and closes the port there.
   logic       clk = 1'b0;
-  logic       clk_axi = 1'b1;
+  logic       clk_axi;
   logic       clk_regs;
   logic       regs_gate;
   logic       rst_n = 1'b0;
-  logic       rst = 1'b1;
-  logic       rst_axi = 1'b1;
-  logic       axi_edge = 1'b0;
-  logic       divider = 1'b1;
-  logic [1:0] axi_edges = 2'd0;
+  logic       rst;
+  logic       rst_axi;
+  logic       axi_edge;
+  logic       axi_open;
+  logic       divider;
+  logic [1:0] axi_edges;
   int         axi_late = 0;
 
+  logic       divider_stop;
   logic       divider_next;
-  logic       rst_held = 1'b1;
-  logic       rst_released = 1'b1;
+  logic       rst_held;
+  logic       rst_released;
   logic [1:0] edges_next;
 
-  assign divider_next = (rst_released && !rst_held) || !divider;
+  assign divider_stop = rst && rst_released && !axi_open;
+  assign divider_next = divider_stop !== 1'b0 || (rst_released && !rst_held) || !divider;
 
   always_comb begin
     edges_next = axi_edges;
@@ -124,6 +130,7 @@ module sc_regfile_1100_tb;
     .en_swap       (1'b0),
     .en_wr         (1'b0),
     .en_regs       (en_regs),
+    .axi_open      (axi_open),
     .clk_core      (),
     .clk_rank      (),
     .clk_vict      (),
@@ -235,6 +242,7 @@ module sc_regfile_1100_tb;
     .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (s_axil_rready),
     .irq            (irq),
+    .axi_open       (axi_open),
     .en_regs        (en_regs),
     .cfg_enable     (cfg_enable),
     .cfg_max_bucket (cfg_max_bucket),
@@ -651,8 +659,8 @@ module sc_regfile_1100_tb;
   end
 
   // The clocks unit and the clock model must agree, or the checks above compare the
-  // copies with the wrong edges.
-  logic clocks_compared = 1'b0;
+  // copies with the wrong edges. Both start unknown and are known from the same edges.
+  logic clocks_compared = 1'b1;
 
   always @(posedge clk) begin
     #SKEW;
@@ -1480,12 +1488,6 @@ module sc_regfile_1100_tb;
       void'($urandom(seed));
     shadow_reset();
     reset_block(8);
-
-    // From the unknown power-up state the clocks unit's stretch counts only the clk_axi
-    // edges that are known, so the comparison starts once its rst_axi has fallen.
-    while (unit_rst_axi !== 1'b0)
-      @(posedge clk);
-    clocks_compared = 1'b1;
     test_reset_values();
     test_config_strobes();
     test_slverr();
