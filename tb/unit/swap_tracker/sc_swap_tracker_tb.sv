@@ -404,10 +404,12 @@ module sc_swap_tracker_tb #(
     end
 
     // responses at the pins: judged in the next cycle, seen at the outputs in the one after
-    rsp_valid_seen[slot_in_ring] = cas_rsp_valid && !rst;
+    // The response register loads in reset too, so a response in the last reset cycle is
+    // judged in the first cycle after it. One in any earlier reset cycle is lost.
+    rsp_valid_seen[slot_in_ring] = cas_rsp_valid;
     rsp_bogus_seen[slot_in_ring] = 1'b0;
     rsp_rec_seen[slot_in_ring]   = -1;
-    if (cas_rsp_valid && !rst) begin
+    if (cas_rsp_valid) begin
       if (int'(cas_rsp_tag) >= ENTRIES || !tr_busy[cas_rsp_tag] || tr_stale[cas_rsp_tag]) begin
         rsp_bogus_seen[slot_in_ring] = 1'b1;
       end else begin
@@ -607,12 +609,13 @@ module sc_swap_tracker_tb #(
       cas_rsp_valid = 1'b1;
       cas_rsp_tag   = 5'(best);
       cas_rsp_pass  = tr_pass[best];
-      if (tr_stale[best])
+      if (tr_stale[best] && !rst)
         stale_discards++;
     end else if (cycle > 8 && !rst && (busy || sw_valid != 2'b00 || quiet) &&
-                 (chance(p_bogus) == 1 || cycle == quiet_end - 1)) begin
+                 (chance(p_bogus) == 1 || cycle == quiet_end - 1) || rst && cycle == reset_end - 1) begin
       // a tag beyond the entries, or one of a free entry while no line can take it; only
-      // while the unit is clocked, since a gated unit sees no response
+      // while the unit is clocked, since a gated unit sees no response, and in the last
+      // cycle of a mid-traffic reset, whose response must be discarded and counted
       cas_rsp_tag = 5'(ENTRIES + ($urandom % (32 - ENTRIES)));
       if (sw_valid == 2'b00 && chance(50) == 1) begin
         for (int t = 0; t < ENTRIES; t++)
