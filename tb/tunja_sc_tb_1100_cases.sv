@@ -156,24 +156,29 @@ module tunja_sc_tb_1100_cases;
   // judged at the falling edge.
   int released_edges = 0;
   int low_edges = 0;
+  bit outputs_judged = 1'b0;
 
+  // The first edge that finds the reset count at zero begins the first cycle in which rst_n
+  // is high, since the count reaches zero at the falling edge before.
   always @(posedge clk) begin
     if (rst_n && released_edges < 4)
       released_edges++;
     low_edges = rst_n ? 0 : low_edges + 1;
+    if (reset_cycles == 0)
+      outputs_judged = 1'b1;
   end
 
-  // The divider's phase is unknown in a power-up reset from X until the second edge after
-  // the release edge sets it, so the outputs are judged from there on, and clk_axi_phase,
-  // a register of the divider's strobe, from the edge after.
+  // Every control output and clk_axi_phase is judged from the first cycle in which rst_n is
+  // high after the power-up reset. From X the divider is high from the first edge of that
+  // reset, so the AXI4-Lite port and clk_axi_phase are known well before.
   always @(negedge clk) begin
-    if (released_edges >= 3) begin
+    if (outputs_judged) begin
       if ($isunknown({dram_rd_req_valid, dram_wr_req_valid, cas_req_valid, s_axil_awready,
                       s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq,
                       scan_out}))
-        fail("control output unknown after the power-up reset was released");
-      if (released_edges >= 4 && $isunknown(clk_axi_phase))
-        fail("clk_axi_phase unknown after the power-up reset was released");
+        fail("control output unknown after the power-up reset");
+      if ($isunknown(clk_axi_phase))
+        fail("clk_axi_phase unknown after the power-up reset");
       if (dram_rd_req_valid === 1'b1 && $isunknown(dram_rd_req_addr))
         fail("DRAM read address unknown");
       if (dram_wr_req_valid === 1'b1) begin
@@ -1203,27 +1208,53 @@ module tunja_sc_tb_1100_cases;
 
   // POWER-UP OUTPUTS
   // The AXI4-Lite readies and valids and irq must be low from the third clk edge that
-  // samples rst_n low in a reset from power-up. From X the divider has no known phase until
-  // the reset has ended, so this run passes only from drawn register values.
+  // samples rst_n low in a reset from power-up. From any power-up state the divider runs
+  // while the port register is open, so a clk_axi rise has closed the port by the third
+  // edge, and the divider is high by the fourth, so clk_axi may not rise from the fifth edge
+  // to the release. From X it is high from the first edge, so the readies, valids and irq
+  // are known from there and clk_axi_phase from the second. The run passes in four states
+  // and from drawn register values.
   task automatic test_power_up();
     int bad;
+    int unknown;
+    int stopped_rises;
+    logic [5:0] port;
     bad = 0;
+    unknown = 0;
+    stopped_rises = 0;
     for (int n = 0; n < 12; n++) begin
       @(negedge clk);
+      port = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq};
       $display("power_up cycle %0d: rst_n %b, %0d edges low, readies, valids and irq %b, clk_axi_phase %b",
-               cycle, rst_n, low_edges,
-               {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq},
-               clk_axi_phase);
-      if (low_edges >= 3 &&
-          {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq} !== 6'b0) begin
+               cycle, rst_n, low_edges, port, clk_axi_phase);
+      if ($isunknown(port) && low_edges >= 1 || $isunknown(clk_axi_phase) && low_edges >= 2) begin
+        if (unknown == 0)
+          fail($sformatf("AXI4-Lite ready or valid output or irq %b, clk_axi_phase %b, %0d clk edges into the power-up reset",
+                         port, clk_axi_phase, low_edges));
+        unknown++;
+      end
+      if (low_edges >= 3 && port !== 6'b0) begin
         if (bad == 0)
           fail($sformatf("AXI4-Lite ready or valid output or irq %b, not low, %0d clk edges into the power-up reset",
-                         {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq},
-                         low_edges));
+                         port, low_edges));
         bad++;
       end
+`ifndef BENCH_PORTS_ONLY
+      if (low_edges == 3 && dut.u_regs.axi_open !== 1'b0)
+        fail($sformatf("AXI4-Lite port register %b, not closed, 3 clk edges into the power-up reset", dut.u_regs.axi_open));
+`endif
+      if (low_edges == 4)
+        stopped_rises = axi_rises;
     end
     $display("power_up: outputs not low in %0d of the checked cycles of the reset", bad);
+    while (!rst_n || released_edges < 1) begin
+      @(negedge clk);
+      $display("power_up cycle %0d: rst_n %b, %0d edges low, clk_axi %b, clk_axi_phase %b",
+               cycle, rst_n, low_edges, axi_clock, clk_axi_phase);
+    end
+    if (axi_clock !== 1'b1 || axi_rises != stopped_rises)
+      fail($sformatf("clk_axi %b with %0d rises from the fifth edge of the power-up reset to the edge at which rst falls, not stopped high",
+                     axi_clock, axi_rises - stopped_rises));
     while (!rst_n || released_edges < 4) begin
       @(negedge clk);
       $display("power_up cycle %0d: rst_n %b, %0d edges high, readies, valids and irq %b, clk_axi_phase %b",
