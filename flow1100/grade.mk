@@ -164,17 +164,16 @@ grade-cases: eco-tb
 # RESET, EPOCH AND AXI4-LITE CASES
 # More runs of the cases bench, on the reset and clock root, the EPOCH queue and the
 # AXI4-Lite response edges, in four states and then from drawn register values. A run in
-# GRADE_CASES_MISSES fails on the grade's RTL and stays in as a listed miss: power_up in four
-# states, where the running divider has no known phase until the power-up reset has ended,
-# and quiet_first_response, where a response in the first cycle after a reset is not counted.
-# A listed miss that passes fails the target, so that the list stays true.
+# GRADE_CASES_MISSES fails on the grade's RTL and stays in as a listed miss. Every run passes
+# on the grade's RTL, so the list is empty. A listed miss that passes fails the target, so
+# that the list stays true.
 GRADE_MORE_CASES = $(GRADE_BUILD)/more_cases
 GRADE_MORE_RUNS := reset_port reset_pending_dram reset_pending_cas axi_edges w1c_event power_up \
   epoch_behind_init epoch_then_close epoch_then_close_busy epoch_close_queued epoch_eighth \
   epoch_thirteen epoch_reset w1c_released w1c_free_low reset_pending_write quiet_window \
   quiet_first_response
 GRADE_RANDOM_RUNS := reset_port axi_edges power_up epoch_behind_init epoch_eighth epoch_thirteen epoch_reset
-GRADE_CASES_MISSES := power_up quiet_first_response
+GRADE_CASES_MISSES :=
 GRADE_RANDOM_SEED ?= 1
 
 # $(call case_verdict,LOG,NAME,MISS): PASS, FAIL or MISS from the log's last line and its errors
