@@ -49,19 +49,16 @@ module sc_clocks (
   end
 
   // DIVIDER
-  // The divider runs at reset entry until the AXI4-Lite port has closed and the clk_axi
-  // domain has taken rst_axi at one edge, and then stops high: from the fourth clk edge that
-  // samples rst_n low on, in both phases, since the port closes at the first clk_axi edge of
-  // the reset and rst_axi is high before the second. The stop waits for the port register
-  // itself, so from any power-up state the divider runs until a clk_axi edge has closed the
-  // port. The divider is still high at the edge at which rst falls, falls at the next, and is
-  // set high at the second edge after rst falls, so clk_axi rises first two cycles after rst
-  // falls and again four cycles after. The stop and the set only ever keep the divider high,
-  // so axi_edge still predicts every rise.
+  // At reset entry the divider runs until the AXI4-Lite port register has closed and the
+  // clk_axi registers have taken rst_axi at one edge, then stops high from the fourth edge
+  // that samples rst_n low. The stop waits for the port register itself, so that from any
+  // power-up state the port is closed before the divider stops. The set at the second edge
+  // after rst falls restarts it. The stop and the set only ever keep the divider high, so
+  // axi_edge still predicts every rise.
   //
-  // The condition is written so that an unknown port register or reset register takes the
-  // stop: in a four-state simulation from X the divider is high from the first edge of the
-  // power-up reset, the value at which it stops in the reset from any state.
+  // An unknown condition takes the stop, so RTL simulation from X has the divider high from
+  // the first edge. The cell models of a netlist do not resolve it, and there the divider is
+  // unknown until the set.
   always_ff @(posedge clk) begin
     rst_held <= rst;
     rst_released <= rst_held;
@@ -118,7 +115,7 @@ module sc_clocks (
   end
 
   // From the second cycle of a reset on, rst_axi is already high, so rst_held only gives it a
-  // known value in a power-up reset, whose divider phase is unknown.
+  // known value in a power-up reset.
   always_ff @(posedge clk) begin
     if (!axi_edge || rst_held)
       rst_axi <= axi_edges_next != 2'd2;
