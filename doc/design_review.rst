@@ -184,8 +184,8 @@ finding, its severity, the fix and the test or run that covers it.
      - low
      - The divider stops high in reset once the port register has closed and the
        ``clk_axi`` domain has taken its reset at one edge (``sc_clocks.sv``, divider).
-       The stop waits for the port register, so from any power-up state a ``clk_axi``
-       edge closes the port first.
+       The stop waits for the port register, so from any power-up state the port is
+       closed first.
      - test ``power_up``, from X and from drawn values
    * - R-04
      - Four mutants survived: the ranker's and the write port's clock gates held on, a late

@@ -344,6 +344,14 @@ block. After ``rst_n`` rises (the interface note, section Meeting points):
   testbench's reset runs, in both divider phases, saw it at the ninth edge (the
   verification notes, section Results).
 
+In RTL simulation from X every control output is known from the first edge of the
+power-up reset on, ``clk_axi_phase`` from the second. A four-state simulation of the
+netlist from X does not get there: the cell models cannot resolve the divider's stop while
+the port register is unknown, so the divider is unknown until its set after the reset, and
+the ``clk_axi`` reset stretch, which counts the divider's strobe, stays unknown from there
+on, with the AXI4-Lite outputs and ``irq``. A chip simulation of the netlist therefore
+starts the block's registers at drawn or known values, as the sign-off's netlist runs do.
+
 The AXI4-Lite ports and ``irq`` are timed as ``clk_axi`` paths against their 1.0 ns budget
 with no exception, so neither the hand-off SDC and Liberty files nor the chip's SDC carry
 one for them.

@@ -49,8 +49,8 @@ Mended in the grade's RTL and constraints, in one new synthesis and layout
 - The AXI4-Lite outputs and ``irq`` come from ``clk_axi`` registers alone and change only
   at ``clk_axi`` edges, at reset entry in both divider phases, and are timed as
   ``clk_axi`` paths: the SDC has no false path now, and the chip's SDC needs none. The
-  divider runs into a reset until a ``clk_axi`` edge has closed the port, so the port also
-  closes in a power-up reset from any state, and then stops high until the reset ends. A
+  divider runs into a reset until the port has closed, so the port also closes in a
+  power-up reset from any state, and then stops high until the reset ends. A
   transfer that the port takes at the first ``clk_axi`` edge that samples ``rst_n`` low
   gets no response.
 - A DRAM read or CAS response in the first cycle in which ``rst_n`` is high is discarded

@@ -476,8 +476,8 @@ the next edge. The divider runs on into the reset until the AXI4-Lite port regis
 closed at a ``clk_axi`` edge and the ``clk_axi`` registers have taken the ``clk_axi``
 reset at one edge of their own, and then stops high, from the fourth ``clk`` edge that
 samples ``rst_n`` low. The stop waits for the port register itself and not for reset
-registers alone, which can power up in their reset state, so that from any power-up state a
-``clk_axi`` edge closes the port before the divider stops. The divider is still high at the
+registers alone, which can power up in their reset state, so that from any power-up state
+the port is closed before the divider stops. The divider is still high at the
 edge at which the reset register falls and is set high at the second edge after it, so
 ``clk_axi`` rises first two cycles after that register falls and again four cycles after
 it. An AXI4-Lite transfer can still be taken at the first ``clk_axi`` edge

@@ -426,8 +426,8 @@ Reset, EPOCH and AXI4-Lite cases
 simulator, and ``reset_port``, ``axi_edges``, ``power_up``, ``epoch_behind_init``,
 ``epoch_eighth``, ``epoch_thirteen`` and ``epoch_reset`` again with the registers of
 ``tunja_sc`` starting at drawn values (seed 1). CI and ``make signoff`` run it. A run named
-in ``GRADE_CASES_MISSES`` stays in as a listed miss, and the target fails if a listed miss
-passes. These runs probe ``clk_axi`` and the register file inside ``dut``. The sign-off's
+in ``GRADE_CASES_MISSES`` would stay in as a listed miss, and the target fails if a listed
+miss passes. The list is empty. These runs probe ``clk_axi`` and the register file inside ``dut``. The sign-off's
 mutant runs build the bench on a flat netlist, so its configuration defines
 ``BENCH_PORTS_ONLY``, which leaves the probes out and makes these runs fail at once, and
 ``make grade-cases`` builds the listed runs the same way.
@@ -459,7 +459,10 @@ mutant runs build the bench on a flat netlist, so its configuration defines
        acts leaves the flag set exactly when the event's edge is the W1C's or later
    * - ``power_up``
      - from a power-up reset of 16 cycles, the AXI4-Lite readies, valids and ``irq`` are
-       low from the third ``clk`` edge of the reset
+       low from the third ``clk`` edge of the reset, the port register is closed at the
+       third edge, and ``clk_axi`` has no rise from the fifth edge to the release; from X
+       the readies, valids and ``irq`` are known from the first edge and ``clk_axi_phase``
+       from the second
    * - ``epoch_behind_init``
      - as in the directed cases
    * - ``epoch_then_close``, ``epoch_then_close_busy``, ``epoch_close_queued``
@@ -492,27 +495,19 @@ mutant runs build the bench on a flat netlist, so its configuration defines
      - ``quiet_window`` with a read and a CAS response also in the first cycle in which
        ``rst_n`` is high, which must be counted as well
 
-On commit 96ba09d every run passes except ``power_up`` in four states, the first listed miss:
-from X the readies, valids and ``irq`` are unknown through the whole power-up reset and
-known from the third ``clk`` edge after ``rst_n`` rises (``clk_axi_phase`` from the fourth),
-since the running divider has no reset. From drawn values ``power_up`` passes. The close
+Every run passes on the grade's RTL, in four states and from drawn values. The close
 epochs printed were 1 (new) for ``epoch_then_close``, 0 (old) for ``epoch_close_queued``,
 whose CLOSE acts before the EPOCH's pass starts, and 1 for ``epoch_then_close_busy``, the
 value before the second advance; the interface note allows each. The monitors of
 ``reset_port`` and ``axi_edges`` were seen to fail on copies of the RTL with ``axi_open``
 taken from ``rst_axi`` (cycle 177), with BVALID and ARREADY gated by ``rst`` (cycle 273),
 with BVALID from ``wr_acted`` and with ``irq`` from IRQ_STATUS directly, and ``w1c_event``
-on a copy in which the clear wins.
-
-The second listed miss is ``quiet_first_response``. A read and a CAS response at the pins in
-the first cycle in which ``rst_n`` is high are not counted in CNT_RESP_DISCARDED, while the
-interface note (section Meeting points, first cycle after reset) says that the block
-discards, and counts, every read and CAS response for 2,048 cycles after ``rst_n`` rises,
-and applies a notice in that same first cycle. In the first trial ``rst_n`` rises in cycle
-56, the two responses come at clk edge 57, and CNT_RESP_DISCARDED reads 33 where 35
-responses came in the window (cycle 2165). Every trial misses by the same two. Responses
-from the second edge of the window on, and those in reset, are counted as the note says, so
-``quiet_window`` passes.
+on a copy in which the clear wins. ``power_up`` in four states and ``quiet_first_response``
+failed on the RTL of commit 964c9c7, before the divider's stop and the response registers'
+mend (design review R-03 and R-07): from X the readies, valids and ``irq`` were unknown
+through the reset and up to the third edge after it, and CNT_RESP_DISCARDED read 33 where
+35 responses came in the window (cycle 2165), short by the read and the CAS response of the
+first cycle in which ``rst_n`` is high.
 
 The new runs were seen to fail on copies of the grade's RTL:
 
@@ -525,6 +520,13 @@ The new runs were seen to fail on copies of the grade's RTL:
    * - ``w1c_released``, ``w1c_free_low``
      - the clear wins over an event at the same edge
      - cycle 65162, the bit reads 0 with its event at the W1C's edge
+   * - ``quiet_first_response``
+     - both response registers reset by ``rst`` again
+     - cycle 2165, CNT_RESP_DISCARDED 33 of 35
+   * - ``power_up``, from drawn values with seed 50
+     - a divider stop that does not wait for the port register
+     - cycle 3, outputs not low and the port register open 3 edges into the reset (seed 1
+       draws no such state, and the run passes there)
    * - ``reset_pending_write``
      - the write pin register not reset
      - cycle 10522, the held write still valid through the reset
@@ -557,41 +559,56 @@ values.
 Every run of the directed cases also checks the outputs, and ``make grade-cases`` is the
 grade's four-state check:
 
-- No control output is unknown from the third ``clk`` edge that samples ``rst_n`` high
-  after the power-up reset, and no data output is unknown while its valid is high, as in
-  the frozen bench. The divider's phase is unknown in a power-up reset from X until the
-  second edge after the reset register falls sets it.
-- ``clk_axi_phase``, a register of the divider's strobe, is checked from the edge after.
+- No control output is unknown from the first cycle in which ``rst_n`` is high after the
+  power-up reset, ``clk_axi_phase`` included, and no data output is unknown while its
+  valid is high, as in the frozen bench.
 - In a reset from running, the AXI4-Lite ready and valid outputs and ``irq`` are low from
   the second ``clk`` edge that samples ``rst_n`` low.
 
-The frozen bench checks from four cycles into the first reset, so it fails in the
-four-state simulator from X on the grade's RTL (``control output unknown after reset`` at
-cycle 4 of ``table``), because the divider runs in reset and the ``clk_axi`` domain stays
-unknown until the divider is set; the line-queue check runs it with every register
-starting at 0. The new checks were seen to fail on three copies of the RTL of an earlier
-form of the clock root, which set the divider in the last cycle of the reset, and the
-first copy fails on the current one too (every run, cycle 20):
+The frozen bench checks from four cycles into the first reset. It passes from X on the
+grade's RTL (``table``, ``workload`` and both ``reset`` runs were run), and the line-queue
+bound check runs it from X. The four-state checks were seen to fail on copies of the
+clock root:
 
 .. list-table::
    :header-rows: 1
 
    * - copy
      - first failure
-   * - ``axi_open`` held in reset
+   * - the divider of commit 964c9c7, running through the reset
+     - every run of ``make grade-cases`` and 17 of the 18 four-state runs of ``make
+       grade-more-cases``, cycle 17 (the first cycle in which ``rst_n`` is high), control
+       output unknown; ``power_up`` at cycle 1
+   * - ``axi_open`` held in reset (an earlier form)
      - every run, cycle 18, control output unknown
-   * - divider not set in the last cycle of reset
-     - every run, cycle 18, control output unknown (``clk_axi_phase`` from cycle 19)
-   * - ``axi_open`` not taking ``rst_n``
+   * - ``axi_open`` not taking ``rst_n`` (an earlier form)
      - ``close_in_sweep``, cycle 2137, AXI ready or valid output 2 edges into the reset
+
+In RTL simulation from X the divider's stop condition is unknown and takes the stop, as
+the RTL is written to. The cell models of a netlist do not resolve it: a four-state run of
+the synthesized netlist from X (``close_in_sweep`` of the cases bench, and ``table`` of the
+frozen bench) keeps the AXI4-Lite outputs unknown through the reset and after it, since
+the divider is unknown until its set after the reset and the ``clk_axi`` reset stretch,
+which counts the divider's strobe, stays unknown from there. The sign-off's netlist runs
+start from drawn values and all ones, where the stop is decided.
 
 The grade's changed units have unit benches of their own (``make grade-unit``):
 ``tb/unit/clocks/sc_clocks_1100_tb.sv`` requires ``clk_config`` to rise exactly when
-``clk_regs`` does, in reset too, and to follow its enable and test enable;
+``clk_regs`` does, in reset too, and to follow its enable and test enable, and, from a
+model of the port register, the divider to run through the first three edges of a reset
+and while the port is open, to stop high from the fourth edge once it has closed, one
+``clk_axi`` rise in each reset to take ``rst_axi``, and rises at the second and fourth edges
+after the reset register falls in both phases, from X, with the port held open and from a
+deposited state with the reset registers set, the divider high and the port open; it
+failed on the divider of commit 964c9c7, on a stop that does not wait for the port
+register (cycle 2121, no toggle at the fifth edge with the port open) and on a stop from
+the second edge (cycle 2080);
 ``tb/unit/regfile/sc_regfile_1100_tb.sv`` keeps the 1.0 bench's checks, adapted to 1.1's
 registers, and requires every configuration copy to change only at a ``clk_regs`` edge and
 then to hold the written value or its reset value. The swap tracker's bench runs its four
-tests at 22 entries. Each was seen to fail on planted copies (the gate on
+tests at 22 entries, and its reset test drives a CAS response in the last cycle in which the
+tracker's reset input is high, which must be discarded and counted (it fails with the response register reset by
+``rst``, cycles 1995 and 6062). Each was seen to fail on planted copies (the gate on
 ``clk_axi_phase``, without ``axi_edge``, without the ``clk_axi`` reset, copies reset by
 ``rst``, copies loaded from the ``clk_axi`` registers, and others).
 
