@@ -6,7 +6,8 @@ set_routing_layers -signal $signal_layers
 
 # CLOCK ROOT
 # The divider, the clk_axi select and the unit gates stand together at the die centre, in
-# the western strip channel, so that every branch starts from one point.
+# the western strip channel, so that every branch starts from one point. The root
+# registers take the places after them, so that the root cells keep theirs.
 set die [$block getDieArea]
 set root_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set western_bank [lindex [macro_instances fakeram7_2048x39 u_live.u_util*.u_macro] 0]
@@ -24,11 +25,21 @@ set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_y [expr {$root_y - ($root_y % $row_h)}]
 set column [ord::microns_to_dbu 4.0]
+set root [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root]
+set root_count [llength $root]
+foreach inst [$block getInsts] {
+  foreach pattern $clock_root_registers {
+    if {[string match $pattern [$inst getName]]} {
+      lappend root $inst
+      break
+    }
+  }
+}
 set index 0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root] {
+foreach inst $root {
   set x [expr {$root_x + (($index % 2) * 2 - 1) * $column}]
   set x [expr {$x - ($x % $site_w)}]
-  set y [expr {$row_y + ($index / 2 - [llength $root] / 4) * $row_h}]
+  set y [expr {$row_y + ($index / 2 - $root_count / 4) * $row_h}]
   foreach row [$block getRows] {
     if {[[$row getBBox] yMin] == $y} {
       $inst setOrient [$row getOrient]

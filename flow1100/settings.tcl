@@ -47,3 +47,9 @@ set scan_chains 16
 set unscanned_flops {u_clocks.divider*}
 set signal_layers M2-M7
 set clock_root_cells {u_clocks.u_gate_*.u_cell u_clocks.u_divider_buf.u_cell u_clocks.u_axi_mux.u_* u_clocks.divider*}
+
+# The registers clocked by clk ahead of the unit gates share the root net with the gates, and
+# the tree builder balances that net to its farthest sink. clk_axi_phase drives a port on
+# the north edge and was placed there, which put every unit gate about 60 ps deeper, so it
+# takes the next place after the root cells.
+set clock_root_registers {u_clocks.clk_axi_phase*}
