@@ -37,18 +37,18 @@ tunja_sc_1100,bench_reads_outstanding,44
 tunja_sc_1100,bench_reads_outstanding_no_free,64
 tunja_sc_1100,bench_swap_entries,22
 tunja_sc_1100,bench_write_beats_per_cycle,0.378
-tunja_sc_1100,cell_area_um2,18333.3
+tunja_sc_1100,cell_area_um2,18225.4
 tunja_sc_1100,core_area_um2,78939.6
 tunja_sc_1100,die_area_um2,81385.8
 tunja_sc_1100,excepted_endpoints,0
 tunja_sc_1100,exceptions,3
-tunja_sc_1100,hold_slack_ns,0.010898
+tunja_sc_1100,hold_slack_ns,0.008451
 tunja_sc_1100,period_ns,0.909
-tunja_sc_1100,power_mw,136.057
-tunja_sc_1100,setup_slack_ns,0.045917
+tunja_sc_1100,power_mw,135.658
+tunja_sc_1100,setup_slack_ns,0.052094
 tunja_sc_1100,synth_cells,79481
 tunja_sc_1100,timed_endpoints,146806
-tunja_sc_1100,wire_length_um,1.11906e+06
+tunja_sc_1100,wire_length_um,1.10404e+06
 tunja_sc_eco,bench_busy_end_ns,21173
 tunja_sc_eco,bench_busy_start_ns,14919
 tunja_sc_eco,bench_cold_cycles_per_line,1.802
