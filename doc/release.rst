@@ -78,37 +78,35 @@ netlist, the GDS, the scan description and the SRAM insertion table into
 Sign-off
 ~~~~~~~~
 
-``signoff run signoff/tunja_sc_1100.toml --record`` on the layout of commit 4172330 ended
-with ``SIGNOFF PASS tunja_sc_1100: 29 passed`` (not applicable: frozen, antenna, levels,
-faults, record) in 1 h 9 min, and ``runs/signoff.csv`` holds its figures
-(``runs/signoff_1100.rst``). Every own check passed on a byte-identical build of the same
-layout with an extraction of it. The release run, ``make signoff SIGNOFF_ARGS=--release`` on
-a fresh clone of commit 754572f, rebuilt the layout byte for byte and ended with ``SIGNOFF
-PASS tunja_sc_1100: 30 passed``, its record check equal in all 27 figures
-(``runs/signoff_release_1100.rst``); every own check then passed, and the target exited
-0.
+``signoff run signoff/tunja_sc_1100.toml --record`` on the layout of commit 95abdc3 ended
+with ``SIGNOFF PASS tunja_sc_1100: 28 passed`` (not applicable: lock, frozen, antenna,
+levels, faults, record; the lock, not applicable in the clone where the run was made,
+passed in an ``--only lock`` run in the project's checkout) in 1 h 15 min, and ``runs/signoff.csv`` holds its figures
+(``runs/signoff_1100.rst``). Every own check passed on the same build with an extraction of
+it. No release run (``make signoff SIGNOFF_ARGS=--release`` on a fresh clone) was made of
+this layout; the one of commit 754572f is of the layout before the last two mends.
 
 ==========================================  ====================================  =======================
 target                                      figure                                run
 ==========================================  ====================================  =======================
 line rate at 44 and 36 cycles (at most 2)   1.968 cycles a line, 22 entries       sign-off bench, goals
 die (81,385 to 81,386 um2)                  81,385.8 um2, abstract equal to 1.0   sign-off goals, rebuilt
-setup at SS, func / shift                   +6.6 ps / +8.40 ns                    sign-off slack
-hold at SS and FF, func                     +27.6 ps / +7.0 ps                    sign-off slack
-hold at SS and FF, shift                    +28.1 ps / +6.0 ps                    sign-off slack
-port skew at SS                             22.4 ps (limit 50)                    sign-off clocks
-skew, insertion at SS                       8.1 to 44.7 ps; 313.9 ps              own clock check
-                                            (clk_axi 336.2 ps)
-clock-path transition                       73.6 ps worst pin (SS), 43.8 ps at    own clock check
+setup at SS, func / shift                   +52.1 ps / +8.46 ns                   sign-off slack
+hold at SS and FF, func                     +18.9 ps / +10.5 ps                   sign-off slack
+hold at SS and FF, shift                    +30.8 ps / +8.5 ps                    sign-off slack
+port skew at SS                             33.1 ps (limit 50)                    sign-off clocks
+skew, insertion at SS                       6.4 to 56.1 ps; 328.7 ps              own clock check
+                                            (clk_axi 343.2 ps)
+clock-path transition                       73.9 ps worst pin (SS), 45.0 ps at    own clock check
                                             register pins (TT)
 IR drop (estimate)                          1.50% (10.5 mV)                       sign-off ir
-power at TT on the workload (estimate)      136.0 mW                              sign-off power
-idle standard-cell power                    14.2% of full load                    own idle power check
-SLVT share, hold-buffer area                8.6%, 5.4%                            own cell check
+power at TT on the workload (estimate)      135.7 mW                              sign-off power
+idle standard-cell power                    13.8% of full load                    own idle power check
+SLVT share, hold-buffer area                8.3%, 5.4%                            own cell check
 scan chains                                 16 of 1,722 or 1,723 flops; shift     own floorplan and scan
                                             passes; capture matches in 8          checks
                                             patterns
-stuck-at coverage                           60.9% fault, 64.8% test coverage      own fault simulator
+stuck-at coverage                           61.0% fault, 64.8% test coverage      own fault simulator
 mutants, coverage                           29 of 30, 19 of 20; 99.7% lines,      sign-off mutants,
                                             99.1% branches                        coverage
 ==========================================  ====================================  =======================
@@ -125,8 +123,11 @@ the swap tracker's size change its behaviour at the ports by design.
 Known limits
 ~~~~~~~~~~~~
 
-- Setup at SS has 6.6 ps of margin, on the bank read-modify-write from a utilization SRAM
-  back to itself, and idle power is 14.2% of full load against 15%.
+- Idle power is 13.8% of full load against 15%.
+- A four-state simulation of the netlist from X keeps the AXI4-Lite outputs and ``irq``
+  unknown after reset: the cell models do not resolve the divider's stop while the port
+  register is unknown, which the RTL does (integration notes, section Reset). The
+  sign-off's netlist runs start from drawn values and all ones.
 - A transfer that the AXI4-Lite port takes at the first ``clk_axi`` edge that samples
   ``rst_n`` low gets no response, so the chip resets its bridge with the block or has no
   transfer pending when it drives ``rst_n`` low (integration notes, section Reset).

@@ -353,3 +353,23 @@ in the settings: core 280.854 x 281.070 um, die 285.174 x 285.390 um.
      - n/a
      - equal byte for byte
      - clean_rebuild_1100.rst
+   * - 1.2 round 4, first cycle after reset and divider stop, first layout: sign-off with --record (SIGNOFF PASS, 29 passed), own clock check failed (insertion 378.1 ps at SS)
+     - 887f3ce (rtl1100)
+     - sign-off
+     - +45.9
+     - 0.00
+     - +20.3 (SS func), +10.9 (FF shift), +10.9 (FF func)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 18,333.3 (104,893 cells)
+     - rounds_1100.rst
+   * - 1.2 round 4, clk_axi_phase register beside the clock root: sign-off with --record (SIGNOFF PASS, 28 passed), own checks passed
+     - 887f3ce (rtl1100)
+     - sign-off
+     - +52.1
+     - 0.00
+     - +18.9 (SS func), +8.5 (FF shift), +10.5 (FF func)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 18,225.4 (103,284 cells)
+     - signoff_1100.rst

@@ -72,6 +72,50 @@ EPOCH 1, 30 cycles after the INIT write began) and passes on the mended RTL; it 
 sign-off's directed runs. The grade was laid out again for it (``runs/rounds_1100.rst``,
 round 3).
 
+Ninth and tenth mends: the first cycle after reset, and the divider in reset
+----------------------------------------------------------------------------
+
+Design review R-07 had left open that a DRAM read or CAS response at the pins in the first
+cycle in which ``rst_n`` is high was not counted in CNT_RESP_DISCARDED. Both response
+registers (``sc_dram_port.sv`` and ``sc_swap_tracker.sv``) were reset by the reset
+register, which is still high at the edge that samples that cycle, so the response was
+neither taken nor counted. They now load from the pins in reset too (commit f94af20). No
+other input register at the pins resets under ``rst``: notices were already applied in that
+cycle, the readies meet no request in the quiet window, and the AXI4-Lite inputs belong to
+the ``clk_axi`` domain, whose port is closed until its own reset ends.
+
+The same commit gave the divider a known value in reset (design review R-03). It ran through
+the reset with no reset of its own, so a four-state simulation from X saw the AXI4-Lite
+outputs, ``irq`` and ``clk_axi_phase`` unknown up to the third (fourth) ``clk`` edge after
+the power-up reset. A divider that runs in reset cannot leave X, and one stopped by reset
+registers alone would stop at once from a power-up state with those registers set, with no
+``clk_axi`` edge to close the port. The divider therefore stops high once the port register
+has closed and ``rst_released`` is high, from the fourth edge that samples ``rst_n`` low,
+and an unknown condition takes the stop in RTL simulation. In a netlist simulation from X
+the cell models do not resolve the condition (verification notes, Reset, EPOCH and
+AXI4-Lite cases).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL of 964c9c7
+     - mended RTL
+   * - ``quiet_first_response``
+     - CNT_RESP_DISCARDED 33 of 35 responses (cycle 2165)
+     - 35 of 35
+   * - ``power_up``, four states
+     - readies, valids and ``irq`` unknown through the reset and up to the third edge after it
+     - known from the first edge of the reset, ``clk_axi_phase`` from the second
+   * - ``make grade-cases``, four states
+     - control outputs judged from the third edge after the power-up reset only
+     - judged from the first cycle in which ``rst_n`` is high, and every run passes
+   * - released bench from X (``table``)
+     - control output unknown at cycle 4
+     - passes, and the bound check runs it from X
+
+The grade was laid out again for both (``runs/rounds_1100.rst``, round 4).
+
 Figures on the RTL
 ------------------
 

@@ -266,3 +266,108 @@ keeps without a register (G-05), and global route already read it at -0.4 ps. Th
 of the first layout were stopped when its sign-off failed. Those of the ECO layout ran on a
 second build of commit 4172330's layout, byte-identical in its DEF and netlist, with the
 extraction of ``signoff run --only parasitics,slack,corners`` of that build.
+
+Round 4: the first cycle after reset, the divider in reset, and the clock root
+-------------------------------------------------------------------------------
+
+The ninth and tenth mends (``runs/mends_1100.rst``) changed the clock root, the register
+file's ports, the DRAM port and the swap tracker, so the grade was synthesized and laid out
+again with the same floorplan, pins and settings. Synthesis gave 79,499 cells against
+78,167, for 0.2% more area (40,178.7 against 40,090.9 um2) and the same 27,560 registers
+and 1,167 inferred clock gates. The mapping moved from AO32 cells to more AO22 and AO222
+cells, as the synthesis estimate went from 10 ps to spare to none. We did not trace it
+further.
+
+The first layout (commit 84486b6) passed the whole sign-off with ``--record`` (``SIGNOFF
+PASS tunja_sc_1100: 29 passed`` in 1 h 24 min), with setup at +45.9 ps. Its own clock check
+failed:
+
+::
+
+    FAIL insertion/func/SS/clk: 378.1 ps, limit 350
+    FAIL insertion/shift/SS/clk: 378.1 ps, limit 350
+
+Every ``clk`` register was about 64 ps later than in round 3, the registers of the clock
+root too. The root net carries the unit gates together with the registers that ``clk``
+clocks ahead of them (the reset registers, the quiet window, ``axi_edge``,
+``clk_axi_phase``), and the tree builder balances that net to its farthest sink. The placer
+had put the ``clk_axi_phase`` register beside its port on the north edge, 140 um from the
+root, where round 3 had it 70 um east of it, and the builder then set a chain of five
+buffers ahead of every unit gate (the cold packer's gate at 161 ps, against two buffers in
+round 3). The register now takes the next place after the root cells
+(``clock_root_registers`` in ``flow1100/settings.tcl``), which keep their own places. A
+first try that put it into the sorted list of root cells moved every root cell by one place,
+clocked the divider 48 ps later and needed 516 hold pads, and was not kept. On the flow's own
+extraction the latest ``clk`` pin came at 399.9 ps in the first layout, 351.4 ps in the
+second and 331.8 ps in round 3. The second layout (commit 95abdc3) is the signed-off one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - round 3 (4172330)
+     - round 4, first layout (84486b6)
+     - round 4, root register (95abdc3)
+     - source
+   * - synthesized cells
+     - 78,167
+     - 79,499
+     - 79,499
+     - synthesis
+   * - setup and hold WNS at global route (estimate)
+     - -0.4, +13.5 ps
+     - +33.3, +13.9 ps
+     - +41.2, +14.2 ps
+     - flow, both corners
+   * - hold ends padded by the hold ECO stage
+     - 66
+     - 48
+     - 56
+     - flow1100/hold_eco.tcl
+   * - routed setup WNS, func SS (sign-off)
+     - +6.6 ps
+     - +45.9 ps
+     - +52.1 ps
+     - sign-off timer
+   * - routed hold WNS, func SS and FF, shift FF (sign-off)
+     - +27.6, +7.0, +6.0 ps
+     - +20.3, +10.9, +10.9 ps
+     - +18.9, +10.5, +8.5 ps
+     - sign-off timer
+   * - port skew
+     - 22.4 ps
+     - 34.6 ps
+     - 33.1 ps
+     - sign-off clocks
+   * - insertion at SS, clk and clk_axi
+     - 313.9, 336.2 ps
+     - 378.1, 394.0 ps
+     - 328.7, 343.2 ps
+     - signoff/check_clock_tree.py
+   * - skew, every corner and mode
+     - 8.1 to 44.7 ps
+     - 10.9 to 54.7 ps
+     - 6.4 to 56.1 ps
+     - signoff/check_clock_tree.py
+   * - cells after routing, SLVT share
+     - 102,192, 8.6%
+     - 104,893, 8.4%
+     - 103,284, 8.3%
+     - signoff/check_cells.py
+   * - hold buffers (share of cell area)
+     - 11,870 (5.4%)
+     - 12,963 (5.9%)
+     - 11,901 (5.4%)
+     - signoff/check_cells.py
+   * - idle standard-cell power
+     - 14.2% (4.25 of 29.90 mW)
+     - not run
+     - 13.8% (4.09 of 29.56 mW)
+     - signoff/idle_power.py
+
+The first layout's other own checks passed up to the scan capture (idle power 13.6% of full
+load) and were stopped in the stuck-at run, since the layout was to be replaced. Those of the second
+ran on the same build as its record run, with the extraction of ``signoff run --only
+parasitics,slack,corners`` of that build, which gave the same setup and hold figures.
+The hold ECO stage still pads ends on this layout (56, with +9.2 ps of hold before it on
+the flow's extraction and +12.0 ps after), so it stays in the flow.

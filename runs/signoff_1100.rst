@@ -2,6 +2,73 @@ Sign-off of the 1,100 MHz grade
 ===============================
 
 ``signoff run signoff/tunja_sc_1100.toml --out build/signoff/tunja_sc_1100 --record`` ran
+on the layout of commit 95abdc3: the RTL with the ninth and tenth mends (responses in the
+first cycle after reset, the divider stopped in reset) and the flow with the
+``clk_axi_phase`` register beside the clock root (``runs/rounds_1100.rst``, round 4). The
+layout and views were built by ``make grade-gds grade-views-commit`` first, and ``make
+grade-signoff-faults grade-cases grade-more-cases`` ran beside the sign-off on the same
+build and passed. The run ended after 1 h 15 min as below, and its record was committed in
+63f4056::
+
+    SIGNOFF PASS tunja_sc_1100: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The clone stood outside the project's work tree, where the lock check found no locked
+limits to compare and was not applicable. ``signoff run signoff/tunja_sc_1100.toml --only
+lock`` in the project's checkout, with the same files under ``signoff/``, passed 3 of 3.
+Lines of the log::
+
+    PASS  rebuilt      5 of 5 items passed, 5 s
+    PASS  bench        15 of 15 items passed, 227 s
+    PASS  equiv        6 of 6 items passed, 254 s
+    PASS  crossings    2 of 2 items passed, 769 s
+    PASS  gatesim      24 of 24 items passed, 981 s
+    PASS  mutants      2 of 2 items passed, 1303 s
+            note: survivor 11 (all): rtl1100/sc_clock_gate.sv:9: u_clocks.u_gate_rank.enable stuck at 1 at pin ENA of u_clocks.u_gate_rank.u_cell
+            note: survivor 99 (control): rtl1100/sc_dram_port.sv:239: '|wr_done_q' stuck at 1, in the logic of u_dram.wr_busy
+    PASS  rtl          7 of 7 items passed, 1858 s
+            note: not a full proof: 1 of 85474 compare points rest on 20000 random cycles (u_extr.map_ok_q)
+    PASS  slack        36 of 36 items passed, 2064 s
+    PASS  ir           2 of 2 items passed, 3821 s
+    PASS  exceptions   3 of 3 items passed, 3917 s
+    PASS  routing      6 of 6 items passed, 4477 s
+    PASS  goals        3 of 3 items passed, 0 s
+
+Figures from the run's report:
+
+==================================================  =========================================
+figure                                              value
+==================================================  =========================================
+bench cycles per line (44 and 36 cycles)            1.968 at 22 swap entries (goal at most 2.0)
+die area                                            81,385.8 um2 (goal 81,385 to 81,386)
+setup WNS, func at SS / TT / FF                     +52.1 / +143.6 / +183.2 ps
+setup WNS, shift at SS                              +8.46 ns
+hold WNS, func at SS / TT / FF                      +18.9 / +19.3 / +10.5 ps
+hold WNS, shift at SS / TT / FF                     +30.8 / +19.3 / +8.5 ps
+port skew                                           33.1 ps
+IR drop (estimate: SRAM power)                      1.50% (10.5 mV)
+power on the workload at TT (estimate)              135.7 mW, of which SRAMs 106.1 mW
+cells: synthesized, placed                          79,481, 103,284
+mutants caught                                      29 of 30 and 19 of 20
+RTL coverage                                        99.7% of lines, 99.1% of branches
+DRC, router markers                                 0 violations beyond the stock classes, 0
+==================================================  =========================================
+
+The project's own checks (the rules of ``make grade-layout-checks``) ran on the same build,
+with the extraction of ``signoff run signoff/tunja_sc_1100.toml --only
+parasitics,slack,corners`` of that build (36 of 36 slack items there, the same setup and
+hold figures), and every one passed: skew 6.4 to 56.1 ps, insertion 328.7 ps at SS (clk_axi 343.2 ps), clock-path transition 73.9 ps, register clock pins 45.0 ps at TT, SLVT 8.3%, hold buffers 5.4%, floorplan, pins and 16 chains of 1,722 or 1,723 flops, idle power 13.8% of full load (4.09 of 29.56 mW), scan shift, every views check, the worst paths (``runs/worst_paths_1100.rst``), capture timing (hold +8.4 ps at FF) and simulation (8 patterns), and stuck-at coverage of 61.0% (64.8% test coverage of 882,528 faults) with 8 of its patterns matching the simulation. The synthesized, placed and routed
+netlists were proven equal to the grade's RTL (``make grade-equivalence
+grade-equivalence-layout``, EQUIVALENT in all three proofs).
+
+The first layout of this RTL (commit 84486b6) passed the whole sign-off with ``--record``
+(``SIGNOFF PASS tunja_sc_1100: 29 passed`` in 1 h 24 min, setup +45.9 ps, hold +10.9 ps at
+FF, record committed in 5972286), and its own clock check failed on insertion (378.1 ps at
+SS against 350, ``runs/rounds_1100.rst``, round 4).
+
+Earlier record: round 3 (4172330)
+---------------------------------
+
+``signoff run signoff/tunja_sc_1100.toml --out build/signoff/tunja_sc_1100 --record`` ran
 on the layout of commit 4172330: the RTL with the eighth mend (EPOCH behind INIT) and the
 flow with the hold ECO stage (``runs/rounds_1100.rst``, round 3). The layout and views were
 built by ``make grade-gds grade-views-commit`` first, and ``make grade-signoff-faults

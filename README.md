@@ -38,78 +38,78 @@ G-01 to G-06; doc/release.rst). The configuration registers that `clk` logic rea
 `clk` copies that load on `axi_edge`, and the swap tracker has 22 entries to hold one line
 every two cycles with the chip's latencies held in ns.
 
-The grade's RTL carries eight mends, laid out anew (`runs/mends_1100.rst`): a destination
+The grade's RTL carries ten mends, laid out anew (`runs/mends_1100.rst`): a destination
 filled to 16,384 lines closes without a further line, a CLOSE in the bitmap sweep after
 reset starts a pass, all eight victim slots fill, a victim's map is read at one beat a
 cycle up to a read latency of 60 cycles, EPOCH keeps its place in the command queue, waits
-behind a running INIT, and none answered OKAY is lost, the AXI4-Lite outputs and `irq` change only at `clk_axi` edges
-and are timed with no exception (the divider now runs in reset), and the values that
-`clk` logic hands to `clk_axi` logic change only in the `clk` cycle that ends on a
-`clk_axi` edge, so RTL and netlist answer in the same cycle. Each has a test in the grade's
-bench files that failed before it.
+behind a running INIT, and none answered OKAY is lost, the AXI4-Lite outputs and `irq`
+change only at `clk_axi` edges and are timed with no exception, the values that `clk`
+logic hands to `clk_axi` logic change only in the `clk` cycle that ends on a `clk_axi`
+edge, so RTL and netlist answer in the same cycle, a read or CAS response in the first
+cycle after a reset is discarded and counted, and the divider stops high in reset once the
+AXI4-Lite port has closed, so that a four-state simulation of the RTL from X has every
+control output known after reset. Each has a test in the grade's bench files that failed
+before it.
 
 Release 1.2 is **signed off with its record**: `signoff run signoff/tunja_sc_1100.toml
---record` on the layout of commit 4172330, whose flow ends with a hold ECO stage on the
-routed database (`flow1100/hold_eco.tcl`), ended `SIGNOFF PASS tunja_sc_1100: 29 passed`
-(not applicable: frozen, antenna, levels, faults, record) in 1 h 9 min, and its figures are
-the `tunja_sc_1100` rows of `runs/signoff.csv`, committed in 754572f
-(`runs/signoff_1100.rst`). The run was started directly rather than through `make
-signoff`; the planted faults of the own checks and the directed cases ran beside it and
-passed. Every own check of `make grade-layout-checks` passed on a second build of the same
-layout, byte-identical in its DEF and netlist, with the extraction of an `--only
-parasitics,slack,corners` run of that build (46 min). The synthesized, placed and routed
-netlists are proven equal to the grade's RTL (`make grade-equivalence
-grade-equivalence-layout`). `signoff/pending` is empty.
+--record` on the layout of commit 95abdc3 (the ten mends; the `clk_axi_phase` register
+beside the clock root; the hold ECO stage on the routed database, `flow1100/hold_eco.tcl`)
+ended `SIGNOFF PASS tunja_sc_1100: 28 passed` (not applicable: lock, frozen, antenna,
+levels, faults, record; the lock, not applicable in the clone where the run was made, passed
+in an `--only lock` run in the project's checkout) in 1 h 15 min, and its figures are the `tunja_sc_1100` rows of
+`runs/signoff.csv`, committed in 63f4056 (`runs/signoff_1100.rst`). The run was started
+directly rather than through `make signoff`; the planted faults of the own checks and the
+directed cases ran beside it on the same build and passed, and every own check of `make
+grade-layout-checks` passed there with the extraction of an `--only parasitics,slack,corners`
+run of that build. The synthesized, placed and routed netlists are proven equal to the
+grade's RTL (`make grade-equivalence grade-equivalence-layout`). `signoff/pending` is empty.
+The first layout of these mends (commit 84486b6) also passed the whole sign-off, but missed
+the clock insertion limit in the own clock check (378.1 ps at SS), until the `clk_axi_phase`
+register was placed beside the clock root (`runs/rounds_1100.rst`, round 4).
 
-**Released:** `make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit 754572f
-rebuilt the same layout byte for byte and ended `SIGNOFF PASS tunja_sc_1100: 30 passed`
-(not applicable: frozen, antenna, levels, faults), its record check equal to the record in
-all 27 figures (`runs/signoff_release_1100.rst`). Every own check then passed on that run's own extraction, and the
-target exited 0 after 1 h 49 min.
+**Not released again:** no release run (`make signoff SIGNOFF_ARGS=--release` on a fresh
+clone) was made of this layout. The release run of the earlier layout (commit 754572f,
+`runs/signoff_release_1100.rst`) is of the RTL with eight of the ten mends.
 
-All figures below come from the record run on the layout of commit 4172330, which the
-release run equalled, or from the own checks on the same layout.
+All figures below come from the record run on the layout of commit 95abdc3, or from the own
+checks on the same build.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
 | one relocated line every two cycles at 44 and 36 cycles | 1.968 cycles per line, SWAP_ENTRIES 22 (2.039 at 21, `make grade-swap-sweep`) | sign-off bench, goal | met |
 | map read at one beat a cycle up to the stated read latency | 1.00 beats a cycle at 44 and 60 cycles (directed cases) | make grade-cases | met |
 | same slot: die 81,385 to 81,386 um2, abstract equal to 1.0's | 81,385.8 um2; abstract equal | sign-off goals, rebuilt | met |
-| setup at SS with OCV and 30 ps, clk 909 ps | +6.6 ps (func), +8.40 ns (shift), TNS 0 | sign-off slack | met, thin |
-| hold at SS and FF with 8 ps | +27.6 ps at SS, +7.0 ps at FF (func); +28.1 and +6.0 ps (shift) | sign-off slack | met |
-| port budgets in ns as at 1.0 GHz, no timing exception on the AXI4-Lite ports | met with no false path; port skew 22.4 ps (limit 50) | sign-off slack, clocks | met |
-| skew within 80 ps | 8.1 to 44.7 ps at every corner and mode | signoff/check_clock_tree.py | met |
-| insertion at most 350 ps (420 ps on clk_axi) | 313.9 ps (SS), clk_axi 336.2 ps | signoff/check_clock_tree.py | met |
-| clock-path transition 80 ps, register pins 60 ps at TT | worst 73.6 ps (SS); register pins 43.8 ps | signoff/check_clock_tree.py | met |
-| SLVT at most 28% of cells | 8.6% of 102,192 cells | signoff/check_cells.py | met |
-| hold buffers under 10% of cell area | 5.4% (11,870 buffers) | signoff/check_cells.py | met |
-| idle standard-cell power at most 15% of full load | 14.2% (4.25 mW idle, 29.90 mW busy, TT) | signoff/idle_power.py | met, thin |
+| setup at SS with OCV and 30 ps, clk 909 ps | +52.1 ps (func), +8.46 ns (shift), TNS 0 | sign-off slack | met |
+| hold at SS and FF with 8 ps | +18.9 ps at SS, +10.5 ps at FF (func); +30.8 and +8.5 ps (shift) | sign-off slack | met |
+| port budgets in ns as at 1.0 GHz, no timing exception on the AXI4-Lite ports | met with no false path; port skew 33.1 ps (limit 50) | sign-off slack, clocks | met |
+| skew within 80 ps | 6.4 to 56.1 ps at every corner and mode | signoff/check_clock_tree.py | met |
+| insertion at most 350 ps (420 ps on clk_axi) | 328.7 ps (SS), clk_axi 343.2 ps | signoff/check_clock_tree.py | met |
+| clock-path transition 80 ps, register pins 60 ps at TT | worst 73.9 ps (SS); register pins 45.0 ps | signoff/check_clock_tree.py | met |
+| SLVT at most 28% of cells | 8.3% of 103,284 cells | signoff/check_cells.py | met |
+| hold buffers under 10% of cell area | 5.4% (11,901 buffers) | signoff/check_cells.py | met |
+| idle standard-cell power at most 15% of full load | 13.8% (4.09 mW idle, 29.56 mW busy, TT) | signoff/idle_power.py | met, thin |
 | floorplan, pins and 16 balanced chains | pass; chains of 1,722 or 1,723 flops; scan shift passes | flow/check_floorplan.py, make scan-shift | met |
 | static IR drop within 3% per rail | 1.50% (10.5 mV) | sign-off ir (estimate: SRAM power) | met |
 | DRC, LVS, signals on M1 to M7 | 0 DRC violations beyond the stock classes; LVS passes; 0 router markers | sign-off drc, lvs, routing | met |
 | gate-level simulation, from random and all-ones starts | 24 of 24 items pass | sign-off gatesim | met |
-| four-state simulation, no control output unknown after reset | directed cases pass from X; the released bench from registers at 0; `power_up` a listed miss from X | make grade-cases, make grade-more-cases, make grade-check-bounds-faults | met from the third edge after the power-up reset, see open items |
-| scan capture | hold +7.1 ps at FF, setup met; 8 patterns match the reference | make capture-timing, make scan-capture | met |
+| four-state simulation, no control output unknown after reset | every control output known from the first cycle after the power-up reset in every directed case from X; the released bench passes from X | make grade-cases, make grade-more-cases, make grade-check-bounds-faults | met (RTL; a netlist from X stays unknown, see open items) |
+| scan capture | hold +8.4 ps at FF, setup met; 8 patterns match the reference | make capture-timing, make scan-capture | met |
 | hand-off views | every views check passes | make views on the grade's layout | met |
-| stuck-at coverage (own fault simulator, one capture) | 60.9% fault coverage, 64.8% test coverage of 879,132 faults | make fault-coverage | measured; no production ATPG |
+| stuck-at coverage (own fault simulator, one capture) | 61.0% fault coverage, 64.8% test coverage of 882,528 faults | make fault-coverage | measured; no production ATPG |
 | mutants and coverage | 29 of 30 and 19 of 20 caught; 99.7% of lines, 99.1% of branches | sign-off mutants, coverage | met |
 | equivalence | synthesized, placed and routed netlists proven against the grade's RTL | make grade-equivalence, grade-equivalence-layout, sign-off equiv | met |
-| about 90,000 standard cells | 78,149 after synthesis, 102,192 placed | sign-off size | under the estimate |
+| about 90,000 standard cells | 79,481 after synthesis, 103,284 placed | sign-off size | under the estimate |
 
 Figures that involve the SRAMs rest on their typical-only views and are estimates.
 
-Open items: setup at SS has 6.6 ps
-of margin (the bank read-modify-write from a utilization SRAM back to itself) and idle power
-is 14.2% of full load against 15%; in four-state simulation from X the AXI4-Lite outputs,
-`irq` and `clk_axi_phase` are unknown until the third `clk` edge after the power-up reset
-(the fourth for `clk_axi_phase`), because the divider runs in reset, so `power_up` stays a
-listed miss in four states and the released bench runs in the four-state simulator with its
-registers starting at 0; a transfer that the AXI4-Lite port takes at the first `clk_axi`
-edge that samples `rst_n` low gets no response; mutant survivors 11 and 99 (a unit clock
-gate held open, the write port's busy flag) have no port-visible effect; a read or CAS
-response in the first cycle in which `rst_n` is high is not counted in CNT_RESP_DISCARDED
-(design review R-07, the listed miss `quiet_first_response`); the stuck-at
-figure rests on the own one-capture fault simulator (doc/release.rst).
+Open items: no release run was made of this layout; idle power is 13.8% of full load
+against 15%; a four-state simulation of the netlist from X keeps the AXI4-Lite outputs
+unknown after reset, since the cell models do not resolve the divider's stop on an unknown
+port register (the RTL does, and the sign-off's netlist runs start from drawn values and all
+ones); a transfer that the AXI4-Lite port takes at the first `clk_axi` edge that samples
+`rst_n` low gets no response; mutant survivors 11 and 99 (a unit clock gate held open, the
+write port's busy flag) have no port-visible effect; the stuck-at figure rests on the own
+one-capture fault simulator (doc/release.rst).
 
 ### Releases 1.0 and 1.1 (withdrawn)
 
