@@ -78,7 +78,7 @@ netlist, the GDS, the scan description and the SRAM insertion table into
 Sign-off
 ~~~~~~~~
 
-``signoff run signoff/tunja_sc_1100.toml --record`` on the layout of commit 95abdc3 ended
+``signoff run signoff/tunja_sc_1100.toml --record`` on the layout of commit fb7b518 ended
 with ``SIGNOFF PASS tunja_sc_1100: 28 passed`` (not applicable: lock, frozen, antenna,
 levels, faults, record; the lock, not applicable in the clone where the run was made,
 passed in an ``--only lock`` run in the project's checkout) in 1 h 15 min, and ``runs/signoff.csv`` holds its figures

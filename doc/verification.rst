@@ -612,7 +612,7 @@ tracker's reset input is high, which must be discarded and counted (it fails wit
 ``clk_axi_phase``, without ``axi_edge``, without the ``clk_axi`` reset, copies reset by
 ``rst``, copies loaded from the ``clk_axi`` registers, and others).
 
-The grade's recorded sign-off of the layout of commit 95abdc3 caught 29 of 30 mutants and 19 of 20 in
+The grade's recorded sign-off of the layout of commit fb7b518 caught 29 of 30 mutants and 19 of 20 in
 control logic, with 99.7% of lines and 99.1% of branches covered. Release 1.0's survivor 9
 is caught (by the beat rule in the random run). Survivors 11 and 99, a unit clock gate's
 enable stuck at 1 and the write port's busy flag, are 1.0's survivors 10 and 98. Survivor

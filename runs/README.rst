@@ -354,7 +354,7 @@ in the settings: core 280.854 x 281.070 um, die 285.174 x 285.390 um.
      - equal byte for byte
      - clean_rebuild_1100.rst
    * - 1.2 round 4, first cycle after reset and divider stop, first layout: sign-off with --record (SIGNOFF PASS, 29 passed), own clock check failed (insertion 378.1 ps at SS)
-     - 887f3ce (rtl1100)
+     - b005849 (rtl1100)
      - sign-off
      - +45.9
      - 0.00
@@ -364,7 +364,7 @@ in the settings: core 280.854 x 281.070 um, die 285.174 x 285.390 um.
      - 18,333.3 (104,893 cells)
      - rounds_1100.rst
    * - 1.2 round 4, clk_axi_phase register beside the clock root: sign-off with --record (SIGNOFF PASS, 28 passed), own checks passed
-     - 887f3ce (rtl1100)
+     - b005849 (rtl1100)
      - sign-off
      - +52.1
      - 0.00

@@ -79,7 +79,7 @@ Design review R-07 had left open that a DRAM read or CAS response at the pins in
 cycle in which ``rst_n`` is high was not counted in CNT_RESP_DISCARDED. Both response
 registers (``sc_dram_port.sv`` and ``sc_swap_tracker.sv``) were reset by the reset
 register, which is still high at the edge that samples that cycle, so the response was
-neither taken nor counted. They now load from the pins in reset too (commit f94af20). No
+neither taken nor counted. They now load from the pins in reset too (commit a1c0f11). No
 other input register at the pins resets under ``rst``: notices were already applied in that
 cycle, the readies meet no request in the quiet window, and the AXI4-Lite inputs belong to
 the ``clk_axi`` domain, whose port is closed until its own reset ends.

@@ -278,7 +278,7 @@ and 1,167 inferred clock gates. The mapping moved from AO32 cells to more AO22 a
 cells, as the synthesis estimate went from 10 ps to spare to none. We did not trace it
 further.
 
-The first layout (commit 84486b6) passed the whole sign-off with ``--record`` (``SIGNOFF
+The first layout (commit 7b42544) passed the whole sign-off with ``--record`` (``SIGNOFF
 PASS tunja_sc_1100: 29 passed`` in 1 h 24 min), with setup at +45.9 ps. Its own clock check
 failed:
 
@@ -299,15 +299,15 @@ round 3). The register now takes the next place after the root cells
 first try that put it into the sorted list of root cells moved every root cell by one place,
 clocked the divider 48 ps later and needed 516 hold pads, and was not kept. On the flow's own
 extraction the latest ``clk`` pin came at 399.9 ps in the first layout, 351.4 ps in the
-second and 331.8 ps in round 3. The second layout (commit 95abdc3) is the signed-off one.
+second and 331.8 ps in round 3. The second layout (commit fb7b518) is the signed-off one.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - round 3 (4172330)
-     - round 4, first layout (84486b6)
-     - round 4, root register (95abdc3)
+     - round 4, first layout (7b42544)
+     - round 4, root register (fb7b518)
      - source
    * - synthesized cells
      - 78,167

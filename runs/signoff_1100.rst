@@ -2,13 +2,13 @@ Sign-off of the 1,100 MHz grade
 ===============================
 
 ``signoff run signoff/tunja_sc_1100.toml --out build/signoff/tunja_sc_1100 --record`` ran
-on the layout of commit 95abdc3: the RTL with the ninth and tenth mends (responses in the
+on the layout of commit fb7b518: the RTL with the ninth and tenth mends (responses in the
 first cycle after reset, the divider stopped in reset) and the flow with the
 ``clk_axi_phase`` register beside the clock root (``runs/rounds_1100.rst``, round 4). The
 layout and views were built by ``make grade-gds grade-views-commit`` first, and ``make
 grade-signoff-faults grade-cases grade-more-cases`` ran beside the sign-off on the same
 build and passed. The run ended after 1 h 15 min as below, and its record was committed in
-63f4056::
+d0d4aa4::
 
     SIGNOFF PASS tunja_sc_1100: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
@@ -60,9 +60,9 @@ hold figures), and every one passed: skew 6.4 to 56.1 ps, insertion 328.7 ps at 
 netlists were proven equal to the grade's RTL (``make grade-equivalence
 grade-equivalence-layout``, EQUIVALENT in all three proofs).
 
-The first layout of this RTL (commit 84486b6) passed the whole sign-off with ``--record``
+The first layout of this RTL (commit 7b42544) passed the whole sign-off with ``--record``
 (``SIGNOFF PASS tunja_sc_1100: 29 passed`` in 1 h 24 min, setup +45.9 ps, hold +10.9 ps at
-FF, record committed in 5972286), and its own clock check failed on insertion (378.1 ps at
+FF, record committed in b5d6f1c), and its own clock check failed on insertion (378.1 ps at
 SS against 350, ``runs/rounds_1100.rst``, round 4).
 
 Earlier record: round 3 (4172330)

@@ -1,7 +1,7 @@
 Worst paths of the grade's final layout
 =======================================
 
-We timed the grade's final layout of commit 95abdc3 (``build/g1100/flow``, with the hold ECO
+We timed the grade's final layout of commit fb7b518 (``build/g1100/flow``, with the hold ECO
 stage and the ``clk_axi_phase`` register beside the clock root) on the parasitics that
 ``signoff run signoff/tunja_sc_1100.toml --only parasitics,slack,corners`` extracted from
 the same layout, with the checks of ``make grade-layout-checks``, which run ``make

@@ -52,18 +52,18 @@ control output known after reset. Each has a test in the grade's bench files tha
 before it.
 
 Release 1.2 is **signed off with its record**: `signoff run signoff/tunja_sc_1100.toml
---record` on the layout of commit 95abdc3 (the ten mends; the `clk_axi_phase` register
+--record` on the layout of commit fb7b518 (the ten mends; the `clk_axi_phase` register
 beside the clock root; the hold ECO stage on the routed database, `flow1100/hold_eco.tcl`)
 ended `SIGNOFF PASS tunja_sc_1100: 28 passed` (not applicable: lock, frozen, antenna,
 levels, faults, record; the lock, not applicable in the clone where the run was made, passed
 in an `--only lock` run in the project's checkout) in 1 h 15 min, and its figures are the `tunja_sc_1100` rows of
-`runs/signoff.csv`, committed in 63f4056 (`runs/signoff_1100.rst`). The run was started
+`runs/signoff.csv`, committed in d0d4aa4 (`runs/signoff_1100.rst`). The run was started
 directly rather than through `make signoff`; the planted faults of the own checks and the
 directed cases ran beside it on the same build and passed, and every own check of `make
 grade-layout-checks` passed there with the extraction of an `--only parasitics,slack,corners`
 run of that build. The synthesized, placed and routed netlists are proven equal to the
 grade's RTL (`make grade-equivalence grade-equivalence-layout`). `signoff/pending` is empty.
-The first layout of these mends (commit 84486b6) also passed the whole sign-off, but missed
+The first layout of these mends (commit 7b42544) also passed the whole sign-off, but missed
 the clock insertion limit in the own clock check (378.1 ps at SS), until the `clk_axi_phase`
 register was placed beside the clock root (`runs/rounds_1100.rst`, round 4).
 
@@ -71,7 +71,7 @@ register was placed beside the clock root (`runs/rounds_1100.rst`, round 4).
 clone) was made of this layout. The release run of the earlier layout (commit 754572f,
 `runs/signoff_release_1100.rst`) is of the RTL with eight of the ten mends.
 
-All figures below come from the record run on the layout of commit 95abdc3, or from the own
+All figures below come from the record run on the layout of commit fb7b518, or from the own
 checks on the same build.
 
 | target (specification) | measured | source | state |
