@@ -361,10 +361,11 @@ in Verilator.
 Directed cases
 ~~~~~~~~~~~~~~
 
-Five rules need a stimulus of their own that the frozen dispatcher cannot give: a full
-destination closes, a CLOSE in the sweep after reset starts a pass, all eight slots fill,
-the map is read at full rate, and EPOCH keeps its place in the command queue. Their eight
-runs stand in a second bench top, ``tb/tunja_sc_tb_1100_cases.sv``, with its own ``dut``, DRAM
+Six rules need a stimulus of their own that the frozen dispatcher cannot give: a full
+destination closes, a stream changes destination inside a source beat, a CLOSE in the
+sweep after reset starts a pass, all eight slots fill, the map is read at full rate, and
+EPOCH keeps its place in the command queue. Their ten runs stand in a second bench top,
+``tb/tunja_sc_tb_1100_cases.sv``, with its own ``dut``, DRAM
 and translation models and AXI4-Lite master, and the frozen package's constants. The
 sign-off takes it as an extra bench (``[[extra_bench]]`` in
 ``signoff/tunja_sc_1100.toml``), which counts for coverage and mutants but is not run by
@@ -377,7 +378,7 @@ four-state simulator and fails on any run that does not end in ``BENCH PASS``. C
 
    * - run
      - requires
-     - on the RTL before the mend
+     - seen to fail on an earlier or planted RTL
    * - ``full_destination``
      - a destination filled with 16,384 one-granule lines reads CLOSED with 16,384 lines
        and granules 5,000 cycles after its last swap, and CNT_DEST_CLOSED reads 1, with
@@ -388,6 +389,24 @@ four-state simulator and fails on any run that does not end in ``BENCH PASS``. C
        granules)
      - entry OPEN with counts 0 (also on the first mend, which closed only a last line
        ending on a beat boundary)
+   * - ``switch_in_beat``
+     - one stream takes three one-granule lines of a first victim, then the 16,384
+       one-granule lines of a second, so its first destination fills at a source beat that
+       holds that destination's last granule and then three granules of the next: every
+       line lands in stream order, slot after slot and granule after granule from the start
+       of each destination, with its own data, its map entry (bit 50 aside) and its
+       pointer; the destinations take 16,384 and 3 lines, the first reads CLOSED with
+       16,384 lines and granules, CNT_LINES_MOVED reads 16,387 and CNT_DEST_CLOSED 1
+     - the packer front end's fill position after a destination change taking the
+       granules after the change off the next destination's first beat instead of adding
+       them: 16,381 of 16,387 swaps passed, the last line moved without its data in
+       DRAM, the first destination OPEN with counts 0
+   * - ``switch_in_beat_partial``
+     - the same with two lead lines and one two-granule line in the second victim, so the
+       first destination ends inside the source beat and inside its own last beat (16,385
+       granules) and one granule of the next destination follows in the source beat
+     - the same fault: 16,384 of 16,386 swaps passed, the last line of the first
+       destination without its data in DRAM
    * - ``close_in_sweep``
      - a CLOSE acting inside the bitmap sweep after reset, with cleaning enabled, leads to
        the segment's nomination and cleaning with no further command
@@ -413,10 +432,17 @@ four-state simulator and fails on any run that does not end in ``BENCH PASS``. C
      - STATUS read with INIT_BUSY 1 and the advanced epoch, 30 cycles after the INIT write
        began (the RTL of commit 4b3a263)
 
-Each run's failure on the earlier RTL was seen on a copy of the RTL of commit ce9fdf5 or,
+The failures of the other eight runs were seen on a copy of the RTL of commit ce9fdf5 or,
 for ``full_destination_mid_beat``, of the first mend; ``eight_victims`` was also seen to
-fail through ``make grade-cases`` with only that mend undone. The eight runs take about
-6 s together. ``map_rate`` passes at 61 cycles too (0.98 beats a cycle), so it does not
+fail through ``make grade-cases`` with only that mend undone. The two ``switch_in_beat``
+runs pass on the grade's RTL of commit e7fc247 and fail, each at its port checks, on a
+copy of it with line 104 of ``rtl1100/sc_packer_front.sv`` (``fill_next``) subtracting the
+granules after the change from the next destination's start instead of adding them, a
+fault that passed every other run of CI. The frozen fill run cannot show that fault: its
+lines are four granules long but for the last line of each victim, so no source beat holds
+lines of two destinations. Both ``switch_in_beat`` runs move hot lines; the cold packer,
+an instance of the same front end, is not run through a change inside a source beat. The
+ten runs take about 15 s together in the four-state simulator. ``map_rate`` passes at 61 cycles too (0.98 beats a cycle), so it does not
 pin the limit at exactly 60.
 
 Reset, EPOCH and AXI4-Lite cases

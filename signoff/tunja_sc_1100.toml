@@ -91,7 +91,8 @@ files = ["build/eco/tb/tunja_sc_tb_pkg.sv", "tb/tunja_sc_tb_1100_cases.sv"]
 defines = ["BENCH_PORTS_ONLY"]
 plusargs = ["+test=full_destination", "+test=full_destination_mid_beat", "+test=close_in_sweep",
             "+test=eight_victims", "+test=map_rate +latency=44", "+test=map_rate +latency=60",
-            "+test=epoch_queue", "+test=epoch_behind_init"]
+            "+test=epoch_queue", "+test=epoch_behind_init", "+test=switch_in_beat",
+            "+test=switch_in_beat_partial"]
 
 # POWER
 # Full load is the busy window of the workload at the grade's latencies. The idle ratio script runs the same check on

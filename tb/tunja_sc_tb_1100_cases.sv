@@ -15,7 +15,7 @@ module tunja_sc_tb_1100_cases;
          tunja_sc_tb_pkg::OP_READ, tunja_sc_tb_pkg::OP_EPOCH, tunja_sc_tb_pkg::OP_WRITE;
   import tunja_sc_tb_pkg::ST_CLOSED, tunja_sc_tb_pkg::ST_VICTIM;
   import tunja_sc_tb_pkg::RESP_OK, tunja_sc_tb_pkg::RESP_SLVERR;
-  import tunja_sc_tb_pkg::SEG_SLOTS, tunja_sc_tb_pkg::MAP_BEATS;
+  import tunja_sc_tb_pkg::SEG_SLOTS, tunja_sc_tb_pkg::MAP_BEATS, tunja_sc_tb_pkg::SEG_BEATS;
 
   localparam int unsigned DATA_BASE = 32'h1000_0000;
   localparam int unsigned RMAP_BASE = 32'h0800_0000;
@@ -604,6 +604,201 @@ module tunja_sc_tb_1100_cases;
       fail($sformatf("destination %0d, full with %0d passed lines of %0d granules, reads state %0d with %0d lines and %0d granules 5,000 cycles after its last swap; expected CLOSED (2) with %0d and %0d",
                      destination, SEG_SLOTS, granules, entry[38:37], entry[31:17], entry[16:0],
                      SEG_SLOTS, granules));
+    expect_reg(R_CNT_CLOSED, 1, "CNT_DEST_CLOSED");
+  endtask
+
+  // DESTINATION CHANGE INSIDE A SOURCE BEAT
+  // Data of every granule, from its line and its place in the line
+  function automatic logic [127:0] granule_data(int unsigned line, int g);
+    return {line, 32'hC0DE_0000 | 32'(g), ~line, line * 32'h9E37_79B1};
+  endfunction
+
+  // Writes the data of the lines that fill_segment laid out with the same arguments.
+  task automatic put_segment_data(input int seg, input int lines, input int size,
+                                  input int wide_slot = -1);
+    int unsigned line;
+    int unsigned addr;
+    int offset;
+    int line_size;
+    logic [511:0] beat;
+    offset = 0;
+    for (int slot = 0; slot < lines; slot++) begin
+      line = 32'h0100_0000 + seg * SEG_SLOTS + slot;
+      line_size = slot == wide_slot ? 2 : size;
+      for (int g = 0; g < line_size; g++) begin
+        addr = DATA_BASE + seg * SEG_BEATS + (offset + g) / 4;
+        beat = dram.exists(addr) ? dram[addr] : '0;
+        beat[128 * ((offset + g) % 4) +: 128] = granule_data(line, g);
+        dram[addr] = beat;
+      end
+      offset += line_size;
+    end
+  endtask
+
+  // One stream takes the lead lines of a first victim and then all 16,384 one-granule lines
+  // of a second, so its first destination fills inside the second victim, at a source beat
+  // that holds the destination's last lines and then lines of the next destination. With a
+  // two-granule line at wide_slot of the second victim the first destination ends inside a
+  // beat. Every line must land in stream order, in slots and granules that run on without a
+  // gap from the start of each destination, with its own data, its map entry and its
+  // pointer; the first destination closes with 16,384 lines.
+  task automatic test_switch_in_beat(input int lead, input int wide_slot);
+    localparam int FIRST = 10;
+    localparam int SECOND = 11;
+    int unsigned order [$];
+    int sizes [int unsigned];
+    int dests [2];
+    int lines [2];
+    int granules [2];
+    int total;
+    int bad;
+    int seg;
+    int offset;
+    int size;
+    int slot;
+    int index;
+    int unsigned line;
+    int unsigned addr;
+    logic [511:0] beat;
+    logic [63:0] entry;
+    logic [63:0] want;
+    logic [38:0] table_entry;
+    longint unsigned start;
+    total = lead + SEG_SLOTS;
+    dram_latency = 20;
+    xlat_latency = 6;
+    setup();
+    reg_write(R_COLD_AGE, 31);
+    reg_write(R_FLUSH_WAIT, 32);
+    for (int s = 100; s < 104; s++)
+      reg_write(R_FREE_PUSH, s);
+    reg_write(R_CTRL, 32'h81);
+    fill_segment(FIRST, lead, 1, 1, 0, 0);
+    put_segment_data(FIRST, lead, 1);
+    fill_segment(SECOND, SEG_SLOTS, 1, 0, 0, 0, wide_slot);
+    put_segment_data(SECOND, SEG_SLOTS, 1, wide_slot);
+    for (int i = 0; i < lead; i++) begin
+      order.push_back(32'h0100_0000 + FIRST * SEG_SLOTS + i);
+      sizes[order[$]] = 1;
+    end
+    for (int i = 0; i < SEG_SLOTS; i++) begin
+      order.push_back(32'h0100_0000 + SECOND * SEG_SLOTS + i);
+      sizes[order[$]] = i == wide_slot ? 2 : 1;
+    end
+
+    // The first victim sits in bucket 0 and the second in bucket 4, so the first is taken
+    // in a pass ahead of the second.
+    rd_logging = 1;
+    command(OP_OPEN, FIRST);
+    command(OP_OPEN, SECOND);
+    close_segment(FIRST, lead, lead);
+    close_segment(SECOND, SEG_SLOTS, SEG_SLOTS + int'(wide_slot >= 0));
+    start = cycle;
+    while (first_map_read(SECOND) < 0 && cycle < start + 60000)
+      repeat (64) @(negedge clk);
+    if (first_map_read(FIRST) < 0 || first_map_read(SECOND) < 0) begin
+      fail($sformatf("segments %0d and %0d not both nominated", FIRST, SECOND));
+      return;
+    end
+    if (first_map_read(SECOND) < first_map_read(FIRST))
+      fail($sformatf("segment %0d nominated ahead of segment %0d", SECOND, FIRST));
+    // Keep the full destination out of the next nominations once it closes
+    reg_write(R_CTRL, 32'h01);
+
+    while (cas_passes < total && cycle < start + 150000)
+      repeat (64) @(negedge clk);
+    if (cas_passes < total)
+      fail($sformatf("%0d of %0d swaps passed", cas_passes, total));
+    while (cycle < last_cas_response + 5000)
+      @(negedge clk);
+    expect_reg(R_CNT_MOVED, total, "CNT_LINES_MOVED");
+
+    // Walk the stream in order through both destinations.
+    dests = '{-1, -1};
+    lines = '{0, 0};
+    granules = '{0, 0};
+    bad = 0;
+    index = 0;
+    offset = 0;
+    slot = 0;
+    foreach (order[i]) begin
+      line = order[i];
+      if (!pointer.exists(line)) begin
+        bad++;
+        if (bad <= 8)
+          fail($sformatf("line %h has no pointer", line));
+        continue;
+      end
+      seg = int'(pointer[line][31:19]);
+      size = int'(pointer[line][2:1]) + 1;
+      if (seg == FIRST || seg == SECOND) begin
+        bad++;
+        if (bad <= 8)
+          fail($sformatf("line %h, stream line %0d, still points into victim %0d", line, i, seg));
+        continue;
+      end
+      if (dests[0] < 0)
+        dests[0] = seg;
+      if (seg != dests[index]) begin
+        if (index == 0 && dests[1] < 0) begin
+          index = 1;
+          dests[1] = seg;
+          offset = 0;
+          slot = 0;
+        end else begin
+          bad++;
+          if (bad <= 8)
+            fail($sformatf("line %h, stream line %0d, in segment %0d after lines of segment %0d",
+                           line, i, seg, dests[index]));
+          continue;
+        end
+      end
+      if (size != sizes[line] || int'(pointer[line][18:3]) != offset) begin
+        bad++;
+        if (bad <= 8)
+          fail($sformatf("line %h, stream line %0d, of %0d granules at %h: expected granule %0d of segment %0d",
+                         line, i, sizes[line], pointer[line], offset, seg));
+      end
+      for (int g = 0; g < size; g++) begin
+        addr = DATA_BASE + seg * SEG_BEATS + (int'(pointer[line][18:3]) + g) / 4;
+        beat = dram.exists(addr) ? dram[addr] : '0;
+        if (beat[128 * ((int'(pointer[line][18:3]) + g) % 4) +: 128] !== granule_data(line, g)) begin
+          bad++;
+          if (bad <= 8)
+            fail($sformatf("line %h, stream line %0d, at %h: granule %0d in DRAM does not hold its data",
+                           line, i, pointer[line], g));
+          break;
+        end
+      end
+      addr = RMAP_BASE + seg * MAP_BEATS + slot / 8;
+      entry = dram.exists(addr) ? dram[addr][64 * (slot % 8) +: 64] : '0;
+      want = make_entry(line, int'(pointer[line][18:3]), size, 1, 0);
+      if ((entry & ~(64'd1 << 50)) !== want) begin
+        bad++;
+        if (bad <= 8)
+          fail($sformatf("line %h, stream line %0d: map entry %0d of segment %0d reads %h, expected %h (bit 50 aside)",
+                         line, i, slot, seg, entry, want));
+      end
+      lines[index]++;
+      granules[index] += size;
+      offset += size;
+      slot++;
+    end
+    $display("destination change after %0d lead lines: %0d lines and %0d granules in segment %0d, %0d and %0d in segment %0d",
+             lead, lines[0], granules[0], dests[0], lines[1], granules[1], dests[1]);
+    if (bad > 0)
+      fail($sformatf("%0d lines misplaced or lost", bad));
+    if (lines[0] != SEG_SLOTS || lines[1] != lead)
+      fail($sformatf("destinations took %0d and %0d lines, expected %0d and %0d", lines[0],
+                     lines[1], SEG_SLOTS, lead));
+    if (dests[0] >= 0) begin
+      table_read(dests[0], table_entry);
+      if (table_entry[38:37] != 2'(ST_CLOSED) || table_entry[31:17] != 15'(SEG_SLOTS) ||
+          table_entry[16:0] != 17'(granules[0]))
+        fail($sformatf("destination %0d reads state %0d with %0d lines and %0d granules; expected CLOSED (2) with %0d and %0d",
+                       dests[0], table_entry[38:37], table_entry[31:17], table_entry[16:0],
+                       SEG_SLOTS, granules[0]));
+    end
     expect_reg(R_CNT_CLOSED, 1, "CNT_DEST_CLOSED");
   endtask
 
@@ -2099,7 +2294,8 @@ module tunja_sc_tb_1100_cases;
     join_none
 `ifdef BENCH_PORTS_ONLY
     if (!(test inside {"full_destination", "full_destination_mid_beat", "close_in_sweep",
-                       "eight_victims", "map_rate", "epoch_queue", "epoch_behind_init"})) begin
+                       "eight_victims", "map_rate", "epoch_queue", "epoch_behind_init",
+                       "switch_in_beat", "switch_in_beat_partial"})) begin
       fail($sformatf("test %s needs the bench's probes, which BENCH_PORTS_ONLY leaves out", test));
       finish_run();
     end
@@ -2107,6 +2303,8 @@ module tunja_sc_tb_1100_cases;
     case (test)
       "full_destination":          test_full_destination(-1);
       "full_destination_mid_beat": test_full_destination(8191);
+      "switch_in_beat":            test_switch_in_beat(3, -1);
+      "switch_in_beat_partial":    test_switch_in_beat(2, 8191);
       "close_in_sweep":            test_close_in_sweep();
       "eight_victims":             test_eight_victims();
       "map_rate":                  test_map_rate();
