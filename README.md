@@ -72,7 +72,11 @@ clone) was made of this layout. The release run of the earlier layout (commit 75
 `runs/signoff_release_1100.rst`) is of the RTL with eight of the ten mends.
 
 All figures below come from the record run on the layout of commit fb7b518, or from the own
-checks on the same build.
+checks on the same build. Commit bad3959 adds two directed cases after that run, a
+stream's destination change inside a source beat (`switch_in_beat` and
+`switch_in_beat_partial`, doc/verification.rst, section Directed cases); RTL and layout are
+unchanged, and an `--only lock,design,bench,coverage,mutants` run of that commit gave the
+same mutant and coverage figures.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
